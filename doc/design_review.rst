@@ -1,0 +1,112 @@
+Design review
+=============
+
+The implementation plan was reviewed against the statement of work before any design work. Each finding below gives a failing case, its severity, the fix now in the specification, and the test or run that covers it. Bench runs are named by their plusargs (``+test=NAME``) in ``tb/xpic_tb.sv``. Layout runs are recorded in ``runs/``.
+
+Plan review
+-----------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 1
+     - With one correction register per partition, partition 3 reads symbol n in cycles 1,024 to 1,279 while the correction of symbol n+1 arrives near cycle 1,070, so about 200 bins (global 820 to 1,023) are derotated with the next symbol's phase.
+     - serious
+     - Each partition holds two corrections, one for each receive-buffer half. The spine sends every correction with its half, and the equalizer selects by the half it reads.
+     - Bench run ``phase_step``, which checks bins 768 to 1,023 of the symbol after a phase step.
+   * - 2
+     - The equalizer holds the weight SRAMs for 256 of every 1,024 cycles. With a single result register the refresh took 2.97 symbols at six multipliers, 4.4 at four and 2.2 at eight. Interpolator writes in a separate window would cost a second 256 cycles.
+     - serious
+     - The interpolator writes the estimate SRAMs right after a symbol's pilots, which at full rate falls in the same window as the equalizer's burst. The inverse engine prefetches estimates and computes into a result queue while blocked. The specification derives the queue depths and the refresh time with blocked cycles included.
+     - Bench run ``workload`` reads the measured pass time from the REFRESH register and fails above 3,072 cycles.
+   * - 3
+     - Pilots and residuals were taken before any derotation, so the loop never saw its own output. A steady offset of 1 degree per symbol left a constant 7 degree residual and the integrator passed 360 degrees in about 70 symbols. With noise alone it wandered without bound.
+     - serious
+     - Pilot estimates are derotated by a predicted phase before smoothing, and the residual is formed from those derotated estimates. The loop update adds the prediction back, so the filter sees only the remaining error. The specification states the loop delay and the stable gains.
+     - Bench runs ``freq_offset`` (converges, accumulator bounded over 50 symbols) and ``noise_only``. Model checks in ``model/test_model.py``.
+   * - 4
+     - Reads of symbol n were tied to the writes of symbol n+1, so a symbol was never output when the input stopped after it. A gap put reads and writes on one single-port SRAM in one cycle, and a short symbol never got a correction.
+     - serious
+     - The receive-buffer port is arbitrated cycle by cycle with writes first, and the spine never grants a read to a partition in a cycle where it sends that partition a bin. Reads start once the symbol's correction exists and the previous partition's part has been granted. A symbol closes at bin 1,023 or at the next ``in_sos`` and always gets a correction. A short symbol sets a sticky error bit.
+     - Bench run ``irregular`` (gaps, stop after a symbol, short symbol) and ``backpressure``.
+   * - 5
+     - The 64-bit buffer word has no room for the pilot flag that must leave with its bin about 1,280 cycles later.
+     - minor
+     - The pilot pattern is configured and identical in every band. ``in_pilot`` is checked against it and ``out_pilot`` is regenerated from it.
+     - Bench run ``irregular`` (wrong pilot flag sets the error bit, output flags follow the pattern).
+   * - 6
+     - ``out_ready`` reached the partitions about three cycles late with a dozen bins in flight, so holding reads alone dropped bins.
+     - minor
+     - An output queue in the merger is sized by the counted round trip. Read grants are issued only while the queue has room for every bin in flight.
+     - Bench run ``backpressure`` (random and long holds, every bin leaves once and in order).
+   * - 7
+     - The SRAM datasheet forbids any access in the cycle before and after ``A_BIST_EN`` changes. BIST started during traffic, ``rst_n`` during a run and ``wsp_rst_n`` mid-step all broke this. STA has no arc on ``A_BIST_EN``.
+     - serious
+     - A handover sequencer in each partition holds the functional side idle before raising ``A_BIST_EN`` and drops ``A_BIST_MEN`` and then ``A_BIST_EN`` before releasing it. The datapath restarts as after ``rst_n``.
+     - Bench run ``bist`` (started during traffic, interrupted by ``wsp_rst_n``, ``rst_n`` during a run). An assertion in ``mbist`` checks the idle cycles.
+   * - 8
+     - Resets asserted asynchronously changed port and configuration registers between clock edges while a neighbouring domain sampled them, and cut a control clock pulse short.
+     - serious
+     - Every reset port is sampled by a synchronizer on ``clk``. The control registers and the control clock's enable share one synchronizer.
+     - Bench run ``resets`` (each reset alone in mid-traffic at its minimum length with an access in the first cycle after it, all together, from a random start, and in each cycle of a transfer between the two clocks).
+   * - 9
+     - BIST in all partitions at once accessed all 20 SRAMs every cycle, about 2.5 times the SRAM current of the signed-off workload.
+     - minor
+     - Each partition's engine tests its five SRAMs one after another.
+     - Bench run ``bist``. The activity of the BIST run on the final netlist is not yet taken.
+   * - 10
+     - The C-shaped macro arrangement did not fit the partition outline, left 11.5 um gaps over the pins of each 256x48 and gave 47.6% utilization in a 67% full spine.
+     - serious
+     - Estimate and weight rows lie along the die and channel edges, flush with the outer side, and the receive buffer lies flat against the outer side at mid-height. The partition outline comes from the first synthesis at 52%.
+     - ``scripts/check_floorplan.py`` in CI, and the first placement of the partition in ``runs/``.
+   * - 11
+     - A divider flop, test multiplexer and own tree put the control registers about 1.45 ns after the spine's tree, over the 0.7 ns skew limit on timed paths between the clocks.
+     - serious
+     - ``clk_ctrl`` comes from a clock gate on ``clk`` enabled every other cycle, an ordinary gated branch that the tree balances.
+     - The insertion and skew script on the flat layout (first full pass, not run yet).
+   * - 12
+     - ``A_DIN`` and ``A_ADDR`` need 0.9 to 1.1 ns of hold at the slow corner against 0.35 ns clock-to-output, so clock skew alone cannot cover it.
+     - minor
+     - About 620 hold delay cells per partition are in the area estimate, and any SRAM pre-skew stays within 0.7 ns.
+     - Hold slack at both corners after the tree (first full pass, not run yet).
+   * - 13
+     - A 130 um spare grid leaves 8 um of margin at best, and clusters pushed out of SRAM halos leave cells beyond 100 um.
+     - minor
+     - The spare grid pitch is at most 100 um.
+     - The spare-distance script on the routed layout (first full pass, not run yet).
+
+Second review
+-------------
+
+A second reading of the plan raised three further cases.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 14
+     - With the latest correction latched at a symbol's start, a phase advancing 0.1 rad per symbol left 0.2 rad in the pilot estimates while the residual was taken against another correction, so the loop moved away from the right phase, and results depended on input gaps.
+     - serious
+     - One predicted phase per symbol, always from the loop state of symbol n-2 advanced by twice its frequency term, derotates the pilot estimates, and so the residual. The correction is the prediction from symbol n-1 plus the filtered error. No value depends on input timing.
+     - Bench run ``freq_offset`` and the model check of a 0.1 rad ramp with and without input gaps.
+   * - 15
+     - Port budgets had no stated clock reference, although port registers are clocked up to 5.1 ns after the clock pin. Neighbours clocked straight from the clock generator would fail setup and hold.
+     - serious
+     - Port budgets count from the mean clock arrival at the block's port registers. The integration notes publish that latency for each corner, and neighbouring port registers must be balanced to it.
+     - Constraints use ``at_mean_arrival``. The latency figures come from the first routed layout (not run yet).
+   * - 16
+     - Nothing said what leaves the block for symbols sent before the first weights exist, or what the smoother and phase loop do before the first estimate.
+     - minor
+     - The first estimate of each pilot loads the smoother directly, the loop takes a zero error while no residual exists, and output data is zero until the partition's first complete weight pass.
+     - Bench run ``workload`` (start-up symbols checked as zero or exact) and the model check of the start-up window.

@@ -1,0 +1,100 @@
+export DESIGN_NAME = xpic_top
+export PLATFORM = ihp-sg13g2
+export XPIC_ROOT := $(abspath $(dir $(DESIGN_CONFIG))/../..)
+
+# synthesis
+# The partition is a hardened macro at this level. Its RTL is elaborated, since the front end
+# resolves every module, and then kept as a black box; its memories are known from their Liberty.
+export SYNTH_HDL_FRONTEND = slang
+export SYNTH_BLACKBOXES = xpic_part
+spine_rtl = \
+  xpic_top.sv \
+  reset_sync.sv \
+  ctrl_clock.sv \
+  clock_gate.sv \
+  spine_reset.sv \
+  wsp_wrapper.sv \
+  axi_csr.sv \
+  input_port.sv \
+  pilot_pattern.sv \
+  splitter.sv \
+  pilot_est.sv \
+  phase_loop.sv \
+  cordic_vector.sv \
+  cordic_rotate.sv \
+  output_merge.sv \
+  refresh_monitor.sv
+part_rtl = \
+  xpic_part.sv \
+  rx_write.sv \
+  smoother.sv \
+  pilot_res.sv \
+  product_sum.sv \
+  interp.sv \
+  inv_engine.sv \
+  inv_mult.sv \
+  inv_queue.sv \
+  inv_hold.sv \
+  equalizer.sv \
+  mbist.sv \
+  sram_256x48.sv \
+  sram_512x64.sv
+export VERILOG_FILES = $(addprefix $(XPIC_ROOT)/rtl/,$(spine_rtl) $(part_rtl))
+
+export SDC_FILE = $(XPIC_ROOT)/flow/xpic_top/flow.sdc
+export XPIC_SDC = $(SDC_FILE)
+export ABC_CLOCK_PERIOD_IN_PS = 8333
+export ABC_AREA = 1
+
+# partition views and corners
+# Synthesis runs with PART_VIEWS empty, so it never waits for the partition. No SRAM is placed at
+# this level: their Liberty only lets the partition's RTL elaborate.
+PART_VIEWS ?= $(XPIC_ROOT)/build/flow/results/ihp-sg13g2/xpic_part/base
+sram_macros = RM_IHPSG13_1P_256x48_c2_bm_bist RM_IHPSG13_1P_512x64_c2_bm_bist
+export ADDITIONAL_SLOW_LIBS = $(foreach macro,$(sram_macros),$(PLATFORM_DIR)/lib/$(macro)_slow_1p08V_125C.lib)
+export ADDITIONAL_FAST_LIBS = $(foreach macro,$(sram_macros),$(PLATFORM_DIR)/lib/$(macro)_fast_1p32V_m55C.lib)
+export ADDITIONAL_TYP_LIBS = $(foreach macro,$(sram_macros),$(PLATFORM_DIR)/lib/$(macro)_typ_1p20V_25C.lib)
+ifneq ($(PART_VIEWS),)
+export ADDITIONAL_LEFS = $(PART_VIEWS)/xpic_part.lef
+export ADDITIONAL_GDS = $(PART_VIEWS)/6_final.gds
+ADDITIONAL_SLOW_LIBS += $(PART_VIEWS)/xpic_part_slow.lib
+ADDITIONAL_FAST_LIBS += $(PART_VIEWS)/xpic_part_fast.lib
+ADDITIONAL_TYP_LIBS += $(PART_VIEWS)/xpic_part_typ.lib
+endif
+export ADDITIONAL_LIBS = $(ADDITIONAL_SLOW_LIBS)
+export CORNERS = slow fast
+export LIB_FILES = $(SLOW_LIB_FILES)
+
+# floorplan
+# The partitions sit 4 sites in from the die's sides above 15 rows of south margin for the clock trunk,
+# with channels of 7 rows (26.46 um). The spine takes the first synthesis's 470,000 um2 of cells
+# without the ABC buffers at 40% of its rows, which are 4.8 um clear of the partitions and 3,723.30 um
+# high, so it is 325.44 um wide.
+export DIE_AREA = 0 0 4795.20 3730.86
+export CORE_AREA = 2.88 3.78 4792.32 3727.08
+export REMOVE_ABC_BUFFERS = 1
+export MAKE_TRACKS = $(XPIC_ROOT)/flow/scripts/make_tracks.tcl
+export FASTROUTE_TCL = $(XPIC_ROOT)/flow/scripts/fastroute.tcl
+export POST_FLOORPLAN_TCL = $(XPIC_ROOT)/flow/scripts/scan_replace.tcl
+export MACRO_PLACEMENT_TCL = $(XPIC_ROOT)/flow/xpic_top/floorplan.tcl
+export PDN_TCL = $(XPIC_ROOT)/flow/xpic_top/pdn.tcl
+export POST_PDN_TCL = $(XPIC_ROOT)/flow/xpic_top/taps.tcl
+
+# placement
+# The spine's chains take scan_in[19:16] and scan_out[19:16]; the lower bits belong to the partitions.
+export PLACE_DENSITY = 0.55
+export POST_GLOBAL_PLACE_TCL = $(XPIC_ROOT)/flow/scripts/scan_stitch.tcl
+export SCAN_CHAINS = 4
+export SCAN_CHAIN_OFFSET = 16
+
+# clock tree
+export CTS_CLUSTER_SIZE = 8
+export CTS_BUF_DISTANCE = 100
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(XPIC_ROOT)/flow/scripts/post_cts.tcl
+export HOLD_SLACK_MARGIN = 0.05
+
+# routing
+# signals up to TopMetal1, TopMetal2 for the grid alone
+export MIN_ROUTING_LAYER = Metal2
+export MAX_ROUTING_LAYER = TopMetal1

@@ -1,0 +1,187 @@
+import re
+import sys
+
+import odb
+
+# partition targets
+UTILIZATION = 0.52
+# placement leaves room for the clock tree, repairs, hold cells and spares, which add up to a quarter
+UTILIZATION_GROWTH = 1.25
+PIN_SIDE_KEEPOUT = 10.0
+OTHER_KEEPOUT = 4.0
+SCAN_CHAINS = {"xpic_part": 4, "xpic_top": 4}
+TOP_LAYER = {"xpic_part": "Metal5", "xpic_top": "TopMetal1"}
+TOP_SIDES = {"in_": "west", "out_": "east", "axi_": "south", "wsp_": "south", "scan_": "south",
+             "test_mode": "south", "rst_n": "south", "ctrl_rst_n": "south", "ctrl_phase": "south"}
+
+failures = []
+
+
+def check(condition, message):
+    print(("ok    " if condition else "FAIL  ") + message)
+    if not condition:
+        failures.append(message)
+
+
+def settings(path):
+    values = {}
+    for line in open(path):
+        match = re.match(r"\s*export\s+(\w+)\s*[:?]?=\s*(.*)", line)
+        if match:
+            values[match.group(1)] = match.group(2).strip()
+    return values
+
+
+def um(block, value):
+    return value / block.getDbUnitsPerMicron()
+
+
+def box(block, rect):
+    return [um(block, value) for value in (rect.xMin(), rect.yMin(), rect.xMax(), rect.yMax())]
+
+
+def overlaps(a, b):
+    return a[0] < b[2] and b[0] < a[2] and a[1] < b[3] and b[1] < a[3]
+
+
+def side(block, bterm):
+    die = box(block, block.getDieArea())
+    pin = box(block, bterm.getBBox())
+    distances = {"west": pin[0] - die[0], "east": die[2] - pin[2], "south": pin[1] - die[1], "north": die[3] - pin[3]}
+    return min(distances, key=distances.get)
+
+
+def layer_number(tech, name):
+    return tech.findLayer(name).getRoutingLevel()
+
+
+def check_macros(block):
+    core = box(block, block.getCoreArea())
+    macros = {inst.getName().split(".")[0]: inst for inst in block.getInsts() if inst.getMaster().isBlock()}
+    cells = [inst for inst in block.getInsts() if not inst.getMaster().isBlock()]
+    # name: orientation, row edge, neighbour on the outer side
+    expected = {"u_hest0": ("MX", "south", None), "u_hest1": ("MX", "south", "u_hest0"),
+                "u_wt0": ("R0", "north", None), "u_wt1": ("R0", "north", "u_wt0"),
+                "u_rxbuf": ("MX", "west", None)}
+    for name, (orientation, edge, neighbour) in expected.items():
+        inst = macros.get(name)
+        check(inst is not None, f"{name} is in the design")
+        if inst is None:
+            continue
+        area = box(block, inst.getBBox())
+        check(inst.getOrient() == orientation and inst.isFixed(), f"{name} fixed in {orientation}, pins towards the logic")
+        outer = core[0] if neighbour is None else box(block, macros[neighbour].getBBox())[2]
+        check(abs(area[0] - outer) < 0.01, f"{name} flush with the outer side of its row")
+        on_edge = {"south": abs(area[1] - core[1]) < 0.01, "north": abs(area[3] - core[3]) < 0.01,
+                   "west": abs((area[1] + area[3]) - (core[1] + core[3])) < 2.0}
+        check(on_edge[edge], f"{name} on the {edge} row")
+        below = PIN_SIDE_KEEPOUT if orientation == "R0" else OTHER_KEEPOUT
+        above = PIN_SIDE_KEEPOUT if orientation == "MX" else OTHER_KEEPOUT
+        halo = [max(area[0] - OTHER_KEEPOUT, core[0]), max(area[1] - below, core[1]),
+                min(area[2] + OTHER_KEEPOUT, core[2]), min(area[3] + above, core[3])]
+        intruders = [cell.getName() for cell in cells if cell.isPlaced() and overlaps(box(block, cell.getBBox()), halo)]
+        check(not intruders, f"{name} keep-out clear of cells ({len(intruders)} inside)")
+    return sum(inst.getMaster().getWidth() * inst.getMaster().getHeight() for inst in macros.values())
+
+
+def check_utilization(block, macro_area):
+    core = block.getCoreArea()
+    cell_area = sum(inst.getMaster().getWidth() * inst.getMaster().getHeight() for inst in block.getInsts()
+                    if not inst.getMaster().isBlock() and not inst.getMaster().isFiller()
+                    and "decap" not in inst.getMaster().getName())
+    utilization = cell_area / (core.dx() * core.dy() - macro_area)
+    check(UTILIZATION / UTILIZATION_GROWTH <= utilization <= UTILIZATION + 0.005,
+          f"utilization {100 * utilization:.1f}% of the core less SRAMs, target {100 * UTILIZATION:.0f}%")
+
+
+def check_pins(block, design):
+    die = box(block, block.getDieArea())
+    for bterm in block.getBTerms():
+        name = bterm.getName()
+        if design == "xpic_part":
+            expected = "east"
+        else:
+            expected = next((edge for prefix, edge in TOP_SIDES.items() if name.startswith(prefix)), "south")
+        if name == "clk" and design == "xpic_top":
+            pin = box(block, bterm.getBBox())
+            check(pin[0] - die[0] < 60 and pin[1] - die[1] < 60, "clk at the southwest corner")
+            continue
+        if bterm.getSigType() in ("POWER", "GROUND"):
+            continue
+        check(bterm.getBBox().dx() > 0 and side(block, bterm) == expected, f"pin {name} on the {expected} edge")
+    if design == "xpic_part":
+        clk = box(block, block.findBTerm("clk").getBBox())
+        middle = (die[1] + die[3]) / 2
+        check(abs((clk[1] + clk[3]) / 2 - middle) < 5.0, "clk at the middle of the spine edge")
+
+
+def check_layers(block, design, values):
+    tech = block.getDataBase().getTech()
+    top = TOP_LAYER[design]
+    check(values.get("MAX_ROUTING_LAYER") == top, f"MAX_ROUTING_LAYER is {top}")
+    limit = layer_number(tech, top)
+    for bterm in block.getBTerms():
+        for bpin in bterm.getBPins():
+            for shape in bpin.getBoxes():
+                layer = shape.getTechLayer()
+                if bterm.getSigType() not in ("POWER", "GROUND") and layer.getRoutingLevel() > limit:
+                    check(False, f"pin {bterm.getName()} on {layer.getName()}, above {top}")
+    for net in block.getNets():
+        if net.isSpecial() or net.getWire() is None:
+            continue
+        decoder = odb.dbWireDecoder()
+        decoder.begin(net.getWire())
+        operation = decoder.next()
+        while operation != odb.dbWireDecoder.END_DECODE:
+            if operation in (odb.dbWireDecoder.PATH, odb.dbWireDecoder.JUNCTION, odb.dbWireDecoder.SHORT):
+                if decoder.getLayer().getRoutingLevel() > limit:
+                    check(False, f"net {net.getName()} routed on {decoder.getLayer().getName()}, above {top}")
+                    break
+            operation = decoder.next()
+
+
+def check_scan(block, design):
+    chains = 0
+    stitched = set()
+    for index in range(SCAN_CHAINS[design]):
+        net = block.findBTerm(f"scan_in[{index}]").getNet()
+        length = 0
+        while True:
+            hops = [iterm for iterm in net.getITerms() if iterm.getMTerm().getName() == "SCD"]
+            if len(hops) != 1:
+                break
+            flop = hops[0].getInst()
+            if flop.getName() in stitched:
+                break
+            stitched.add(flop.getName())
+            length += 1
+            net = flop.findITerm("Q").getNet()
+        ends = [bterm.getName() for bterm in net.getBTerms()]
+        ends += [bterm.getName() for iterm in net.getITerms() if iterm.getMTerm().getName() == "A"
+                 for bterm in iterm.getInst().findITerm("X").getNet().getBTerms()]
+        if length and f"scan_out[{index}]" in ends:
+            chains += 1
+        print(f"      chain {index}: {length} flops")
+    flops = [inst for inst in block.getInsts() if inst.findITerm("SCD") is not None]
+    check(chains == SCAN_CHAINS[design], f"{chains} scan chains from scan_in to scan_out, target {SCAN_CHAINS[design]}")
+    check(len(stitched) == len(flops) and flops, f"{len(stitched)} of {len(flops)} scan flops on a chain")
+
+
+def main(odb_path, config_path):
+    db = odb.dbDatabase.create()
+    odb.read_db(db, odb_path)
+    block = db.getChip().getBlock()
+    design = block.getName()
+    values = settings(config_path)
+    if design == "xpic_part":
+        macro_area = check_macros(block)
+        check_utilization(block, macro_area)
+    check_pins(block, design)
+    check_layers(block, design, values)
+    check_scan(block, design)
+    print(f"{design}: {'FAIL' if failures else 'PASS'} ({len(failures)} failed)")
+    sys.exit(1 if failures else 0)
+
+
+if __name__ == "__main__":
+    main(sys.argv[1], sys.argv[2])
