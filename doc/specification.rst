@@ -925,7 +925,7 @@ A case NAME consists of four files in ``tests/cases``. Every ``.hex`` file begin
      - input beats and commands in order, at most 65,536 lines
    * - ``NAME.out.hex``
      - 24 digits
-     - expected output lines in order, at most 262,144 lines
+     - expected output lines in order, at most 524,288 lines
    * - ``NAME.txt``
      - text
      - summary for people with the counts of beats, commands and lines by mode, the ``out_ready`` pattern and the refresh limit

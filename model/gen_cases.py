@@ -120,7 +120,7 @@ class Case:
                 words.append(item)
         words.append(command(END, data=len(lines)))
 
-        limits = {"cfg": 64, "in": 65536, "out": 262144}
+        limits = {"cfg": 64, "in": 65536, "out": 524288}
         assert len(self.setup) + 1 <= limits["cfg"]
         assert len(words) <= limits["in"]
         assert len(lines) <= limits["out"]

@@ -4,7 +4,7 @@ module equalizer (
   input  logic             out_req,
   input  logic             out_done,
   input  logic             write_busy,
-  output logic             read_issue,
+  output logic             read_enable,
   output logic [8:0]       read_addr,
   output logic             wt_read,
   output logic [7:0]       wt_read_addr,
@@ -36,8 +36,8 @@ module equalizer (
 
   // read grants, a write in the same cycle defers the read
   assign read_want = out_req | (read_backlog != 2'd0);
-  assign read_issue = read_want & !write_busy;
-  assign read_backlog_next = read_backlog + 2'(out_req) - 2'(read_issue);
+  assign read_enable = read_want & !write_busy;
+  assign read_backlog_next = read_backlog + 2'(out_req) - 2'(read_enable);
   assign read_addr = {read_half, read_bin};
   assign done_fire = (out_done | done_wait) & (read_backlog_next == 2'd0);
 
@@ -55,7 +55,7 @@ module equalizer (
       if (done_fire) begin
         read_half <= !read_half;
         read_bin <= 8'd0;
-      end else if (read_issue) begin
+      end else if (read_enable) begin
         read_bin <= read_bin + 8'd1;
       end
     end
@@ -66,7 +66,7 @@ module equalizer (
     if (!rst_n) begin
       wt_read <= 1'b0;
     end else begin
-      wt_read <= read_issue;
+      wt_read <= read_enable;
     end
   end
 
@@ -79,7 +79,7 @@ module equalizer (
     if (!rst_n) begin
       tag_valid <= 3'd0;
     end else begin
-      tag_valid <= {tag_valid[1:0], read_issue};
+      tag_valid <= {tag_valid[1:0], read_enable};
     end
   end
 

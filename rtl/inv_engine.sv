@@ -1,5 +1,5 @@
 module inv_engine #(
-  parameter int INV_MULTS = 6
+  parameter int INV_MULTS = 4
 ) (
   input  logic        clk,
   input  logic        rst_n,
@@ -26,7 +26,7 @@ module inv_engine #(
   localparam int WIDE = (8 + II - 1) / II;
   localparam int GROUPS = 23;
   localparam int BINS = 256;
-  localparam int WIDE_WIDTH = 37;
+  localparam int WIDE_WIDTH = 43;
   localparam int NARROW_WIDTH = 31;
 
   localparam int G_E2 = 0;
@@ -132,10 +132,6 @@ module inv_engine #(
     return 1'b1;
   endfunction
 
-  if (!placed()) begin : g_unsupported
-    $error("inv_engine: the groups do not fit the lanes for INV_MULTS %0d", INV_MULTS);
-  end
-
   function automatic int phase_of(int offset);
     return ((offset % II) + II) % II;
   endfunction
@@ -175,9 +171,8 @@ module inv_engine #(
   localparam int ISSUE_E1 = issue_at(G_E1, OFF_A1 + 1);
   localparam int DONE_E2 = ISSUE_E2 + 1;
   localparam int DONE_E1 = ISSUE_E1 + 2;
-  // e1 from its lane joins the aligned e2 when e1 finishes last
-  localparam bit E1_LAST = DONE_E1 > DONE_E2;
-  localparam int OFF_DEN = E1_LAST ? DONE_E1 : DONE_E2 + 1;
+  // the aligned e2 starts the e1 sum, so the lane delivers the denominator
+  localparam int OFF_DEN = DONE_E1;
   localparam int OFF_B2 = OFF_DEN + 1;
   localparam int OFF_B3 = OFF_B2 + 1;
   localparam int ISSUE_Y = issue_at(G_Y, OFF_B3 + 1);
@@ -191,6 +186,11 @@ module inv_engine #(
   localparam int DONE_UI = ISSUE_UI + 1;
   localparam int DONE_VV = ISSUE_VV + 1;
   localparam int OFF_E1 = max2(max2(DONE_UR, DONE_UI), DONE_VV) + 1;
+
+  // e2 must be aligned before the e1 sum starts from it
+  if (!placed() || ISSUE_E1 <= DONE_E2 || ISSUE_E1 > DONE_E2 + II) begin : g_unsupported
+    $error("inv_engine: the groups do not fit the lanes for INV_MULTS %0d", INV_MULTS);
+  end
 
   function automatic int group_issue(int group);
     case (group)
@@ -273,7 +273,7 @@ module inv_engine #(
     copies = 0;
     for (int w = 0; w < 8; w++) begin
       if (want_shift) begin
-        copies = max2(copies, copy_of(OFF_E1, group_done(G_W + w)));
+        copies = max2(copies, copy_of(OFF_E1, group_done(G_W + w) + 1));
       end else begin
         copies = max2(copies, copy_of(OFF_E1, group_issue(G_W + w) + 2));
       end
@@ -291,7 +291,8 @@ module inv_engine #(
   localparam int RECIP_COPIES = max2(max2(copy_of(OFF_D1, ISSUE_UR), copy_of(OFF_D1, ISSUE_UI)), copy_of(OFF_D1, ISSUE_VV));
   localparam int U_COPIES = weight_copies(1'b0);
   localparam int SHIFT_COPIES = weight_copies(1'b1);
-  localparam int VALID_COPIES = copy_of(-1, OFF_LAST);
+  localparam int OFF_PUSH = OFF_LAST + 1;
+  localparam int VALID_COPIES = copy_of(-1, OFF_LAST + 1);
 
   // queue depths per lane count, derived for full-rate blocking
   function automatic int queue_depth(int lanes);
@@ -414,7 +415,7 @@ module inv_engine #(
   assign load_due = phase == 4'(II - 1);
   assign need_bin = !issued[8];
   // the next bin's first weight would land in a full result queue
-  assign result_blocked = phase == 4'(phase_of(OFF_FIRST)) && result_count == 5'(QUEUE) && !write_now;
+  assign result_blocked = phase == 4'(phase_of(OFF_FIRST + 1)) && result_count == 5'(QUEUE) && !write_now;
   // the datapath has no stall logic, so a stall stops its clock and the
   // schedule resumes unchanged
   assign run = pass_active && !result_blocked && !(load_due && need_bin && prefetch_count == 5'd0);
@@ -578,6 +579,14 @@ module inv_engine #(
   logic signed [17:0] slot_b [LANES][II];
   logic slot_negate [LANES][II];
   logic slot_first [LANES][II];
+  logic slot_base [LANES][II];
+
+  // copy read at a cycle, limited to the chain for slots of other groups
+  function automatic int held(int offset, int reader, int copies);
+    int copy;
+    copy = (reader > offset) ? copy_of(offset, reader) : 0;
+    return (copy > copies) ? copies : copy;
+  endfunction
 
   function automatic int slot_group(int lane, int cycle);
     for (int g = 0; g < GROUPS; g++) begin
@@ -597,13 +606,18 @@ module inv_engine #(
       localparam int WEIGHT = W / 2;
       localparam bit IMAG = W % 2 == 1;
       localparam bit MINUS = WEIGHT == 1 || WEIGHT == 2;
-      localparam int H = copy_of(-1, AT);
-      localparam int DN = copy_of(OFF_A1, AT);
-      localparam int RC = copy_of(OFF_D1, AT);
-      localparam int UC = copy_of(OFF_E1, AT);
+      localparam int H = held(-1, AT, 7);
+      localparam int DN = held(OFF_A1, AT, DN_COPIES);
+      localparam int QC = held(OFF_A1, AT, QN_COPIES);
+      localparam int MC = held(OFF_B2, AT, M_COPIES);
+      localparam int XC = held(OFF_B3, AT, X0_COPIES);
+      localparam int EC = held(OFF_C1, AT, ERROR_COPIES);
+      localparam int RC = held(OFF_D1, AT, RECIP_COPIES);
+      localparam int UC = held(OFF_E1, AT, U_COPIES);
       localparam int SQUARE = 2 * (GROUP - G_P) + TERM;
 
       assign slot_first[lane][cycle] = GROUP >= 0 && TERM == 0;
+      assign slot_base[lane][cycle] = GROUP == G_E1 && TERM == 0;
 
       always_comb begin
         slot_a[lane][cycle] = '0;
@@ -634,13 +648,13 @@ module inv_engine #(
           slot_b[lane][cycle] = (TERM == 0) ? dn_copy[DN][35:18] : dn_copy[DN][17:0];
         end else if (GROUP == G_E2) begin
           slot_a[lane][cycle] = {2'b00, noise};
-          slot_b[lane][cycle] = {1'b0, qn_copy[copy_of(OFF_A1, AT)]};
+          slot_b[lane][cycle] = {1'b0, qn_copy[QC]};
         end else if (GROUP == G_Y) begin
-          slot_a[lane][cycle] = {1'b0, m_copy[copy_of(OFF_B2, AT)]};
-          slot_b[lane][cycle] = {1'b0, x0_copy[copy_of(OFF_B3, AT)]};
+          slot_a[lane][cycle] = {1'b0, m_copy[MC]};
+          slot_b[lane][cycle] = {1'b0, x0_copy[XC]};
         end else if (GROUP == G_CORR) begin
-          slot_a[lane][cycle] = {1'b0, x0_copy[copy_of(OFF_B3, AT)]};
-          slot_b[lane][cycle] = error_copy[copy_of(OFF_C1, AT)];
+          slot_a[lane][cycle] = {1'b0, x0_copy[XC]};
+          slot_b[lane][cycle] = error_copy[EC];
         end else if (GROUP == G_UR) begin
           slot_a[lane][cycle] = dn_copy[DN][35:18];
           slot_b[lane][cycle] = {1'b0, recip_copy[RC]};
@@ -675,7 +689,8 @@ module inv_engine #(
 
   // lanes: operand select, booth tree and carry-save accumulator in one
   // cycle; the sum is resolved where a stage reads it
-  logic signed [36:0] lane_value [LANES];
+  logic signed [42:0] lane_value [LANES];
+  logic [42:0] e2_aligned;
 
   for (genvar lane = 0; lane < LANES; lane++) begin : g_lane
     localparam int WIDTH = (lane < WIDE) ? WIDE_WIDTH : NARROW_WIDTH;
@@ -685,6 +700,7 @@ module inv_engine #(
     logic signed [17:0] select_b;
     logic select_negate;
     logic select_first;
+    logic select_base;
     logic [WIDTH-1:0] acc_sum;
     logic [WIDTH-1:0] acc_carry;
     logic [WIDTH-1:0] next_sum;
@@ -696,12 +712,14 @@ module inv_engine #(
       select_b = '0;
       select_negate = 1'b0;
       select_first = 1'b0;
+      select_base = 1'b0;
       for (int cycle = 0; cycle < II; cycle++) begin
         if (phase == 4'(cycle)) begin
           select_a = slot_a[lane][cycle];
           select_b = slot_b[lane][cycle];
           select_negate = slot_negate[lane][cycle];
           select_first = slot_first[lane][cycle];
+          select_base = slot_base[lane][cycle];
         end
       end
     end
@@ -713,7 +731,7 @@ module inv_engine #(
       .multiplicand(select_a),
       .multiplier(select_b[MULTIPLIER_WIDTH-1:0]),
       .negate(select_negate),
-      .acc_sum(select_first ? '0 : acc_sum),
+      .acc_sum(select_first ? (select_base ? WIDTH'(e2_aligned) : '0) : acc_sum),
       .acc_carry(select_first ? '0 : acc_carry),
       .sum(next_sum),
       .carry(next_carry)
@@ -725,7 +743,7 @@ module inv_engine #(
     end
 
     assign resolved = acc_sum + acc_carry;
-    assign lane_value[lane] = 37'(signed'(resolved));
+    assign lane_value[lane] = 43'(signed'(resolved));
   end
 
   // round A sums, collected as their groups finish
@@ -819,21 +837,11 @@ module inv_engine #(
   end
 
   // round B post: denominator, leading one, mantissa and seed
-  logic [35:0] e1;
-  logic [42:0] e2_aligned;
   logic [42:0] denominator;
   logic [16:0] seed_rom [128];
 
   for (genvar i = 0; i < 128; i++) begin : g_seed
     assign seed_rom[i] = 17'((64'd1 << 33) / (64'd65536 + 64'd512 * 64'(i) + 64'd256));
-  end
-
-  if (E1_LAST) begin : g_e1_direct
-    assign e1 = lane_value[group_lane(G_E1)][35:0];
-  end else begin : g_e1_held
-    always_ff @(posedge phase_clk[phase_of(DONE_E1)]) begin
-      e1 <= lane_value[group_lane(G_E1)][35:0];
-    end
   end
 
   always_ff @(posedge phase_clk[phase_of(DONE_E2)]) begin
@@ -851,7 +859,7 @@ module inv_engine #(
   end
 
   always_ff @(posedge phase_clk[phase_of(OFF_DEN)]) begin
-    denominator <= 43'(e1) + e2_aligned;
+    denominator <= lane_value[group_lane(G_E1)];
   end
 
   always_ff @(posedge phase_clk[phase_of(OFF_B2)]) begin
@@ -927,7 +935,8 @@ module inv_engine #(
     end
   end
 
-  // round F: round half up and saturate each weight as its group finishes
+  // round F: each weight sum is resolved in its group's last cycle, then
+  // rounded half up and saturated in the next one
   logic [11:0] lane_round [LANES];
 
   // per phase, the copy of the shift that a weight finishing on the lane uses
@@ -938,35 +947,57 @@ module inv_engine #(
     end
     for (int w = 0; w < 8; w++) begin
       if (LANE_OF[G_W + w] == lane) begin
-        table_value[phase_of(DONE_OF[G_W + w])] = copy_of(OFF_E1, DONE_OF[G_W + w]);
+        table_value[phase_of(DONE_OF[G_W + w] + 1)] = copy_of(OFF_E1, DONE_OF[G_W + w] + 1);
       end
     end
     return table_value;
   endfunction
 
+  function automatic bit rounds(int lane);
+    for (int w = 0; w < 8; w++) begin
+      if (LANE_OF[G_W + w] == lane) begin
+        return 1'b1;
+      end
+    end
+    return 1'b0;
+  endfunction
+
   for (genvar lane = 0; lane < LANES; lane++) begin : g_round
-    logic [5:0] lane_shift;
-    logic signed [43:0] halved;
-    logic signed [43:0] rounded;
+    if (rounds(lane)) begin : g_rounding
+      localparam phase_table_t SHIFT_AT = shift_table(lane);
+      logic signed [30:0] weight_sum;
+      logic [5:0] lane_shift;
+      logic signed [43:0] halved;
+      logic fits;
+      logic signed [14:0] rounded;
 
-    localparam phase_table_t SHIFT_AT = shift_table(lane);
+      always_ff @(posedge core_clk) begin
+        weight_sum <= lane_value[lane][30:0];
+      end
 
-    always_comb begin
-      lane_shift = shift_copy[0];
-      for (int p = 0; p < II; p++) begin
-        if (SHIFT_AT[p] >= 0 && phase == 4'(p)) begin
-          lane_shift = shift_copy[SHIFT_AT[p]];
+      always_comb begin
+        lane_shift = shift_copy[0];
+        for (int p = 0; p < II; p++) begin
+          if (SHIFT_AT[p] >= 0 && phase == 4'(p)) begin
+            lane_shift = shift_copy[SHIFT_AT[p]];
+          end
+        end
+        halved = (44'(weight_sum) <<< 13) >>> lane_shift;
+        // only a value within 14 bits can round to a 12-bit one
+        fits = &halved[43:13] || !(|halved[43:13]);
+        rounded = (15'(signed'(halved[13:0])) + 15'sd1) >>> 1;
+        if (!fits) begin
+          lane_round[lane] = halved[43] ? 12'h800 : 12'h7ff;
+        end else if (rounded > 15'sd2047) begin
+          lane_round[lane] = 12'h7ff;
+        end else if (rounded < -15'sd2048) begin
+          lane_round[lane] = 12'h800;
+        end else begin
+          lane_round[lane] = rounded[11:0];
         end
       end
-      halved = (44'($signed(lane_value[lane][30:0])) <<< 13) >>> lane_shift;
-      rounded = (halved + 44'sd1) >>> 1;
-      if (rounded > 44'sd2047) begin
-        lane_round[lane] = 12'h7ff;
-      end else if (rounded < -44'sd2048) begin
-        lane_round[lane] = 12'h800;
-      end else begin
-        lane_round[lane] = rounded[11:0];
-      end
+    end else begin : g_no_rounding
+      assign lane_round[lane] = '0;
     end
   end
 
@@ -978,19 +1009,23 @@ module inv_engine #(
   logic [8:0] written;
 
   for (genvar w = 0; w < 8; w++) begin : g_weight
-    localparam int DONE_PHASE = phase_of(group_done(G_W + w));
+    localparam int DONE_PHASE = phase_of(group_done(G_W + w) + 1);
     localparam int LANE = group_lane(G_W + w);
 
     for (genvar e = 0; e < QUEUE; e++) begin : g_entry
+      logic [11:0] value;
+
       always_ff @(posedge phase_clk[DONE_PHASE]) begin
         if (QUEUE == 1 || result_write == RESULT_INDEX'(e)) begin
-          result_entry[e][12*w +: 12] <= lane_round[LANE];
+          value <= lane_round[LANE];
         end
       end
+
+      assign result_entry[e][12*w +: 12] = value;
     end
   end
 
-  assign result_push = run && phase == 4'(phase_of(OFF_LAST)) && valid[copy_of(-1, OFF_LAST)];
+  assign result_push = run && phase == 4'(phase_of(OFF_PUSH)) && valid[copy_of(-1, OFF_PUSH)];
   assign wt_req = result_count != 5'd0;
   assign write_now = wt_req && wt_gnt;
   assign wt_addr = written[7:0];

@@ -46,9 +46,13 @@ module inv_queue #(
       .gclk(entry_clk)
     );
 
+    logic [WIDTH-1:0] stored;
+
     always_ff @(posedge entry_clk) begin
-      entry[i] <= push_data;
+      stored <= push_data;
     end
+
+    assign entry[i] = stored;
   end
 
   assign head = entry[read_index];

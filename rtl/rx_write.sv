@@ -9,7 +9,7 @@ module rx_write (
   input  logic [4:0]  cfg_pilot_offset,
   input  logic [2:0]  cfg_smooth_shift,
   input  logic [3:0]  cfg_out_shift,
-  input  logic        read_issue,
+  input  logic        read_enable,
   input  logic [8:0]  read_addr,
   output logic        rxbuf_men,
   output logic        rxbuf_wen,
@@ -65,9 +65,9 @@ module rx_write (
       rxbuf_wen <= 1'b0;
       rxbuf_ren <= 1'b0;
     end else begin
-      rxbuf_men <= in_valid | read_issue;
+      rxbuf_men <= in_valid | read_enable;
       rxbuf_wen <= in_valid;
-      rxbuf_ren <= read_issue & !in_valid;
+      rxbuf_ren <= read_enable & !in_valid;
     end
   end
 

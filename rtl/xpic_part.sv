@@ -124,7 +124,7 @@ module xpic_part (
   end
 
   // receive buffer writes
-  logic            read_issue;
+  logic            read_enable;
   logic [8:0]      read_addr;
   logic            rxbuf_men;
   logic            rxbuf_wen;
@@ -147,7 +147,7 @@ module xpic_part (
     .cfg_pilot_offset(cfg_pilot_offset_port),
     .cfg_smooth_shift(cfg_smooth_shift_port),
     .cfg_out_shift(cfg_out_shift_port),
-    .read_issue(read_issue),
+    .read_enable(read_enable),
     .read_addr(read_addr),
     .rxbuf_men(rxbuf_men),
     .rxbuf_wen(rxbuf_wen),
@@ -299,7 +299,7 @@ module xpic_part (
     .out_req(out_req_port),
     .out_done(out_done_port),
     .write_busy(in_valid_port),
-    .read_issue(read_issue),
+    .read_enable(read_enable),
     .read_addr(read_addr),
     .wt_read(wt_read),
     .wt_read_addr(wt_read_addr),

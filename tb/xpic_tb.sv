@@ -1,11 +1,11 @@
 module xpic_tb;
 
-  localparam int CORE_RESET_CYCLES = 2;
+  localparam int CORE_RESET_CYCLES = 3;
   localparam int CTRL_RESET_CYCLES = 2;
   localparam int TEST_RESET_CYCLES = 1;
   localparam int WSP_STEP_CYCLES = 4;
   localparam int BIST_BITS = 61;
-  localparam int REFRESH_LIMIT = 3072;
+  localparam int REFRESH_LIMIT = 4096;
   localparam int WATCHDOG_IDLE = 60000;
   localparam logic [31:0] ID_VALUE = 32'h5850_4943;
   localparam logic [31:0] IDCODE_VALUE = 32'h1D5A_0C01;
@@ -44,7 +44,7 @@ module xpic_tb;
 
   localparam int CASE_CFG_LINES = 64;
   localparam int CASE_IN_LINES = 65536;
-  localparam int CASE_OUT_LINES = 262144;
+  localparam int CASE_OUT_LINES = 524288;
   localparam logic [47:0] CFG_END = 48'hFFFF_FFFF_FFFF;
   localparam logic [47:0] CFG_MISSING = 48'hEEEE_EEEE_EEEE;
   localparam logic [79:0] IN_MISSING = {3'b011, 77'd0};

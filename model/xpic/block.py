@@ -113,7 +113,7 @@ class Line:
 
 
 class Block:
-    def __init__(self, inv_mults=6):
+    def __init__(self, inv_mults=4):
         self.refresh_cycles = REFRESH_SYMBOLS[inv_mults] * BINS
         self.registers = dict(RESET_VALUES)
         self.status = 0
