@@ -64,6 +64,14 @@ module axi_csr (
   assign axi_bresp = 2'b00;
   assign axi_rresp = 2'b00;
 
+  // ctrl_reset_n is the first stage of the control reset, the registers take
+  // the second
+  logic reset_n;
+
+  always_ff @(posedge clk) begin
+    reset_n <= ctrl_reset_n;
+  end
+
   // error pulses between control edges
   logic [3:0] error_in;
   logic [3:0] error_pending;
@@ -74,7 +82,7 @@ module axi_csr (
   // An error pulse in a clk cycle that ends without a clk_ctrl edge is held
   // for one more cycle, which always ends with one.
   always_ff @(posedge clk) begin
-    if (!ctrl_reset_n) begin
+    if (!reset_n) begin
       error_pending <= 4'b0000;
     end else if (ctrl_enable) begin
       error_pending <= 4'b0000;
@@ -96,14 +104,14 @@ module axi_csr (
   logic [15:0] write_data;
   logic [1:0]  write_strobe;
 
-  logic        aw_ready;
-  logic        w_ready;
-  logic        b_valid;
   logic        write_commit;
 
-  assign aw_handshake = axi_awvalid & axi_awready;
-  assign w_handshake = axi_wvalid & axi_wready;
-  assign write_commit = write_address_valid & write_data_valid & !b_valid;
+  // The clk_ctrl edge at which the first stage is low and the second is not
+  // yet low takes no handshake and applies nothing, so every register holds
+  // there while the handshake outputs drop.
+  assign aw_handshake = axi_awvalid & axi_awready & ctrl_reset_n;
+  assign w_handshake = axi_wvalid & axi_wready & ctrl_reset_n;
+  assign write_commit = write_address_valid & write_data_valid & !axi_bvalid & ctrl_reset_n;
 
   always_ff @(posedge clk_ctrl) begin
     if (aw_handshake) begin
@@ -115,25 +123,26 @@ module axi_csr (
     end
   end
 
-  // The handshake outputs are masked by the reset itself, so no transfer is
-  // accepted at the clk_ctrl edge that ends the first cycle of a reset.
-  assign axi_awready = aw_ready & ctrl_reset_n;
-  assign axi_wready = w_ready & ctrl_reset_n;
-  assign axi_bvalid = b_valid & ctrl_reset_n;
-
   always_ff @(posedge clk_ctrl) begin
-    if (!ctrl_reset_n) begin
+    if (!reset_n) begin
       write_address_valid <= 1'b0;
       write_data_valid <= 1'b0;
-      aw_ready <= 1'b0;
-      w_ready <= 1'b0;
-      b_valid <= 1'b0;
     end else begin
       write_address_valid <= aw_handshake | (write_address_valid & !write_commit);
       write_data_valid <= w_handshake | (write_data_valid & !write_commit);
-      aw_ready <= !(aw_handshake | (write_address_valid & !write_commit));
-      w_ready <= !(w_handshake | (write_data_valid & !write_commit));
-      b_valid <= write_commit | (b_valid & !axi_bready);
+    end
+  end
+
+  // handshake outputs, low from the first stage on
+  always_ff @(posedge clk_ctrl) begin
+    if (!ctrl_reset_n || !reset_n) begin
+      axi_awready <= 1'b0;
+      axi_wready <= 1'b0;
+      axi_bvalid <= 1'b0;
+    end else begin
+      axi_awready <= !(aw_handshake | (write_address_valid & !write_commit));
+      axi_wready <= !(w_handshake | (write_data_valid & !write_commit));
+      axi_bvalid <= write_commit | (axi_bvalid & !axi_bready);
     end
   end
 
@@ -144,7 +153,7 @@ module axi_csr (
 
   // configuration registers
   always_ff @(posedge clk_ctrl) begin
-    if (!ctrl_reset_n) begin
+    if (!reset_n) begin
       cfg_pilot_period <= 2'd0;
       cfg_pilot_offset <= 5'd2;
       cfg_smooth_shift <= 3'd2;
@@ -201,7 +210,7 @@ module axi_csr (
   assign status_clear = (write_address == ADDR_STATUS && write_byte[0]) ? write_data[3:0] : 4'b0000;
 
   always_ff @(posedge clk_ctrl) begin
-    if (!ctrl_reset_n) begin
+    if (!reset_n) begin
       status <= 4'b0000;
     end else begin
       status <= (status & ~status_clear) | error_set;
@@ -212,13 +221,11 @@ module axi_csr (
   logic        ar_handshake;
   logic        read_address_valid;
   logic [9:0]  read_address;
-  logic        ar_ready;
-  logic        r_valid;
   logic        read_commit;
   logic [31:0] read_value;
 
-  assign ar_handshake = axi_arvalid & axi_arready;
-  assign read_commit = read_address_valid & !r_valid;
+  assign ar_handshake = axi_arvalid & axi_arready & ctrl_reset_n;
+  assign read_commit = read_address_valid & !axi_rvalid & ctrl_reset_n;
 
   always_ff @(posedge clk_ctrl) begin
     if (ar_handshake) begin
@@ -242,22 +249,25 @@ module axi_csr (
     endcase
   end
 
-  assign axi_arready = ar_ready & ctrl_reset_n;
-  assign axi_rvalid = r_valid & ctrl_reset_n;
-
   always_ff @(posedge clk_ctrl) begin
-    if (!ctrl_reset_n) begin
+    if (!reset_n) begin
       read_address_valid <= 1'b0;
-      ar_ready <= 1'b0;
-      r_valid <= 1'b0;
       axi_rdata <= 32'd0;
     end else begin
       read_address_valid <= ar_handshake | (read_address_valid & !read_commit);
-      ar_ready <= !(ar_handshake | (read_address_valid & !read_commit));
-      r_valid <= read_commit | (r_valid & !axi_rready);
       if (read_commit) begin
         axi_rdata <= read_value;
       end
+    end
+  end
+
+  always_ff @(posedge clk_ctrl) begin
+    if (!ctrl_reset_n || !reset_n) begin
+      axi_arready <= 1'b0;
+      axi_rvalid <= 1'b0;
+    end else begin
+      axi_arready <= !(ar_handshake | (read_address_valid & !read_commit));
+      axi_rvalid <= read_commit | (axi_rvalid & !axi_rready);
     end
   end
 

@@ -9,17 +9,31 @@ module ctrl_clock (
   output logic ctrl_phase
 );
 
-  reset_sync u_reset_sync (
-    .clk(clk),
-    .rst_n_in(ctrl_rst_n),
-    .test_mode(test_mode),
-    .rst_n_out(ctrl_reset_n)
-  );
+  // control reset stages
+  logic reset_first_n;
+  logic reset_second_n;
 
-  // The enable is held high in reset, so the gate stays open and every
-  // control register sees the synchronous reset on each clk edge.
   always_ff @(posedge clk) begin
-    if (!ctrl_reset_n) begin
+    reset_first_n <= ctrl_rst_n;
+  end
+
+  // scan controls the reset directly in test mode
+  assign ctrl_reset_n = test_mode ? ctrl_rst_n : reset_first_n;
+
+  // same flop as the register reset in axi_csr
+  always_ff @(posedge clk) begin
+    reset_second_n <= ctrl_reset_n;
+  end
+
+  // The gate opens in the cycle after the port falls, so the first stage
+  // always meets a clk_ctrl edge before the second stage resets the
+  // registers. It stays open until the edge after the second stage releases.
+  logic hold_open;
+
+  assign hold_open = !ctrl_rst_n || !ctrl_reset_n || !reset_second_n;
+
+  always_ff @(posedge clk) begin
+    if (hold_open) begin
       ctrl_enable <= 1'b1;
     end else begin
       ctrl_enable <= !ctrl_enable;
@@ -28,7 +42,7 @@ module ctrl_clock (
 
   // copy of the enable for the output pin
   always_ff @(posedge clk) begin
-    if (!ctrl_reset_n) begin
+    if (hold_open) begin
       ctrl_phase <= 1'b1;
     end else begin
       ctrl_phase <= !ctrl_phase;

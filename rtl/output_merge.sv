@@ -216,7 +216,7 @@ module output_merge #(
 
   // output queue, a slot is taken at the grant and filled on return
   logic [63:0]              queue_data [QUEUE_DEPTH];
-  logic [10:0]              queue_tag [QUEUE_DEPTH];
+  logic [3:0]               queue_tag [QUEUE_DEPTH];
   logic [POINTER_WIDTH-1:0] grant_pointer;
   logic [POINTER_WIDTH-1:0] return_pointer;
   logic [POINTER_WIDTH-1:0] read_pointer;
@@ -245,7 +245,7 @@ module output_merge #(
   // tag written one cycle after its grant, from registers
   logic                     tag_write;
   logic [POINTER_WIDTH-1:0] tag_slot;
-  logic [10:0]              tag_value;
+  logic [3:0]               tag_value;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -257,7 +257,7 @@ module output_merge #(
 
   always_ff @(posedge clk) begin
     tag_slot <= grant_pointer;
-    tag_value <= {grant_pilot, grant_part, grant_local};
+    tag_value <= {grant_pilot, grant_part, grant_local == 8'd0};
   end
 
   // each slot has its own clock gates in place of load multiplexers
@@ -265,7 +265,7 @@ module output_merge #(
     logic        data_clock;
     logic        tag_clock;
     logic [63:0] data_entry;
-    logic [10:0] tag_entry;
+    logic [3:0]  tag_entry;
 
     clock_gate u_data_gate (
       .clk(clk),
@@ -309,8 +309,24 @@ module output_merge #(
   assign pin_pop = out_valid & out_ready;
   assign pin_load = pin_pop | !out_valid;
   assign spare_load = queue_read & out_valid & !out_ready;
+  // the slot keeps partition, pilot and first-bin flags, the index counts up within a part
+  logic [3:0]  read_tag;
+  logic [7:0]  read_local;
+  logic [7:0]  slot_local;
+  logic [10:0] slot_tag;
+
+  assign read_tag = queue_tag[read_pointer];
+  assign slot_local = read_tag[0] ? 8'd0 : read_local + 8'd1;
+  assign slot_tag = {read_tag[3:1], slot_local};
+
+  always_ff @(posedge clk) begin
+    if (queue_read) begin
+      read_local <= slot_local;
+    end
+  end
+
   assign next_data = spare_valid ? spare_data : queue_data[read_pointer];
-  assign next_tag = spare_valid ? spare_tag : queue_tag[read_pointer];
+  assign next_tag = spare_valid ? spare_tag : slot_tag;
 
   // out_valid falls with in_ready, one cycle ahead of the datapath reset
   always_ff @(posedge clk) begin
@@ -334,7 +350,7 @@ module output_merge #(
     end
     if (spare_load) begin
       spare_data <= queue_data[read_pointer];
-      spare_tag <= queue_tag[read_pointer];
+      spare_tag <= slot_tag;
     end
   end
 

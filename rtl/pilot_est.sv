@@ -54,24 +54,32 @@ module pilot_est (
 
   typedef struct packed {
     logic         pair;
-    logic [63:0]  sample_a;
     logic [63:0]  sample_b;
     logic         negate;
     logic [4:0]   index;
     logic [1:0]   partition;
-    logic [15:0]  cos;
-    logic [15:0]  sin;
+    logic         parity;
     logic [3:0]   close;
   } entry_t;
 
-  logic        in_valid;
-  logic        in_sos;
-  logic [9:0]  in_index;
-  logic [63:0] in_data;
+  typedef struct packed {
+    logic         pair;
+    logic         last;
+    logic [1:0]   phase;
+    logic         frame;
+    logic [4:0]   index;
+    logic [1:0]   partition;
+    logic         parity;
+    logic [3:0]   close;
+  } tag_t;
+
   logic [1:0]  period;
   logic [4:0]  offset;
-  logic [15:0] symbol_cos;
-  logic [15:0] symbol_sin;
+  logic [1:0]  pattern_period;
+  logic [4:0]  pattern_offset;
+  logic        symbol_parity;
+  logic [15:0] symbol_cos [2];
+  logic [15:0] symbol_sin [2];
 
   logic [7:0]  local_bin;
   logic [1:0]  partition;
@@ -85,99 +93,102 @@ module pilot_est (
   logic [3:0]  close_now;
 
   entry_t      queue [2];
+  logic [63:0] service_a;
   logic [1:0]  count;
-  logic [1:0]  step;
+  logic [1:0]  phase;
+  logic        frame;
   logic        retire;
   logic        push;
   logic        merge;
   entry_t      incoming;
 
   logic        issue_valid;
-  logic        issue_last;
+  tag_t        issue_tag;
   logic [31:0] issue_a;
   logic [31:0] issue_b;
   logic [17:0] issue_re;
   logic [17:0] issue_im;
 
   logic        element_valid;
-  logic        element_last;
-  logic        element_pair;
-  logic [1:0]  element_slot;
-  logic [4:0]  element_index;
-  logic [1:0]  element_partition;
-  logic [3:0]  element_close;
-  logic [17:0] element_re;
-  logic [17:0] element_im;
-  logic [15:0] estimate_re;
-  logic [15:0] estimate_im;
-  logic [15:0] element_cos;
-  logic [15:0] element_sin;
+  tag_t        element_tag;
+  logic signed [15:0] element_re;
+  logic signed [15:0] element_im;
+  logic signed [15:0] held_im;
+
+  logic signed [15:0] cos;
+  logic signed [15:0] sin;
+  logic signed [16:0] element_sum;
+  logic signed [16:0] cos_minus_sin;
+  logic signed [16:0] negative_sum;
 
   logic        operand_valid;
-  logic        operand_last;
-  logic        operand_pair;
-  logic [1:0]  operand_slot;
-  logic [4:0]  operand_index;
-  logic [1:0]  operand_partition;
-  logic [3:0]  operand_close;
-  logic signed [16:0] operand_sum;
-  logic signed [16:0] operand_difference;
-  logic signed [16:0] operand_negative_sum;
-  logic signed [15:0] operand_cos;
-  logic signed [15:0] operand_re;
-  logic signed [15:0] operand_im;
+  tag_t        operand_tag;
+  logic signed [15:0] first_sample;
+  logic signed [16:0] first_factor;
+  logic signed [15:0] second_sample;
+  logic signed [16:0] second_factor;
 
   logic        product_valid;
-  logic        product_last;
-  logic        product_pair;
-  logic [1:0]  product_slot;
-  logic [4:0]  product_index;
-  logic [1:0]  product_partition;
-  logic [3:0]  product_close;
-  logic signed [25:0] product_cos_low;
-  logic signed [24:0] product_cos_high;
-  logic signed [25:0] product_re_low;
-  logic signed [24:0] product_re_high;
-  logic signed [25:0] product_im_low;
-  logic signed [24:0] product_im_high;
+  tag_t        product_tag;
+  logic signed [25:0] first_low;
+  logic signed [24:0] first_high;
+  logic signed [25:0] second_low;
+  logic signed [24:0] second_high;
 
-  logic signed [33:0] common;
-  logic signed [33:0] derotated_re;
-  logic signed [33:0] derotated_im;
-  logic [15:0] result_re;
-  logic [15:0] result_im;
+  logic signed [24:0] common_high;
+  logic signed [25:0] common_low;
+  logic signed [33:0] result_first;
+  logic signed [33:0] result_second;
+  logic [15:0] saturated_first;
+  logic [15:0] saturated_second;
   logic [3:0]  close_delay;
 
-  // input register, pattern and prediction follow bin 0
+  function automatic logic [15:0] shift_sat(input logic signed [33:0] value);
+    logic signed [19:0] scaled;
+    scaled = 20'(value >>> 14);
+    if (scaled > 20'sd32767) begin
+      return 16'h7FFF;
+    end
+    if (scaled < -20'sd32768) begin
+      return 16'h8000;
+    end
+    return scaled[15:0];
+  endfunction
+
+  // pattern and prediction follow bin 0, the pattern already for bin 0 itself
+  always_ff @(posedge clk) begin
+    if (bin_valid && bin_sos) begin
+      period <= cfg_pilot_period;
+      offset <= cfg_pilot_offset;
+    end
+  end
+
+  assign pattern_period = bin_sos ? cfg_pilot_period : period;
+  assign pattern_offset = bin_sos ? cfg_pilot_offset : offset;
+
+  // Pairs of at most two symbols wait or run at once, because a third symbol
+  // start needs the loop update of the first, so two predictions are enough.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      in_valid <= 1'b0;
-      in_sos <= 1'b0;
-    end else begin
-      in_valid <= bin_valid;
-      in_sos <= bin_valid && bin_sos;
+      symbol_parity <= 1'b0;
+    end else if (bin_valid && bin_sos) begin
+      symbol_parity <= !symbol_parity;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (bin_valid) begin
-      in_index <= bin_index;
-      in_data <= bin_data;
-    end
     if (bin_valid && bin_sos) begin
-      period <= cfg_pilot_period;
-      offset <= cfg_pilot_offset;
-      symbol_cos <= theta_cos;
-      symbol_sin <= theta_sin;
+      symbol_cos[!symbol_parity] <= theta_cos;
+      symbol_sin[!symbol_parity] <= theta_sin;
     end
   end
 
   // pilot pair positions in the band
-  assign local_bin = in_index[7:0];
-  assign partition = in_index[9:8];
+  assign local_bin = bin_index[7:0];
+  assign partition = bin_index[9:8];
 
   always_comb begin
-    case (period)
+    case (pattern_period)
       2'd0: begin
         position = {2'd0, local_bin[2:0]};
         pair_index = local_bin[7:3];
@@ -193,20 +204,20 @@ module pilot_est (
     endcase
   end
 
-  assign is_a = in_valid && position == offset;
-  assign is_b = in_valid && held_a && position == offset + 5'd1;
+  assign is_a = bin_valid && position == pattern_offset;
+  assign is_b = bin_valid && held_a && position == pattern_offset + 5'd1;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       held_a <= 1'b0;
-    end else if (in_valid) begin
+    end else if (bin_valid) begin
       held_a <= is_a;
     end
   end
 
   always_ff @(posedge clk) begin
     if (is_a) begin
-      a_data <= in_data;
+      a_data <= bin_data;
     end
   end
 
@@ -214,18 +225,18 @@ module pilot_est (
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       open <= 4'd0;
-    end else if (in_valid && in_sos) begin
+    end else if (bin_valid && bin_sos) begin
       open <= 4'hF;
-    end else if (in_valid && local_bin == 8'hFF) begin
+    end else if (bin_valid && local_bin == 8'hFF) begin
       open[partition] <= 1'b0;
     end
   end
 
   always_comb begin
     close_now = 4'd0;
-    if (in_valid && in_sos) begin
+    if (bin_valid && bin_sos) begin
       close_now = open;
-    end else if (in_valid && local_bin == 8'hFF) begin
+    end else if (bin_valid && local_bin == 8'hFF) begin
       close_now[partition] = 1'b1;
     end
   end
@@ -233,41 +244,46 @@ module pilot_est (
   // two-entry queue, a close without a pair joins the last entry still waiting
   assign incoming = '{
     pair:      is_b,
-    sample_a:  a_data,
-    sample_b:  in_data,
+    sample_b:  bin_data,
     negate:    NEGATIVE[pair_index],
     index:     pair_index,
     partition: partition,
-    cos:       symbol_cos,
-    sin:       symbol_sin,
+    parity:    symbol_parity,
     close:     close_now
   };
 
-  assign retire = count != 2'd0 && (!queue[0].pair || step == 2'd3);
+  assign retire = count != 2'd0 && (!queue[0].pair || (frame && phase == 2'd2));
   assign merge = !is_b && close_now != 4'd0 && count != 2'd0 && !(retire && count == 2'd1);
   assign push = (is_b || close_now != 4'd0) && !merge;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       count <= 2'd0;
-      step <= 2'd0;
+      phase <= 2'd0;
+      frame <= 1'b0;
     end else begin
       count <= count + 2'(push) - 2'(retire);
       if (retire) begin
-        step <= 2'd0;
+        phase <= 2'd0;
+        frame <= 1'b0;
       end else if (count != 2'd0) begin
-        step <= step + 2'd1;
+        phase <= phase == 2'd2 ? 2'd0 : phase + 2'd1;
+        frame <= frame ^ (phase == 2'd2);
       end
     end
   end
 
+  // A waiting pair keeps its sample a in a_data, which the next pair's
+  // sample a can overwrite only after the waiting pair has entered service.
   always_ff @(posedge clk) begin
     if (retire) begin
       queue[0] <= queue[1];
+      service_a <= a_data;
     end
     if (push) begin
       if (count == 2'd0 || (count == 2'd1 && retire)) begin
         queue[0] <= incoming;
+        service_a <= a_data;
       end else begin
         queue[1] <= incoming;
       end
@@ -283,11 +299,21 @@ module pilot_est (
     end
   end
 
-  // one element per cycle in the order E00 E10 E01 E11
+  // Two multipliers derotate a pair in six cycles, two elements every three
+  // cycles: E00 and E10 in the first frame, E01 and E11 in the second.
   assign issue_valid = count != 2'd0;
-  assign issue_last = !queue[0].pair || step == 2'd3;
-  assign issue_a = queue[0].sample_a[32 * step[0] +: 32];
-  assign issue_b = queue[0].sample_b[32 * step[0] +: 32];
+  assign issue_tag = '{
+    pair:      queue[0].pair,
+    last:      !queue[0].pair || (frame && phase == 2'd2),
+    phase:     phase,
+    frame:     frame,
+    index:     queue[0].index,
+    partition: queue[0].partition,
+    parity:    queue[0].parity,
+    close:     retire ? queue[0].close : 4'd0
+  };
+  assign issue_a = service_a[32 * phase[0] +: 32];
+  assign issue_b = queue[0].sample_b[32 * phase[0] +: 32];
 
   // p * (a + b) and p * (a - b) as one addition of inverted operands
   always_comb begin
@@ -295,7 +321,7 @@ module pilot_est (
     logic invert_b;
     logic [1:0] carry;
     invert_a = queue[0].negate;
-    invert_b = queue[0].negate ^ step[1];
+    invert_b = queue[0].negate ^ frame;
     carry = 2'(invert_a) + 2'(invert_b);
     issue_re = 18'(signed'(issue_a[15:0] ^ {16{invert_a}})) + 18'(signed'(issue_b[15:0] ^ {16{invert_b}})) + 18'(carry);
     issue_im = 18'(signed'(issue_a[31:16] ^ {16{invert_a}})) + 18'(signed'(issue_b[31:16] ^ {16{invert_b}})) + 18'(carry);
@@ -311,22 +337,26 @@ module pilot_est (
 
   always_ff @(posedge clk) begin
     if (issue_valid) begin
-      element_last <= issue_last;
-      element_pair <= queue[0].pair;
-      element_slot <= step;
-      element_index <= queue[0].index;
-      element_partition <= queue[0].partition;
-      element_close <= issue_last ? queue[0].close : 4'd0;
-      element_re <= issue_re;
-      element_im <= issue_im;
-      element_cos <= queue[0].cos;
-      element_sin <= queue[0].sin;
+      element_tag <= issue_tag;
+    end
+    if (issue_valid && phase != 2'd2) begin
+      element_re <= half_sat(issue_re);
+      element_im <= half_sat(issue_im);
     end
   end
 
-  // derotation operands
-  assign estimate_re = half_sat(element_re);
-  assign estimate_im = half_sat(element_im);
+  // multiplier operands, cos (re + im), re (-sin - cos) and im (cos - sin)
+  assign cos = symbol_cos[element_tag.parity];
+  assign sin = symbol_sin[element_tag.parity];
+  assign element_sum = 17'(element_re) + 17'(element_im);
+  assign cos_minus_sin = 17'(cos) - 17'(sin);
+  assign negative_sum = -(17'(cos) + 17'(sin));
+
+  always_ff @(posedge clk) begin
+    if (element_valid && element_tag.phase == 2'd0) begin
+      held_im <= element_im;
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -338,22 +368,31 @@ module pilot_est (
 
   always_ff @(posedge clk) begin
     if (element_valid) begin
-      operand_last <= element_last;
-      operand_pair <= element_pair;
-      operand_slot <= element_slot;
-      operand_index <= element_index;
-      operand_partition <= element_partition;
-      operand_close <= element_close;
-      operand_sum <= 17'(signed'(estimate_re)) + 17'(signed'(estimate_im));
-      operand_difference <= 17'(signed'(element_cos)) - 17'(signed'(element_sin));
-      operand_negative_sum <= -(17'(signed'(element_cos)) + 17'(signed'(element_sin)));
-      operand_cos <= element_cos;
-      operand_re <= estimate_re;
-      operand_im <= estimate_im;
+      operand_tag <= element_tag;
+      case (element_tag.phase)
+        2'd0: begin
+          first_sample <= cos;
+          first_factor <= element_sum;
+          second_sample <= element_re;
+          second_factor <= negative_sum;
+        end
+        2'd1: begin
+          first_sample <= held_im;
+          first_factor <= cos_minus_sin;
+          second_sample <= cos;
+          second_factor <= element_sum;
+        end
+        default: begin
+          first_sample <= element_re;
+          first_factor <= negative_sum;
+          second_sample <= element_im;
+          second_factor <= cos_minus_sin;
+        end
+      endcase
     end
   end
 
-  // three products split at bit 8 of the 16-bit factor
+  // products split at bit 8 of the 16-bit sample
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       product_valid <= 1'b0;
@@ -364,41 +403,61 @@ module pilot_est (
 
   always_ff @(posedge clk) begin
     if (operand_valid) begin
-      product_last <= operand_last;
-      product_pair <= operand_pair;
-      product_slot <= operand_slot;
-      product_index <= operand_index;
-      product_partition <= operand_partition;
-      product_close <= operand_close;
-      product_cos_low <= operand_sum * $signed({1'b0, operand_cos[7:0]});
-      product_cos_high <= operand_sum * $signed(operand_cos[15:8]);
-      product_re_low <= operand_negative_sum * $signed({1'b0, operand_re[7:0]});
-      product_re_high <= operand_negative_sum * $signed(operand_re[15:8]);
-      product_im_low <= operand_difference * $signed({1'b0, operand_im[7:0]});
-      product_im_high <= operand_difference * $signed(operand_im[15:8]);
+      product_tag <= operand_tag;
+      first_low <= first_factor * $signed({1'b0, first_sample[7:0]});
+      first_high <= first_factor * $signed(first_sample[15:8]);
+      second_low <= second_factor * $signed({1'b0, second_sample[7:0]});
+      second_high <= second_factor * $signed(second_sample[15:8]);
     end
   end
 
-  // re*cos + im*sin and im*cos - re*sin from cos*(re + im), re*(-sin - cos), im*(cos - sin)
-  assign common = (34'(product_cos_high) <<< 8) + 34'(product_cos_low);
-  assign derotated_re = common - (34'(product_im_high) <<< 8) - 34'(product_im_low);
-  assign derotated_im = common + (34'(product_re_high) <<< 8) + 34'(product_re_low);
-
+  // element A: im from the first two products, re one cycle later from the
+  // held cos (re + im) product; element B: both in the third cycle
   always_comb begin
-    logic signed [19:0] scaled_re;
-    logic signed [19:0] scaled_im;
-    scaled_re = 20'(derotated_re >>> 14);
-    scaled_im = 20'(derotated_im >>> 14);
-    result_re = scaled_re > 20'sd32767 ? 16'h7FFF : scaled_re < -20'sd32768 ? 16'h8000 : scaled_re[15:0];
-    result_im = scaled_im > 20'sd32767 ? 16'h7FFF : scaled_im < -20'sd32768 ? 16'h8000 : scaled_im[15:0];
+    logic         start;
+    logic         subtract;
+    logic [33:0]  high_a;
+    logic [33:0]  low_a;
+    logic [33:0]  high_b;
+    logic [33:0]  low_b;
+    start = product_tag.phase == 2'd0;
+    subtract = product_tag.phase == 2'd1;
+    high_a = start ? 34'(first_high) <<< 8 : 34'(common_high) <<< 8;
+    low_a = start ? 34'(first_low) : 34'(common_low);
+    high_b = start ? 34'(second_high) <<< 8 : 34'(first_high) <<< 8;
+    low_b = start ? 34'(second_low) : 34'(first_low);
+    high_b = high_b ^ {34{subtract}};
+    low_b = low_b ^ {34{subtract}};
+    result_first = high_a + low_a + high_b + low_b + 34'({subtract, 1'b0});
+    result_second = (34'(common_high) <<< 8) + 34'(common_low) + ~(34'(second_high) <<< 8) + ~34'(second_low) + 34'd2;
+  end
+
+  assign saturated_first = shift_sat(result_first);
+  assign saturated_second = shift_sat(result_second);
+
+  always_ff @(posedge clk) begin
+    if (product_valid && product_tag.phase == 2'd0) begin
+      common_high <= first_high;
+      common_low <= first_low;
+    end else if (product_valid && product_tag.phase == 2'd1) begin
+      common_high <= second_high;
+      common_low <= second_low;
+    end
   end
 
   always_ff @(posedge clk) begin
-    if (product_valid && product_pair) begin
-      pe_data[32 * product_slot +: 32] <= {result_im, result_re};
+    if (product_valid && product_tag.pair) begin
+      case (product_tag.phase)
+        2'd0: pe_data[64 * product_tag.frame + 16 +: 16] <= saturated_first;
+        2'd1: pe_data[64 * product_tag.frame +: 16] <= saturated_first;
+        default: begin
+          pe_data[64 * product_tag.frame + 48 +: 16] <= saturated_first;
+          pe_data[64 * product_tag.frame + 32 +: 16] <= saturated_second;
+        end
+      endcase
     end
-    if (product_valid && product_last) begin
-      pe_index <= product_index;
+    if (product_valid && product_tag.last) begin
+      pe_index <= product_tag.index;
     end
   end
 
@@ -409,10 +468,10 @@ module pilot_est (
       pe_close <= 4'd0;
     end else begin
       pe_valid <= 4'd0;
-      if (product_valid && product_last && product_pair) begin
-        pe_valid[product_partition] <= 1'b1;
+      if (product_valid && product_tag.last && product_tag.pair) begin
+        pe_valid[product_tag.partition] <= 1'b1;
       end
-      close_delay <= product_valid && product_last ? product_close : 4'd0;
+      close_delay <= product_valid && product_tag.last ? product_tag.close : 4'd0;
       pe_close <= close_delay;
     end
   end

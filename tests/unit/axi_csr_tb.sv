@@ -132,8 +132,29 @@ module axi_csr_tb;
     ctrl_edges++;
   end
 
+  // configuration outputs and read data hold at the edge that ends cycle a+1
+  logic [73:0] registers_before;
+
+  function automatic logic [41:0] registers_now();
+    return {cfg_pilot_period, cfg_pilot_offset, cfg_smooth_shift, cfg_kp_shift, cfg_ki_shift, cfg_noise, cfg_wt_shift, cfg_out_shift};
+  endfunction
+
+  // port low in cycle a: handshake outputs low from a+2 to c+2, gate open from a+1 to c+2
+  logic [3:0] port_history = 4'hF;
+
   always @(negedge clk) begin
+    port_history = {port_history[2:0], ctrl_rst_n};
+    if (cycle > 4 && !test_mode && !test_middle) begin
+      if (port_history[3:2] != 2'b11 && (axi_awready || axi_wready || axi_arready || axi_bvalid || axi_rvalid)) begin
+        error("handshake signal high in reset");
+      end
+      if (port_history[3:1] != 3'b111 && !ctrl_phase) error("ctrl_phase low in reset");
+    end
     if (cycle > 2 && !test_mode && !test_middle && ctrl_edge_seen != phase_middle) error("clk_ctrl edge does not follow ctrl_phase");
+    if (!test_mode && port_history[3:2] == 2'b10 && {registers_now(), axi_rdata} != registers_before) begin
+      error("register changed at the edge before the reset");
+    end
+    registers_before = {registers_now(), axi_rdata};
     if (ctrl_enable != ctrl_phase) error("ctrl_phase differs from the gate enable");
     ctrl_edge_seen = 1'b0;
     phase_middle = ctrl_phase;
@@ -147,13 +168,8 @@ module axi_csr_tb;
   int ar_count = 0;
   int r_count = 0;
   logic [31:0] read_result;
-  logic reset_seen_at_edge;
 
   always @(posedge clk_ctrl) begin
-    reset_seen_at_edge = !ctrl_rst_n || !ctrl_reset_n;
-    if (!ctrl_reset_n && (axi_awready || axi_wready || axi_arready || axi_bvalid || axi_rvalid)) begin
-      error("handshake signal high in reset");
-    end
     if (axi_awvalid && axi_awready) aw_count++;
     if (axi_wvalid && axi_wready) w_count++;
     if (axi_bvalid && axi_bready) begin
