@@ -293,31 +293,25 @@ module output_merge #(
     assign queue_tag[slot] = tag_entry;
   end
 
-  // pin registers with one spare entry
-  logic        spare_valid;
-  logic [63:0] spare_data;
-  logic [10:0] spare_tag;
-  logic        pin_pop;
+  // two staging entries between the queue and the pins, out_ready reaches
+  // only the pin registers and the staging read side
+  logic [63:0] stage_data [2];
+  logic [10:0] stage_tag [2];
+  logic [1:0]  stage_valid;
+  logic        stage_write_pointer;
+  logic        stage_read_pointer;
   logic        pin_load;
-  logic        spare_load;
-  logic [63:0] next_data;
-  logic [10:0] next_tag;
+  logic        stage_pop;
 
-  // the queue sees only registered state, so out_ready stays at the pins
-  assign queue_read = (stored != '0) & !(out_valid & spare_valid);
+  assign queue_read = (stored != '0) & (stage_valid != 2'b11);
 
-  assign pin_pop = out_valid & out_ready;
-  assign pin_load = pin_pop | !out_valid;
-  assign spare_load = queue_read & out_valid & !out_ready;
   // the slot keeps partition, pilot and first-bin flags, the index counts up within a part
   logic [3:0]  read_tag;
   logic [7:0]  read_local;
   logic [7:0]  slot_local;
-  logic [10:0] slot_tag;
 
   assign read_tag = queue_tag[read_pointer];
   assign slot_local = read_tag[0] ? 8'd0 : read_local + 8'd1;
-  assign slot_tag = {read_tag[3:1], slot_local};
 
   always_ff @(posedge clk) begin
     if (queue_read) begin
@@ -325,32 +319,54 @@ module output_merge #(
     end
   end
 
-  assign next_data = spare_valid ? spare_data : queue_data[read_pointer];
-  assign next_tag = spare_valid ? spare_tag : slot_tag;
+  always_ff @(posedge clk) begin
+    if (queue_read && !stage_write_pointer) begin
+      stage_data[0] <= queue_data[read_pointer];
+      stage_tag[0] <= {read_tag[3:1], slot_local};
+    end
+    if (queue_read && stage_write_pointer) begin
+      stage_data[1] <= queue_data[read_pointer];
+      stage_tag[1] <= {read_tag[3:1], slot_local};
+    end
+  end
+
+  // pin registers load on out_ready or when empty
+  assign pin_load = out_ready | !out_valid;
+  assign stage_pop = pin_load & stage_valid[stage_read_pointer];
 
   // out_valid falls with in_ready, one cycle ahead of the datapath reset
   always_ff @(posedge clk) begin
     if (!rst_n || !run_next) begin
       out_valid <= 1'b0;
-      spare_valid <= 1'b0;
+      stage_valid <= 2'b00;
+      stage_write_pointer <= 1'b0;
+      stage_read_pointer <= 1'b0;
     end else begin
       if (pin_load) begin
-        out_valid <= spare_valid | queue_read;
+        out_valid <= stage_valid[stage_read_pointer];
       end
-      spare_valid <= spare_load | (spare_valid & !pin_pop);
+      for (int e = 0; e < 2; e++) begin
+        if (queue_read && stage_write_pointer == 1'(e)) begin
+          stage_valid[e] <= 1'b1;
+        end else if (stage_pop && stage_read_pointer == 1'(e)) begin
+          stage_valid[e] <= 1'b0;
+        end
+      end
+      if (queue_read) begin
+        stage_write_pointer <= !stage_write_pointer;
+      end
+      if (stage_pop) begin
+        stage_read_pointer <= !stage_read_pointer;
+      end
     end
   end
 
   always_ff @(posedge clk) begin
     if (pin_load) begin
-      out_data <= next_data;
-      out_bin <= next_tag[9:0];
-      out_pilot <= next_tag[10];
-      out_sos <= next_tag[9:0] == 10'd0;
-    end
-    if (spare_load) begin
-      spare_data <= queue_data[read_pointer];
-      spare_tag <= slot_tag;
+      out_data <= stage_data[stage_read_pointer];
+      out_bin <= stage_tag[stage_read_pointer][9:0];
+      out_pilot <= stage_tag[stage_read_pointer][10];
+      out_sos <= stage_tag[stage_read_pointer][9:0] == 10'd0;
     end
   end
 

@@ -62,6 +62,10 @@ module phase_loop (
   logic [33:0] sign_change;
   logic [5:0]  top_change;
   logic [4:0]  scale;
+  logic        norm_valid;
+  logic [33:0] norm_re;
+  logic [33:0] norm_im;
+  logic [4:0]  norm_scale;
   logic [15:0] scaled_re;
   logic [15:0] scaled_im;
 
@@ -76,6 +80,8 @@ module phase_loop (
   logic        update_parity;
   logic [2:0]  kp_shift [2];
   logic [3:0]  ki_shift [2];
+  logic [2:0]  kp_active;
+  logic [3:0]  ki_active;
   logic        start_parity;
 
   logic [23:0] psi;
@@ -221,7 +227,8 @@ module phase_loop (
     end
   end
 
-  // normalise to 15 bits, shifting by the highest bit that differs from the one above
+  // normalise to 15 bits, shifting by the highest bit that differs from the
+  // one above, the shift is found in one cycle and applied in the next
   assign sign_change = (sum_re ^ {sum_re[33], sum_re[33:1]}) | (sum_im ^ {sum_im[33], sum_im[33:1]});
 
   always_comb begin
@@ -234,23 +241,42 @@ module phase_loop (
   end
 
   assign scale = top_change > 6'd13 ? 5'(top_change - 6'd13) : 5'd0;
-  assign scaled_re = 16'($signed(sum_re) >>> scale);
-  assign scaled_im = 16'($signed(sum_im) >>> scale);
 
   always_ff @(posedge gclk) begin
     if (!rst_n) begin
-      vector_start <= 1'b0;
+      norm_valid <= 1'b0;
     end else begin
-      vector_start <= total_valid;
+      norm_valid <= total_valid;
     end
   end
 
   always_ff @(posedge gclk) begin
     if (total_valid) begin
-      vector_x <= scaled_re;
-      vector_y <= scaled_im;
+      norm_re <= sum_re;
+      norm_im <= sum_im;
+      norm_scale <= scale;
       residual_zero <= sum_re == 34'd0 && sum_im == 34'd0;
       update_parity <= sum_parity;
+      kp_active <= kp_shift[sum_parity];
+      ki_active <= ki_shift[sum_parity];
+    end
+  end
+
+  assign scaled_re = 16'($signed(norm_re) >>> norm_scale);
+  assign scaled_im = 16'($signed(norm_im) >>> norm_scale);
+
+  always_ff @(posedge gclk) begin
+    if (!rst_n) begin
+      vector_start <= 1'b0;
+    end else begin
+      vector_start <= norm_valid;
+    end
+  end
+
+  always_ff @(posedge gclk) begin
+    if (norm_valid) begin
+      vector_x <= scaled_re;
+      vector_y <= scaled_im;
     end
   end
 
@@ -283,8 +309,8 @@ module phase_loop (
 
   // loop filter, integrator and phase accumulator close in one cycle
   assign deviation = {residual_zero ? offset[23:8] : vector_angle, offset[7:0]};
-  assign frequency_new = frequency + 24'($signed(deviation) >>> ki_shift[update_parity]);
-  assign psi_new = prediction + 24'($signed(deviation) >>> kp_shift[update_parity]);
+  assign frequency_new = frequency + 24'($signed(deviation) >>> ki_active);
+  assign psi_new = prediction + 24'($signed(deviation) >>> kp_active);
   assign theta_sum = psi + {frequency[22:0], 1'b0};
 
   always_ff @(posedge gclk) begin

@@ -118,7 +118,7 @@ module pilot_est (
   logic signed [15:0] cos;
   logic signed [15:0] sin;
   logic signed [16:0] element_sum;
-  logic signed [16:0] cos_minus_sin;
+  logic signed [16:0] sin_minus_cos;
   logic signed [16:0] negative_sum;
 
   logic        operand_valid;
@@ -134,25 +134,29 @@ module pilot_est (
   logic signed [24:0] first_high;
   logic signed [25:0] second_low;
   logic signed [24:0] second_high;
+  logic signed [25:0] third_low;
+  logic signed [24:0] third_high;
 
-  logic signed [24:0] common_high;
-  logic signed [25:0] common_low;
   logic signed [33:0] result_first;
   logic signed [33:0] result_second;
+
+  logic        scaled_valid;
+  tag_t        scaled_tag;
+  logic [7:0]  slot_write;
+  logic signed [19:0] scaled_first;
+  logic signed [19:0] scaled_second;
   logic [15:0] saturated_first;
   logic [15:0] saturated_second;
   logic [3:0]  close_delay;
 
-  function automatic logic [15:0] shift_sat(input logic signed [33:0] value);
-    logic signed [19:0] scaled;
-    scaled = 20'(value >>> 14);
-    if (scaled > 20'sd32767) begin
+  function automatic logic [15:0] saturate(input logic signed [19:0] value);
+    if (value > 20'sd32767) begin
       return 16'h7FFF;
     end
-    if (scaled < -20'sd32768) begin
+    if (value < -20'sd32768) begin
       return 16'h8000;
     end
-    return scaled[15:0];
+    return value[15:0];
   endfunction
 
   // pattern and prediction follow bin 0, the pattern already for bin 0 itself
@@ -345,11 +349,11 @@ module pilot_est (
     end
   end
 
-  // multiplier operands, cos (re + im), re (-sin - cos) and im (cos - sin)
+  // multiplier operands, cos (re + im), re (-sin - cos) and im (sin - cos)
   assign cos = symbol_cos[element_tag.parity];
   assign sin = symbol_sin[element_tag.parity];
   assign element_sum = 17'(element_re) + 17'(element_im);
-  assign cos_minus_sin = 17'(cos) - 17'(sin);
+  assign sin_minus_cos = 17'(sin) - 17'(cos);
   assign negative_sum = -(17'(cos) + 17'(sin));
 
   always_ff @(posedge clk) begin
@@ -369,30 +373,22 @@ module pilot_est (
   always_ff @(posedge clk) begin
     if (element_valid) begin
       operand_tag <= element_tag;
-      case (element_tag.phase)
-        2'd0: begin
-          first_sample <= cos;
-          first_factor <= element_sum;
-          second_sample <= element_re;
-          second_factor <= negative_sum;
-        end
-        2'd1: begin
-          first_sample <= held_im;
-          first_factor <= cos_minus_sin;
-          second_sample <= cos;
-          second_factor <= element_sum;
-        end
-        default: begin
-          first_sample <= element_re;
-          first_factor <= negative_sum;
-          second_sample <= element_im;
-          second_factor <= cos_minus_sin;
-        end
-      endcase
+      if (element_tag.phase == 2'd1) begin
+        first_sample <= held_im;
+        first_factor <= sin_minus_cos;
+        second_sample <= element_im;
+        second_factor <= sin_minus_cos;
+      end else begin
+        first_sample <= element_re;
+        first_factor <= negative_sum;
+        second_sample <= cos;
+        second_factor <= element_sum;
+      end
     end
   end
 
-  // products split at bit 8 of the 16-bit sample
+  // products split at bit 8 of the 16-bit sample, the second product of the
+  // middle cycle waits in its own register so that every result is a plain sum
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       product_valid <= 1'b0;
@@ -406,58 +402,87 @@ module pilot_est (
       product_tag <= operand_tag;
       first_low <= first_factor * $signed({1'b0, first_sample[7:0]});
       first_high <= first_factor * $signed(first_sample[15:8]);
+    end
+    if (operand_valid && operand_tag.phase != 2'd1) begin
       second_low <= second_factor * $signed({1'b0, second_sample[7:0]});
       second_high <= second_factor * $signed(second_sample[15:8]);
     end
+    if (operand_valid && operand_tag.phase == 2'd1) begin
+      third_low <= second_factor * $signed({1'b0, second_sample[7:0]});
+      third_high <= second_factor * $signed(second_sample[15:8]);
+    end
   end
 
-  // element A: im from the first two products, re one cycle later from the
-  // held cos (re + im) product; element B: both in the third cycle
-  always_comb begin
-    logic         start;
-    logic         subtract;
-    logic [33:0]  high_a;
-    logic [33:0]  low_a;
-    logic [33:0]  high_b;
-    logic [33:0]  low_b;
-    start = product_tag.phase == 2'd0;
-    subtract = product_tag.phase == 2'd1;
-    high_a = start ? 34'(first_high) <<< 8 : 34'(common_high) <<< 8;
-    low_a = start ? 34'(first_low) : 34'(common_low);
-    high_b = start ? 34'(second_high) <<< 8 : 34'(first_high) <<< 8;
-    low_b = start ? 34'(second_low) : 34'(first_low);
-    high_b = high_b ^ {34{subtract}};
-    low_b = low_b ^ {34{subtract}};
-    result_first = high_a + low_a + high_b + low_b + 34'({subtract, 1'b0});
-    result_second = (34'(common_high) <<< 8) + 34'(common_low) + ~(34'(second_high) <<< 8) + ~34'(second_low) + 34'd2;
-  end
+  // cycle 0 im_A, cycle 1 re_A, cycle 2 im_B and re_B
+  assign result_first = (34'(second_high) <<< 8) + 34'(second_low) + (34'(first_high) <<< 8) + 34'(first_low);
+  assign result_second = (34'(second_high) <<< 8) + 34'(second_low) + (34'(third_high) <<< 8) + 34'(third_low);
 
-  assign saturated_first = shift_sat(result_first);
-  assign saturated_second = shift_sat(result_second);
-
+  // sums shifted by 14, saturated in the next stage
   always_ff @(posedge clk) begin
-    if (product_valid && product_tag.phase == 2'd0) begin
-      common_high <= first_high;
-      common_low <= first_low;
-    end else if (product_valid && product_tag.phase == 2'd1) begin
-      common_high <= second_high;
-      common_low <= second_low;
+    if (!rst_n) begin
+      scaled_valid <= 1'b0;
+    end else begin
+      scaled_valid <= product_valid;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (product_valid && product_tag.pair) begin
-      case (product_tag.phase)
-        2'd0: pe_data[64 * product_tag.frame + 16 +: 16] <= saturated_first;
-        2'd1: pe_data[64 * product_tag.frame +: 16] <= saturated_first;
-        default: begin
-          pe_data[64 * product_tag.frame + 48 +: 16] <= saturated_first;
-          pe_data[64 * product_tag.frame + 32 +: 16] <= saturated_second;
-        end
-      endcase
+    if (product_valid) begin
+      scaled_tag <= product_tag;
+      scaled_first <= result_first[33:14];
+      scaled_second <= result_second[33:14];
     end
-    if (product_valid && product_tag.last) begin
-      pe_index <= product_tag.index;
+  end
+
+  // one write enable per 16-bit field of pe_data, {im, re} of E00, E10, E01, E11
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      slot_write <= 8'd0;
+    end else begin
+      slot_write <= 8'd0;
+      if (product_valid && product_tag.pair) begin
+        case ({product_tag.frame, product_tag.phase})
+          3'b000: slot_write <= 8'b0000_0010;
+          3'b001: slot_write <= 8'b0000_0001;
+          3'b010, 3'b011: slot_write <= 8'b0000_1100;
+          3'b100: slot_write <= 8'b0010_0000;
+          3'b101: slot_write <= 8'b0001_0000;
+          default: slot_write <= 8'b1100_0000;
+        endcase
+      end
+    end
+  end
+
+  assign saturated_first = saturate(scaled_first);
+  assign saturated_second = saturate(scaled_second);
+
+  always_ff @(posedge clk) begin
+    if (slot_write[0]) begin
+      pe_data[15:0] <= saturated_first;
+    end
+    if (slot_write[1]) begin
+      pe_data[31:16] <= saturated_first;
+    end
+    if (slot_write[2]) begin
+      pe_data[47:32] <= saturated_second;
+    end
+    if (slot_write[3]) begin
+      pe_data[63:48] <= saturated_first;
+    end
+    if (slot_write[4]) begin
+      pe_data[79:64] <= saturated_first;
+    end
+    if (slot_write[5]) begin
+      pe_data[95:80] <= saturated_first;
+    end
+    if (slot_write[6]) begin
+      pe_data[111:96] <= saturated_second;
+    end
+    if (slot_write[7]) begin
+      pe_data[127:112] <= saturated_first;
+    end
+    if (scaled_valid && scaled_tag.last) begin
+      pe_index <= scaled_tag.index;
     end
   end
 
@@ -468,10 +493,10 @@ module pilot_est (
       pe_close <= 4'd0;
     end else begin
       pe_valid <= 4'd0;
-      if (product_valid && product_tag.last && product_tag.pair) begin
-        pe_valid[product_tag.partition] <= 1'b1;
+      if (scaled_valid && scaled_tag.last && scaled_tag.pair) begin
+        pe_valid[scaled_tag.partition] <= 1'b1;
       end
-      close_delay <= product_valid && product_tag.last ? product_tag.close : 4'd0;
+      close_delay <= scaled_valid && scaled_tag.last ? scaled_tag.close : 4'd0;
       pe_close <= close_delay;
     end
   end

@@ -3,7 +3,7 @@
 module phase_loop_tb;
 
   localparam int SYMBOLS = 160;
-  localparam int LATENCY = 35;
+  localparam int LATENCY = 36;
 
   logic         clk = 1'b0;
   logic         rst_n;
