@@ -1,8 +1,8 @@
 PYTHON ?= python3
 SIGNOFF ?= signoff
-LEVELS := xpic_part xpic_top
+VERILATOR ?= verilator
 
-.PHONY: all test cases model-check bench early floorplan-check signoff clean
+.PHONY: all test cases model-check bench unit ci-flow top-early signoff part-final top-final clean
 
 all: test
 
@@ -13,12 +13,55 @@ model-check:
 	$(PYTHON) -m pytest -q model/test_model.py
 
 bench:
-	$(SIGNOFF) run signoff/xpic_top.toml --only lock,design,bench
-
--include flow/flow.mk
-
-test: model-check bench
+	$(SIGNOFF) run signoff/xpic_top.toml --only lock,design,bench,mutants
 	$(SIGNOFF) run signoff/xpic_part.toml --only lock,design
+
+include flow/flow.mk
+include flow/top.mk
+
+top-early: top-synth
+	$(SIGNOFF) run signoff/xpic_top.toml --early $(top_results)/1_2_yosys.v
+
+ci-flow: part-place part-check part-early top-early
+
+test: model-check bench ci-flow
+
+# unit benches
+sram_models = $(addprefix $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/, \
+  RM_IHPSG13_1P_core_behavioral_bm_bist.v RM_IHPSG13_1P_256x48_c2_bm_bist.v RM_IHPSG13_1P_512x64_c2_bm_bist.v)
+unit_flags = --binary --timing -Wno-fatal -Wno-lint -Wno-style +define+FUNCTIONAL --timescale 1ns/1ps
+unit_dir = build/unit
+gate_model = tests/sim_models/sg13g2_slgcp_1.sv
+
+define unit_bench
+	$(VERILATOR) $(unit_flags) -Mdir $(unit_dir)/$(1) -o sim --top-module $(1) $(2)
+	$(unit_dir)/$(1)/sim
+endef
+
+unit:
+	$(call unit_bench,inv_engine_tb,tests/unit/inv_engine_tb.sv rtl/inv_engine.sv rtl/inv_mult.sv rtl/inv_hold.sv rtl/inv_queue.sv rtl/clock_gate.sv $(gate_model))
+	$(call unit_bench,cordic_rotate_tb,tests/unit/cordic_rotate_tb.sv rtl/cordic_rotate.sv)
+	$(call unit_bench,cordic_vector_tb,tests/unit/cordic_vector_tb.sv rtl/cordic_vector.sv)
+	$(call unit_bench,pilot_est_tb,tests/unit/pilot_est_tb.sv rtl/pilot_est.sv rtl/pilot_pattern.sv rtl/clock_gate.sv $(gate_model))
+	$(call unit_bench,phase_loop_tb,tests/unit/phase_loop_tb.sv rtl/phase_loop.sv rtl/cordic_vector.sv rtl/cordic_rotate.sv rtl/clock_gate.sv $(gate_model))
+	$(call unit_bench,axi_csr_tb,tests/unit/axi_csr_tb.sv rtl/axi_csr.sv rtl/ctrl_clock.sv rtl/clock_gate.sv rtl/reset_sync.sv $(gate_model))
+	$(call unit_bench,wsp_wrapper_tb,tests/unit/wsp_wrapper_tb.sv rtl/wsp_wrapper.sv)
+	$(call unit_bench,mbist_tb,--assert tests/unit/mbist_tb.sv rtl/mbist.sv $(sram_models))
+	$(call unit_bench,product_sum_tb,tests/unit/product_sum_tb.sv rtl/product_sum.sv)
+	$(call unit_bench,xpic_part_tb,tests/unit/xpic_part_tb.sv $(filter-out rtl/xpic_top.sv rtl/input_port.sv rtl/splitter.sv rtl/output_merge.sv rtl/pilot_est.sv rtl/phase_loop.sv rtl/cordic_%.sv rtl/axi_csr.sv rtl/ctrl_clock.sv rtl/wsp_wrapper.sv rtl/refresh_monitor.sv rtl/spine_reset.sv rtl/pilot_pattern.sv rtl/reset_sync.sv,$(wildcard rtl/*.sv)) $(gate_model) $(sram_models))
+	$(call unit_bench,xpic_top_tb,tests/unit/xpic_top_tb.sv tests/unit/xpic_top_part_standin.sv $(filter-out rtl/xpic_part.sv rtl/rx_write.sv rtl/smoother.sv rtl/pilot_res.sv rtl/interp.sv rtl/equalizer.sv rtl/product_sum.sv rtl/inv_%.sv rtl/mbist.sv rtl/sram_%.sv,$(wildcard rtl/*.sv)) $(gate_model))
+
+# full build to GDS and sign-off, outside CI
+part-final: part-place
+	$(ORFS) DESIGN_CONFIG=$(part_config) finish
+	$(MAKE) part-abstract
+
+top-final: part-final
+	$(TOP_ORFS) PART_VIEWS=$(part_results) finish
+
+signoff: top-final
+	$(SIGNOFF) run signoff/xpic_part.toml
+	$(SIGNOFF) run signoff/xpic_top.toml
 
 clean:
 	rm -rf build/*

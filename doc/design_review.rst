@@ -110,3 +110,33 @@ A second reading of the plan raised three further cases.
      - minor
      - The first estimate of each pilot loads the smoother directly, the loop takes a zero error while no residual exists, and output data is zero until the partition's first complete weight pass.
      - Bench run ``workload`` (start-up symbols checked as zero or exact) and the model check of the start-up window.
+
+Review of changes during implementation
+---------------------------------------
+
+Three changes to the plan were made while the RTL was written. Each was reviewed in the same way.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 17
+     - The plan stops the control clock while its own domain is in reset. The control registers reset synchronously, so with the clock stopped the reset never reaches them, and a request held through the reset sees old register values.
+     - serious
+     - While the control domain is in reset the clock gate is held open, so ``clk_ctrl`` runs at the ``clk`` rate and ``ctrl_phase`` reads 1. The AXI handshake outputs are cleared from the first synchronizer stage, so no transfer is taken in the first reset cycle.
+     - Bench run ``resets`` (control reset in each cycle of a transfer, access in the first cycle after it) and the unit bench ``tests/unit/axi_csr_tb.sv``.
+   * - 18
+     - A core reset of two cycles left ``in_ready`` high in the first cycle after its release, because the reset reaches ``in_ready`` through two synchronizer stages and one register. A bin offered there was accepted and then cleared, so its symbol was lost and ``sos_err`` was set.
+     - serious
+     - The minimum length of ``rst_n`` is three cycles. ``in_ready`` is then low from the third cycle of the reset until the fourth cycle after its release, and beats accepted before the reset takes effect are discarded as the interface states.
+     - Bench run ``resets`` at the minimum length with a bin in the first cycle after the release.
+   * - 19
+     - The plan sizes a partition at 18,000 cells. At one bin per cycle the equalizer alone needs 24 multiplies (derotation and the 2x2 weights), and the smoothed pilot state holds 5,120 bits, so the partition synthesizes above 60,000 cells at any multiplier count. The die grows with it.
+     - serious
+     - ``INV_MULTS`` is set to 4, the value nearest the plan, and the inverse engine's registers were cut by half. The remaining excess is listed against the cell limits with its cause. Moving the derotation into the spine, where one derotator serves the four partitions in turn, and narrowing the pilot state are the next reductions.
+     - Synthesis records in ``runs/`` and the pending list in ``signoff/pending``.
