@@ -156,7 +156,7 @@ Top-level ports
      - in
      - 1
      -
-     - test mode, bypasses the reset synchronizers and opens the control clock gate
+     - test mode, bypasses the reset synchronizers (of ``ctrl_rst_n`` the first stage only) and opens the control clock gate
    * - ``scan_in[19:0]``
      - in
      - 20
@@ -200,7 +200,7 @@ A bin leaves at an edge at which ``out_valid`` and ``out_ready`` are both high. 
 AXI4-Lite
 ~~~~~~~~~
 
-The slave is clocked by ``clk_ctrl``, which is ``clk`` through a clock gate enabled in every other cycle, so its rising edges coincide with ``clk`` edges. A ``clk_ctrl`` rising edge occurs at exactly those ``clk`` edges that end a cycle in which ``ctrl_phase`` is 1. A master clocked by ``clk`` samples and drives the AXI signals only at those edges. ``ctrl_phase`` is 1 throughout a control reset, when ``clk_ctrl`` runs at the ``clk`` rate.
+The slave is clocked by ``clk_ctrl``, which is ``clk`` through a clock gate enabled in every other cycle, so its rising edges coincide with ``clk`` edges. A ``clk_ctrl`` rising edge occurs at exactly those ``clk`` edges that end a cycle in which ``ctrl_phase`` is 1. A master clocked by ``clk`` samples and drives the AXI signals only at those edges. During a control reset ``ctrl_phase`` is held at 1 and ``clk_ctrl`` runs at the ``clk`` rate (see Resets), so the rule holds in every cycle.
 
 .. list-table::
    :header-rows: 1
@@ -363,24 +363,43 @@ The outcome is valid while busy is 0 and done is 1. A start and the fields are d
 Resets
 ~~~~~~
 
+The minimum lengths, what each reset clears and its effect on the other domains are given in the specification (Resets). The cycles below are counted at the ports for a reset port low from cycle a to cycle c-1, so that it is high again from cycle c.
+
 .. list-table::
    :header-rows: 1
-   :widths: 14 12 74
+   :widths: 14 86
 
    * - Reset
-     - Minimum
      - Ports while in reset and after release
    * - ``rst_n``
-     - 1 cycle
-     - Asserted at the port in cycle a, the datapath is in reset from cycle a+3 and ``in_ready`` and ``out_valid`` are low from cycle a+3. Bins accepted in cycles a to a+2, while ``in_ready`` is still high, are lost with the rest of the datapath, also when the port is released within those cycles. Released from cycle c, ``in_ready`` rises in cycle c+4, so a bin can be accepted at the edge that ends cycle c+4. After the reset the stream must start again with ``in_sos``.
+     - The datapath is in reset from cycle a+3, and ``in_ready`` and ``out_valid`` are low from cycle a+3 to cycle c+3. Bins accepted at the edges that end cycles a to a+2, while ``in_ready`` is still high, are discarded with the rest of the datapath. At the minimum length ``in_ready`` is already low in cycle c, so a bin presented in the first cycle after the release waits, and the first bin is accepted at the edge that ends cycle c+4. After the reset the stream must start again with ``in_sos``.
    * - ``ctrl_rst_n``
-     - 2 cycles
-     - The AXI ready and valid outputs are low from cycle a+2. A transfer accepted at the edges that end cycles a and a+1 is dropped without a response. Released from cycle c, the first functional ``clk_ctrl`` edge ends cycle c+2, the ready outputs rise in cycle c+3, and a request held through the reset is accepted at the edge that ends cycle c+4.
+     - See the table below.
    * - ``wsp_rst_n``
-     - 1 cycle
-     - The wrapper is in reset from cycle a+2 and ``wsp_so`` is low from cycle a+3. Released from cycle c, a step with ``wsp_en`` high in cycle c+2 or later is performed.
+     - The wrapper is in reset from cycle a+2 and ``wsp_so`` is low from cycle a+3. A step with ``wsp_en`` high in cycle c+2 or later is performed.
 
-The derivation of the minimum lengths and the effect of each reset on the other domains are given in the specification (Resets). Any combination of the three may be asserted together, each with the outcome it has alone. In test mode the synchronizers are bypassed and each port acts on the next edge.
+.. list-table:: Control reset
+   :header-rows: 1
+   :widths: 22 78
+
+   * - Cycle
+     - Ports
+   * - a+1 to c+2
+     - ``ctrl_phase`` is 1 and ``clk_ctrl`` has an edge at the end of every cycle
+   * - end of a+1
+     - the handshake outputs are cleared
+   * - a+2 to c+2
+     - ``axi_awready``, ``axi_wready``, ``axi_arready``, ``axi_bvalid`` and ``axi_rvalid`` are low
+   * - end of c+2
+     - first functional ``clk_ctrl`` edge
+   * - c+3
+     - ``axi_awready``, ``axi_wready`` and ``axi_arready`` are high, ``ctrl_phase`` is 0 and alternates from here on
+   * - end of c+4
+     - a request held valid through the reset is accepted
+
+A transfer at the edges that end cycles a and a+1 is dropped without a response.
+
+In test mode ``rst_n`` and ``wsp_rst_n`` act at the next edge, because their synchronizers are bypassed. ``ctrl_rst_n`` clears the handshake outputs at the next ``clk_ctrl`` edge and resets the control registers one edge later, because only the first stage of its synchronizer is bypassed.
 
 Shared resources
 ----------------
@@ -584,7 +603,7 @@ The partition ``xpic_part`` has every signal pin on the edge that faces the spin
      - 9
      - word address of the first mismatch
 
-The ``cfg_`` ports carry the active set of the symbol that the spine is dealing. The partition takes them at its first event of each symbol (the first bin or ``in_close``) and uses that copy for every step of the symbol, and the inverse engine takes ``cfg_noise`` and ``cfg_wt_shift`` at the start of each pass. Bins of a symbol arrive in ascending local order. ``pe_`` events of a symbol arrive in pair order and at least two cycles apart, followed by one ``pe_close``. The spine sends the correction of symbol n before the first ``out_req`` of symbol n, and sends ``out_req`` only to the partition whose part is next in symbol order and never in a cycle in which it sends that partition a bin. Returned bins come back in grant order with the fixed latency of 11 cycles.
+The ``cfg_`` ports carry the active set of the symbol that the spine is dealing. The partition takes them at its first event of each symbol (the first bin or ``in_close``) and uses that copy for every step of the symbol, and the inverse engine takes ``cfg_noise`` and ``cfg_wt_shift`` at the start of each pass. Bins of a symbol arrive in ascending local order. ``pe_`` events of a symbol arrive in pair order and at least two cycles apart, followed by one ``pe_close``. The spine sends the correction of symbol n before the first ``out_req`` of symbol n, and sends ``out_req`` only to the partition whose part is next in symbol order and never in a cycle in which it sends that partition a bin. Returned bins come back in grant order with the fixed latency given for ``out_valid``.
 
 .. list-table:: Partition port timing and rules
    :header-rows: 1
@@ -592,8 +611,8 @@ The ``cfg_`` ports carry the active set of the symbol that the spine is dealing.
 
    * - Case
      - Rule or outcome
-   * - ``rst_n`` low at the port
-     - minimum 1 cycle, ``in_free``, ``res_valid``, ``res_pass`` and ``out_valid`` low from the second cycle of reset, ``bist_`` outputs unchanged
+   * - ``rst_n`` low at the port from cycle a
+     - minimum 1 cycle, ``in_free``, ``res_valid``, ``res_pass`` and ``out_valid`` low from cycle a+2, ``bist_`` outputs unchanged
    * - first cycle with ``rst_n`` high at the port
      - a bin, estimate, correction or grant arriving in this cycle is dropped, and transfers are accepted from the second cycle
    * - ``in_valid`` with ``in_close``
@@ -603,7 +622,7 @@ The ``cfg_`` ports carry the active set of the symbol that the spine is dealing.
    * - first estimate of a symbol
      - must not reach the port before the symbol's first event on ``in_``
    * - ``res_valid``
-     - 6 cycles after ``pe_close`` at the port
+     - 7 cycles after ``pe_close`` at the port
    * - ``in_free``
      - 3 cycles after ``out_done`` at the port
    * - ``res_pass``

@@ -239,7 +239,7 @@ Each element is then derotated by the prediction theta_n of its symbol, with cos
 
 ``pe_data`` carries E'_00, E'_10, E'_01 and E'_11 in bits [31:0] to [127:96], each as {im, re}.
 
-The estimator samples the pattern and the prediction with bin 0 of each symbol and holds sample a until bin b. A complete pair enters a queue of two entries and is derotated one element per cycle in the order E00, E10, E01, E11. Each element takes three products, cos (E_re + E_im), E_re (-sin - cos) and E_im (cos - sin), which give both sums exactly. From bin b at the estimator to ``pe_valid`` takes 9 cycles, or up to 12 for a pair that waits behind another. Pairs of one symbol are at least 8 bins apart, so two pairs come close only across the start of a short symbol, and one waiting entry is enough. A band closes after its bin 255, or at the next bin 0 while it is still open. Its close follows every pair before it, and ``pe_close`` is asserted at least one cycle after the band's last ``pe_valid``, also for a band without pilots.
+The estimator samples the pattern and the prediction with bin 0 of each symbol, holds sample a until bin b and puts the complete pair into a queue of two entries. Two 16 x 17 multipliers derotate a pair in 6 cycles, E00 and E10 first, then E01 and E11. Each element takes three products, cos (E_re + E_im), E_re (-sin - cos) and E_im (cos - sin), which give both sums exactly, and passes a sum and saturation stage, an operand stage, a product stage and a final sum, shift and saturation stage. From bin b at the estimator to ``pe_valid`` takes 10 cycles, or up to 14 for a pair that waits behind another. Pairs of one symbol are at least 8 bins apart, so two pairs come close only across the start of a short symbol, and one waiting entry is enough. A band closes after its bin 255, or at the next bin 0 while it is still open. Its close follows every pair before it, and ``pe_close`` is asserted at least one cycle after the band's last ``pe_valid``, also for a band without pilots.
 
 Smoother and residual
 ~~~~~~~~~~~~~~~~~~~~~
@@ -251,7 +251,7 @@ Each partition keeps, for every pilot j (j < 32), eight 20-bit values S_j (the e
 
 The residual sums rho_re and rho_im are 32 bits and wrap. They are cleared at each symbol start. After the symbol's last estimate (``pe_close``) the partition sends ``res_data`` = {rho_im, rho_re} with ``res_valid``, once per symbol and also when zero. The first estimate of every pilot after reset therefore loads the state and the loop receives no residual until estimates exist.
 
-The partition takes each estimate in two beats of two elements. A beat reads its two elements of S_j, adds their residual when S_j is valid and forms the updated elements, and the whole entry is written back after the second beat, 4 cycles after ``pe_valid`` at the port. ``pe_close`` travels in the slot of a second beat, so a symbol's residual holds exactly the estimates that arrived no later than its close, and ``res_valid`` reaches the port 6 cycles after ``pe_close``. Estimates must be at least 2 cycles apart, which holds because two pairs never share a bin. The 32 states (5,120 flops) have no reset, because a state whose valid flag is clear is never used and reads as zero at the interpolator.
+The partition takes each estimate in two beats of two elements. A beat reads its two elements of S_j, adds their residual when S_j is valid and forms the updated elements, and the whole entry is written back after the second beat, 4 cycles after ``pe_valid`` at the port. ``pe_close`` travels in the slot of a second beat, so a symbol's residual holds exactly the estimates that arrived no later than its close, and ``res_valid`` reaches the port 7 cycles after ``pe_close``. Estimates must be at least 2 cycles apart, which holds because two pairs never share a bin. The 32 states (5,120 flops) have no reset, because a state whose valid flag is clear is never used and reads as zero at the interpolator.
 
 Interpolation
 ~~~~~~~~~~~~~
@@ -318,7 +318,7 @@ which needs no matrix inverse. The engine evaluates it with block normalisation,
 
 The reciprocal is one Newton step from a seed table of 128 entries, seed(i) = floor(2^33 / (2^16 + 512 i + 256)), indexed by m[15:9]. With x0 = seed(m[15:9]) and e = (2^33 - m x0) >> 9, R = min(x0 + ((x0 e) >> 24), 2^17 - 1), which lies within 3 units of 2^33 / m for every mantissa. A singular H with s2 = 0, and H = 0, give W = 0. Against a floating-point solution the weights that are not saturated are within 0.6 LSB, except where the two terms of step 9 nearly cancel, which needs entries of H below about 4 together with a large noise power (up to 3 LSB).
 
-A bin takes 48 products: 16 for d and p, 3 for e1 and e2, 2 for the Newton step, 3 for u and v and 24 for the weights. Each multiplier is a lane with a radix-4 Booth tree, a carry-save accumulator and, where it carries weights, a rounding unit. The products are placed in 19 groups, each on one lane in consecutive cycles, packed first-fit into frames of ceil(48 / ``INV_MULTS``) cycles, and one bin starts per frame. ``wt0[l]`` holds {w01, w00} and ``wt1[l]`` holds {w11, w10}. Row 0 forms the H output and row 1 the V output.
+A bin takes 48 products in 23 groups: 8 pairs for d and p, 3 products for e1 and e2, 2 for the Newton step, 3 for u and v and 8 triples for the weights. The engine starts one bin per frame of II = ceil(48 / ``INV_MULTS``) cycles. Each multiplier is a lane with a radix-4 Booth tree that also takes the lane's carry-save accumulator, and each group occupies fixed consecutive slots of one lane in every frame, placed first-fit. The first ceil(8 / II) lanes are 18 x 18 bits wide and carry the products from e1 to v, and the others are 18 x 12 bits and carry d, p and the weights. ``wt0[l]`` holds {w01, w00} and ``wt1[l]`` holds {w11, w10}. Row 0 forms the H output and row 1 the V output.
 
 A pass starts when the engine is idle and ``est_written`` has set its dirty flag since the last pass started. It latches ``noise`` and ``wt_shift`` for the whole pass, reads and writes bins 0 to 255 in order, and pulses ``pass_done`` after the write of bin 255. ``wt_valid`` is set by the first ``pass_done`` after reset. Estimates written during a pass set the flag again, so another pass follows at once.
 
@@ -424,7 +424,7 @@ The latency is counted from the cycle in which the last residual of symbol n is 
    * - 50
      - theta_n+2 stored, the stall at the next bin 0 released
 
-The correction reaches every derotator in cycle 37, within the limit of 40, and the latency is fixed. A sum can complete only while the loop is idle, because the next symbol's last residual follows its bin 1,023 at least 1,000 cycles later, or follows the start of symbol n+2, which waits for theta_n+2 in cycle 50.
+The correction is latched in every partition 36 cycles after the last residual leaves its partition and is in use by every derotator from cycle 37, within the limit of 40. The latency is fixed. A sum can complete only while the loop is idle, because the next symbol's last residual follows its bin 1,023 at least 1,000 cycles later, or follows the start of symbol n+2, which waits for theta_n+2 in cycle 50.
 
 Loop delay and stable gains
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -503,20 +503,20 @@ At the reset values the update alone has poles at 0.848 and 0.590, and the whole
      - absorbed by the estimates, c_n stays 0
    * - phase step of 0.5 rad at symbol 20
      - 80
-     - 0.19 degree
+     - 0.26 degree
      - c_n reaches 0.500 rad
    * - 0.1 rad per symbol
      - 80
-     - 0.13 degree
+     - 0.17 degree
      - f reaches 0.0997 rad per symbol
-   * - noise of 600 rms per component as the only disturbance
+   * - constant phase, receiver noise of 600 rms per component
      - 200
      - 0.38 degree
      - largest c_n 0.010 rad, largest f 0.00086 rad per symbol
 
-The output rotation is phi_n - c_n less the phase of the smoothed estimate, taken as the worst over estimates zero to three symbols old. Over the whole block, a 3 degree per symbol offset is followed to within 0.1 degree per symbol after 50 symbols.
+The model runs the estimator, the smoother, the residual and the loop with pilots of amplitude 9,000, P = 8 and O = 2. The output rotation is phi_n - c_n less the phase of the smoothed estimate, taken as the worst over estimates zero to four symbols old, which is the age that the weights can have at four multipliers (see Check modes). Over the whole block, a 3 degree per symbol offset is followed to within 0.1 degree per symbol after 50 symbols.
 
-Without any signal at the input the error angle is uniform over the circle and independent of the loop state, so nothing pulls the integrator back and f performs a random walk of about 6 degrees per symbol rms (up to 50 degrees per symbol after 50 symbols in the model). Every phase value wraps modulo a full turn, so nothing overflows, and the loop acquires again when pilots return. In the model, after 30 symbols without signal, an offset of 1 degree per symbol is followed to within 0.1 degree per symbol 100 symbols later.
+The loop has one known weakness, which is open. With no signal at all (receiver noise only, no pilot energy) the error angle is uniform over the circle and independent of the loop state. Nothing then pulls the frequency integrator back, and f performs a random walk of about 6 degrees per symbol rms, reaching up to about 50 degrees per symbol after 50 symbols in the model. The loop has no test of pilot energy that would hold the integrator. Every phase wraps modulo a full turn, so nothing overflows, and the loop acquires again when pilots return. In the model, after 30 symbols without signal, an offset of 1 degree per symbol is followed to within 0.1 degree per symbol 100 symbols later. With a signal plus noise the loop stays bounded, as the last row of the table shows and the ``noise_only`` case tests.
 
 Memory schedules
 ----------------
@@ -537,7 +537,7 @@ Every SRAM has one port. A read issued in cycle t returns data in cycle t+1, whi
      - The spine never grants a read to a partition in a cycle in which it sends that partition a bin, and both paths are two cycles deep inside the partition, so a read never meets a write. The port still gives a write priority and an assertion checks that no grant was deferred.
    * - estimate SRAMs
      - interpolator, 256 consecutive cycles after each ``pe_close``
-     - inverse engine, one bin per 8 cycles at 6 multipliers
+     - inverse engine, one bin per 12 cycles at 4 multipliers
      - The interpolator wins. A blocked engine read is issued again in the next free cycle, and the engine works from its prefetched estimates.
    * - weight SRAMs
      - inverse engine, one bin per pass step
@@ -562,16 +562,16 @@ A bin and a grant both take 2 cycles from the partition port to the receive buff
      - ``out_shift``
      - ``cpe_half``, taken with the correction
 
-A copy is overwritten only by the first event of the symbol two later, which cannot arrive before the half is released. The spine starts with two credits per partition and spends one for every part, a part without bins included. The partition pulses ``in_free`` when it has processed ``out_done`` of the symbol in the older half, 3 cycles after ``out_done`` at the port.
+A copy is overwritten only by the first event of the symbol two later, which cannot arrive before the half is released. The partition pulses ``in_free`` when it has processed ``out_done`` of the symbol in the older half, 3 cycles after ``out_done`` at the port.
 
 At full rate partition k receives its band of a symbol in cycles 256k to 256k+255 of the symbol. The interpolator starts a few cycles after the band's last pilot and reads every state it needs within 264 cycles. The next estimate for the same partition comes from the next symbol's band, which starts 768 cycles after the end of this one, so the interpolator is done about 470 cycles before the states change. After short symbols an estimate can arrive while the interpolator still runs. The smoother then holds the write-back of an entry until the interpolator has read it or has finished, and holds writes of the next symbol between the close and the interpolator's start, so the interpolation always uses the states of the closed symbol. The interpolator reads one state every P cycles, the rate at which a symbol's estimates arrive, so a held write is released before the next estimate needs the write register. Only a symbol with a smaller pilot period right after a short symbol can break this. The held write is then forced into the state, which stays whole, and at most that one estimate sees a newer pilot. The reference model does not follow this case, and no case combines a short symbol with a change of the pilot period.
 
-The equalizer reads partition k's part of symbol n after the correction c_n exists and partition k-1's part has been granted, and never while the partition receives its own band. At full rate it reads in cycles 256(k+1) to 256(k+1)+255 of symbol n+1, which is the window in which the interpolator writes the estimates of symbol n+1. The inverse engine therefore loses one window of 256 cycles per symbol, not two. The output leaves about 1,300 cycles after the input.
+The equalizer reads partition k's part of symbol n after the correction c_n exists and partition k-1's part has been granted, and never while the partition receives its own band. At full rate it reads in cycles 256(k+1) to 256(k+1)+255 of symbol n+1, which is the window in which the interpolator writes the estimates of symbol n+1. The inverse engine therefore loses one window of 256 cycles per symbol, not two.
 
 Weight refresh
 ~~~~~~~~~~~~~~
 
-The engine starts one bin every II = ceil(48 / ``INV_MULTS``) cycles, 8 at 6 multipliers, so a pass computes for 256 II cycles. Its datapath has no stall logic. It runs on a gated clock that stops in a cycle where the schedule would take a bin while the prefetch queue is empty, or write a result while the result queue is full, so blocking changes the timing and never the arithmetic.
+The engine starts one bin every II cycles (see MMSE weights), 12 at 4 multipliers, so a pass computes for 256 II cycles. Its datapath has no stall logic. It runs on a gated clock that stops in a cycle where the schedule would take a bin while the prefetch queue is empty, or write a result while the result queue is full, so blocking changes the timing and never the arithmetic.
 
 At full rate the equalizer holds the weight SRAMs for 256 of every 1,024 cycles, and the interpolator holds the estimate SRAMs for 256 cycles at nearly the same time (taken as 8 cycles earlier). In such a window the engine keeps computing from a prefetch queue of Q estimates into a result queue of Q weights, one bin per frame, so it runs Q II cycles into the window and then stops until the window ends. Each window costs 264 - Q II cycles. In the worst case the pass starts at the beginning of a window with nothing buffered and loses the whole first window, so a pass of length T meets ceil(T / 1,024) windows and
 
@@ -579,7 +579,7 @@ At full rate the equalizer holds the weight SRAMs for 256 of every 1,024 cycles,
 
    T = 256 + 256 II + latency + (windows - 1) (264 - Q II)
 
-In operation a pass starts at ``est_written``, at the end of the interpolator's window, and the first window is not lost. Q is the smallest depth that meets the limit at every start phase, except at 6 multipliers, where 2 entries keep the reads back to back behind the two-cycle read latency.
+Q is the smallest depth that meets the limit at every start phase. In operation a pass starts at ``est_written``, at the end of the interpolator's window, and the first window is not lost, which gives about 3,770 cycles at 4 multipliers.
 
 .. list-table:: Queue depth and pass time at full rate
    :header-rows: 1
@@ -588,41 +588,72 @@ In operation a pass starts at ``est_written``, at the end of the interpolator's 
      - II
      - Q
      - Latency
+     - Windows
      - Worst T from the formula
-     - Worst of 32 start phases (unit bench)
-     - Start at ``est_written`` (unit bench)
+     - Worst pass in the unit bench
      - Limit
    * - 4
      - 12
      - 4
-     - 101
-     - 4,077
-     - 4,052
-     - 3,790
-     - 4,096
+     - 53
+     - 4
+     - 4,029
+     - 4,018
+     - 4,096 (four symbols)
+   * - 5
+     - 10
+     - 2
+     - 45
+     - 4
+     - 3,593
+     - not measured
+     - not stated
    * - 6
      - 8
-     - 2
-     - 67
-     - 2,867
-     - 2,850
-     - 2,594
-     - 3,072
+     - 1
+     - 37
+     - 3
+     - 2,853
+     - 2,841
+     - 3,072 (three symbols)
    * - 8
      - 6
      - 12
-     - 59
-     - 2,043
-     - 2,037
-     - 1,783
-     - 2,048
+     - 38
+     - 2
+     - 2,022
+     - 2,015
+     - 2,048 (two symbols)
 
-Latency is counted in cycles from the estimate bank load to the result queue write. At 5 and 7 multipliers the depth is 2 and the worst passes measured 3,592 and 2,607 cycles. The two queues hold 2 x Q x 96 bits, 384 flops at 6 multipliers. ``INV_MULTS`` is 6. The pass time is measured by the top-level bench from the REFRESH register in the workload run and must not exceed 3,072 cycles. The run on the RTL measured 2,592 cycles (2.53 symbols).
+Latency is counted from the bank load of a bin to its weight write request. The unit bench runs every pass with random grants and the full-rate windows, at a random start phase and then at 32 start phases, and its worst pass is given. The placement of the groups does not fit 7 multipliers, so ``INV_MULTS`` = 7 does not elaborate. The two queues hold 2 x Q x 96 bits, 768 flops at 4 multipliers.
+
+``INV_MULTS`` is 4, for the reason given in Cell counts. The refresh limit is therefore four symbols (4,096 cycles). The top-level bench reads the pass time from the REFRESH register after the workload run and checks it against that limit. The run on the RTL measured 3,976 cycles (3.9 symbols) with 4 passes completed in partition 0.
 
 Output queue
 ~~~~~~~~~~~~
 
-A queue slot is reserved at the grant. The bin's tag (global index and the pilot flag from the recorded pattern) is written one cycle later and the data when the bin returns. Returns keep grant order with a fixed latency, so a returning bin always fills the oldest slot without data. With L the partition's latency from ``out_req`` to ``out_valid`` at its ports, a slot is held for L+3 cycles (grant, L cycles in the partition, merge register, read into the pin registers). At one grant per cycle L+3 slots are always reserved, so a queue of L+4 slots sustains full rate. The spine sizes the queue for L = 12 (16 slots), one more than the partition's 11 cycles. A longer latency cannot overflow the queue, because the reservations count every bin in flight, and would only slow the output.
+A queue slot is reserved at the grant. A 4-bit tag is written into it one cycle later and the data when the bin returns. The tag holds the partition, the pilot flag from the recorded pattern and a flag for local bin 0. The bins of a part leave in local order from 0, so the local index is counted at the queue's output and restarts at each first bin. ``out_bin`` is the partition and the counted index, ``out_pilot`` the tag's pilot flag, and ``out_sos`` is high when the index is 0. Returns keep grant order with a fixed latency, so a returning bin always fills the oldest slot without data.
+
+The partition's latency L from ``out_req`` to ``out_valid`` at its ports is 11 cycles (see Equalizer). A slot is held for L+3 cycles:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Cycle
+     - Step
+   * - g
+     - grant decided, slot reserved at the edge that ends the cycle
+   * - g+1
+     - ``out_req`` at the partition port
+   * - g+1+L
+     - ``out_valid`` at the partition port
+   * - g+2+L
+     - merge register
+   * - g+3+L
+     - data in the slot, read into the pin registers at the edge that ends the cycle, which frees the slot
+
+At one grant per cycle L+3 slots are always reserved, so a queue of L+4 slots sustains full rate. ``xpic_top`` sizes the queue from its parameter ``PART_LATENCY`` = 12, one cycle more than the partition needs, which gives 16 slots. A longer latency cannot overflow the queue, because the reservations count every bin in flight, and would only slow the output.
 
 ``out_ready`` acts only on the east pin registers, which hold the presented bin and one spare entry. The queue reads a slot only when the pin registers hold at most one bin, which depends on registers alone, so a bin is presented in every cycle with ``out_ready`` high and the output holds while ``out_ready`` is low. When ``out_ready`` stays low the grants stop once the queue is full, the receive buffers hold the rest, and the input stalls on credit.
 
@@ -636,16 +667,16 @@ After the core reset, and after every BIST run, the datapath starts empty.
 * The predictions of symbols 0 and 1 are phase 0.
 * The inverse engine starts its first pass when the first interpolation has finished. Output data is zero until the first pass has completed in the partition that owns the bin. Flags and bin indices are always present.
 
-At full rate the first interpolation of partition k ends near cycle 256k+520 of symbol 0. The first pass starts at ``est_written`` and takes about 2,600 cycles (2,594 in the unit bench), so its last weight is written near cycle 256k+3,120. Partition k reads symbol n from cycle 1,024(n+1) + 256(k+1) onwards, symbol 2 from cycle 256k+3,328. Symbols 0 and 1 are therefore always output as zero and from symbol 2 every bin is weighted. The margin for symbol 2 is about 200 cycles. At the worst-case pass time of 2,867 cycles, or at the limit of 3,072, symbol 2 would be partly zero, so the bench accepts either for symbol 2 (see Verification).
+At full rate the first interpolation of partition k ends near cycle 256k+520 of symbol 0. The first pass starts at ``est_written`` and takes about 3,770 cycles, so its last weight is written near cycle 256k+4,290. Partition k reads symbol n from cycle 1,024(n+1) + 256(k+1) onwards, symbol 3 from cycle 256k+4,352. Symbols 0 to 2 are therefore output as zero, and from symbol 3 every bin is weighted, which the workload run on the RTL shows. The margin for symbol 3 is only about 60 cycles. A pass at the worst-case time of 4,029 cycles, or at the limit of 4,096, would leave symbol 3 partly zero, so the bench accepts either for symbol 3 (see Check modes).
 
 Resets
 ------
 
-Each reset port is sampled by a two-flop synchronizer on ``clk``, so every reset is asserted and released on a ``clk`` edge and lasts as long as the pulse at the port, two cycles later. The minimum lengths below are counted in ``clk`` cycles at the port for a pulse driven synchronously to ``clk``. In test mode the synchronizers are bypassed and the port drives the reset directly. Every register reset is synchronous and active low.
+Each reset port is sampled on ``clk``, so every reset is asserted and released on a ``clk`` edge. The minimum lengths below are counted in ``clk`` cycles at the port for a pulse driven synchronously to ``clk``, low from cycle a to cycle c-1. Every register reset is synchronous and active low. The cycles in which the ports see each reset are given in the interface specification (Resets).
 
 .. list-table::
    :header-rows: 1
-   :widths: 14 36 12 38
+   :widths: 13 27 10 50
 
    * - Reset
      - Clears
@@ -653,18 +684,20 @@ Each reset port is sampled by a two-flop synchronizer on ``clk``, so every reset
      - Reason
    * - ``rst_n``
      - spine datapath, partitions except BIST, REFRESH, PHASE and SYMBOLS
-     - 1 cycle
-     - The spine datapath, ``in_ready`` and the partitions (through their port register) all enter and leave reset in the same cycle, three cycles after the port. Every register with a reset takes it at one edge, because each clock gate in front of such registers is enabled by the reset itself, and no pipeline holds a valid bit outside the reset.
+     - 3 cycles
+     - Two synchronizer stages and one more register put the datapath in reset three cycles after the port, and the registered ``in_ready`` falls in the same cycle, so bins accepted in cycles a to a+2 are discarded by the reset. With 3 cycles ``in_ready`` is already low in the first cycle after the release, so an access there is refused instead of being accepted and lost. The spine datapath and the partitions (through their port register) enter and leave reset in the same cycle. Every register with a reset takes it at one edge, because each clock gate in front of such registers is open during reset, and no pipeline holds a valid bit outside the reset.
    * - ``ctrl_rst_n``
      - AXI slave, configuration and status registers, control clock enable
      - 2 cycles
-     - In the first cycle the AXI outputs are masked and the gate enable is set. The ``clk_ctrl`` edge at the end of the second cycle then applies the register resets.
+     - The first synchronizer stage opens the clock gate and clears the AXI handshake outputs at the next ``clk_ctrl`` edge, which takes no handshake. The second stage then resets the control registers. Two cycles at the port cover both stages.
    * - ``wsp_rst_n``
      - test wrapper, BIST engines
      - 1 cycle
      - One edge clears the wrapper and moves an engine into its exit sequence, which completes on its own.
 
-While the control domain is in reset its clock gate is held open, so ``clk_ctrl`` runs at the ``clk`` rate and every control register receives its reset. ``ctrl_phase`` is 1 throughout. After the release of ``ctrl_rst_n`` (port high from cycle c) the first functional ``clk_ctrl`` edge ends cycle c+2, the ready outputs rise in cycle c+3 and a request held through the reset is accepted at the edge that ends cycle c+4.
+While the control domain is in reset its clock gate is held open, so ``clk_ctrl`` runs at the ``clk`` rate and the synchronous reset reaches every control register. A stopped clock would leave the control registers without the edge that applies their reset. ``ctrl_phase`` follows the gate enable and is 1 in the same cycles.
+
+In test mode the two synchronizer stages of ``rst_n`` and ``wsp_rst_n`` are bypassed and the port drives the reset directly. For ``ctrl_rst_n`` only the first stage is bypassed. Its second stage is kept, so in test mode the handshake outputs are cleared at the next ``clk_ctrl`` edge and the control registers are reset one edge after the port.
 
 .. list-table:: Reset of one domain alone
    :header-rows: 1
@@ -673,11 +706,13 @@ While the control domain is in reset its clock gate is held open, so ``clk_ctrl`
    * - Reset
      - Effect
    * - ``rst_n``
-     - For ``rst_n`` low at the port from cycle a, ``in_ready`` and ``out_valid`` fall and the datapath enters reset in cycle a+3. Bins transferred up to cycle a+2, bins in flight, buffered bins, states, weights and the loop are lost, and traffic restarts under the start-up rules. For ``rst_n`` high from cycle c, ``in_ready`` rises in cycle c+4. The control clock keeps running, every register keeps its value (STATUS included) and AXI transfers are accepted. A BIST run continues and reports its result.
+     - Bins in flight, buffered bins, states, weights and the loop are lost, and traffic restarts under the start-up rules. The control clock keeps running, every register keeps its value (STATUS included) and AXI transfers are accepted. A BIST run continues and reports its result.
    * - ``ctrl_rst_n``
      - The core keeps running. The registers return to their reset values, which reach the datapath with the next symbol whose bin 0 is taken. Status bits set during the reset are lost. A transfer in flight is dropped without a response, so the AXI master must be reset with the control domain. A BIST run is not affected.
    * - ``wsp_rst_n``
      - The wrapper returns to BYPASS. A running BIST is aborted through its exit sequence, after which the datapath restarts as after ``rst_n``. Without a run the functional side is not affected.
+
+Any combination of the three resets may be asserted together, each with the outcome it has alone.
 
 Memory BIST and test access
 ---------------------------
@@ -728,6 +763,99 @@ The test wrapper is driven by the chip TAP bridge through the ``wsp_`` ports, sy
 
 Sizes and margins
 -----------------
+
+Cell counts
+~~~~~~~~~~~
+
+The statement of work estimates 18,000 cells per partition and 14,000 at the top. The partition synthesizes far above that at every multiplier count, about 3.5 times the planned 18,000 cells, and the top level comes out near its limit of 28,000 cells, twice its estimate. ``INV_MULTS`` moves the partition by only about 1,600 cells between 6 and 4, so 4, the lowest value allowed, comes nearest the plan. Most of the partition lies in units that do not depend on it: the 5,120 flip-flops of the pilot states, the 20 products of the equalizer and the residual, and the eight interpolation lanes. The kit has no full-adder cell, which inflates every product tree.
+
+.. list-table:: Partition
+   :header-rows: 1
+   :widths: 40 14 12 34
+
+   * - Scope
+     - Cells
+     - Flip-flops
+     - Source
+   * - ``xpic_part``, ``INV_MULTS`` = 6
+     - 65,824
+     - 10,562
+     - generic synthesis, before scan and buffering
+   * - ``xpic_part`` without the inverse engine
+     - 52,268
+     - 8,813
+     - generic synthesis, before scan and buffering
+   * - ``xpic_part``, ``INV_MULTS`` = 4
+     - not yet measured
+     - not yet measured
+     - about 64,200 by the engine's difference
+   * - ``u_equalizer``, 8 product trees
+     - 27,692
+     -
+     - generic synthesis, hierarchy kept
+   * - ``u_smoother``, 5,120 pilot state flip-flops
+     - 11,494
+     -
+     - generic synthesis, hierarchy kept
+   * - ``u_pilot_res``, 2 product trees
+     - 6,723
+     -
+     - generic synthesis, hierarchy kept
+   * - ``u_interp``
+     - 6,202
+     -
+     - generic synthesis, hierarchy kept
+   * - ``u_mbist``
+     - 652
+     -
+     - generic synthesis, hierarchy kept
+   * - port registers and memory multiplexers
+     - 1,000
+     -
+     - generic synthesis, hierarchy kept
+   * - ``u_inv_engine``, ``INV_MULTS`` = 6
+     - 14,957
+     -
+     - engine synthesis with resolved lane accumulators
+   * - ``u_inv_engine``, ``INV_MULTS`` = 4
+     - 13,354
+     -
+     - engine synthesis with resolved lane accumulators
+   * - ``xpic_part`` mapped to the kit, ``INV_MULTS`` = 6
+     - 86,746
+     - 12,080
+     - flow synthesis of the 21:21 run on 2026-12-24, without the 88,685 buffers that ABC inserts, 1.295 mm2
+
+.. list-table:: Top level without the partitions
+   :header-rows: 1
+   :widths: 40 14 12 34
+
+   * - Scope
+     - Cells
+     - Flip-flops
+     - Source
+   * - ``xpic_top`` mapped to the kit
+     - about 30,350
+     - 4,928
+     - first flow synthesis, without the 7,517 ABC buffers
+   * - ``xpic_top`` mapped to the kit
+     - about 28,070
+     - not yet measured
+     - later flow synthesis before the estimator and queue changes, without the 6,870 ABC buffers
+   * - ``pilot_est``, two multipliers
+     - 7,309
+     -
+     - unit synthesis
+   * - ``phase_loop``, both CORDICs
+     - 6,615
+     - 786
+     - unit synthesis at the slow corner
+   * - ``output_merge``, 4-bit tags
+     - 4,253
+     -
+     - unit synthesis
+
+The flow synthesis of the top after the estimator and queue changes is not yet measured. Those changes removed about 1,700 cells at unit level.
 
 SRAM read path
 ~~~~~~~~~~~~~~
@@ -787,33 +915,60 @@ The limit is 2% per rail at 1.25 times the peak workload's power, which is 1.6% 
 Floorplan and clocking
 ----------------------
 
-The figures in this section are planned values from the first area estimate and are replaced by those of the first synthesis.
+Partition utilization is the standard-cell area (logic, scan, clock tree, repair buffers and spares, without fill and decap) over the core area less the SRAM footprints, and its target is 52%. The outline was derived from the first flow synthesis (the 2026-12-24 21:15 run, ``INV_MULTS`` = 6) and is kept at 4 multipliers, which only lowers the utilization.
 
-.. list-table::
+.. list-table:: Partition outline
    :header-rows: 1
+   :widths: 50 50
 
    * - Item
-     - Planned value
-   * - partition standard cells after tree, repair and hold cells
-     - 450,000 um2
-   * - partition SRAMs (four 256x48 at 596.48 x 118.78 um, one 512x64 at 784.48 x 191.34 um)
-     - 433,500 um2
-   * - partition core at 52% utilization
-     - 1,233 x 1,053 um
-   * - spine
-     - 375 um wide, full height, about 40% utilization
-   * - channels between partitions
-     - 30 um
+     - Value
+   * - standard cells without the ABC buffers, first flow synthesis
+     - 1.344 mm2
+   * - with scan flops, reset ties and 17% for tree, repair, hold cells and spares
+     - 1.868 mm2
+   * - SRAMs (four 256x48 at 596.48 x 118.78 um, one 512x64 at 784.48 x 191.34 um)
+     - 0.433 mm2
+   * - core, 1.868 mm2 / 0.52 + 0.433 mm2
+     - 4.03 mm2, 2,224.32 x 1,810.62 um
    * - die
-     - 2,881 x 2,216 um (1.30:1), 6.4 mm2
+     - 2,230.08 x 1,818.18 um
+   * - utilization after placement and timing repair (22:30 run)
+     - 46.1%
+   * - utilization after a trial clock tree, before hold repair
+     - 51.9%
 
-The partition's width is set by a row of two 256x48 macros (1,193 um) and its height by the area, so the die's aspect ratio is held by the spine's width (2 x 1,233 + 375 + 2 x 20 um of margin = 2,881 um wide, and 2 x 1,053 + 30 um plus a 60 um south margin for the clock trunk and 20 um in the north = 2,216 um high). Partition utilization is the standard-cell area (logic, scan, clock tree, repair buffers and spares, without fill and decap) over the core area less the SRAM footprints.
+The plan's outline of 1,233 x 1,053 um held 450,000 um2 of cells. The partition's shape is no longer set by its SRAM row but by its area, and its aspect ratio is chosen so that the die stays near 1.3:1 around the spine.
 
-The partitions form two mirrored pairs about the spine (``u_part0`` R0 and ``u_part2`` MY in the south, ``u_part1`` MX and ``u_part3`` R180 in the north), and each pair is mirrored about the channels. In the master layout the estimate SRAMs lie in a row along the die edge and the weight SRAMs in a row along the channel edge, both flush with the outer side with pins facing the logic. The receive buffer lies against the outer side at mid-height, pins facing the weight row. The equalizer is placed between the receive buffer and the weight row, and the smoother, interpolator and inverse engine between the receive buffer and the estimate row. Every partition signal pin lies on the edge that faces the spine, with ``clk`` at its middle, and the output burst is registered twice on its way there.
+.. list-table:: Top-level outline
+   :header-rows: 1
+   :widths: 50 50
 
-The spine holds, from south to north, the clock gate and reset synchronizers, the register block and the test wrapper beside the south pins, then the splitter, pilot estimator, phase loop and output merger around the centre, equidistant from the four partitions. The FFT stream crosses the west channel and the output stream the east channel, 78 signals each on Metal3 and Metal5 with 71 tracks per layer in 30 um. Partitions block Metal1 to Metal5 and TopMetal1 runs vertically, so the channels are the only way across.
+   * - Item
+     - Value
+   * - width, 2 x 2,230.08 um of partitions, a 325.44 um spine and 4.80 um at each side
+     - 4,795.20 um
+   * - height, 60.48 um of south margin (15 rows for the clock trunk), 2 x 1,818.18 um of partitions, a 26.46 um channel (7 rows) and 7.56 um in the north
+     - 3,730.86 um
+   * - die
+     - 17.89 mm2, 1.285:1
+   * - spine rows, 315.84 um wide inside 4.8 um keep-outs
+     - 499,000 um2 of cells after scan replacement, 42% of the rows
 
-The clock enters at the southwest corner. A placed trunk on Metal5 and TopMetal1 with double width and spacing runs along the south margin to the spine and up to the centre, where an H feeds the four partition clock pins and the spine's tree. Each rail enters at six TopMetal2 taps, three on the north edge and three on the south. The top grid is TopMetal2 over TopMetal1 with Metal5 straps in the spine. A partition's grid is Metal1 rails, Metal5 straps and TopMetal1 straps, which are its supply pins.
+The channel of 26.46 um stays under the 30 um cap. The spine's width is set by its cells at about 42% of its rows, and the die's height by the partitions, the channel and the south margin.
+
+The partitions form two mirrored pairs about the spine (``u_part0`` R0 and ``u_part2`` MY in the south, ``u_part1`` MX and ``u_part3`` R180 in the north), and each pair is mirrored about its channel. In the master layout the estimate SRAMs lie in a row along the die edge and the weight SRAMs in a row along the channel edge, both flush with the outer side with pins facing the logic. The receive buffer lies against the outer side at mid-height, pins facing the weight row. The equalizer is placed between the receive buffer and the weight row, and the smoother, interpolator and inverse engine between the receive buffer and the estimate row. Every partition signal pin lies on the edge that faces the spine (Metal3), with ``clk`` at its middle, and the output burst is registered twice on its way there.
+
+The spine holds, from south to north, the clock gate and reset synchronizers, the register block and the test wrapper beside the south pins, then the splitter, pilot estimator, phase loop and output merger around the centre, equidistant from the four partitions. The south margin beside the spine is a placement blockage kept for the clock trunk. The FFT stream crosses the west channel and the output stream the east channel, 78 signals each, two to a track on Metal3 and Metal5 at a pitch of 0.42 um, which uses 39 of the 63 tracks. Partitions block Metal1 to Metal5 and TopMetal1 runs vertically, so the channels are the only way across.
+
+The clock enters at the southwest corner. The planned trunk on Metal5 and TopMetal1 with double width and spacing runs along the south margin to the spine and up to the centre, where an H feeds the four partition clock pins and the spine's tree. Each rail enters at six TopMetal2 taps, three on the north edge and three on the south, over the west partitions, the spine and the east partitions. The top grid is TopMetal2 over TopMetal1 with Metal5 straps in the spine. A partition's grid is Metal1 rails, Metal5 straps and TopMetal1 straps, which are its supply pins.
+
+Open points
+-----------
+
+* Without any signal the phase loop's frequency integrator performs a random walk (see Loop delay and stable gains).
+* The partition is about 3.5 times the planned cell count and the top level is near its limit (see Cell counts).
+* The clock insertion delay and skew are not yet measured, because no level is routed yet.
 
 Verification
 ------------
@@ -825,9 +980,9 @@ Testbench
 
 The testbench drives ``xpic_top`` (instance ``dut``) from its ports alone. It is built by Verilator with ``--binary --timing`` and runs once per run name given as ``+test=NAME``. A run passes when its last line is ``BENCH PASS``. Every failed check prints a line that starts with ``BENCH FAIL``. Inputs change a quarter period after a rising ``clk`` edge and outputs are sampled at the falling edge. The AXI master acts only at the edges that end a cycle in which ``ctrl_phase`` is 1, and the test wrapper is stepped every 4 cycles. Each run has a cycle limit (50,000 cycles, 100,000 for ``freq_offset`` and 250,000 for the runs that combine several cases), stops when no bin moves for 60,000 cycles, and gives every wait its own time-out.
 
-In every run the bench checks that ``in_ready`` and ``out_valid`` are low from cycle a+3 to c+3 of a core reset asserted from cycle a to c-1, that the AXI ready and valid outputs are low from a+2 to c+2 of a control reset with ``ctrl_phase`` high, that ``wsp_so`` is low from a+3 of a test reset, that ``ctrl_phase`` alternates from the fourth cycle after the control reset, that the output holds while ``out_ready`` is low, that every AXI response answers a request and is OKAY, and, where the run expects full rate, that ``in_ready`` is never low while ``in_valid`` is high.
+In every run the bench checks the ports during and after each reset as the interface specification (Resets) gives them, that ``ctrl_phase`` alternates outside a control reset, that the output holds while ``out_ready`` is low, that every AXI response answers a request and is OKAY, and, where the run expects full rate, that ``in_ready`` is never low while ``in_valid`` is high.
 
-A case is played after all three resets at their minimum lengths. Reads and writes that follow a reset command are presented in the first cycle after the release.
+A case is played after all three resets at their minimum lengths (see Resets). Reads and writes that follow a reset command are presented in the first cycle after the release.
 
 .. list-table::
    :header-rows: 1
@@ -838,7 +993,7 @@ A case is played after all three resets at their minimum lengths. Reads and writ
      - Pass criteria
    * - ``workload``
      - case ``workload``
-     - every beat as the case gives it, ``in_ready`` high throughout, ``FIGURE bins_per_cycle`` (accepted bins over cycles from bin 2,048 to the last bin) at least 1.0, REFRESH[15:0] nonzero and at most 3,072 and REFRESH[31:16] at least 3 after the traffic
+     - every beat as the case gives it, ``in_ready`` high throughout, ``FIGURE bins_per_cycle`` (accepted bins over cycles from bin 2,048 to the last bin) at least 1.0, REFRESH[15:0] nonzero and at most 4,096 and REFRESH[31:16] at least 3 after the traffic
    * - ``phase_step``
      - case ``phase_step``
      - every beat, bins 768 to 1,023 of symbol 6 included
@@ -869,7 +1024,7 @@ Gate-level runs repeat these runs on the netlists from random start states.
 Check modes
 ~~~~~~~~~~~
 
-Every value at the output is a function of the input and the configuration alone, except the weights that a bin meets. The engine refreshes continuously, a pass takes 2.3 to 3 symbols, and which pass last wrote a bin's weights depends on cycle timing. Even a static channel gives slightly different estimates from symbol to symbol, because the loop's corrections move by a few least significant bits. The model therefore lists, for each output bin, every value that the bin can take, and the bench accepts exactly these.
+Every value at the output is a function of the input and the configuration alone, except the weights that a bin meets. The engine refreshes continuously, a pass takes 3.6 to 4 symbols, and which pass last wrote a bin's weights depends on cycle timing. Even a static channel gives slightly different estimates from symbol to symbol, because the loop's corrections move by a few least significant bits. The model therefore lists, for each output bin, every value that the bin can take, and the bench accepts exactly these.
 
 Each bin's weights are the weights of one estimate snapshot, the interpolator's output after some symbol m, computed with the ``noise`` and ``wt_shift`` of the pass that read it. For bin l of partition k in symbol n the model takes as candidates:
 
@@ -883,9 +1038,9 @@ m_low is the newest snapshot whose bin l has surely reached the weights before t
 
 .. code-block:: text
 
-   B - C_m >= 64 + 1024 R + 384
+   B - C_m >= 96 + 1024 R + 384
 
-where 64 bounds the interpolator's start after the close, 1,024 R the pass time (the limit of R = 3 symbols at 6 multipliers, not the measured time) and 384 the engine's latency from estimate read to weight write (67 cycles and a blocked window of 264). Zero is a candidate while B + l - C_0 is below this bound plus 256, the length of the first interpolation. At full rate this gives candidates m = n-3 to n+1, and zero for symbols 0 to 2. Symbols 0 and 1 are zero at full rate, but they are checked as exact or zero like symbol 2, because a bench with gaps or backpressure can read them later.
+where 96 bounds the interpolator's start after the close, 1,024 R the pass time (the limit of R = 4 symbols at 4 multipliers, not the measured time) and 384 the engine's latency from estimate read to weight write (53 cycles from the bank load, the read and queue cycles, and a blocked window of 264). Zero is a candidate while B + l - C_0 is below this bound plus 256, the length of the first interpolation. At full rate B - C_m is 1,024 (n - m) + 768, which gives candidates m = n-4 to n+1, and zero for symbols 0 to 3. Symbols 0 to 2 are zero at full rate, but they are checked as exact or zero like symbol 3, because a bench with gaps or backpressure can read them later.
 
 Each candidate gives an output word. Equal words are merged, and the line's mode follows from what remains:
 
@@ -903,7 +1058,7 @@ Each candidate gives an output word. Equal words are merged, and the line's mode
    * - several words and zero
      - one of or zero
 
-``out_sos``, ``out_pilot`` and ``out_bin`` are always checked exactly, every beat must leave exactly once and in order, and the register reads are exact. The REFRESH register depends on timing and is checked by the bench against the 3,072-cycle limit.
+``out_sos``, ``out_pilot`` and ``out_bin`` are always checked exactly, every beat must leave exactly once and in order, and the register reads are exact. The REFRESH register depends on timing and is checked by the bench against the limit of 4,096 cycles.
 
 Case format
 ~~~~~~~~~~~

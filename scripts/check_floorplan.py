@@ -96,23 +96,23 @@ def check_utilization(block, macro_area):
 
 def check_pins(block, design):
     die = box(block, block.getDieArea())
+    misplaced = []
     for bterm in block.getBTerms():
         name = bterm.getName()
-        if design == "xpic_part":
-            expected = "east"
-        else:
+        if bterm.getSigType() in ("POWER", "GROUND") or (name == "clk" and design == "xpic_top"):
+            continue
+        expected = "east"
+        if design == "xpic_top":
             expected = next((edge for prefix, edge in TOP_SIDES.items() if name.startswith(prefix)), "south")
-        if name == "clk" and design == "xpic_top":
-            pin = box(block, bterm.getBBox())
-            check(pin[0] - die[0] < 60 and pin[1] - die[1] < 60, "clk at the southwest corner")
-            continue
-        if bterm.getSigType() in ("POWER", "GROUND"):
-            continue
-        check(bterm.getBBox().dx() > 0 and side(block, bterm) == expected, f"pin {name} on the {expected} edge")
+        if bterm.getBBox().dx() == 0 or side(block, bterm) != expected:
+            misplaced.append(name)
+    check(not misplaced, f"signal pins on their edges ({len(misplaced)} misplaced: {' '.join(misplaced[:8])})")
+    clk = box(block, block.findBTerm("clk").getBBox())
     if design == "xpic_part":
-        clk = box(block, block.findBTerm("clk").getBBox())
         middle = (die[1] + die[3]) / 2
         check(abs((clk[1] + clk[3]) / 2 - middle) < 5.0, "clk at the middle of the spine edge")
+    else:
+        check(clk[0] - die[0] < 60 and clk[1] - die[1] < 60, "clk at the southwest corner")
 
 
 def check_layers(block, design, values):
@@ -140,26 +140,39 @@ def check_layers(block, design, values):
             operation = decoder.next()
 
 
+def scan_loads(net, seen=None):
+    # SCD pins and ports behind the buffers that repair and stitching put on a chain net
+    seen = seen if seen is not None else set()
+    flops, ports = [], [bterm.getName() for bterm in net.getBTerms()]
+    for iterm in net.getITerms():
+        master = iterm.getInst().getMaster().getName()
+        if iterm.getMTerm().getName() == "SCD":
+            flops.append(iterm.getInst())
+        elif master.startswith(("sg13g2_buf", "sg13g2_dlygate")) and iterm.isInputSignal():
+            output = iterm.getInst().findITerm("X").getNet()
+            if output is not None and output.getName() not in seen:
+                seen.add(output.getName())
+                more_flops, more_ports = scan_loads(output, seen)
+                flops += more_flops
+                ports += more_ports
+    return flops, ports
+
+
 def check_scan(block, design):
     chains = 0
     stitched = set()
-    for index in range(SCAN_CHAINS[design]):
+    offset = 16 if design == "xpic_top" else 0
+    for index in range(offset, offset + SCAN_CHAINS[design]):
         net = block.findBTerm(f"scan_in[{index}]").getNet()
         length = 0
         while True:
-            hops = [iterm for iterm in net.getITerms() if iterm.getMTerm().getName() == "SCD"]
-            if len(hops) != 1:
+            flops, ports = scan_loads(net)
+            if len(flops) != 1 or flops[0].getName() in stitched:
                 break
-            flop = hops[0].getInst()
-            if flop.getName() in stitched:
-                break
-            stitched.add(flop.getName())
+            stitched.add(flops[0].getName())
             length += 1
-            net = flop.findITerm("Q").getNet()
-        ends = [bterm.getName() for bterm in net.getBTerms()]
-        ends += [bterm.getName() for iterm in net.getITerms() if iterm.getMTerm().getName() == "A"
-                 for bterm in iterm.getInst().findITerm("X").getNet().getBTerms()]
-        if length and f"scan_out[{index}]" in ends:
+            net = flops[0].findITerm("Q").getNet()
+        if length and f"scan_out[{index}]" in ports:
             chains += 1
         print(f"      chain {index}: {length} flops")
     flops = [inst for inst in block.getInsts() if inst.findITerm("SCD") is not None]

@@ -2,7 +2,7 @@ import sys
 
 import odb
 
-# partition slots: side of the spine, row, orientation; every orientation turns the pins to the spine
+# side, row and orientation of each partition, which turn its pins to the spine
 SLOTS = {
     "u_part0": ("west", "south", "R0"),
     "u_part1": ("west", "north", "MX"),

@@ -57,6 +57,7 @@ export PDN_TCL = $(XPIC_ROOT)/flow/scripts/pdn_partition.tcl
 export PLACE_DENSITY = 0.60
 export POST_GLOBAL_PLACE_TCL = $(XPIC_ROOT)/flow/scripts/scan_stitch.tcl
 export SCAN_CHAINS = 4
+export POST_DETAIL_PLACE_TCL = $(XPIC_ROOT)/flow/scripts/post_place.tcl
 
 # clock tree
 export CTS_CLUSTER_SIZE = 8

@@ -3,8 +3,8 @@ export PLATFORM = ihp-sg13g2
 export XPIC_ROOT := $(abspath $(dir $(DESIGN_CONFIG))/../..)
 
 # synthesis
-# The partition is a hardened macro at this level. Its RTL is elaborated, since the front end
-# resolves every module, and then kept as a black box; its memories are known from their Liberty.
+# The partition is a hardened macro at this level. The front end resolves every module, so the
+# partition's RTL is elaborated and then kept as a black box, with its memories known from their Liberty.
 export SYNTH_HDL_FRONTEND = slang
 export SYNTH_BLACKBOXES = xpic_part
 spine_rtl = \
@@ -48,7 +48,7 @@ export ABC_AREA = 1
 
 # partition views and corners
 # Synthesis runs with PART_VIEWS empty, so it never waits for the partition. No SRAM is placed at
-# this level: their Liberty only lets the partition's RTL elaborate.
+# this level, and their Liberty only lets the partition's RTL elaborate.
 PART_VIEWS ?= $(XPIC_ROOT)/build/flow/results/ihp-sg13g2/xpic_part/base
 sram_macros = RM_IHPSG13_1P_256x48_c2_bm_bist RM_IHPSG13_1P_512x64_c2_bm_bist
 export ADDITIONAL_SLOW_LIBS = $(foreach macro,$(sram_macros),$(PLATFORM_DIR)/lib/$(macro)_slow_1p08V_125C.lib)
@@ -67,9 +67,8 @@ export LIB_FILES = $(SLOW_LIB_FILES)
 
 # floorplan
 # The partitions sit 4 sites in from the die's sides above 15 rows of south margin for the clock trunk,
-# with channels of 7 rows (26.46 um). The spine takes the first synthesis's 470,000 um2 of cells
-# without the ABC buffers at 40% of its rows, which are 4.8 um clear of the partitions and 3,723.30 um
-# high, so it is 325.44 um wide.
+# with channels of 7 rows (26.46 um). The spine's rows are 4.8 um clear of the partitions and 3,723.30 um
+# high, so at 325.44 um wide they hold the spine's 499,000 um2 of cells after scan replacement at 42%.
 export DIE_AREA = 0 0 4795.20 3730.86
 export CORE_AREA = 2.88 3.78 4792.32 3727.08
 export REMOVE_ABC_BUFFERS = 1
@@ -81,8 +80,13 @@ export PDN_TCL = $(XPIC_ROOT)/flow/xpic_top/pdn.tcl
 export POST_PDN_TCL = $(XPIC_ROOT)/flow/xpic_top/taps.tcl
 
 # placement
-# The spine's chains take scan_in[19:16] and scan_out[19:16]; the lower bits belong to the partitions.
 export PLACE_DENSITY = 0.55
+
+# The channels hold no cells, so a port buffer at the spine drives a wire across a whole partition.
+# Footprint matching keeps repair from sizing up a buf_1 there.
+export BUFFER_PORTS_ARGS = -buffer_cell sg13g2_buf_8
+
+# The spine's chains take scan_in[19:16] and scan_out[19:16], and the lower bits belong to the partitions.
 export POST_GLOBAL_PLACE_TCL = $(XPIC_ROOT)/flow/scripts/scan_stitch.tcl
 export SCAN_CHAINS = 4
 export SCAN_CHAIN_OFFSET = 16

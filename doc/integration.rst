@@ -1,0 +1,127 @@
+Dunlin-XPIC integration notes
+=============================
+
+``xpic_top`` is a hard block in IHP SG13G2 of 4,795.20 x 3,730.86 um with four instances of the hardened partition ``xpic_part``. It runs on one clock, ``clk``, at 120 MHz. These notes give what the chip needs to place, connect, time and test the block. Its ports and registers are specified in the Dunlin-XPIC interface specification, and its function, floorplan and budgets in the Dunlin-XPIC specification.
+
+Hand-off views
+--------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 40 36
+
+   * - View
+     - Content
+     - Status
+   * - GDS
+     - final layout of each level with fill, decap and spare cells
+     - not yet built, no level is routed
+   * - LEF
+     - abstract with pins, obstructions and supply pins
+     - ``xpic_part`` from its placed layout (``make part-abstract``), ``xpic_top`` not yet built
+   * - Liberty
+     - timing model at the slow (1.08 V, 125 C), typical (1.20 V, 25 C) and fast (1.32 V, -55 C) corners
+     - ``xpic_part`` from its placed layout with ideal clocks, an estimate only, ``xpic_top`` not yet built
+   * - netlist
+     - Verilog of each level with scan
+     - synthesized netlists (``make part-synth``, ``top-synth``), final netlists not yet built
+   * - SPEF
+     - parasitics of each level
+     - not yet built, no level is routed
+   * - SDC
+     - ``constraints/xpic_top.func.sdc``, ``.shift.sdc`` and ``.mbist.sdc``, and the same for ``xpic_part``
+     - complete
+
+The Makefile builds the GDS, SPEF and the final LEF, Liberty and netlists from the routed databases once they exist. Until then every timing figure of a view is an estimate.
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 24 60
+
+   * - Clock
+     - Period
+     - Source
+   * - ``clk``
+     - 8.333 ns in func and mbist, 40 ns in shift
+     - port on the south edge at the southwest corner (Metal4, 10.08 um from the west edge), beside the chip's clock generator
+   * - ``clk_ctrl``
+     - 16.667 ns
+     - ``clk`` through a clock gate inside the block, enabled in every other cycle, so no second clock enters the block
+
+``clk_ctrl`` clocks the AXI4-Lite slave. Its edges coincide with ``clk`` edges, and the output ``ctrl_phase`` gives its phase at the boundary. The AXI master runs on ``clk`` and samples and drives the AXI signals only at the ``clk`` edges that end a cycle in which ``ctrl_phase`` is 1 (interface specification, AXI4-Lite). A master with its own 60 MHz clock aligns that clock's rising edge to those edges. The constraints use 250 ps of setup uncertainty, 50 ps of hold uncertainty and 5% on-chip variation.
+
+Port budgets
+------------
+
+Each port is registered next to its pin. Its budget is the share of the clock period that the chip may use outside the block, in both directions.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Ports
+     - Budget
+     - Clock
+   * - ``in_*``
+     - 40% of the period
+     - ``clk``
+   * - ``out_*``
+     - 45% of the period
+     - ``clk``
+   * - ``axi_*``
+     - 50% of the period
+     - ``clk_ctrl``
+   * - resets, ``wsp_*``, ``scan_*``, ``test_mode``, ``ctrl_phase``
+     - 50% of the period
+     - ``clk``
+
+Budgets count from the mean clock arrival at the block's own port registers, not from the ``clk`` pin, because the constraints reference every port delay with ``at_mean_arrival``. The chip's registers that drive or capture these ports must therefore be clocked at the block's insertion delay and balanced to it. The insertion delay is published here for each corner once the routed layout exists. It is not yet measured. The planned limit is 5.1 ns from the corner pin to any register or SRAM clock pin at the slow corner, with a skew of at most 0.7 ns. The constraints assume an ``sg13g2_buf_4`` driving every input and 20 fF on every output.
+
+Resets
+------
+
+``rst_n``, ``ctrl_rst_n`` and ``wsp_rst_n`` are active low and are sampled by synchronizers on ``clk`` inside the block. Their minimum lengths, for a pulse driven synchronously to ``clk``, and the effect of each reset on the other domains are given in the specification (Resets), and the cycles at the ports in the interface specification (Resets). A pulse from an asynchronous source must be one cycle longer than the minimum. The rules for the chip are:
+
+* the AXI master must be reset with ``ctrl_rst_n``, because a transfer in flight is dropped without a response,
+* after ``rst_n`` the FFT stream must start again with ``in_sos``,
+* ``wsp_rst_n`` comes from the chip TAP's reset and aborts a running BIST,
+* any combination of the three may be asserted together.
+
+Supply
+------
+
+Each rail (VDD and VSS) enters at six taps on TopMetal2, three on the north edge and three on the south, above the west partitions, the spine and the east partitions. They are the block's only supply pins. The static drop limit of 2% per rail at 1.25 times the peak workload's power is counted from the taps (specification, Static IR drop). Chip straps that meet the taps keep 5 um from any neighbouring TopMetal2 line where one of them is wider than 5 um and they run side by side for over 50 um.
+
+Routing and pins
+----------------
+
+Inside the block signals route on Metal1 to TopMetal1, and TopMetal2 carries the block's grid, so the chip routes no signal across the block. The FFT input pins lie on the west edge at the west channel and the demapper output pins on the east edge at the east channel, on Metal3 and Metal5. The AXI4-Lite, test access, scan, reset and ``ctrl_phase`` pins lie on the south edge under the spine, on Metal2 and Metal4.
+
+Test access
+-----------
+
+The ``wsp_`` ports are driven by the chip TAP bridge synchronously to ``clk``, with ``wsp_en`` high for one cycle per TCK step and steps at least 3 cycles apart, which a TAP at 25 MHz or less always meets. The wrapper's instructions (BYPASS, IDCODE 0x1D5A_0C01 and BIST) and its BIST register are given in the interface specification (Test wrapper). A BIST run tests the SRAMs of the four partitions at once and holds the datapath while it runs (specification, Memory BIST and test access).
+
+The block has 20 muxed-D scan chains, ``scan_in[4k+3:4k]`` and ``scan_out[4k+3:4k]`` for partition k and bits 19 to 16 for the spine. Each partition chain holds 3,020 flops in the placed partition (netlist with ``INV_MULTS`` = 6), and the spine chains are not yet measured.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 46 40
+
+   * - Mode
+     - Port settings
+     - Constraints
+   * - func
+     - ``test_mode`` = 0, ``scan_en`` = 0
+     - ``xpic_top.func.sdc``, ``clk`` at 120 MHz
+   * - shift
+     - ``test_mode`` = 1, ``scan_en`` = 1
+     - ``xpic_top.shift.sdc``, ``clk`` at 25 MHz
+   * - mbist
+     - ``test_mode`` = 0, ``scan_en`` = 0, BIST started through the wrapper
+     - ``xpic_top.mbist.sdc``, ``clk`` at 120 MHz
+
+``test_mode`` bypasses the reset synchronizers (of ``ctrl_rst_n`` the first stage only), so scan controls the resets, and opens the control clock gate. ``scan_en`` opens every clock gate.
