@@ -1,5 +1,5 @@
 FLOW_WORK ?= $(CURDIR)/build/flow
-FLOW_CORES ?= 4
+FLOW_CORES ?= 8
 SIGNOFF ?= signoff
 ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) WORK_HOME=$(FLOW_WORK) FLOW_VARIANT=base NUM_CORES=$(FLOW_CORES)
 

@@ -81,7 +81,23 @@ def check_macros(block):
                 min(area[2] + OTHER_KEEPOUT, core[2]), min(area[3] + above, core[3])]
         intruders = [cell.getName() for cell in cells if cell.isPlaced() and overlaps(box(block, cell.getBBox()), halo)]
         check(not intruders, f"{name} keep-out clear of cells ({len(intruders)} inside)")
+    boxes = {name: box(block, inst.getBBox()) for name, inst in macros.items()}
+    outside = [name for name, area in boxes.items()
+               if area[0] < core[0] or area[1] < core[1] or area[2] > core[2] or area[3] > core[3]]
+    check(not outside, f"macros inside the core ({len(outside)} outside: {' '.join(outside)})")
+    names = sorted(boxes)
+    touching = [f"{a}/{b}" for index, a in enumerate(names) for b in names[index + 1:] if overlaps(boxes[a], boxes[b])]
+    check(not touching, f"macros overlap nothing ({' '.join(touching)})")
     return sum(inst.getMaster().getWidth() * inst.getMaster().getHeight() for inst in macros.values())
+
+
+def check_supplies(block):
+    open_pins = []
+    for inst in block.getInsts():
+        for iterm in inst.getITerms():
+            if iterm.getSigType() in ("POWER", "GROUND") and iterm.getNet() is None:
+                open_pins.append(f"{inst.getName()}/{iterm.getMTerm().getName()}")
+    check(not open_pins, f"every supply pin on a supply net ({len(open_pins)} open: {' '.join(open_pins[:4])})")
 
 
 def check_utilization(block, macro_area):
@@ -189,6 +205,7 @@ def main(odb_path, config_path):
     if design == "xpic_part":
         macro_area = check_macros(block)
         check_utilization(block, macro_area)
+    check_supplies(block)
     check_pins(block, design)
     check_layers(block, design, values)
     check_scan(block, design)

@@ -7,3 +7,6 @@ estimate_parasitics -placement
 repair_timing_helper
 detailed_placement
 check_placement -verbose
+
+# repair buffers join the supply nets only here, since the flow connects them again only at the end
+global_connect
