@@ -1,0 +1,53 @@
+Runs
+====
+
+Every run that decided something, newest last. Timing is at the slow corner in mode ``func`` unless stated, with placement parasitics and ideal clocks before the tree. Area is standard-cell area without fill.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Level
+     - Stage reached
+     - WNS (ns)
+     - TNS (ns)
+     - Hold (ns)
+     - Overflow
+     - DRC
+     - Cell area (um2)
+   * - S1
+     - both
+     - synthesis
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 1,344,000 (partition, ``INV_MULTS`` 6)
+   * - P1
+     - ``xpic_part``
+     - placement, trial global route
+     - -0.16
+     - -3.25
+     - not judged
+     - 0
+     - not run
+     - 1,295,000
+   * - T1
+     - ``xpic_top``
+     - placement
+     - -1.97
+     - -157.9
+     - +0.31
+     - not run
+     - not run
+     - 562,459
+   * - P2
+     - ``xpic_part``
+     - placement
+     - -0.048
+     - -0.30
+     - -0.68
+     - not run
+     - not run
+     - 1,185,000 at synthesis
