@@ -51,3 +51,12 @@ Every run that decided something, newest last. Timing is at the slow corner in m
      - not run
      - not run
      - 1,185,000 at synthesis
+   * - T2
+     - ``xpic_top``
+     - placement
+     - +0.071
+     - 0.00
+     - +0.30
+     - not run
+     - not run
+     - 570,847

@@ -90,6 +90,7 @@ export BUFFER_PORTS_ARGS = -buffer_cell sg13g2_buf_8
 export POST_GLOBAL_PLACE_TCL = $(XPIC_ROOT)/flow/scripts/scan_stitch.tcl
 export SCAN_CHAINS = 4
 export SCAN_CHAIN_OFFSET = 16
+export POST_DETAIL_PLACE_TCL = $(XPIC_ROOT)/flow/scripts/post_place.tcl
 
 # clock tree
 export CTS_CLUSTER_SIZE = 8

@@ -2,13 +2,13 @@
 
 Dunlin-XPIC is the cross-polarization interference canceller of a dual-polarization OFDM point-to-multipoint microwave modem. It takes FFT output at one bin per cycle, estimates the 2x2 channel of every active bin from pilot pairs, computes MMSE separation weights, removes the common phase error of each symbol and returns the separated polarizations in the input's format. It is built in IHP SG13G2 at 120 MHz as a top level `xpic_top` (the spine) and four copies of one hardened partition `xpic_part`, each partition holding five SRAMs (20 in all).
 
-![Placed partition xpic_part, run P2](runs/p2_partition_place.png)
+![Placed top level xpic_top with its four partitions, run T2](runs/t2_top_place.png)
 
 The design is **not signed off**. The RTL is complete and passes its testbench, and both levels are placed. Clock trees, routing, GDS and the full sign-off run are the next work, and both levels are well above their planned cell counts (see below).
 
 ## Targets and results
 
-Figures come from commit `a0efe0d` and the runs named in `runs/`. Layout figures are from placement, with placement parasitics and ideal clocks, and are estimates.
+Figures come from the runs named in `runs/` (P2 on the partition RTL of `ad97d8f`, T2 on the spine RTL of `2a8af2f`) and from the bench at `HEAD`. Layout figures are from placement, with placement parasitics and ideal clocks, and are estimates.
 
 | Target (statement of work) | Limit | Result | Source |
 |---|---|---|---|
@@ -17,9 +17,9 @@ Figures come from commit `a0efe0d` and the runs named in `runs/`. Layout figures
 | Phase loop latency, last residual to every derotator | 40 cycles | 37 cycles | unit bench `phase_loop_tb` |
 | Core clock 120 MHz at slow, 1.08 V, 125 C, partition, func | slack >= 0 | -0.048 ns WNS, -0.30 ns TNS (placed) | run P2 |
 | Same, partition, mbist / shift (25 MHz) | slack >= 0 | -0.048 ns / +17.5 ns (placed) | run P2 |
-| Same, top, func | slack >= 0 | -1.97 ns WNS (placed, before the estimator and loop fixes) | run T1 |
+| Same, top, func / mbist / shift | slack >= 0 | +0.071 / +0.071 / +15.49 ns WNS (placed) | run T2 |
 | Cells per partition | planned 18,000, limit 36,000 | 80,682 at synthesis | run S1 |
-| Cells at the top | planned 14,000, limit 28,000 | 26,160 at synthesis, 36,418 placed | runs S1, T1 |
+| Cells at the top | planned 14,000, limit 28,000 | 32,876 at synthesis with the four partition instances, 36,217 placed | run T2 |
 | Partition utilization | 52% | 42.8% at placement, before tree and repairs | run P2 |
 | Channels between partitions | at most 30 um | 26.46 um | run T1 |
 | Outline aspect ratio | about 1.3:1 | 1.285:1 (4,795.20 x 3,730.86 um) | run T1 |
@@ -38,7 +38,7 @@ The test command, which CI runs through `.ci/run`, is:
 
     make test
 
-It runs the reference model's own checks, `signoff run` on the top with `lock,design,bench,mutants` and on the partition with `lock,design`, the partition's flow through global placement with `scripts/check_floorplan.py` (utilization, keep-outs, macro orientation, pin sides, routing layers, scan chains) and `signoff run --early` on the placed partition, and the top's synthesis with `signoff run --early` on its netlist. It takes about 60 minutes, most of it the partition's placement.
+It runs the reference model's own checks, `signoff run` on the top with `lock,design,bench,mutants` and on the partition with `lock,design`, the partition's flow through placement with `scripts/check_floorplan.py` (utilization, keep-outs, macro orientation and legality, supply connections, pin sides, routing layers, scan chains) and `signoff run --early` on the placed partition, and the top's synthesis with `signoff run --early` on its netlist. It takes about 60 minutes, most of it the partition's placement.
 
 Other targets:
 
