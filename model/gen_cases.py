@@ -390,6 +390,44 @@ def registers():
     return case
 
 
+class Faded:
+    """A channel with its gain scaled down, for small residual sums."""
+
+    def __init__(self, link, gain):
+        self.link = link
+        self.gain = gain
+
+    def response(self, index):
+        return [[value * self.gain for value in row] for row in self.link.response(index)]
+
+
+def weak_signal():
+    case = Case("weak_signal", "received signal 42 dB down, PHASE read after every symbol", 21)
+    link = Faded(channel.Channel(seed=15), 1.0 / 128)
+    for number in range(10):
+        angle = 0.3 + number * math.radians(2.0)
+        traffic(case, link, 1, lambda n: angle, noise=1.0)
+        case.drain()
+        case.read(block.PHASE)
+    closing_reads(case)
+    return case
+
+
+def short_symbols():
+    case = Case("short_symbols", "short symbols that end 1 to 8 bins after a pilot pair of the last band", 22)
+    link = channel.Channel(seed=16)
+    traffic(case, link, 2, lambda n: 0.2, noise=20.0)
+
+    # the last pilot pair of band 3 ends at bin 931
+    for tail in range(1, 9):
+        sent, flags = channel.transmit(case.random, 0, 2, 931 + tail)
+        words = channel.receive(link, sent, 0.2, 20.0, case.random)
+        case.symbol(words, flags)
+    traffic(case, link, 2, lambda n: 0.2, noise=20.0)
+    closing_reads(case)
+    return case
+
+
 SCENARIOS = {
     "workload": workload,
     "phase_step": phase_step,
@@ -403,6 +441,8 @@ SCENARIOS = {
     "reset_ctrl": control_reset,
     "bist": bist_traffic,
     "axi": registers,
+    "weak_signal": weak_signal,
+    "short_symbols": short_symbols,
 }
 
 

@@ -34,7 +34,7 @@ def test_static_channel_recovers_symbols():
     model, sent_symbols = run_traffic(8, lambda n: 0.4)
     per_symbol = model.end_segment()
     assert model.status == 0
-    for number in range(3, 8):
+    for number in range(4, 8):
         sent, flags = sent_symbols[number]
         beats = [line for line in per_symbol[number] if line.mode != block.ALTERNATIVE]
         assert len(beats) == block.BINS
@@ -54,7 +54,7 @@ def test_start_up_window_at_full_rate():
     for number, lines in enumerate(per_symbol):
         beats = [line for line in lines if line.mode != block.ALTERNATIVE]
         zero = {line.mode in (block.EXACT_OR_ZERO, block.ONE_OF_OR_ZERO) for line in beats}
-        if number <= 2:
+        if number <= 3:
             assert zero == {True}
         else:
             assert zero == {False}

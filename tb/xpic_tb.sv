@@ -6,6 +6,12 @@ module xpic_tb;
   localparam int WSP_STEP_CYCLES = 4;
   localparam int BIST_BITS = 61;
   localparam int REFRESH_LIMIT = 4096;
+  localparam int REFRESH_FULL_RATE_MIN = 256 * 12 + 53 + 3 * (264 - 4 * 12);
+  localparam int REFRESH_GAP = 300;
+  localparam int REFRESH_READ = 6400;
+  // puts partition 1's longest time near 7,900 cycles, which has bit 9 set
+  localparam int REFRESH_PERIOD = 7600;
+  localparam int REFRESH_TOLERANCE = 64;
   localparam int WATCHDOG_IDLE = 60000;
   localparam logic [31:0] ID_VALUE = 32'h5850_4943;
   localparam logic [31:0] IDCODE_VALUE = 32'h1D5A_0C01;
@@ -274,6 +280,8 @@ module xpic_tb;
   int wsp_low;
   longint in_count;
   longint out_count;
+  logic record_fires;
+  longint fire_cycles[$];
 
   // stream state
   input_item_t source_queue[$];
@@ -466,6 +474,9 @@ module xpic_tb;
     if (in_fire) begin
       in_count++;
       last_progress_cycle = cycle;
+      if (record_fires) begin
+        fire_cycles.push_back(cycle);
+      end
       if (in_count == window_from) begin
         window_start_count = in_count;
         window_start_cycle = cycle;
@@ -1115,6 +1126,8 @@ module xpic_tb;
     ctrl_running = 0;
     previous_ctrl_phase = 1'b0;
     full_rate_check = 1'b0;
+    record_fires = 1'b0;
+    fire_cycles.delete();
   endtask
 
   // case files from tests/cases
@@ -1407,7 +1420,7 @@ module xpic_tb;
     end
     $display("test %s, seed %0d, clk period %0.3f ns", test_name, seed, period_ns);
     case (test_name)
-      "freq_offset": run_limit_cycles = 100000;
+      "freq_offset", "noise_only": run_limit_cycles = 100000;
       "irregular", "backpressure", "resets", "axi", "bist": run_limit_cycles = 250000;
       default: run_limit_cycles = 50000;
     endcase
@@ -1416,9 +1429,13 @@ module xpic_tb;
       "workload": run_workload();
       "phase_step": play_case("phase_step");
       "freq_offset": play_case("freq_offset");
-      "noise_only": play_case("noise_only");
+      "noise_only": begin
+        play_case("noise_only");
+        play_case("weak_signal");
+      end
       "irregular": begin
         play_case("irregular");
+        play_case("short_symbols");
         run_irregular();
       end
       "backpressure": begin
@@ -1435,6 +1452,7 @@ module xpic_tb;
         play_case("axi");
         play_case("config");
         run_axi();
+        run_refresh();
       end
       "bist": begin
         play_case("bist");
@@ -1699,6 +1717,99 @@ module xpic_tb;
     clear_status();
     check_status("cleared after the stream");
     expect_register(ADDR_SYMBOLS, 32'(symbols_closed), "symbols closed");
+  endtask
+
+  // pass ends seen through REFRESH
+  task automatic run_refresh();
+    input_item_t items[$];
+    int gap_bin[5];
+    longint band_end[4];
+    longint previous_end[4];
+    longint started;
+    longint released;
+    longint spacing;
+    longint expected;
+    logic [31:0] refresh;
+    logic [31:0] later;
+    start_up();
+
+    // One symbol every REFRESH_PERIOD cycles gives one pass each. A gap of
+    // REFRESH_GAP cycles before one band moves the later bands, so that
+    // partitions 1, 0, 3 and 2 in turn have the longest time between pass ends.
+    gap_bin = '{512, 256, 0, 768, 512};
+    for (int symbol = 0; symbol < 5; symbol++) begin
+      items.delete();
+      random_symbols(symbol, 1, items);
+      if (gap_bin[symbol] != 0) begin
+        items[gap_bin[symbol]].gap = 16'(REFRESH_GAP);
+      end
+      fire_cycles.delete();
+      record_fires = 1'b1;
+      restart_source(items);
+      wait_input_drained(4000);
+      record_fires = 1'b0;
+      started = fire_cycles[0];
+      for (int k = 0; k < 4; k++) begin
+        band_end[k] = fire_cycles[256 * k + 255];
+      end
+      while (cycle < started + REFRESH_READ) begin
+        wait_drive();
+      end
+
+      // a pass starts a fixed time after its band's last bin and, with the
+      // same windows, takes the same time, so the pass ends are as far apart
+      // as the bands; the tolerance covers a window at another point of the pass
+      if (symbol > 0) begin
+        expected = 0;
+        for (int k = 0; k < 4; k++) begin
+          spacing = band_end[k] - previous_end[k];
+          if (spacing > expected) begin
+            expected = spacing;
+          end
+        end
+        axi_read(ADDR_REFRESH, refresh);
+        if (int'(refresh[15:0]) < expected - REFRESH_TOLERANCE || int'(refresh[15:0]) > expected + REFRESH_TOLERANCE) begin
+          fail($sformatf("symbol %0d: REFRESH gives %0d cycles between pass ends, the bands were %0d cycles apart",
+                         symbol, refresh[15:0], expected));
+        end
+        if (refresh[31:16] != 16'(symbol + 1)) begin
+          fail($sformatf("symbol %0d: REFRESH counts %0d passes in partition 0, expected %0d",
+                         symbol, refresh[31:16], symbol + 1));
+        end
+      end
+      previous_end = band_end;
+      while (cycle < started + REFRESH_PERIOD) begin
+        wait_drive();
+      end
+    end
+    wait_output_drained(8000);
+
+    // no estimates, no passes
+    axi_read(ADDR_REFRESH, refresh);
+    wait_cycles(REFRESH_READ);
+    axi_read(ADDR_REFRESH, later);
+    if (later != refresh) begin
+      fail($sformatf("REFRESH moved from %08h to %08h with no traffic", refresh, later));
+    end
+
+    // after rst_n no time between pass ends can exceed the cycles since the reset
+    core_reset(CORE_RESET_CYCLES);
+    released = cycle;
+    wait_cycles(8);
+    datapath_disturbed = 1'b0;
+    items.delete();
+    random_symbols(5, 1, items);
+    restart_source(items);
+    wait_input_drained(4000);
+    wait_cycles(REFRESH_READ);
+    axi_read(ADDR_REFRESH, refresh);
+    if (refresh[15:0] == 16'd0 || longint'(refresh[15:0]) > cycle - released) begin
+      fail($sformatf("REFRESH gives %0d cycles, only %0d cycles after rst_n", refresh[15:0], cycle - released));
+    end
+    if (refresh[31:16] != 16'd1) begin
+      fail($sformatf("REFRESH counts %0d passes in partition 0 after rst_n and one symbol, expected 1", refresh[31:16]));
+    end
+    wait_output_drained(8000);
   endtask
 
   // irregular input
@@ -2183,6 +2294,14 @@ module xpic_tb;
     $display("FIGURE weight_passes %0d", refresh[31:16]);
     if (refresh[15:0] == 16'd0 || int'(refresh[15:0]) > REFRESH_LIMIT) begin
       fail($sformatf("weight refresh takes %0d cycles, limit %0d", refresh[15:0], REFRESH_LIMIT));
+    end
+
+    // A pass computes for 256 x 12 + 53 cycles, and every whole equalizer
+    // window inside it adds 264 - 4 x 12 cycles. At full rate a pass of that
+    // length always holds three whole windows, so no pass is shorter.
+    if (int'(refresh[15:0]) < REFRESH_FULL_RATE_MIN) begin
+      fail($sformatf("weight refresh takes %0d cycles, at least %0d expected at full rate",
+                     refresh[15:0], REFRESH_FULL_RATE_MIN));
     end
     if (refresh[31:16] < 16'd3) begin
       fail($sformatf("only %0d weight passes in partition 0 over the workload", refresh[31:16]));
