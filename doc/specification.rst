@@ -139,7 +139,7 @@ The output merger records each part's size and pilot pattern at its close, in a 
    * - no prediction
      - the head is bin 0 of symbol 2 or later and its prediction is not yet computed, or a previous bin 0 has not yet reached the phase loop, which only short symbols cause
 
-At full rate, take cycle 1,024n as the cycle in which bin 0 of symbol n reaches partition 0. Partition k receives symbol n+1 in cycles 1,024(n+1)+256k to 1,024(n+1)+256k+255, when it cannot be granted. The correction of symbol n is sent about 60 cycles after its bin 1,023 (pilot estimate, residual and loop), near cycle 1,024n+1,090. Partition 0 is then granted symbol n in cycles 1,024(n+1)+256 to 1,024(n+1)+511 and partition k in the 256 cycles after partition k-1, exactly while partition k+1 receives symbol n+1. The grants of one symbol take 1,024 consecutive cycles, so the output queue sees one return per cycle. Partition k releases the half of symbol n near cycle 1,024(n+1)+256k+512, about 500 cycles before symbol n+2 needs it, and the prediction of symbol n exists about 900 cycles before it is needed, so neither stalls the input. In the spine's unit bench 20 symbols are taken in 20,480 consecutive cycles and leave in 20,480 consecutive cycles, 1,299 cycles after the input.
+At full rate, take cycle 1,024n as the cycle in which bin 0 of symbol n reaches partition 0. Partition k receives symbol n+1 in cycles 1,024(n+1)+256k to 1,024(n+1)+256k+255, when it cannot be granted. The correction of symbol n is sent about 60 cycles after its bin 1,023 (pilot estimate, residual and loop), near cycle 1,024n+1,090. Partition 0 is then granted symbol n in cycles 1,024(n+1)+256 to 1,024(n+1)+511 and partition k in the 256 cycles after partition k-1, exactly while partition k+1 receives symbol n+1. The grants of one symbol take 1,024 consecutive cycles, so the output queue sees one return per cycle. Partition k releases the half of symbol n near cycle 1,024(n+1)+256k+512, about 500 cycles before symbol n+2 needs it, and the prediction of symbol n exists about 900 cycles before it is needed, so neither stalls the input. In the spine's unit bench 20 symbols are taken in 20,480 consecutive cycles and leave in 20,480 consecutive cycles, 1,300 cycles after the input.
 
 Bins leave in the order in which they were taken. The input is dealt in order, each receive buffer keeps the order within its part, the merger grants parts in order, returns keep grant order and the queue is first in, first out.
 
@@ -239,7 +239,7 @@ Each element is then derotated by the prediction theta_n of its symbol, with cos
 
 ``pe_data`` carries E'_00, E'_10, E'_01 and E'_11 in bits [31:0] to [127:96], each as {im, re}.
 
-The estimator samples the pattern and the prediction with bin 0 of each symbol, holds sample a until bin b and puts the complete pair into a queue of two entries. Two 16 x 17 multipliers derotate a pair in 6 cycles, E00 and E10 first, then E01 and E11. Each element takes three products, cos (E_re + E_im), E_re (-sin - cos) and E_im (cos - sin), which give both sums exactly, and passes a sum and saturation stage, an operand stage, a product stage and a final sum, shift and saturation stage. From bin b at the estimator to ``pe_valid`` takes 10 cycles, or up to 14 for a pair that waits behind another. Pairs of one symbol are at least 8 bins apart, so two pairs come close only across the start of a short symbol, and one waiting entry is enough. A band closes after its bin 255, or at the next bin 0 while it is still open. Its close follows every pair before it, and ``pe_close`` is asserted at least one cycle after the band's last ``pe_valid``, also for a band without pilots.
+The estimator samples the pattern and the prediction with bin 0 of each symbol, holds sample a until bin b and puts the complete pair into a queue of two entries. Two 16 x 17 multipliers derotate a pair in 6 cycles, E00 and E10 first, then E01 and E11. Each element takes three products, cos (E_re + E_im), E_re (-sin - cos) and E_im (cos - sin), which give both sums exactly, and passes a sum and saturation stage, an operand stage, a product stage and a final sum, shift and saturation stage. From bin b at the estimator to ``pe_valid`` takes 11 cycles, or up to 15 for a pair that waits behind another. Pairs of one symbol are at least 8 bins apart, so two pairs come close only across the start of a short symbol, and one waiting entry is enough. A band closes after its bin 255, or at the next bin 0 while it is still open. Its close follows every pair before it, and ``pe_close`` is asserted at least one cycle after the band's last ``pe_valid``, also for a band without pilots.
 
 Smoother and residual
 ~~~~~~~~~~~~~~~~~~~~~
@@ -404,27 +404,29 @@ The latency is counted from the cycle in which the last residual of symbol n is 
    * - 2
      - complete residual sum
    * - 3
-     - normalised x and y
+     - normalising shift, with a copy of the sum
    * - 4
+     - normalised x and y
+   * - 5
      - vectoring CORDIC, quadrant and offset applied
-   * - 5 to 18
-     - micro-rotations 0 to 13, eh_n ready in cycle 18
-   * - 19
-     - psi_n and f_n
+   * - 6 to 19
+     - micro-rotations 0 to 13, eh_n ready in cycle 19
    * - 20
+     - psi_n and f_n
+   * - 21
      - rotation CORDIC loaded with c_n
-   * - 21 to 34
+   * - 22 to 35
      - micro-rotations 0 to 13
-   * - 35
-     - spine output register (``cpe_valid``, ``cpe_cos``, ``cpe_sin``)
    * - 36
-     - partition input register
+     - spine output register (``cpe_valid``, ``cpe_cos``, ``cpe_sin``)
    * - 37
+     - partition input register
+   * - 38
      - correction register of the half, in use by the derotator
-   * - 50
+   * - 51
      - theta_n+2 stored, the stall at the next bin 0 released
 
-The correction is latched in every partition 36 cycles after the last residual leaves its partition and is in use by every derotator from cycle 37, within the limit of 40. The latency is fixed. A sum can complete only while the loop is idle, because the next symbol's last residual follows its bin 1,023 at least 1,000 cycles later, or follows the start of symbol n+2, which waits for theta_n+2 in cycle 50.
+The correction is latched in every partition 37 cycles after the last residual leaves its partition and is in use by every derotator from cycle 38. The limit of 40 counts to the latch, so 3 cycles remain. The latency is fixed. A sum can complete only while the loop is idle, because the next symbol's last residual follows its bin 1,023 at least 1,000 cycles later, or follows the start of symbol n+2, which waits for theta_n+2 in cycle 51.
 
 Loop delay and stable gains
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -627,7 +629,7 @@ Q is the smallest depth that meets the limit at every start phase. In operation 
 
 Latency is counted from the bank load of a bin to its weight write request. The unit bench runs every pass with random grants and the full-rate windows, at a random start phase and then at 32 start phases, and its worst pass is given. The placement of the groups does not fit 7 multipliers, so ``INV_MULTS`` = 7 does not elaborate. The two queues hold 2 x Q x 96 bits, 768 flops at 4 multipliers.
 
-``INV_MULTS`` is 4, for the reason given in Cell counts. The refresh limit is therefore four symbols (4,096 cycles). The top-level bench reads the pass time from the REFRESH register after the workload run and checks it against that limit. The run on the RTL measured 3,976 cycles (3.9 symbols) with 4 passes completed in partition 0.
+``INV_MULTS`` is 4, for the reason given in Cell counts. The refresh limit is therefore four symbols (4,096 cycles). The top-level bench reads the pass time from the REFRESH register after the workload run and checks it against that limit. The run on the RTL measured 3,964 cycles (3.9 symbols) with 4 passes completed in partition 0. The bench also holds the pass time above 3,773 cycles, the compute time of 256 bins at 12 cycles plus the pipeline and the blocked windows that the queues cannot absorb, and in the ``axi`` run predicts REFRESH within 64 cycles from the timing of five widely spaced symbols.
 
 Output queue
 ~~~~~~~~~~~~
@@ -655,7 +657,7 @@ The partition's latency L from ``out_req`` to ``out_valid`` at its ports is 11 c
 
 At one grant per cycle L+3 slots are always reserved, so a queue of L+4 slots sustains full rate. ``xpic_top`` sizes the queue from its parameter ``PART_LATENCY`` = 12, one cycle more than the partition needs, which gives 16 slots. A longer latency cannot overflow the queue, because the reservations count every bin in flight, and would only slow the output.
 
-``out_ready`` acts only on the east pin registers, which hold the presented bin and one spare entry. The queue reads a slot only when the pin registers hold at most one bin, which depends on registers alone, so a bin is presented in every cycle with ``out_ready`` high and the output holds while ``out_ready`` is low. When ``out_ready`` stays low the grants stop once the queue is full, the receive buffers hold the rest, and the input stalls on credit.
+``out_ready`` acts only on the east pin registers, which are loaded from a staging buffer of two entries. The queue reads a slot only while the staging buffer has room, which depends on registers alone, so a bin is presented in every cycle with ``out_ready`` high and the output holds while ``out_ready`` is low. When ``out_ready`` stays low the grants stop once the queue is full, the receive buffers hold the rest, and the input stalls on credit.
 
 Start-up
 --------
@@ -993,7 +995,7 @@ A case is played after all three resets at their minimum lengths (see Resets). R
      - Pass criteria
    * - ``workload``
      - case ``workload``
-     - every beat as the case gives it, ``in_ready`` high throughout, ``FIGURE bins_per_cycle`` (accepted bins over cycles from bin 2,048 to the last bin) at least 1.0, REFRESH[15:0] nonzero and at most 4,096 and REFRESH[31:16] at least 3 after the traffic
+     - every beat as the case gives it, ``in_ready`` high throughout, ``FIGURE bins_per_cycle`` (accepted bins over cycles from bin 2,048 to the last bin) at least 1.0, REFRESH[15:0] between 3,773 and 4,096 and REFRESH[31:16] at least 3 after the traffic
    * - ``phase_step``
      - case ``phase_step``
      - every beat, bins 768 to 1,023 of symbol 6 included
@@ -1001,10 +1003,10 @@ A case is played after all three resets at their minimum lengths (see Resets). R
      - case ``freq_offset``
      - every beat and the final PHASE read
    * - ``noise_only``
-     - case ``noise_only``
-     - every beat and the final PHASE read
+     - cases ``noise_only`` and ``weak_signal`` (signal 42 dB down)
+     - every beat, PHASE after every symbol of ``weak_signal`` and the final PHASE read
    * - ``irregular``
-     - case ``irregular``, then the bench's own streams with gaps, a stop after a whole symbol, short symbols of 600, 100 and 1 bins, wrong flags and indices, ``in_sos`` on a wrong index and pilot periods 8, 16 and 32
+     - cases ``irregular`` and ``short_symbols`` (eight short symbols ending 1 to 8 bins after the last pilot pair of band 3), then the bench's own streams with gaps, a stop after a whole symbol, short symbols of 600, 100 and 1 bins, wrong flags and indices, ``in_sos`` on a wrong index and pilot periods 8, 16 and 32
      - every bin of every closed symbol leaves once and in order with the regenerated index, flag and start of symbol, STATUS holds exactly the expected bits after each step, SYMBOLS counts the closed symbols
    * - ``backpressure``
      - cases ``backpressure_random`` and ``backpressure_holds``, then random ``out_ready``, a hold of 3,000 cycles, alternating and long holds

@@ -13,8 +13,8 @@ Figures come from the runs named in `runs/` (P2 on the partition RTL of `ad97d8f
 | Target (statement of work) | Limit | Result | Source |
 |---|---|---|---|
 | Sustained throughput, one bin per cycle | 1.0 bins/cycle | 1.0000 | bench run `workload` |
-| Weight refresh at `INV_MULTS` = 4 | 4 symbols (4,096 cycles) | 3,976 cycles | bench run `workload` |
-| Phase loop latency, last residual to every derotator | 40 cycles | 37 cycles | unit bench `phase_loop_tb` |
+| Weight refresh at `INV_MULTS` = 4 | 4 symbols (4,096 cycles) | 3,964 cycles | bench run `workload` |
+| Phase loop latency, last residual to every derotator | 40 cycles | 37 cycles to the latch, in use from 38 | unit bench `phase_loop_tb` |
 | Core clock 120 MHz at slow, 1.08 V, 125 C, partition, func | slack >= 0 | -0.048 ns WNS, -0.30 ns TNS (placed) | run P2 |
 | Same, partition, mbist / shift (25 MHz) | slack >= 0 | -0.048 ns / +17.5 ns (placed) | run P2 |
 | Same, top, func / mbist / shift | slack >= 0 | +0.071 / +0.071 / +15.49 ns WNS (placed) | run T2 |
@@ -23,7 +23,7 @@ Figures come from the runs named in `runs/` (P2 on the partition RTL of `ad97d8f
 | Partition utilization | 52% | 42.8% at placement, before tree and repairs | run P2 |
 | Channels between partitions | at most 30 um | 26.46 um | run T1 |
 | Outline aspect ratio | about 1.3:1 | 1.285:1 (4,795.20 x 3,730.86 um) | run T1 |
-| Mutants caught (all / control) | 26 of 30 / 14 of 20 | 23 of 30 / passed | `signoff run --only mutants` |
+| Mutants caught (all / control) | 26 of 30 / 14 of 20 | 26 of 30 / 17 of 20 | `signoff run --only mutants`, run M1 |
 | Clock insertion and skew | 5.1 ns, 2.7 ns in a partition, 0.7 ns skew | not yet measured | |
 | Hold at the fast corner | slack >= 0 | not yet measured | |
 | Static IR drop per rail | 2% at 1.25 times the workload (1.0% top, 0.6% partition) | not yet measured | |
@@ -58,6 +58,5 @@ Closed: the specification (`doc/specification.rst`), the interface (`doc/interfa
 Open, each listed in `signoff/pending` where the command judges it:
 
 - Both levels are far above the planned cell counts. The equalizer's 24 products a bin at one bin per cycle and the 5,120-bit smoothed pilot state cost more than the plan allowed, and the partition misses the `size` bar. `INV_MULTS` is 4, the value nearest the plan.
-- The mutants check catches 23 of 30 mutants over all modules, against 26 needed.
 - With no signal at all, the phase loop's frequency integrator performs a random walk (specification, Phase loop).
 - No clock tree, routing, GDS or full sign-off run yet, so the layout targets in the table are not measured.
