@@ -34,6 +34,7 @@ unit_dir = build/unit
 gate_model = tests/sim_models/sg13g2_slgcp_1.sv
 
 define unit_bench
+	mkdir -p $(unit_dir)
 	$(VERILATOR) $(unit_flags) -Mdir $(unit_dir)/$(1) -o sim --top-module $(1) $(2)
 	$(unit_dir)/$(1)/sim
 endef
