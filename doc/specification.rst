@@ -788,9 +788,9 @@ The statement of work estimates 18,000 cells per partition and 14,000 at the top
      - 8,813
      - generic synthesis, before scan and buffering
    * - ``xpic_part``, ``INV_MULTS`` = 4
-     - not yet measured
-     - not yet measured
-     - about 64,200 by the engine's difference
+     - about 64,200
+     -
+     - by the engine's difference
    * - ``u_equalizer``, 8 product trees
      - 27,692
      -
@@ -826,7 +826,11 @@ The statement of work estimates 18,000 cells per partition and 14,000 at the top
    * - ``xpic_part`` mapped to the kit, ``INV_MULTS`` = 6
      - 86,746
      - 12,080
-     - flow synthesis of the 21:21 run on 2026-12-24, without the 88,685 buffers that ABC inserts, 1.295 mm2
+     - flow synthesis of run P1, without the 88,685 buffers that ABC inserts, 1.295 mm2
+   * - ``xpic_part`` mapped to the kit, ``INV_MULTS`` = 4
+     - 80,682
+     - 10,954
+     - flow synthesis of run P2, without the 83,985 buffers that ABC inserts, 1.185 mm2
 
 .. list-table:: Top level without the partitions
    :header-rows: 1
@@ -844,6 +848,10 @@ The statement of work estimates 18,000 cells per partition and 14,000 at the top
      - about 28,070
      - not yet measured
      - later flow synthesis before the estimator and queue changes, without the 6,870 ABC buffers
+   * - ``xpic_top`` mapped to the kit, with the four partition instances
+     - 32,876
+     - 4,471
+     - flow synthesis of run T2, ABC buffers included; 36,217 cells after placement
    * - ``pilot_est``, two multipliers
      - 7,309
      -
