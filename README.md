@@ -38,7 +38,7 @@ The test command, which CI runs through `.ci/run`, is:
 
     make test
 
-It runs the reference model's own checks, `signoff run` on the top with `lock,design,bench,mutants` and on the partition with `lock,design`, the partition's flow through placement with `scripts/check_floorplan.py` (utilization, keep-outs, macro orientation and legality, supply connections, pin sides, routing layers, scan chains) and `signoff run --early` on the placed partition, and the top's synthesis with `signoff run --early` on its netlist. It takes about 50 minutes on 15 cores: 11 for the bench and mutants, 34 for the partition from synthesis through placement and its checks.
+It runs the reference model's own checks, `signoff run` on the top with `lock,design,bench,mutants` and on the partition with `lock,design`, the partition's flow through placement with `scripts/check_floorplan.py` (utilization, keep-outs, macro orientation and legality, supply connections, pin sides, routing layers, scan chains) and `signoff run --early` on the placed partition, and the top's synthesis with `signoff run --early` on its netlist. It took 58 minutes in a clean clone on 15 cores: 11 for the bench and mutants, the rest for the partition from synthesis through placement and its checks.
 
 Other targets:
 
