@@ -60,6 +60,7 @@ export SCAN_CHAINS = 4
 export POST_DETAIL_PLACE_TCL = $(XPIC_ROOT)/flow/scripts/post_place.tcl
 
 # clock tree
+export PRE_CTS_TCL = $(XPIC_ROOT)/flow/scripts/spares.tcl
 export CTS_CLUSTER_SIZE = 8
 export CTS_BUF_DISTANCE = 100
 export SKIP_CTS_REPAIR_TIMING = 1
@@ -69,4 +70,12 @@ export HOLD_SLACK_MARGIN = 0.05
 # routing
 export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = Metal5
+export CLOCK_MIN_ROUTING_LAYER = Metal4
 export PRE_GLOBAL_ROUTE_TCL = $(XPIC_ROOT)/flow/scripts/global_route_layers.tcl
+export POST_GLOBAL_ROUTE_TCL = $(XPIC_ROOT)/flow/scripts/post_global_route.tcl
+export PRE_DETAIL_ROUTE_TCL = $(XPIC_ROOT)/flow/scripts/decap.tcl
+
+# finishing
+# Decap cells as filler break the Metal1 rules, so the decap goes in before detailed routing.
+export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2
+export USE_FILL = 1
