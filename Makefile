@@ -2,7 +2,7 @@ PYTHON ?= python3
 SIGNOFF ?= signoff
 VERILATOR ?= verilator
 
-.PHONY: all test cases model-check bench unit ci-flow top-early signoff part-final top-final clean
+.PHONY: all test cases model-check bench unit ci-flow top-early signoff clean
 
 all: test
 
@@ -53,16 +53,10 @@ unit:
 	$(call unit_bench,xpic_top_tb,tests/unit/xpic_top_tb.sv tests/unit/xpic_top_part_standin.sv $(filter-out rtl/xpic_part.sv rtl/rx_write.sv rtl/smoother.sv rtl/pilot_res.sv rtl/interp.sv rtl/equalizer.sv rtl/product_sum.sv rtl/inv_%.sv rtl/mbist.sv rtl/sram_%.sv,$(wildcard rtl/*.sv)) $(gate_model))
 
 # full build to GDS and sign-off, outside CI
-part-final: part-place
-	$(ORFS) DESIGN_CONFIG=$(part_config) finish
-	$(MAKE) part-abstract
-
-top-final: part-final
-	$(TOP_ORFS) PART_VIEWS=$(part_results) finish
-
-signoff: top-final
-	$(SIGNOFF) run signoff/xpic_part.toml
-	$(SIGNOFF) run signoff/xpic_top.toml
+signoff: part-final
+	$(MAKE) top-final
+	$(SIGNOFF) run signoff/xpic_part.toml -D part=$(part_results)
+	$(SIGNOFF) run signoff/xpic_top.toml -D part=$(part_results) -D top=$(top_results)
 
 clean:
 	rm -rf build/*

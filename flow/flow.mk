@@ -6,7 +6,7 @@ ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) WORK_HOME=$(FLOW_WORK) FLOW_
 part_config = $(CURDIR)/flow/xpic_part/config.mk
 part_results = $(FLOW_WORK)/results/ihp-sg13g2/xpic_part/base
 
-.PHONY: part-synth part-floorplan part-place part-check part-early part-image part-abstract
+.PHONY: part-synth part-floorplan part-place part-route part-final part-check part-early part-image part-abstract
 
 # The SRAM views give A_DOUT a max capacitance of 6.4e-14 pF, a unit slip for 64 fF that stops
 # repair_design, so the flow reads copies with 0.064 pF.
@@ -27,6 +27,13 @@ part-floorplan: part-synth
 
 part-place: part-floorplan
 	$(ORFS) DESIGN_CONFIG=$(part_config) place
+
+part-route: part-place
+	$(ORFS) DESIGN_CONFIG=$(part_config) route
+
+part-final: part-route
+	$(ORFS) DESIGN_CONFIG=$(part_config) finish
+	$(MAKE) part-abstract
 
 part-check:
 	openroad -python -exit scripts/check_floorplan.py $(part_results)/3_place.odb flow/xpic_part/config.mk

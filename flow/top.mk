@@ -10,7 +10,7 @@ top_floorplan_scripts = flow/xpic_top/floorplan.tcl flow/xpic_top/pdn.tcl flow/x
   flow/floorplan/top_floorplan.py
 part_views = $(addprefix $(PART_VIEWS)/,xpic_part.lef xpic_part_slow.lib xpic_part_fast.lib)
 
-.PHONY: top-synth top-floorplan top-place
+.PHONY: top-synth top-floorplan top-place top-route top-final
 
 # The partition stays a black box, so synthesis runs without its views.
 $(top_results)/1_2_yosys.v: $(top_rtl) flow/xpic_top/config.mk flow/xpic_top/flow.sdc
@@ -25,3 +25,10 @@ $(top_results)/3_place.odb: $(top_results)/2_floorplan.odb
 top-synth: $(top_results)/1_2_yosys.v
 top-floorplan: $(top_results)/2_floorplan.odb
 top-place: $(top_results)/3_place.odb
+
+top-route: top-place
+	$(TOP_ORFS) PART_VIEWS=$(PART_VIEWS) route
+
+# The merged GDS takes the routed partition's own.
+top-final: top-route $(PART_VIEWS)/6_final.gds
+	$(TOP_ORFS) PART_VIEWS=$(PART_VIEWS) finish

@@ -1,6 +1,10 @@
 include = "signoff/xpic_part.limits.toml"
 design = "designs/xpic_part.json"
 
+# result folder of the layout run
+[vars]
+part = "build/flow/results/ihp-sg13g2/xpic_part/base"
+
 # spine interface: every partition port is registered, so each side takes half the period
 [[timing.port]]
 name = ["*"]
@@ -48,6 +52,6 @@ stage = "layout"
 reason = "the scan ports stand in the RTL unconnected, and the chains are stitched after global placement"
 
 [files]
-synth = "build/flow/results/ihp-sg13g2/xpic_part/base/1_2_yosys.v"
-odb = "build/flow/results/ihp-sg13g2/xpic_part/base/6_final.odb"
-gds = "build/flow/results/ihp-sg13g2/xpic_part/base/6_final.gds"
+synth = "$part/1_2_yosys.v"
+odb = "$part/6_final.odb"
+gds = "$part/6_final.gds"

@@ -1,6 +1,11 @@
 include = "signoff/xpic_top.limits.toml"
 design = "design.json"
 
+# result folders of the two layout runs
+[vars]
+part = "build/flow/results/ihp-sg13g2/xpic_part/base"
+top = "build/flow/results/ihp-sg13g2/xpic_top/base"
+
 [[mode]]
 name = "func"
 sdc = ["constraints/xpic_top.func.sdc"]
@@ -21,9 +26,9 @@ name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
 
 [[macro]]
 name = "xpic_part"
-lef = "build/flow/results/ihp-sg13g2/xpic_part/base/xpic_part.lef"
-gds = "build/flow/results/ihp-sg13g2/xpic_part/base/6_final.gds"
-lib = { slow = "build/flow/results/ihp-sg13g2/xpic_part/base/xpic_part_slow.lib", typical = "build/flow/results/ihp-sg13g2/xpic_part/base/xpic_part_typ.lib", fast = "build/flow/results/ihp-sg13g2/xpic_part/base/xpic_part_fast.lib" }
+lef = "$part/xpic_part.lef"
+gds = "$part/6_final.gds"
+lib = { slow = "$part/xpic_part_slow.lib", typical = "$part/xpic_part_typ.lib", fast = "$part/xpic_part_fast.lib" }
 
 [[inserted]]
 hold = { scan_en = 0 }
@@ -32,6 +37,6 @@ stage = "layout"
 reason = "the scan ports stand in the RTL unconnected, and the chains are stitched after global placement"
 
 [files]
-synth = "build/flow/results/ihp-sg13g2/xpic_top/base/1_2_yosys.v"
-odb = "build/flow/results/ihp-sg13g2/xpic_top/base/6_final.odb"
-gds = "build/flow/results/ihp-sg13g2/xpic_top/base/6_final.gds"
+synth = "$top/1_2_yosys.v"
+odb = "$top/6_final.odb"
+gds = "$top/6_final.gds"

@@ -1,10 +1,32 @@
 # Spare-cell clusters on a regular grid over the core, ahead of the clock tree, so that a metal-only
 # change can find a scan flop, a mux, a NAND2, a NOR2 and two inverters within the grid pitch of any
 # cell. Every input is tied low and the cells are kept from repair; the flop is left free, since a
-# dont_touch flop stops the tree builder. Points deep inside a macro are skipped, since no cell is there.
+# dont_touch flop stops the tree builder. Points deep inside a macro or
+# a placement blockage, or far from any row, are skipped, since no cell is there.
 #
 # SPARE_PITCH (um, default 90) sets the grid. The names start with spare_ so that the layout
 # checks and a later change can find them.
+
+proc xpic_spare_blocked {x y boxes} {
+  foreach box $boxes {
+    if {$x >= [$box xMin] && $x <= [$box xMax] && $y >= [$box yMin] && $y <= [$box yMax]} {
+      return 1
+    }
+  }
+  return 0
+}
+
+proc xpic_spare_near_row {x y reach} {
+  foreach row [[ord::get_db_block] getRows] {
+    set box [$row getBBox]
+    set dx [expr {max([$box xMin] - $x, 0, $x - [$box xMax])}]
+    set dy [expr {max([$box yMin] - $y, 0, $y - [$box yMax])}]
+    if {$dx <= $reach && $dy <= $reach} {
+      return 1
+    }
+  }
+  return 0
+}
 
 proc xpic_spare_clusters {} {
   set pitch_um [expr {[info exists ::env(SPARE_PITCH)] ? $::env(SPARE_PITCH) : 90}]
@@ -42,6 +64,14 @@ proc xpic_spare_clusters {} {
     }
   }
 
+  # hard placement blockages, and points with no row within half a pitch, take no cluster
+  set blockages {}
+  foreach blockage [$block getBlockages] {
+    if {![$blockage isSoft]} {
+      lappend blockages [$blockage getBBox]
+    }
+  }
+
   set count 0
   set nx [expr {int(($x1 - $x0) / $pitch)}]
   set ny [expr {int(($y1 - $y0) / $pitch)}]
@@ -71,6 +101,9 @@ proc xpic_spare_clusters {} {
         break
       }
       if {$covered || $x < $x0 || $x > $x1 || $y < $y0 || $y > $y1} {
+        continue
+      }
+      if {[xpic_spare_blocked $x $y $blockages] || ![xpic_spare_near_row $x $y [expr {$pitch / 2}]]} {
         continue
       }
       set prefix spare_${i}_${j}

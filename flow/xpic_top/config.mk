@@ -93,13 +93,27 @@ export SCAN_CHAIN_OFFSET = 16
 export POST_DETAIL_PLACE_TCL = $(XPIC_ROOT)/flow/scripts/post_place.tcl
 
 # clock tree
-export CTS_CLUSTER_SIZE = 8
-export CTS_BUF_DISTANCE = 100
+# The trunk and the H are placed by hand and the tree builder works on the spine's nets below them,
+# so CTS_ARGS is set in the hook from CTS_BASE_ARGS.
+export PRE_CTS_TCL = $(XPIC_ROOT)/flow/xpic_top/pre_cts.tcl
+export CLOCK_TRUNK_CELL = sg13g2_buf_16
+export CLOCK_TRUNK_PITCH = 600
+export CTS_BASE_ARGS = -sink_clustering_enable -repair_clock_nets -sink_clustering_size 8 -distance_between_buffers 300
 export SKIP_CTS_REPAIR_TIMING = 1
-export POST_CTS_TCL = $(XPIC_ROOT)/flow/scripts/post_cts.tcl
+export POST_CTS_TCL = $(XPIC_ROOT)/flow/xpic_top/post_cts.tcl
+export CLOCK_BALANCE_CELL = sg13g2_dlygate4sd3_1
+export CLOCK_BALANCE_LIMIT = 16
+export PART_VIEWS
 export HOLD_SLACK_MARGIN = 0.05
 
 # routing
 # signals up to TopMetal1, TopMetal2 for the grid alone
 export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = TopMetal1
+export CLOCK_MIN_ROUTING_LAYER = Metal4
+export PRE_GLOBAL_ROUTE_TCL = $(XPIC_ROOT)/flow/xpic_top/pre_global_route.tcl
+export POST_GLOBAL_ROUTE_TCL = $(XPIC_ROOT)/flow/scripts/post_global_route.tcl
+
+# finishing
+export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2
+export USE_FILL = 1
