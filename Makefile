@@ -18,13 +18,17 @@ bench:
 
 include flow/flow.mk
 include flow/top.mk
+include mk/timing.mk
 
 top-early: top-synth
 	$(SIGNOFF) run signoff/xpic_top.toml --early $(top_results)/1_2_yosys.v
 
 ci-flow: part-place part-check part-early top-early
 
-test: model-check bench ci-flow
+# bad-input tests of the project's own checks
+check-tests: timing-check-test
+
+test: model-check bench check-tests ci-flow
 
 # unit benches
 sram_models = $(addprefix $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/, \
