@@ -13,12 +13,13 @@ model-check:
 	$(PYTHON) -m pytest -q model/test_model.py
 
 bench:
-	$(SIGNOFF) run signoff/xpic_top.toml --only lock,design,bench,mutants
+	$(SIGNOFF) run signoff/xpic_top.toml --only lock,design,bench,coverage,mutants
 	$(SIGNOFF) run signoff/xpic_part.toml --only lock,design
 
 include flow/flow.mk
 include flow/top.mk
 include mk/timing.mk
+include mk/sim.mk
 
 top-early: top-synth
 	$(SIGNOFF) run signoff/xpic_top.toml --early $(top_results)/1_2_yosys.v
@@ -26,7 +27,7 @@ top-early: top-synth
 ci-flow: part-place part-check part-early top-early
 
 # bad-input tests of the project's own checks
-check-tests: timing-check-test
+check-tests: timing-check-test xsim xsim-test
 
 test: model-check bench check-tests ci-flow
 

@@ -800,6 +800,18 @@ module inv_engine #(
     end
   end
 
+  localparam int PHASE_DONE_E2 = phase_of(DONE_E2);
+  localparam int PHASE_DONE_UI = phase_of(DONE_UI);
+  localparam int PHASE_DONE_UR = phase_of(DONE_UR);
+  localparam int PHASE_DONE_VV = phase_of(DONE_VV);
+  localparam int PHASE_OFF_A1 = phase_of(OFF_A1);
+  localparam int PHASE_OFF_B2 = phase_of(OFF_B2);
+  localparam int PHASE_OFF_B3 = phase_of(OFF_B3);
+  localparam int PHASE_OFF_C1 = phase_of(OFF_C1);
+  localparam int PHASE_OFF_D1 = phase_of(OFF_D1);
+  localparam int PHASE_OFF_DEN = phase_of(OFF_DEN);
+  localparam int PHASE_OFF_E1 = phase_of(OFF_E1);
+
   // round A post: determinant and power normalised to 18 bits
   function automatic logic [5:0] bit_length(logic [42:0] value);
     logic [5:0] length;
@@ -818,7 +830,7 @@ module inv_engine #(
     return (length > 6'd17) ? 5'(length - 6'd17) : 5'd0;
   endfunction
 
-  always_ff @(posedge phase_clk[phase_of(OFF_A1)]) begin
+  always_ff @(posedge phase_clk[PHASE_OFF_A1]) begin
     logic signed [25:0] d_re;
     logic signed [25:0] d_im;
     logic [25:0] magnitude;
@@ -844,7 +856,7 @@ module inv_engine #(
     assign seed_rom[i] = 17'((64'd1 << 33) / (64'd65536 + 64'd512 * 64'(i) + 64'd256));
   end
 
-  always_ff @(posedge phase_clk[phase_of(DONE_E2)]) begin
+  always_ff @(posedge phase_clk[PHASE_DONE_E2]) begin
     logic [5:0] double_k;
     logic [5:0] shift_q;
     logic [42:0] e2;
@@ -858,11 +870,11 @@ module inv_engine #(
     end
   end
 
-  always_ff @(posedge phase_clk[phase_of(OFF_DEN)]) begin
+  always_ff @(posedge phase_clk[PHASE_OFF_DEN]) begin
     denominator <= lane_value[group_lane(G_E1)];
   end
 
-  always_ff @(posedge phase_clk[phase_of(OFF_B2)]) begin
+  always_ff @(posedge phase_clk[PHASE_OFF_B2]) begin
     logic [5:0] position;
     position = bit_length(denominator) - 6'd1;
     if (position >= 6'd16) begin
@@ -874,18 +886,18 @@ module inv_engine #(
     zero <= denominator == '0;
   end
 
-  always_ff @(posedge phase_clk[phase_of(OFF_B3)]) begin
+  always_ff @(posedge phase_clk[PHASE_OFF_B3]) begin
     x0 <= seed_rom[m[15:9]];
   end
 
   // round C and D posts, Newton step on the seed
-  always_ff @(posedge phase_clk[phase_of(OFF_C1)]) begin
+  always_ff @(posedge phase_clk[PHASE_OFF_C1]) begin
     logic signed [35:0] difference;
     difference = (36'sd1 <<< 33) - $signed({1'b0, lane_value[group_lane(G_Y)][34:0]});
     error <= 18'(difference >>> 9);
   end
 
-  always_ff @(posedge phase_clk[phase_of(OFF_D1)]) begin
+  always_ff @(posedge phase_clk[PHASE_OFF_D1]) begin
     logic signed [18:0] refined;
     refined = $signed({2'b00, x0_copy[copy_of(OFF_B3, OFF_D1)]}) + 19'($signed(lane_value[group_lane(G_CORR)][34:0]) >>> 24);
     if (lead_copy[copy_of(OFF_B2, OFF_D1)][0]) begin
@@ -902,19 +914,19 @@ module inv_engine #(
   logic signed [35:0] ui;
   logic [33:0] va;
 
-  always_ff @(posedge phase_clk[phase_of(DONE_UR)]) begin
+  always_ff @(posedge phase_clk[PHASE_DONE_UR]) begin
     ur <= lane_value[group_lane(G_UR)][35:0];
   end
 
-  always_ff @(posedge phase_clk[phase_of(DONE_UI)]) begin
+  always_ff @(posedge phase_clk[PHASE_DONE_UI]) begin
     ui <= lane_value[group_lane(G_UI)][35:0];
   end
 
-  always_ff @(posedge phase_clk[phase_of(DONE_VV)]) begin
+  always_ff @(posedge phase_clk[PHASE_DONE_VV]) begin
     va <= lane_value[group_lane(G_VV)][33:0] >> k_copy[copy_of(OFF_A1, DONE_VV)][7:4];
   end
 
-  always_ff @(posedge phase_clk[phase_of(OFF_E1)]) begin
+  always_ff @(posedge phase_clk[PHASE_OFF_E1]) begin
     logic [35:0] magnitude;
     logic [4:0] j;
     logic signed [8:0] total;

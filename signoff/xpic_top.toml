@@ -40,3 +40,18 @@ reason = "the scan ports stand in the RTL unconnected, and the chains are stitch
 synth = "$top/1_2_yosys.v"
 odb = "$top/6_final.odb"
 gds = "$top/6_final.gds"
+
+[[coverage.exclude]]
+module = "interp"
+text = ["default: state <= STATE_IDLE;"]
+reason = "the sequencer writes only its five state codes, so no input leads to the other three"
+
+[[coverage.exclude]]
+module = "mbist"
+text = ["default: state_next = STATE_MEN_OFF;"]
+reason = "only a power-up value outside the nine state codes reaches the default, and every handover and wsp reset leaves one of the nine"
+
+[[coverage.exclude]]
+module = "mbist"
+text = ["if (mismatch) begin"]
+reason = "a mismatch needs a faulty memory, and the SRAM models of the kit hold every word written"

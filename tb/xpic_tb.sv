@@ -275,6 +275,7 @@ module xpic_tb;
   logic [7:0] rst_history;
   logic [7:0] ctrl_history;
   logic [7:0] wsp_history;
+  logic [7:0] test_history;
   int wsp_high;
   int ctrl_low;
   int wsp_low;
@@ -427,8 +428,9 @@ module xpic_tb;
     ctrl_history = {ctrl_history[6:0], ctrl_rst_n};
     wsp_history = {wsp_history[6:0], wsp_rst_n};
 
-    // ports in reset
-    if (!rst_history[3] || !rst_history[4]) begin
+    // ports in reset, with the synchronizer delays of functional mode
+    test_history = {test_history[6:0], test_mode};
+    if (test_history == 8'h00 && (!rst_history[3] || !rst_history[4])) begin
       if (in_ready) begin
         fail("in_ready high while rst_n holds the core in reset");
       end
@@ -436,10 +438,10 @@ module xpic_tb;
         fail("out_valid high while rst_n holds the core in reset");
       end
     end
-    if (ctrl_history[3:2] == 2'b00 && !ctrl_phase) begin
+    if (test_history == 8'h00 && ctrl_history[3:2] == 2'b00 && !ctrl_phase) begin
       fail("ctrl_phase low while the control domain is in reset");
     end
-    if (!ctrl_history[2] || !ctrl_history[3]) begin
+    if (test_history == 8'h00 && (!ctrl_history[2] || !ctrl_history[3])) begin
       if (axi_awready || axi_wready || axi_arready) begin
         fail("AXI ready high while ctrl_rst_n holds the control domain in reset");
       end
@@ -448,7 +450,7 @@ module xpic_tb;
       end
     end
 
-    if (!wsp_history[3] && wsp_so) begin
+    if (test_history == 8'h00 && !wsp_history[3] && wsp_so) begin
       fail("wsp_so high while wsp_rst_n holds the test wrapper in reset");
     end
 
@@ -970,6 +972,38 @@ module xpic_tb;
     return item;
   endfunction
 
+  // known pilot signs, restarted in every band
+  function automatic int pilot_sign(input int pair);
+    logic [6:0] state;
+    logic feedback;
+    state = 7'h7F;
+    feedback = 1'b0;
+    for (int j = 0; j <= pair; j++) begin
+      feedback = state[6] ^ state[5];
+      state = {state[5:0], feedback};
+    end
+    return feedback ? -1 : 1;
+  endfunction
+
+  task automatic push_ramp_symbol(input int symbol);
+    input_item_t item;
+    int period;
+    int offset;
+    int pair;
+    int level;
+    period = period_of(shadow_period_code);
+    offset = shadow_offset;
+    for (int bin = 0; bin < 1024; bin++) begin
+      item = make_item(symbol, bin, random_bin());
+      if (item.pilot) begin
+        pair = ((bin % 256) - offset) / period;
+        level = 8000 + (32767 - 8000) * pair / (256 / period - 1);
+        item.data = {16'd0, 16'(-pilot_sign(pair) * level), 16'd0, 16'(pilot_sign(pair) * level)};
+      end
+      source_queue.push_back(item);
+    end
+  endtask
+
   function automatic logic [63:0] random_bin();
     logic [15:0] part[4];
     for (int i = 0; i < 4; i++) begin
@@ -1080,6 +1114,7 @@ module xpic_tb;
     rst_history = 8'hFF;
     ctrl_history = 8'hFF;
     wsp_history = 8'hFF;
+    test_history = 8'h00;
     wsp_high = 0;
     ctrl_low = 0;
     wsp_low = 0;
@@ -1443,6 +1478,7 @@ module xpic_tb;
         play_case("backpressure_holds");
         run_backpressure();
       end
+      "period_change": run_period_change();
       "resets": begin
         run_resets();
         play_case("reset_core");
@@ -1825,6 +1861,14 @@ module xpic_tb;
     check_status("bins before the first start of symbol");
     clear_status();
 
+    // The first symbol after reset is derotated by zero and loads the
+    // smoothed pilots directly, so ramps of pilot values up to both ends of
+    // the range drive the interpolation past the last pilot pair into
+    // saturation.
+    push_ramp_symbol(0);
+    wait_drained();
+    check_status("pilot ramp to full scale");
+
     // gaps, then the input stops after a whole symbol
     write_pilot(1, 5);
     gap_percent = 30;
@@ -1860,6 +1904,25 @@ module xpic_tb;
     check_status("wrong bin index");
     clear_status();
 
+    // short symbols inside the first band, whose successors' pilot
+    // estimates reach partition 0 while it still interpolates
+    write_pilot(0, 2);
+    short_first_band(20, 8, 1'b0);
+    wait_drained();
+    check_status("short symbols in the first band");
+    clear_status();
+
+    // back to back, with the first pilot pair on bins 0 and 1, so that the
+    // next symbol's first estimate can meet the interpolator's first reads
+    write_pilot(0, 0);
+    for (int symbol = 0; symbol < 24; symbol++) begin
+      push_random_symbol(30 + symbol, 8 * $urandom_range(3, 30) + $urandom_range(0, 7));
+    end
+    push_random_symbol(54, 1024);
+    wait_drained();
+    check_status("short symbols back to back");
+    clear_status();
+
     // bins after a closed symbol with no start of symbol
     write_pilot(2, 30);
     push_random_symbol(9, 1024);
@@ -1879,6 +1942,26 @@ module xpic_tb;
     check_status("start of symbol with a wrong bin index");
     clear_status();
     expect_register(ADDR_SYMBOLS, 32'(symbols_closed), "symbols closed");
+  endtask
+
+  // The pilot offset changes with every symbol, and with period_change also
+  // the period between 8 and 16. A smaller period right after a short symbol
+  // can force a held state write out before the interpolator has read it.
+  task automatic short_first_band(input int first, input int count, input logic period_change);
+    for (int symbol = 0; symbol < count; symbol++) begin
+      write_pilot(period_change ? symbol % 2 : shadow_period_code, 2 + symbol % 5);
+      push_random_symbol(first + symbol, $urandom_range(40, 250));
+      wait_input_drained(4000);
+    end
+    push_random_symbol(first + count, 1024);
+  endtask
+
+  task automatic run_period_change();
+    start_up();
+    gap_percent = 5;
+    short_first_band(0, 16, 1'b1);
+    wait_drained();
+    check_status("short symbols with period changes");
   endtask
 
   // output backpressure
@@ -2165,6 +2248,60 @@ module xpic_tb;
     restart_source(items);
     wait_drained();
     expect_register(ADDR_SYMBOLS, 32'd1, "symbols after the reset sweep");
+
+    test_mode_resets();
+  endtask
+
+  // In test mode rst_n, wsp_rst_n and the first control reset stage skip
+  // their synchronizers. The control clock then runs at the clk rate, so no
+  // AXI transfer is made until test_mode is low again.
+  task automatic test_mode_resets();
+    logic [63:0] value;
+    input_item_t items[$];
+    axi_write(ADDR_NOISE, 32'h0000_0321);
+    wir_write(WIR_IDCODE);
+    wait_cycles(4);
+    test_mode = 1'b1;
+    wait_cycles(4);
+    if (!in_ready || !axi_awready || !axi_arready) begin
+      fail("in test mode: in_ready, awready or arready low before the resets");
+    end
+    datapath_disturbed = 1'b1;
+    rst_n = 1'b0;
+    ctrl_rst_n = 1'b0;
+    wsp_rst_n = 1'b0;
+    wait_drive();
+    wait_drive();
+    if (in_ready) begin
+      fail("in test mode: in_ready high one cycle after rst_n fell");
+    end
+    if (axi_awready || axi_wready || axi_arready) begin
+      fail("in test mode: AXI ready high one cycle after ctrl_rst_n fell");
+    end
+    wait_cycles(4);
+    rst_n = 1'b1;
+    ctrl_rst_n = 1'b1;
+    wsp_rst_n = 1'b1;
+    wait_cycles(4);
+    test_mode = 1'b0;
+    current_epoch++;
+    epoch_cycle = cycle;
+    track_reset();
+    symbols_closed = 0;
+    wait_cycles(8);
+    datapath_disturbed = 1'b0;
+
+    // the wsp reset selected BYPASS, which captures 0
+    dr_scan(32, 64'd0, 1'b1, 1'b0, value);
+    if (value[31:0] != 32'd0) begin
+      fail($sformatf("after wsp_rst_n in test mode the data register gives %08h, BYPASS expected", value[31:0]));
+    end
+    check_reset_values("after ctrl_rst_n in test mode");
+    items.delete();
+    random_symbols(80, 1, items);
+    restart_source(items);
+    wait_drained();
+    expect_register(ADDR_SYMBOLS, 32'd1, "symbols after the resets in test mode");
   endtask
 
   // memory test
@@ -2189,6 +2326,32 @@ module xpic_tb;
       fail($sformatf("%s: BIST busy %04b done %04b fail %04b, expected busy %04b done %04b fail 0000",
                      what, state.busy, state.done, state.failed, busy, done));
     end
+  endtask
+
+  // the start pulse leaves the wrapper two cycles after the update step
+  task automatic bist_abort_early(input int delay);
+    wir_write(WIR_BIST);
+    dr_scan(BIST_BITS, 64'd1, 1'b0, 1'b0, bist_dummy);
+    while (wsp_high < 2) begin
+      wait_drive();
+    end
+    wsp_select_wir = 1'b0;
+    wsp_capture = 1'b0;
+    wsp_shift = 1'b0;
+    wsp_update = 1'b1;
+    wsp_en = 1'b1;
+    wait_drive();
+    wsp_en = 1'b0;
+    wait_cycles(delay - 1);
+    wsp_rst_n = 1'b0;
+    wait_cycles(TEST_RESET_CYCLES);
+    wsp_rst_n = 1'b1;
+    wait_cycles(20);
+    if (!in_ready) begin
+      fail($sformatf("in_ready low 20 cycles after wsp_rst_n %0d cycles into a BIST start", delay));
+    end
+    wir_write(WIR_BIST);
+    bist_state_expect($sformatf("wsp_rst_n %0d cycles after the update step", delay), 4'd0, 4'd0);
   endtask
 
   task automatic run_bist();
@@ -2259,6 +2422,12 @@ module xpic_tb;
     wait_drained();
     bist_start();
     bist_wait("after wsp_rst_n", 40000, taken);
+
+    // wsp_rst_n in each step of the entry handover
+    for (int delay = 1; delay <= 6; delay++) begin
+      bist_abort_early(delay);
+    end
+    track_reset();
 
     // rst_n does not disturb a run
     bist_start();
