@@ -20,6 +20,7 @@ include flow/flow.mk
 include flow/top.mk
 include mk/timing.mk
 include mk/sim.mk
+include mk/scan.mk
 
 top-early: top-synth
 	$(SIGNOFF) run signoff/xpic_top.toml --early $(top_results)/1_2_yosys.v
@@ -27,7 +28,9 @@ top-early: top-synth
 ci-flow: part-place part-check part-early top-early
 
 # bad-input tests of the project's own checks
+# The scan flush's tests on a real netlist need a placed partition, so CI runs the small ones.
 check-tests: timing-check-test xsim xsim-test
+	$(PYTHON) -m pytest -q tests/scan -k small
 
 test: model-check bench check-tests ci-flow
 

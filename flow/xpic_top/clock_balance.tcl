@@ -61,10 +61,10 @@ while {1} {
   }
   if {$gap > 0} {
     insert_buffer -buffer_cell $delay_cell -net $spine_net -location [list [expr {[lindex $root 0] / double($dbu)}] [expr {[lindex $root 1] / double($dbu)}]] \
-      -buffer_name clk_balance_spine_$index -net_name clk_balance_spine_$index
+      -buffer_name clk_balance_spine_$index -net_name clk_balance_spine_${index}_net
   } else {
     insert_buffer -buffer_cell $delay_cell -load_pins [get_pins $branch_pins] -location [list [expr {[lindex $root 0] / double($dbu)}] [expr {[lindex $root 1] / double($dbu)}]] \
-      -buffer_name clk_balance_partition_$index -net_name clk_balance_partition_$index
+      -buffer_name clk_balance_partition_$index -net_name clk_balance_partition_${index}_net
     set branch_pins [list clk_balance_partition_$index/A]
   }
   estimate_parasitics -placement

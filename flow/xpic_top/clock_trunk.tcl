@@ -10,7 +10,7 @@ proc xpic_trunk_chain {net points name} {
   foreach point $points {
     lassign $point x y
     set buffer [odb::dbInst_create $block $master ${name}_$index]
-    set output [odb::dbNet_create $block ${name}_$index]
+    set output [odb::dbNet_create $block ${name}_${index}_net]
     $output setSigType CLOCK
     [$buffer findITerm A] connect $net
     [$buffer findITerm X] connect $output

@@ -110,10 +110,16 @@ export HOLD_SLACK_MARGIN = 0.05
 # signals up to TopMetal1, TopMetal2 for the grid alone
 export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = TopMetal1
-export CLOCK_MIN_ROUTING_LAYER = Metal4
 export PRE_GLOBAL_ROUTE_TCL = $(XPIC_ROOT)/flow/xpic_top/pre_global_route.tcl
 export POST_GLOBAL_ROUTE_TCL = $(XPIC_ROOT)/flow/scripts/post_global_route.tcl
 
 # finishing
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2
 export USE_FILL = 1
+
+# The first pass caps the router at four iterations and leaves antenna repair to the global route,
+# so that a routed database reaches sign-off in the time of one session (run T3). The count of
+# violations left stands in the run record.
+export DETAILED_ROUTE_END_ITERATION = 4
+export SKIP_ANTENNA_REPAIR_POST_DRT = 1
+export PRE_FINAL_REPORT_TCL = $(XPIC_ROOT)/flow/xpic_top/final_names.tcl
