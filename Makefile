@@ -2,7 +2,7 @@ PYTHON ?= python3
 SIGNOFF ?= signoff
 VERILATOR ?= verilator
 
-.PHONY: all test cases model-check bench unit ci-flow top-early signoff clean
+.PHONY: all test cases model-check bench unit ci-flow top-early check-tests signoff signoff-part signoff-top own-checks clean
 
 all: test
 
@@ -21,6 +21,7 @@ include flow/top.mk
 include mk/timing.mk
 include mk/sim.mk
 include mk/scan.mk
+include mk/layout.mk
 
 top-early: top-synth
 	$(SIGNOFF) run signoff/xpic_top.toml --early $(top_results)/1_2_yosys.v
@@ -29,7 +30,7 @@ ci-flow: part-place part-check part-early top-early
 
 # bad-input tests of the project's own checks
 # The scan flush's tests on a real netlist need a placed partition, so CI runs the small ones.
-check-tests: timing-check-test xsim xsim-test
+check-tests: timing-check-test layout-check-test xsim xsim-test
 	$(PYTHON) -m pytest -q tests/scan -k small
 
 test: model-check bench check-tests ci-flow
@@ -61,10 +62,19 @@ unit:
 	$(call unit_bench,xpic_top_tb,tests/unit/xpic_top_tb.sv tests/unit/xpic_top_part_standin.sv $(filter-out rtl/xpic_part.sv rtl/rx_write.sv rtl/smoother.sv rtl/pilot_res.sv rtl/interp.sv rtl/equalizer.sv rtl/product_sum.sv rtl/inv_%.sv rtl/mbist.sv rtl/sram_%.sv,$(wildcard rtl/*.sv)) $(gate_model))
 
 # full build to GDS and sign-off, outside CI
+# The sign-off runs and the own checks each report, whatever the others find, and any failure fails.
 signoff: part-final
 	$(MAKE) top-final
+	$(MAKE) -k signoff-part signoff-top own-checks
+
+signoff-part:
 	$(SIGNOFF) run signoff/xpic_part.toml -D part=$(part_results)
+
+signoff-top:
 	$(SIGNOFF) run signoff/xpic_top.toml -D part=$(part_results) -D top=$(top_results)
+
+own-checks:
+	$(MAKE) -k layout-check-part layout-check-top scan-sim flat-timing clock-check
 
 clean:
 	rm -rf build/*

@@ -18,6 +18,13 @@ $(sram_views)/%.lib: $(FLOW_HOME)/platforms/ihp-sg13g2/lib/%.lib
 	mkdir -p $(@D)
 	sed 's/max_capacitance  : "6.4e-14"/max_capacitance : 0.064/' $< > $@
 
+# TopMetal2 belongs to the top's grid, so the partition's fill leaves it out.
+part_fill = $(sram_views)/fill.json
+
+$(part_fill): $(FLOW_HOME)/platforms/ihp-sg13g2/fill.json
+	mkdir -p $(@D)
+	$(PYTHON) -c 'import json, sys; rules = json.load(open(sys.argv[1])); del rules["layers"]["TopMetal2"]; json.dump(rules, open(sys.argv[2], "w"), indent=2)' $< $@
+
 # partition
 part-synth: $(sram_libs)
 	$(ORFS) DESIGN_CONFIG=$(part_config) synth
@@ -31,8 +38,8 @@ part-place: part-floorplan
 part-route: part-place
 	$(ORFS) DESIGN_CONFIG=$(part_config) route
 
-part-final: part-route
-	$(ORFS) DESIGN_CONFIG=$(part_config) finish
+part-final: part-route $(part_fill)
+	$(ORFS) DESIGN_CONFIG=$(part_config) FILL_CONFIG=$(part_fill) finish
 	$(MAKE) part-abstract
 
 part-check:

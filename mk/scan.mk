@@ -1,6 +1,6 @@
 PYTHON ?= python3
-SCAN_PART_ODB ?= build/flow/results/ihp-sg13g2/xpic_part/base/3_place.odb
-SCAN_TOP_ODB ?= build/flow/results/ihp-sg13g2/xpic_top/base/3_place.odb
+SCAN_PART_ODB ?= $(part_results)/6_final.odb
+SCAN_TOP_ODB ?= $(top_results)/6_final.odb
 SCAN_DIR ?= build/scansim
 
 scan_netlist = mkdir -p $(SCAN_DIR) && SCAN_ODB=$(1) SCAN_NETLIST=$(2) openroad -no_init -exit scripts/scan_netlist.tcl
