@@ -1,6 +1,9 @@
 include = "signoff/xpic_part.limits.toml"
 design = "designs/xpic_part.json"
 
+# 120,000 cells a partition and 480,000 in the merged top outlast the default time-outs
+patience = 4
+
 # result folder of the layout run
 [vars]
 part = "build/flow/results/ihp-sg13g2/xpic_part/base"
@@ -55,3 +58,8 @@ reason = "the scan ports stand in the RTL unconnected, and the chains are stitch
 synth = "$part/1_2_yosys.v"
 odb = "$part/6_final.odb"
 gds = "$part/6_final.gds"
+
+[[allow]]
+what = "unread_input"
+names = ["test_mode"]
+reason = "the partition's resets come through the spine's synchronizers, which hold the test bypass, and its clock gates open on scan_en, so the port only keeps every copy's test interface alike"

@@ -1,6 +1,9 @@
 include = "signoff/xpic_top.limits.toml"
 design = "design.json"
 
+# 120,000 cells a partition and 480,000 in the merged top outlast the default time-outs
+patience = 4
+
 # result folders of the two layout runs
 [vars]
 part = "build/flow/results/ihp-sg13g2/xpic_part/base"
