@@ -64,12 +64,12 @@ Plan review
      - The C-shaped macro arrangement did not fit the partition outline, left 11.5 um gaps over the pins of each 256x48 and gave 47.6% utilization in a 67% full spine.
      - serious
      - Estimate and weight rows lie along the die and channel edges, flush with the outer side, and the receive buffer lies flat against the outer side at mid-height. The partition outline comes from the first synthesis at 52%.
-     - ``scripts/check_floorplan.py`` in CI, and the first placement of the partition in ``runs/``.
+     - ``scripts/check_floorplan.py`` in CI, the first placement of the partition in ``runs/``, and ``scripts/check_layout.py`` on the routed partition of run P3 (utilization 51.22%, pins and macros in place).
    * - 11
      - A divider flop, test multiplexer and own tree put the control registers about 1.45 ns after the spine's tree, over the 0.7 ns skew limit on timed paths between the clocks.
      - serious
      - ``clk_ctrl`` comes from a clock gate on ``clk`` enabled every other cycle, an ordinary gated branch that the tree balances.
-     - The insertion and skew script on the flat layout (first full pass, not run yet).
+     - ``scripts/flat_timing.py clocks`` on the flat layout. On the clock-tree databases of runs P3 and T3 the control registers sit within the spine's spread, but the flat skew was 1.79 ns at the slow corner against 0.7 ns (gated branches and the partition's depth), so the finding's limit is still missed.
    * - 12
      - ``A_DIN`` and ``A_ADDR`` need 0.9 to 1.1 ns of hold at the slow corner against 0.35 ns clock-to-output, so clock skew alone cannot cover it.
      - minor

@@ -78,7 +78,24 @@ Each port is registered next to its pin. Its budget is the share of the clock pe
      - 50% of the period
      - ``clk``
 
-Budgets count from the mean clock arrival at the block's own port registers, not from the ``clk`` pin, because the constraints reference every port delay with ``at_mean_arrival``. The chip's registers that drive or capture these ports must therefore be clocked at the block's insertion delay and balanced to it. The insertion delay is published here for each corner once the routed layout exists. It is not yet measured. The planned limit is 5.1 ns from the corner pin to any register or SRAM clock pin at the slow corner, with a skew of at most 0.7 ns. The constraints assume an ``sg13g2_buf_4`` driving every input and 20 fF on every output.
+Budgets count from the mean clock arrival at the block's own port registers, not from the ``clk`` pin, because the constraints reference every port delay with ``at_mean_arrival``. The chip's registers that drive or capture these ports must therefore be clocked at the block's insertion delay and balanced to it. The block's own insertion delay is not yet measured on a routed top. Inside it, the routed partition's timing views (run P3) give these clock tree paths from a partition's ``clk`` pin, over the partition's 2.7 ns budget at the slow corner. The spine's tree is balanced to the arrival at the partition pins plus the mean of the two (``flow/xpic_top/clock_balance.tcl``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - Shortest path (ns)
+     - Longest path (ns)
+   * - slow, 1.08 V, 125 C
+     - 2.94
+     - 3.88
+   * - typical, 1.20 V, 25 C
+     - 1.94
+     - 2.57
+   * - fast, 1.32 V, -40 C
+     - 1.37
+     - 1.88
+ The planned limit is 5.1 ns from the corner pin to any register or SRAM clock pin at the slow corner, with a skew of at most 0.7 ns. The constraints assume an ``sg13g2_buf_4`` driving every input and 20 fF on every output.
 
 Resets
 ------
@@ -105,7 +122,7 @@ Test access
 
 The ``wsp_`` ports are driven by the chip TAP bridge synchronously to ``clk``, with ``wsp_en`` high for one cycle per TCK step and steps at least 3 cycles apart, which a TAP at 25 MHz or less always meets. The wrapper's instructions (BYPASS, IDCODE 0x1D5A_0C01 and BIST) and its BIST register are given in the interface specification (Test wrapper). A BIST run tests the SRAMs of the four partitions at once and holds the datapath while it runs (specification, Memory BIST and test access).
 
-The block has 20 muxed-D scan chains, ``scan_in[4k+3:4k]`` and ``scan_out[4k+3:4k]`` for partition k and bits 19 to 16 for the spine. Each partition chain holds 3,020 flops in the placed partition (netlist with ``INV_MULTS`` = 6), and the spine chains are not yet measured.
+The block has 20 muxed-D scan chains, ``scan_in[4k+3:4k]`` and ``scan_out[4k+3:4k]`` for partition k and bits 19 to 16 for the spine. In runs P3 and T3 each partition chain holds 2,739 flops (2,737 in the last) and each spine chain 1,118 (1,117 in the last). No chain has a lockup latch where it moves from one clock branch to another, so shift relies on the hold repair of the flow, which times every scan path.
 
 .. list-table::
    :header-rows: 1

@@ -925,7 +925,7 @@ The limit is 2% per rail at 1.25 times the peak workload's power, which is 1.6% 
 Floorplan and clocking
 ----------------------
 
-Partition utilization is the standard-cell area (logic, scan, clock tree, repair buffers and spares, without fill and decap) over the core area less the SRAM footprints, and its target is 52%. The outline was derived from the first flow synthesis (the 2026-12-24 21:15 run, ``INV_MULTS`` = 6) and is kept at 4 multipliers, which only lowers the utilization.
+Partition utilization is the standard-cell area (logic, scan, clock tree, repair buffers, antenna diodes and spares, without fill and decap) over the core area less the SRAM footprints, measured on the routed partition. Its target is 52%, held to within 2 points by ``scripts/check_layout.py``. The outline was derived from the first flow synthesis (the 2026-12-24 21:15 run, ``INV_MULTS`` = 6) and is kept at 4 multipliers, which only lowers the utilization.
 
 .. list-table:: Partition outline
    :header-rows: 1
@@ -965,20 +965,22 @@ The plan's outline of 1,233 x 1,053 um held 450,000 um2 of cells. The partition'
    * - spine rows, 315.84 um wide inside 4.8 um keep-outs
      - 499,000 um2 of cells after scan replacement, 42% of the rows
 
-The channel of 26.46 um stays under the 30 um cap. The spine's width is set by its cells at about 42% of its rows, and the die's height by the partitions, the channel and the south margin.
+The channel of 26.46 um stays under the 30 um cap. A plain channel is a gap between facing partitions that holds no rows.
+
+Decap fills at least 5% of each partition's standard-cell area, decap included in the total, and goes in before detailed routing. Spare clusters stand on a 90 um grid, each with a scan flop, a mux, a NAND2, a NOR2, two inverters and two tie cells that drive every input low. A grid point on a macro moves to its nearest edge when that is within half a pitch, and a point with no row within half a pitch takes no cluster. No standard cell may lie more than 100 um from the farthest cell of its nearest complete cluster. The spine's width is set by its cells at about 42% of its rows, and the die's height by the partitions, the channel and the south margin.
 
 The partitions form two mirrored pairs about the spine (``u_part0`` R0 and ``u_part2`` MY in the south, ``u_part1`` MX and ``u_part3`` R180 in the north), and each pair is mirrored about its channel. In the master layout the estimate SRAMs lie in a row along the die edge and the weight SRAMs in a row along the channel edge, both flush with the outer side with pins facing the logic. The receive buffer lies against the outer side at mid-height, pins facing the weight row. The equalizer is placed between the receive buffer and the weight row, and the smoother, interpolator and inverse engine between the receive buffer and the estimate row. Every partition signal pin lies on the edge that faces the spine (Metal3), with ``clk`` at its middle, and the output burst is registered twice on its way there.
 
 The spine holds, from south to north, the clock gate and reset synchronizers, the register block and the test wrapper beside the south pins, then the splitter, pilot estimator, phase loop and output merger around the centre, equidistant from the four partitions. The south margin beside the spine is a placement blockage kept for the clock trunk. The FFT stream crosses the west channel and the output stream the east channel, 78 signals each, two to a track on Metal3 and Metal5 at a pitch of 0.42 um, which uses 39 of the 63 tracks. Partitions block Metal1 to Metal5 and TopMetal1 runs vertically, so the channels are the only way across.
 
-The clock enters at the southwest corner. The planned trunk on Metal5 and TopMetal1 with double width and spacing runs along the south margin to the spine and up to the centre, where an H feeds the four partition clock pins and the spine's tree. Each rail enters at six TopMetal2 taps, three on the north edge and three on the south, over the west partitions, the spine and the east partitions. The top grid is TopMetal2 over TopMetal1 with Metal5 straps in the spine. A partition's grid is Metal1 rails, Metal5 straps and TopMetal1 straps, which are its supply pins.
+The clock enters at the southwest corner. A placed trunk of ``sg13g2_buf_16`` stages at most 600 um apart runs along the south margin to the spine and up to the centre, where an H feeds the four partition clock pins and the root of the spine's tree (``flow/xpic_top/clock_trunk.tcl``). The tree builder works only on the spine's root net and the gated nets behind it, and delay cells at the spine's root bring its mean arrival to that of the partition registers, which is the arrival at a partition's clock pin plus the mean clock tree path of its timing view (``clock_balance.tcl``). The trunk is routed like the other clock nets, without a layer or width rule of its own. In a partition, clock nets are routed on Metal4 and Metal5. Each rail enters at six TopMetal2 taps, three on the north edge and three on the south, over the west partitions, the spine and the east partitions. The top grid is TopMetal2 over TopMetal1 with Metal5 straps in the spine. A partition's grid is Metal1 rails, Metal5 straps and TopMetal1 straps, which are its supply pins.
 
 Open points
 -----------
 
 * Without any signal the phase loop's frequency integrator performs a random walk (see Loop delay and stable gains).
 * The partition is about 3.5 times the planned cell count and the top level is near its limit (see Cell counts).
-* The clock insertion delay and skew are not yet measured, because no level is routed yet.
+* The clock insertion delay and skew miss their budgets (see the README's targets).
 
 Verification
 ------------
