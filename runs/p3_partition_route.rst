@@ -46,4 +46,37 @@ Layout checks
 
 ``scripts/check_layout.py`` on the routed database: utilization 51.22% (52% within 2 points), decap 6.63% of all standard cells (decap included in the total), 441 of 441 pins on the spine edge with ``clk`` 0.21 um from its middle, 442 complete spare clusters with the farthest cell 99.81 um from one (a filler at the east edge, 0.19 um inside the limit). The scan flush (``tests/scan``) passed all four chains, three of 2,739 flops and one of 2,737.
 
-Unchecked here: the clock tree against its budgets, which only the flat layout measures, and sign-off, which follows in its own record. The partition's insertion at the slow corner from its pin was 2.7 to 3.7 ns on the placement estimate, over the 2.7 ns limit, because of the depth of the register tree and the gated branches.
+Sign-off
+--------
+
+``signoff run signoff/xpic_part.toml`` on the routed database, seven threads, after the views were written one corner per session. Its clock tree paths from the partition's pin are 2.94 to 3.88 ns at the slow corner, 1.94 to 2.57 ns typical and 1.37 to 1.88 ns fast.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - Setup slow / typical / fast (ns)
+     - Hold slow / typical / fast (ns)
+   * - func
+     - -0.677 / +2.338 / +2.952
+     - +0.010 / -0.011 / -0.071
+   * - mbist
+     - -0.677 / +2.338 / +2.952
+     - +0.010 / -0.011 / -0.071
+   * - shift
+     - +17.08 / +18.17 / +18.79
+     - +0.010 / -0.011 / -0.071
+
+The 77 setup misses end at the enables of the inverse engine's phase gates, launched by registers such as ``u_mbist.busy``, because the gates sit on the shallow macro branch about 1 ns ahead of the registers. The hold misses are seven scan paths into ``hest_rdata[52]``, left by the repair at global route. Slew and capacitance miss on 19 and 16 pins at the slow corner (a phase gate's enable at 2.95 ns, repair buffers at 420 fF), and 14 register clock pins reach 363 ps of slew at the typical corner against 150 ps.
+
+Passed: design, bench (through the top, in all four copies), equivalence, crossings, coverage, gate simulation, placement, routing, antenna, grid, power, IR drop (VDD 0.16%, VSS 0.11%), LVS, parasitics, corners and the constraint checks. Failed besides timing: ``size`` (80,614 cells, open), ``structure`` on the unread ``test_mode`` (allowed with its reason after the run), and ``mutants``, whose draw over the partition's modules caught 25 of 30 against 26.
+
+The session ended while DRC was still running three of its five extra-rule decks, so the run gave no verdict line. The decks that had finished reported::
+
+   front (main rules)   0
+   back                 202 M1.b
+   wells                4 NW.b1
+   density              64: M2Fil.h 20, M3Fil.h 16, M4Fil.h 15, M5Fil.h 5, M1.j to M5.j 1 each,
+                        M1Fil.h 1, AFil.g 1, TM2.c 1
+
+TM2.c follows from the partition carrying no TopMetal2, which the top's straps and fill supply once merged. The M1.b items and the window densities are the next work on this layout, with an ECO for the timing and electrical misses.

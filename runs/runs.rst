@@ -1,7 +1,7 @@
 Runs
 ====
 
-Every run that decided something, newest last. Timing is at the slow corner in mode ``func`` unless stated, with placement parasitics and ideal clocks before the tree. Area is standard-cell area without fill.
+Every run that decided something, newest last. Timing is at the slow corner in mode ``func`` unless stated, with placement parasitics and ideal clocks before the tree, and from ``signoff run`` where a run reached it. Area is standard-cell area without fill and decap.
 
 .. list-table::
    :header-rows: 1
@@ -60,3 +60,21 @@ Every run that decided something, newest last. Timing is at the slow corner in m
      - not run
      - not run
      - 570,847
+   * - P3
+     - ``xpic_part``
+     - GDS, ``signoff run``
+     - -0.677
+     - -10.83
+     - -0.071 (fast)
+     - 0
+     - 0
+     - 1,840,600
+   * - T3
+     - ``xpic_top``
+     - GDS with a capped router, ``signoff run`` without decks
+     - -1.541
+     - -227.5
+     - -0.384 (shift)
+     - 0
+     - 289
+     - 680,640

@@ -2,33 +2,55 @@
 
 Dunlin-XPIC is the cross-polarization interference canceller of a dual-polarization OFDM point-to-multipoint microwave modem. It takes FFT output at one bin per cycle, estimates the 2x2 channel of every active bin from pilot pairs, computes MMSE separation weights, removes the common phase error of each symbol and returns the separated polarizations in the input's format. It is built in IHP SG13G2 at 120 MHz as a top level `xpic_top` (the spine) and four copies of one hardened partition `xpic_part`, each partition holding five SRAMs (20 in all).
 
-![Placed top level xpic_top with its four partitions, run T2](runs/t2_top_place.png)
+![Routed top level xpic_top with its four partitions, run T3](runs/t3_top_route.png)
 
-The design is **not signed off**. The RTL is complete and passes its testbench, and both levels are placed. Clock trees, routing, GDS and the full sign-off run are the next work, and both levels are well above their planned cell counts (see below).
+The design is **not signed off**. Both levels have been taken through clock trees, routing, fill and GDS once (runs P3 and T3). `signoff run` has judged the partition on every check but DRC, which had not finished, and the top on its logic, timing and layout groups. The partition routes without a violation and passes LVS, but it misses the `size` bar, setup by 0.68 ns and hold by 71 ps, and its clock tree is deeper than its budget. The top's detailed routing was capped for this pass and left violations, and it misses setup by 1.54 ns. The figures below give each result with the run that made it.
 
 ## Targets and results
 
-Figures come from the runs named in `runs/` (P2 on the partition RTL of `ad97d8f`, T2 on the spine RTL of `2a8af2f`) and from the bench at `HEAD`. Layout figures are from placement, with placement parasitics and ideal clocks, and are estimates.
+Bench figures come from the testbench at `HEAD`. Layout figures come from runs P3 (partition, routed) and T3 (top, routed with a capped router), recorded in `runs/`.
 
 | Target (statement of work) | Limit | Result | Source |
 |---|---|---|---|
 | Sustained throughput, one bin per cycle | 1.0 bins/cycle | 1.0000 | bench run `workload` |
 | Weight refresh at `INV_MULTS` = 4 | 4 symbols (4,096 cycles) | 3,964 cycles | bench run `workload` |
 | Phase loop latency, last residual to every derotator | 40 cycles | 37 cycles to the latch, in use from 38 | unit bench `phase_loop_tb` |
-| Core clock 120 MHz at slow, 1.08 V, 125 C, partition, func | slack >= 0 | -0.048 ns WNS, -0.30 ns TNS (placed) | run P2 |
-| Same, partition, mbist / shift (25 MHz) | slack >= 0 | -0.048 ns / +17.5 ns (placed) | run P2 |
-| Same, top, func / mbist / shift | slack >= 0 | +0.071 / +0.071 / +15.49 ns WNS (placed) | run T2 |
-| Cells per partition | planned 18,000, limit 36,000 | 80,682 at synthesis | run S1 |
-| Cells at the top | planned 14,000, limit 28,000 | 32,876 at synthesis with the four partition instances, 36,217 placed | run T2 |
-| Partition utilization | 52% | 42.8% at placement, before tree and repairs | run P2 |
-| Channels between partitions | at most 30 um | 26.46 um | run T1 |
-| Outline aspect ratio | about 1.3:1 | 1.285:1 (4,795.20 x 3,730.86 um) | run T1 |
-| Mutants caught (all / control) | 26 of 30 / 14 of 20 | 26 of 30 / 17 of 20 | `signoff run --only mutants`, run M1 |
-| Clock insertion and skew | 5.1 ns, 2.7 ns in a partition, 0.7 ns skew | not yet measured | |
-| Hold at the fast corner | slack >= 0 | not yet measured | |
-| Static IR drop per rail | 2% at 1.25 times the workload (1.0% top, 0.6% partition) | not yet measured | |
-| Antennas, density after fill, DRC, LVS | zero, in window, clean | not yet built | |
-| Decap share, spare-cell distance | at least 5%, at most 100 um | not yet built | |
+| Partition setup, func and mbist, slow corner with 5% OCV | slack >= 0 | -0.677 ns WNS, -10.83 ns TNS, 77 of 22,579 endpoints (clock-gate enables in the inverse engine) | run P3, `signoff run` |
+| Partition setup, shift (25 MHz), slow | slack >= 0 | +17.08 ns | run P3, `signoff run` |
+| Partition setup at the typical and fast corners, func | slack >= 0 | +2.34 ns / +2.95 ns | run P3, `signoff run` |
+| Partition hold, every mode, slow / typical / fast | slack >= 0 | +0.010 / -0.011 / -0.071 ns (7 scan paths into `hest_rdata[52]`) | run P3, `signoff run` |
+| Partition slew, capacitance and clock-pin slew | within the library's and the constraints' limits | 19 pins over slew and 16 over capacitance at slow, 14 register clock pins at 363 ps against 150 ps at typical | run P3, `signoff run` |
+| Top setup, func and mbist, slow / typical / fast | slack >= 0 | -1.541 ns WNS, -227.5 ns TNS, 374 of 10,124 endpoints (input port's skid buffer) / +1.25 / +2.35 ns; partitions timed by P3's views | run T3, `signoff run --only logic,timing,layout` |
+| Top hold, func / shift, worst corner | slack >= 0 | -0.092 ns (`ctrl_rst_n` input) / -0.384 ns (AXI inputs, 48 endpoints) | run T3, `signoff run` |
+| Flat timing across the hierarchy, func and mbist, slow / fast | slack >= 0 | setup -1.541 ns (674 endpoints, TNS -268.9 ns) / +2.18 ns; hold -0.077 / -0.062 ns (24 endpoints); shift hold -0.376 ns at slow | `scripts/flat_timing.py slack`, routed P3 and T3 with sign-off's parasitics |
+| Clock insertion from the corner pin, slow / fast | 5.1 ns, 2.4 ns to a partition pin | 6.37 / 2.86 ns; partition pins at 1.84 to 1.88 ns (slow) | `scripts/flat_timing.py clocks`, routed P3 and T3 |
+| Clock insertion inside a partition, slow | 2.7 ns | 2.84 to 3.76 ns in the flat layout (2.94 to 3.88 ns in P3's view) | `scripts/flat_timing.py clocks`, P3 timing view |
+| Clock skew over every register and SRAM, slow / fast | 0.7 ns | 1.69 / 0.76 ns over 48,327 pins; mean arrivals of the spine and the partitions within 40 ps of each other at the slow corner | `scripts/flat_timing.py clocks`, routed P3 and T3 |
+| Clock-pin slew (own check) | where the SDC limits it | not applicable, no SDC sets `set_max_transition -clock_path` | `scripts/flat_timing.py slew` |
+| Cells per partition | planned 18,000, bar 54,000 | 80,614 judged by `signoff run` (117,130 routed, with tree, repair, hold, spares and diodes) | run P3 |
+| Cells at the top | planned 14,000, limit 28,000 | 32,876 at synthesis with the four partition instances | run T3 |
+| Partition utilization | 52% | 51.22% (held to 52% within 2 points) | `scripts/check_layout.py`, P3 |
+| Channels between partitions | at most 30 um | 26.46 um, both channels | `scripts/check_layout.py`, T3 |
+| Outline aspect ratio | about 1.3:1 | 1.285:1 (4,795.20 x 3,730.86 um), partition 2,230.08 x 1,818.18 um | `scripts/check_layout.py`, T3 |
+| Pin edges and supply taps | FFT west, output east, AXI and test south, clock at the southwest corner, 3 + 3 taps a rail | every group on its edge, `clk` 10.09 um from the corner, 3 + 3 taps | `scripts/check_layout.py`, T3 and P3 |
+| Decap | at least 5% of a partition's cell area | 6.63% (130,655 um2) | `scripts/check_layout.py`, P3 |
+| Spare-cell distance | at most 100 um | 99.81 um in the partition (442 clusters), 85.17 um at the top (253) | `scripts/check_layout.py`, P3 and T3 |
+| TopMetal2 spacing (TM2.bR) | 5 um beside lines over 5 um wide for over 50 um | closest such pair 10.00 um | `scripts/check_layout.py`, T3 |
+| Static IR drop, partition | 0.6% at the workload's power | VDD 0.16%, VSS 0.11% | run P3, `signoff run` |
+| Static IR drop, top | 1.0% at the workload's power | 0.30% (3.6 mV), 40.2 mW in the spine | run T3, `signoff run` |
+| Antennas | zero | partition 0; top 148 nets (ratio up to 395 on Metal4), with the router's antenna rounds skipped | runs P3 and T3, `signoff run` |
+| Routing | no violation | partition 0; top 289 (59 shorts, mostly Metal2 at the spine's centre) after four capped iterations | runs P3 and T3, `signoff run` |
+| DRC, LVS and density after fill | clean, in window | partition: LVS clean; DRC unfinished when the session ended, with the main deck clean, 202 M1.b and 4 NW.b1 in the others, and 64 density items (Metal1 to Metal5 windows, Activ fill, and TopMetal2, which the partition leaves to the top); top not run | run P3 `signoff run` |
+| Scan chains | 20 chains near 900 flops | 16 partition chains of 2,739 and 4 spine chains of 1,118; every chain shifts through | `make scan-sim` on the routed P3 and T3 |
+| Four-state reset simulation | no control output unknown after reset | 0 unknown control outputs in 400 cycles | `make xsim` |
+| Coverage, lines / branches | 90% / 90% | 99.58% / 98.70% | `signoff run --only coverage` |
+| Mutants caught, all / control | 26 of 30 / 14 of 20 | 26 of 30 / 17 of 20 in the top's draw; 25 of 30 in the partition's own draw | `signoff run --only mutants` in CI, run P3 |
+
+The partition's sign-off run on P3 had judged every check but DRC when the session ended, so it gave no verdict line. Besides the open `size` it failed `structure` (the unread `test_mode`, since allowed with its reason), `slack`, `electrical`, `clocks` and `mutants` (25 of 30 in its own draw). Every failing check stands in `signoff/pending` with its figure.
+
+## RTL freeze
+
+The RTL is frozen at commit `37c1f6f`. That commit's only change to the RTL named the inverse engine's phase-clock indices as localparams so that the coverage build can read them. Equivalence against P3's netlist passes. A later RTL change needs a reason from a report, a review or a failing test. Three such reasons stand now: the partition's size (`signoff/pending`, `xpic_part:size`), the depth of the clock gates' branches (the clock tree rows below), and the bench run `period_change`, which stops on the smoother's write-hold assertion where the specification expects a degraded result.
 
 ## Using the repository
 
@@ -38,7 +60,7 @@ The test command, which CI runs through `.ci/run`, is:
 
     make test
 
-It runs the reference model's own checks, `signoff run` on the top with `lock,design,bench,mutants` and on the partition with `lock,design`, the partition's flow through placement with `scripts/check_floorplan.py` (utilization, keep-outs, macro orientation and legality, supply connections, pin sides, routing layers, scan chains) and `signoff run --early` on the placed partition, and the top's synthesis with `signoff run --early` on its netlist. It took 58 minutes in a clean clone on 15 cores: 11 for the bench and mutants, the rest for the partition from synthesis through placement and its checks.
+It runs the reference model's own checks, `signoff run` on the top with `lock,design,bench,coverage,mutants` and on the partition with `lock,design`, the bad-input tests of the project's own checks (`make check-tests`: flat timing, layout, the four-state simulation and the small scan cases), the partition's flow through placement with `scripts/check_floorplan.py` and `signoff run --early`, and the top's synthesis with `signoff run --early` on its netlist. The last clean-clone run took 58 minutes on 15 cores before coverage and the check tests were added, which take about 10 minutes more. The partition's synthesis and placement are most of it.
 
 Other targets:
 
@@ -46,17 +68,40 @@ Other targets:
 |---|---|
 | `make cases` | regenerates `tests/cases/` from the reference model |
 | `make unit` | builds and runs the unit testbenches under `tests/unit/` |
-| `make part-place`, `make top-place` | the flow of one level through placement (`flow/flow.mk`, `flow/top.mk`) |
-| `make signoff` | every level to GDS, then `signoff run` on each (not yet run) |
+| `make part-place`, `make part-route`, `make part-final` | the partition's flow through placement, routing, or GDS and its three timing views (`flow/flow.mk`) |
+| `make top-place`, `make top-route`, `make top-final` | the same for the top, which reads the partition's views (`flow/top.mk`) |
+| `make signoff` | both levels to GDS, `signoff run` on each, then every own check (`make -k`, so each reports) |
+| `make layout-check-part`, `make layout-check-top` | `scripts/check_layout.py` on a routed database |
+| `make scan-sim` | the scan flush through all 20 chains (`tests/scan`) |
+| `make flat-timing`, `make clock-check` | timing, insertion and skew across the hierarchy (`scripts/flat_timing.py`) |
+| `make xsim` | the four-state reset simulation in Icarus (`tests/xsim`) |
+
+`make signoff` has not been run as one command from a clean checkout. Its stages, as P3 and T3 ran them, took: partition synthesis to placement 34 minutes at eight threads, clock tree 13, global route 42, detailed route 124, finish and GDS 20, views 3; top synthesis to placement 17 at four threads, clock tree 6, global route 17, detailed route 96 at seven threads with the router capped, finish and GDS 5, its sign-off run without decks and function 9; the partition's sign-off run over 100 minutes at seven threads, most of it DRC, without finishing.
 
 `build/` holds every generated file and can be a link to a cache folder.
 
 ## Status
 
-Closed: the specification (`doc/specification.rst`), the interface (`doc/interface.rst`), the integration notes (`doc/integration.rst`), the review table (`doc/design_review.rst`), the reference model with its generated cases, the full RTL, the testbench (nine runs, all passing), constraints for the modes `func`, `shift` and `mbist` at both levels, and placement of both levels on the designed floorplan.
+Closed: the specification (`doc/specification.rst`), the interface (`doc/interface.rst`), the integration notes (`doc/integration.rst`), the review table (`doc/design_review.rst`), the reference model with its generated cases, the frozen RTL, the testbench (nine runs in CI, coverage above 98%), constraints for the modes `func`, `shift` and `mbist` at both levels, and the first full layout pass of both levels to GDS (runs P3 and T3).
 
-Open, each listed in `signoff/pending` where the command judges it:
+The project's own checks, each seen to fail on bad inputs in `make check-tests`:
 
-- Both levels are far above the planned cell counts. The equalizer's 24 products a bin at one bin per cycle and the 5,120-bit smoothed pilot state cost more than the plan allowed, and the partition misses the `size` bar. `INV_MULTS` is 4, the value nearest the plan.
-- With no signal at all, the phase loop's frequency integrator performs a random walk (specification, Phase loop).
-- No clock tree, routing, GDS or full sign-off run yet, so the layout targets in the table are not measured.
+| Check | Script | Measures |
+|---|---|---|
+| Layout | `scripts/check_layout.py` | partition utilization, channels, aspect ratio, pin edges and taps, decap share, spare-cell distance, TopMetal2 spacing |
+| Floorplan and scan in CI | `scripts/check_floorplan.py` | the placed partition's utilization, keep-outs, macros, supplies, pin sides, layers and chains |
+| Flat timing | `scripts/flat_timing.py slack` | setup and hold across the hierarchy in every mode at the slow and fast corners, from each level's final netlist and parasitics |
+| Clock tree | `scripts/flat_timing.py clocks`, `slew` | insertion from the corner pin and inside a partition, skew over every register and SRAM clock pin, clock-pin slew where the SDC limits it |
+| Scan flush | `tests/scan` | every chain's length and data through a gate-level model |
+| Four-state reset | `tests/xsim` | no control output unknown after the minimum resets, in Icarus |
+
+Open, each listed in `signoff/pending` with its figure:
+
+- Both levels are far above the planned cell counts, and the partition misses the `size` bar. The equalizer's 24 products a bin at one bin per cycle and the 5,120-bit smoothed pilot state cost more than the plan allowed.
+- The clock trees miss their budgets. The partition's register tree is 15 to 16 levels deep and its gated branches eight, so its insertion is 2.94 to 3.88 ns at the slow corner against 2.7 ns, and the clock gates sit on a shallow branch about 1 ns ahead of the registers that drive their enables. That sets the partition's worst setup paths (-0.677 ns) and several slew and capacitance misses. The spine's registers arrive at 5.29 ns on average at the slow corner with 1.52 ns of skew among them.
+- The partition misses hold by 71 ps at the fast corner on seven scan paths, and the top misses hold on its AXI inputs in shift mode and on `ctrl_rst_n`. An ECO on the routed databases is the next step for both.
+- The top's routing was capped and left 289 violations and 148 antenna nets. The spine's centre, where both channels and the phase loop and output merger meet, crowds Metal2, and the next pass should spread it at placement.
+- The top was placed and routed on the partition abstract of P2, whose obstructions differ from P3's (`macros` fails), and its structure check lists constant AXI response bits and unread AXI address and protection inputs, which need their reasons under `[[allow]]`.
+- Chains hold 2,739 flops in a partition against about 900, and no lockup latch stands where a chain changes clock branch.
+- Bench run `period_change` fails (see RTL freeze), and with no signal at all the phase loop's frequency integrator performs a random walk (specification, Phase loop).
+- The top's DRC, LVS, gate-level simulation and `levels` check were not run in this pass.
