@@ -89,3 +89,5 @@ Sign-off
 The worst setup paths run from the input port's skid counter to its skid entries, 374 endpoints in all. Hold misses on ``ctrl_rst_n`` and, in shift mode, on the AXI inputs into the control registers. The spine's registers arrive at 5.29 ns on average at the slow corner (``clk_ctrl`` 5.60 ns), with 1.52 ns of skew among them and 1.07 ns at the ports. Static drop is 0.30% at 40.2 mW. Routing shows 289 violations and 59 shorts, antenna 148 nets, and the LEF comparison finds P3's obstructions different from the P2 abstract that the top was built on.
 
 On the routed databases of P3 and T3 the scan flush passed all 20 chains, and ``scripts/flat_timing.py`` gave the flat figures in the README: insertion 6.37 ns at the slow corner with the partition pins at 1.84 to 1.88 ns, 2.84 to 3.76 ns inside a partition, skew 1.69 ns, and the spine's mean arrival within 40 ps of the partitions'.
+
+The structure check failed on the constant ``axi_bresp`` and ``axi_rresp`` and on 28 unread AXI inputs (protection, byte offset, the upper half of the write data and its strobes), all as the interface specification describes. With ``[[allow]]`` entries for them it passes on the same database.

@@ -58,3 +58,14 @@ reason = "only a power-up value outside the nine state codes reaches the default
 module = "mbist"
 text = ["if (mismatch) begin"]
 reason = "a mismatch needs a faulty memory, and the SRAM models of the kit hold every word written"
+
+[[allow]]
+what = "constant_output"
+names = ["axi_bresp", "axi_rresp"]
+reason = "the register block answers every access OKAY, unmapped addresses and read-only registers included (interface specification, AXI4-Lite)"
+
+[[allow]]
+what = "unread_input"
+names = ["axi_awprot", "axi_arprot", "axi_awaddr[0]", "axi_awaddr[1]", "axi_araddr[0]", "axi_araddr[1]", "axi_wstrb[2]", "axi_wstrb[3]", "axi_wdata[16]", "axi_wdata[17]", "axi_wdata[18]", "axi_wdata[19]", "axi_wdata[20]", "axi_wdata[21]", "axi_wdata[22]", "axi_wdata[23]", "axi_wdata[24]", "axi_wdata[25]", "axi_wdata[26]", "axi_wdata[27]", "axi_wdata[28]", "axi_wdata[29]", "axi_wdata[30]", "axi_wdata[31]"]
+reason = "protection and the byte offset are ignored (interface specification, AXI4-Lite), and every writable field lies in bits 15:0, so the upper half of the write data and its strobes are never stored"
+

@@ -101,7 +101,7 @@ Open, each listed in `signoff/pending` with its figure:
 - The clock trees miss their budgets. The partition's register tree is 15 to 16 levels deep and its gated branches eight, so its insertion is 2.94 to 3.88 ns at the slow corner against 2.7 ns, and the clock gates sit on a shallow branch about 1 ns ahead of the registers that drive their enables. That sets the partition's worst setup paths (-0.677 ns) and several slew and capacitance misses. The spine's registers arrive at 5.29 ns on average at the slow corner with 1.52 ns of skew among them.
 - The partition misses hold by 71 ps at the fast corner on seven scan paths, and the top misses hold on its AXI inputs in shift mode and on `ctrl_rst_n`. An ECO on the routed databases is the next step for both.
 - The top's routing was capped and left 289 violations and 148 antenna nets. The spine's centre, where both channels and the phase loop and output merger meet, crowds Metal2, and the next pass should spread it at placement.
-- The top was placed and routed on the partition abstract of P2, whose obstructions differ from P3's (`macros` fails), and its structure check lists constant AXI response bits and unread AXI address and protection inputs, which need their reasons under `[[allow]]`.
+- The top was placed and routed on the partition abstract of P2, whose obstructions differ from P3's (`macros` fails). Its structure check failed on the constant AXI responses and the unread AXI protection, offset and upper-half bits, which now stand under `[[allow]]` with their reasons, and passes with them on T3.
 - Chains hold 2,739 flops in a partition against about 900, and no lockup latch stands where a chain changes clock branch.
 - Bench run `period_change` fails (see RTL freeze), and with no signal at all the phase loop's frequency integrator performs a random walk (specification, Phase loop).
 - The top's DRC, LVS, gate-level simulation and `levels` check were not run in this pass.
