@@ -60,7 +60,7 @@ The test command, which CI runs through `.ci/run`, is:
 
     make test
 
-It runs the reference model's own checks, `signoff run` on the top with `lock,design,bench,coverage,mutants` and on the partition with `lock,design`, the bad-input tests of the project's own checks (`make check-tests`: flat timing, layout, the four-state simulation and the small scan cases), the partition's flow through placement with `scripts/check_floorplan.py` and `signoff run --early`, and the top's synthesis with `signoff run --early` on its netlist. The last clean-clone run took 58 minutes on 15 cores before coverage and the check tests were added, which take about 10 minutes more. The partition's synthesis and placement are most of it.
+It runs the reference model's own checks, `signoff run` on the top with `lock,design,bench,coverage,mutants` and on the partition with `lock,design`, the bad-input tests of the project's own checks (`make check-tests`: flat timing, layout, the four-state simulation and the small scan cases), the partition's flow through placement with `scripts/check_floorplan.py` and `signoff run --early`, and the top's synthesis with `signoff run --early` on its netlist. The last full clean-clone run took 58 minutes on 15 cores, before coverage and the check tests were added. With them, the model checks, the bench and the check tests alone took 36 minutes in a clean clone held to three cores, and the partition's synthesis and placement took about 35 minutes of the full run.
 
 Other targets:
 
