@@ -63,15 +63,15 @@ unit:
 
 # full build to GDS and sign-off, outside CI
 # The sign-off runs and the own checks each report, whatever the others find, and any failure fails.
-signoff: part-final
-	$(MAKE) top-final
+signoff: part-eco
+	$(MAKE) top-eco
 	$(MAKE) -k signoff-part signoff-top own-checks
 
 signoff-part:
-	$(SIGNOFF) run signoff/xpic_part.toml -D part=$(part_results)
+	$(SIGNOFF) run signoff/xpic_part.toml -D part=$(part_eco_results)
 
 signoff-top:
-	$(SIGNOFF) run signoff/xpic_top.toml -D part=$(part_results) -D top=$(top_results)
+	$(SIGNOFF) run signoff/xpic_top.toml -D part=$(part_eco_results) -D top=$(top_eco_results)
 
 own-checks:
 	$(MAKE) -k layout-check-part layout-check-top scan-sim flat-timing clock-check

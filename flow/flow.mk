@@ -6,7 +6,7 @@ ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) WORK_HOME=$(FLOW_WORK) FLOW_
 part_config = $(CURDIR)/flow/xpic_part/config.mk
 part_results = $(FLOW_WORK)/results/ihp-sg13g2/xpic_part/base
 
-.PHONY: part-synth part-floorplan part-place part-route part-final part-check part-early part-image part-abstract
+.PHONY: part-synth part-floorplan part-place part-route part-final part-eco part-check part-early part-image part-abstract
 
 # The SRAM views give A_DOUT a max capacitance of 6.4e-14 pF, a unit slip for 64 fF that stops
 # repair_design, so the flow reads copies with 0.064 pF.
@@ -18,12 +18,12 @@ $(sram_views)/%.lib: $(FLOW_HOME)/platforms/ihp-sg13g2/lib/%.lib
 	mkdir -p $(@D)
 	sed 's/max_capacitance  : "6.4e-14"/max_capacitance : 0.064/' $< > $@
 
-# TopMetal2 belongs to the top's grid, so the partition's fill leaves it out.
+# The partition's metal fill rules (flow/scripts/fill_rules.py)
 part_fill = $(sram_views)/fill.json
 
-$(part_fill): $(FLOW_HOME)/platforms/ihp-sg13g2/fill.json
+$(part_fill): $(FLOW_HOME)/platforms/ihp-sg13g2/fill.json flow/scripts/fill_rules.py
 	mkdir -p $(@D)
-	$(PYTHON) -c 'import json, sys; rules = json.load(open(sys.argv[1])); del rules["layers"]["TopMetal2"]; json.dump(rules, open(sys.argv[2], "w"), indent=2)' $< $@
+	$(PYTHON) flow/scripts/fill_rules.py $< $@
 
 # partition
 part-synth: $(sram_libs)
@@ -40,7 +40,36 @@ part-route: part-place
 
 part-final: part-route $(part_fill)
 	$(ORFS) DESIGN_CONFIG=$(part_config) FILL_CONFIG=$(part_fill) finish
-	$(MAKE) part-abstract
+
+# ECO round on the routed partition (flow/scripts/eco.tcl), in a variant of its own, then the stock
+# finishing stages and the views, which sign-off and the top read from that variant.
+ECO_CORNERS = slow typ fast
+ORFS_ECO = $(MAKE) --no-print-directory -C $(FLOW_HOME) WORK_HOME=$(FLOW_WORK) FLOW_VARIANT=eco NUM_CORES=$(FLOW_CORES)
+part_eco_results = $(FLOW_WORK)/results/ihp-sg13g2/xpic_part/eco
+part_eco_spef = $(FLOW_WORK)/eco_parasitics/xpic_part
+eco_spef_list = slow=$(1)/parasitics/slow_1p08V_125C.spef typ=$(1)/parasitics/typ_1p20V_25C.spef \
+  fast=$(1)/parasitics/fast_1p32V_m40C.spef
+
+# The ECO reads sign-off's parasitics of the routed database.
+part-eco: part-final
+	$(SIGNOFF) run signoff/xpic_part.toml -D part=$(part_results) --only parasitics --out $(part_eco_spef)
+	mkdir -p $(part_eco_results)
+	ln -sf $(part_results)/5_route.odb $(part_eco_results)/5_route_in.odb
+	ln -sf $(part_results)/5_route.sdc $(part_eco_results)/5_route_in.sdc
+	ln -sf $(part_results)/1_2_yosys.v $(part_eco_results)/1_2_yosys.v
+	$(ORFS_ECO) DESIGN_CONFIG=$(part_config) CORNERS="$(ECO_CORNERS)" \
+	  ECO_SPEF="$(call eco_spef_list,$(part_eco_spef))" \
+	  RUN_SCRIPT=$(CURDIR)/flow/scripts/eco.tcl RUN_LOG_NAME_STEM=5_4_eco run
+	test -f $(part_eco_results)/5_route.odb
+	$(ORFS_ECO) DESIGN_CONFIG=$(part_config) FILL_CONFIG=$(part_fill) do-finish
+	$(ORFS_ECO) DESIGN_CONFIG=$(part_config) do-gds
+	$(MAKE) part-abstract PART_VARIANT=eco
+
+part_eco_views = $(addprefix $(part_eco_results)/,xpic_part.lef xpic_part_slow.lib xpic_part_fast.lib \
+  xpic_part_typ.lib 6_final.gds)
+
+$(part_eco_views):
+	$(MAKE) part-eco
 
 part-check:
 	openroad -python -exit scripts/check_floorplan.py $(part_results)/3_place.odb flow/xpic_part/config.mk
@@ -59,7 +88,11 @@ part-image:
 # One corner per session, because with several loaded every view gets the slow clock-to-output.
 PART_ABSTRACT_SOURCE ?= 6_final
 
+PART_VARIANT ?= base
+ORFS_VIEWS = $(MAKE) --no-print-directory -C $(FLOW_HOME) WORK_HOME=$(FLOW_WORK) FLOW_VARIANT=$(PART_VARIANT) \
+  NUM_CORES=$(FLOW_CORES) DESIGN_CONFIG=$(part_config) ABSTRACT_SOURCE=$(PART_ABSTRACT_SOURCE)
+
 part-abstract:
-	$(ORFS) DESIGN_CONFIG=$(part_config) CORNERS=slow ABSTRACT_SOURCE=$(PART_ABSTRACT_SOURCE) do-generate_abstract
-	$(ORFS) DESIGN_CONFIG=$(part_config) CORNERS=fast ABSTRACT_SOURCE=$(PART_ABSTRACT_SOURCE) do-generate_abstract
-	$(ORFS) DESIGN_CONFIG=$(part_config) CORNERS=typ ABSTRACT_SOURCE=$(PART_ABSTRACT_SOURCE) do-generate_abstract
+	$(ORFS_VIEWS) CORNERS=slow do-generate_abstract
+	$(ORFS_VIEWS) CORNERS=fast do-generate_abstract
+	$(ORFS_VIEWS) CORNERS=typ do-generate_abstract

@@ -1,6 +1,6 @@
 PYTHON ?= python3
-SCAN_PART_ODB ?= $(part_results)/6_final.odb
-SCAN_TOP_ODB ?= $(top_results)/6_final.odb
+SCAN_PART_ODB ?= $(part_eco_results)/6_final.odb
+SCAN_TOP_ODB ?= $(top_eco_results)/6_final.odb
 SCAN_DIR ?= build/scansim
 
 scan_netlist = mkdir -p $(SCAN_DIR) && SCAN_ODB=$(1) SCAN_NETLIST=$(2) openroad -no_init -exit scripts/scan_netlist.tcl

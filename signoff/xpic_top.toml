@@ -4,10 +4,10 @@ design = "design.json"
 # 120,000 cells a partition and 480,000 in the merged top outlast the default time-outs
 patience = 4
 
-# result folders of the two layout runs
+# result folders of the two layout runs, after their ECO rounds
 [vars]
-part = "build/flow/results/ihp-sg13g2/xpic_part/base"
-top = "build/flow/results/ihp-sg13g2/xpic_top/base"
+part = "build/flow/results/ihp-sg13g2/xpic_part/eco"
+top = "build/flow/results/ihp-sg13g2/xpic_top/eco"
 
 [[mode]]
 name = "func"

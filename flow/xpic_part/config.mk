@@ -79,3 +79,16 @@ export PRE_DETAIL_ROUTE_TCL = $(XPIC_ROOT)/flow/scripts/decap.tcl
 # Decap cells as filler break the Metal1 rules, so the decap goes in before detailed routing.
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2
 export USE_FILL = 1
+
+# ECO round on the routed database (flow/scripts/eco.tcl, make part-eco)
+# Sign-off holds a driver to 300 fF; the Liberty limits lie above it, so the ECO sets 270 fF.
+# Register clock pins may see 150 ps at the typical corner, about 200 ps at the slow one.
+export ECO_GRT_TCL = $(XPIC_ROOT)/flow/scripts/fastroute.tcl $(XPIC_ROOT)/flow/scripts/global_route_layers.tcl
+export ECO_MAX_CAP = 0.27
+export ECO_SLEW_MARGIN = 10
+export ECO_CAP_MARGIN = 0
+export ECO_CLOCK_SLEW = 0.20
+export ECO_CLOCK_BUFFER = sg13g2_buf_16
+export ECO_SETUP_MARGIN = 0.05
+export ECO_HOLD_MARGIN = 0.05
+export ECO_ANTENNA_ROUNDS = 3

@@ -117,9 +117,17 @@ export POST_GLOBAL_ROUTE_TCL = $(XPIC_ROOT)/flow/scripts/post_global_route.tcl
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2
 export USE_FILL = 1
 
-# The first pass caps the router at four iterations and leaves antenna repair to the global route,
-# so that a routed database reaches sign-off in the time of one session (run T3). The count of
-# violations left stands in the run record.
-export DETAILED_ROUTE_END_ITERATION = 4
-export SKIP_ANTENNA_REPAIR_POST_DRT = 1
+# The router runs to its end, with at most three rounds of antenna repair after it (run T4).
+export MAX_REPAIR_ANTENNAS_ITER_DRT = 3
 export PRE_FINAL_REPORT_TCL = $(XPIC_ROOT)/flow/xpic_top/final_names.tcl
+
+# ECO round on the routed database (flow/scripts/eco.tcl, make top-eco), with the partition's settings
+export ECO_GRT_TCL = $(XPIC_ROOT)/flow/scripts/fastroute.tcl
+export ECO_MAX_CAP = 0.27
+export ECO_SLEW_MARGIN = 10
+export ECO_CAP_MARGIN = 0
+export ECO_CLOCK_SLEW = 0.20
+export ECO_CLOCK_BUFFER = sg13g2_buf_16
+export ECO_SETUP_MARGIN = 0.05
+export ECO_HOLD_MARGIN = 0.05
+export ECO_ANTENNA_ROUNDS = 3
