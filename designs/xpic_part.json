@@ -74,7 +74,9 @@
       "+test=backpressure",
       "+test=resets",
       "+test=axi",
-      "+test=bist"
+      "+test=bist",
+      "+test=pilot_pattern",
+      "+test=short_bands"
     ]
   },
   "spec": "doc/specification.rst",

@@ -1030,6 +1030,12 @@ A case is played after all three resets at their minimum lengths (see Resets). R
    * - ``bist``
      - case ``bist``, then IDCODE and BYPASS, BIST idle, during traffic, aborted by ``wsp_rst_n`` and with a ``rst_n`` pulse
      - done without fail in every partition, ``in_ready`` low during the run, traffic after the run leaves complete, busy, done and fail read 0 after ``wsp_rst_n`` and a new run passes, a run with ``rst_n`` passes and takes at most 400 cycles longer
+   * - ``pilot_pattern``
+     - case ``pilot_pattern``
+     - every beat and the final PILOT read
+   * - ``short_bands``
+     - case ``short_bands``
+     - every beat, STATUS before and after its clear
 
 Gate-level runs repeat these runs on the netlists from random start states.
 
@@ -1211,5 +1217,53 @@ Each case runs at full rate unless stated. Symbols are 1,024 bins, the channel i
    * - ``axi``
      - 0
      - Reset values, byte strobes, writes to read-only and unmapped addresses.
+   * - ``pilot_pattern``
+     - 11
+     - Pilot period 32 at offset 27 from reset, then period 16 at offset 5 before symbol 3, period code 3 at offset 12 before symbol 5, period 8 at offset 3 before symbol 6 and period 32 at offset 0 before symbol 9, so that changes meet both buffer halves.
+   * - ``short_bands``
+     - 12
+     - Symbols of 200, 120, 250 and 60 bins at offset 6, each followed by a whole symbol at offset 0 whose state writes wait behind the interpolation of the short one. The channel is more frequency-selective than the static one (echo 0.4 at a delay of 9 bins), its gain alternates between 1 and 1/2 from symbol to symbol, and ``smooth_shift`` is 0.
 
 The reset commands in these cases are 4 cycles long.
+
+Mutants
+~~~~~~~
+
+Sign-off draws 30 mutants over every module of the partition and 20 more in its control logic, with a fixed seed, and runs every bench run on each mutant of ``dut.u_part0``. A mutant is caught when a run fails or hangs. The counts below are those of ``signoff run signoff/xpic_part.toml --only bench,mutants`` with the two runs added.
+
+Two runs aim at behaviour that the other cases leave unchecked. ``pilot_pattern`` sets the pilot period to 32 and changes the pattern before odd and even symbols, so each receive-buffer half must carry its own period and offset to the interpolator. ``short_bands`` ends symbols inside band 0 at pilot offset 6 and starts the next symbol at offset 0, so the next symbol's state writes wait behind the running interpolation. Its pilots are not smoothed (``smooth_shift`` = 0) and the channel gain alternates between 1 and 1/2 from symbol to symbol, so a state read out of turn gives wrong weights.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Draw
+     - Mutants
+     - Caught
+     - Bar
+   * - all modules
+     - 30, one more proved equivalent
+     - 28
+     - 26
+   * - control logic
+     - 20
+     - 17
+     - 14
+
+The survivors cannot be seen at the ports:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Mutant
+     - Reason
+   * - ``A_BIST_ADDR[4]`` of the receive buffer inverted
+     - The march test writes and reads through the same inverted bit, which only permutes the addresses.
+   * - ``scale_step`` not loaded in ``STATE_LOAD_HIGH``
+     - It keeps 7 from the previous interpolation. The three extra scale steps take offset bits above bit 4, which read as zero while the product is still zero, so the same estimates are written 3 cycles later.
+   * - ``write_index`` loaded outside the second beat
+     - It then follows ``pe_index``, which changes without an estimate for partition 0 only at another partition's estimate or a close. A write is held only while the next symbol's band 0 arrives, and that symbol's close reaches the estimator after partition 0 has freed a half, when no write is held.
+   * - ``A_REN`` of ``u_hest0`` stuck at 1
+     - The write-through changes ``A_DOUT`` at the edge that registers the previous read, so the inverse engine never takes it.
+   * - ``half_smooth_shift`` loaded in every cycle but the first event
+     - The ``cfg_`` ports change only when bin 0 reaches partition 0, after every close of the previous symbol, so each half holds its own symbol's value whenever the smoother reads it.

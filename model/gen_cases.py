@@ -428,6 +428,57 @@ def short_symbols():
     return case
 
 
+def pilot_pattern():
+    case = Case("pilot_pattern", "pilot period 32, pattern changes before odd and even symbols", 23)
+    link = channel.Channel(seed=17)
+
+    # changes before odd and even symbols, so each buffer half must keep its own pattern
+    changes = {0: (2, 27), 3: (1, 5), 5: (3, 12), 6: (0, 3), 9: (2, 0)}
+    pattern = (0, 2)
+    for number in range(11):
+        if number in changes:
+            pattern = changes[number]
+            value = pattern[0] | (pattern[1] << 8)
+            if number == 0:
+                case.configure(block.PILOT, value)
+            else:
+                case.write(block.PILOT, value)
+        sent, flags = channel.transmit(case.random, *pattern)
+        words = channel.receive(link, sent, 0.3, 20.0, case.random)
+        case.symbol(words, flags)
+    closing_reads(case)
+    case.read(block.PILOT)
+    return case
+
+
+def short_bands():
+    case = Case("short_bands", "symbols ending inside band 0, each followed by one with its pilots earlier", 24)
+    link = channel.Channel(seed=18, echo=0.4, delay=9.0)
+    faded = Faded(link, 0.5)
+
+    # Unsmoothed pilots follow the gain of every symbol, so an interpolation
+    # that reads a state of the next symbol gives visibly wrong weights.
+    case.configure(block.SMOOTH, 0)
+    case.configure(block.PILOT, 0x0600)
+
+    # The next symbol's pilots at offset 0 reach each state 6 bins sooner, so
+    # its writes wait behind the interpolation of the short one at offset 6.
+    symbols = [(1024, 6), (1024, 6), (200, 6), (1024, 0), (120, 6), (1024, 0),
+               (250, 6), (1024, 0), (60, 6), (1024, 0), (1024, 0), (1024, 0)]
+    offset = 6
+    for number, (length, wanted) in enumerate(symbols):
+        if wanted != offset:
+            case.write(block.PILOT, wanted << 8)
+            offset = wanted
+        sent, flags = channel.transmit(case.random, 0, offset, length)
+        words = channel.receive(faded if number % 2 else link, sent, 0.2, 20.0, case.random)
+        case.symbol(words, flags)
+    closing_reads(case)
+    case.write(block.STATUS, 0xF)
+    case.read(block.STATUS)
+    return case
+
+
 SCENARIOS = {
     "workload": workload,
     "phase_step": phase_step,
@@ -443,6 +494,8 @@ SCENARIOS = {
     "axi": registers,
     "weak_signal": weak_signal,
     "short_symbols": short_symbols,
+    "pilot_pattern": pilot_pattern,
+    "short_bands": short_bands,
 }
 
 

@@ -1464,6 +1464,8 @@ module xpic_tb;
       "workload": run_workload();
       "phase_step": play_case("phase_step");
       "freq_offset": play_case("freq_offset");
+      "pilot_pattern": play_case("pilot_pattern");
+      "short_bands": play_case("short_bands");
       "noise_only": begin
         play_case("noise_only");
         play_case("weak_signal");
