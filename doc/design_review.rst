@@ -79,7 +79,7 @@ Plan review
      - A 130 um spare grid leaves 8 um of margin at best, and clusters pushed out of SRAM halos leave cells beyond 100 um.
      - minor
      - The spare grid pitch is at most 100 um.
-     - The spare-distance script on the routed layout (first full pass, not run yet).
+     - ``scripts/check_layout.py`` on the routed runs P3 and T3: every cell lies within 99.81 um of a complete spare cluster in the partition and within 85.17 um at the top.
 
 Second review
 -------------

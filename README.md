@@ -4,22 +4,22 @@ Dunlin-XPIC is the cross-polarization interference canceller of a dual-polarizat
 
 ![Routed top level xpic_top with its four partitions, run T3](runs/t3_top_route.png)
 
-The design is **not signed off**. Both levels have been taken through clock trees, routing, fill and GDS once (runs P3 and T3). `signoff run` has judged the partition on every check but DRC, which had not finished, and the top on its logic, timing and layout groups. The partition routes without a violation and passes LVS, but it misses the `size` bar, setup by 0.68 ns and hold by 71 ps, and its clock tree is deeper than its budget. The top's detailed routing was capped for this pass and left violations, and it misses setup by 1.54 ns. The figures below give each result with the run that made it.
+The design is **not signed off**. Both levels have been taken through clock trees, routing, fill and GDS (partition run P3, top run T3), and the partition then through an ECO round on its routed database (run P4). `signoff run` has judged P4 on every check, with two of the extra DRC decks unfinished when the session ended, and the top on its logic, timing and layout groups in T3. After the ECO the partition meets hold at every corner and misses setup by 82 ps on eight paths, and passes LVS, routing, antenna, gate-level simulation and the mutant bars, but it misses the `size` bar, a few slew and capacitance limits, the kit's density and two placement-related DRC rules, and its clock tree is deeper than its budget. The top was routed again on P3's abstract with the router run to its end (run T4), and its antenna rounds had not finished. The figures below give each result with the run that made it.
 
 ## Targets and results
 
-Bench figures come from the testbench at `HEAD`. Layout figures come from runs P3 (partition, routed) and T3 (top, routed with a capped router), recorded in `runs/`.
+Bench figures come from the testbench at `HEAD`. Layout figures come from runs P4 (partition after its ECO round), P3 (the routed partition before it) and T3 (top, routed with a capped router), recorded in `runs/`.
 
 | Target (statement of work) | Limit | Result | Source |
 |---|---|---|---|
 | Sustained throughput, one bin per cycle | 1.0 bins/cycle | 1.0000 | bench run `workload` |
 | Weight refresh at `INV_MULTS` = 4 | 4 symbols (4,096 cycles) | 3,964 cycles | bench run `workload` |
 | Phase loop latency, last residual to every derotator | 40 cycles | 37 cycles to the latch, in use from 38 | unit bench `phase_loop_tb` |
-| Partition setup, func and mbist, slow corner with 5% OCV | slack >= 0 | -0.677 ns WNS, -10.83 ns TNS, 77 of 22,579 endpoints (clock-gate enables in the inverse engine) | run P3, `signoff run` |
-| Partition setup, shift (25 MHz), slow | slack >= 0 | +17.08 ns | run P3, `signoff run` |
-| Partition setup at the typical and fast corners, func | slack >= 0 | +2.34 ns / +2.95 ns | run P3, `signoff run` |
-| Partition hold, every mode, slow / typical / fast | slack >= 0 | +0.010 / -0.011 / -0.071 ns (7 scan paths into `hest_rdata[52]`) | run P3, `signoff run` |
-| Partition slew, capacitance and clock-pin slew | within the library's and the constraints' limits | 19 pins over slew and 16 over capacitance at slow, 14 register clock pins at 363 ps against 150 ps at typical | run P3, `signoff run` |
+| Partition setup, func and mbist, slow corner with 5% OCV | slack >= 0 | -0.082 ns WNS, -0.39 ns TNS, 8 of 22,579 endpoints (SRAM reads into the BIST read register); P3 before the ECO -0.677 ns | run P4, `signoff run` |
+| Partition setup, shift (25 MHz), slow | slack >= 0 | +15.97 ns | run P4, `signoff run` |
+| Partition setup at the typical and fast corners, func | slack >= 0 | +1.63 ns / +2.49 ns | run P4, `signoff run` |
+| Partition hold, every mode, slow / typical / fast | slack >= 0 | +0.102 / +0.054 / +0.004 ns | run P4, `signoff run` |
+| Partition slew, capacitance and clock-pin slew | within the library's and the constraints' limits | 3 SRAM BIST address pins over their slew limit and 13 drivers over 300 fF at slow, one register clock pin at 161 ps against 150 ps at typical (P3: 19, 16 and 14 pins) | run P4, `signoff run` |
 | Top setup, func and mbist, slow / typical / fast | slack >= 0 | -1.541 ns WNS, -227.5 ns TNS, 374 of 10,124 endpoints (input port's skid buffer) / +1.25 / +2.35 ns; partitions timed by P3's views | run T3, `signoff run --only logic,timing,layout` |
 | Top hold, func / shift, worst corner | slack >= 0 | -0.092 ns (`ctrl_rst_n` input) / -0.384 ns (AXI inputs, 48 endpoints) | run T3, `signoff run` |
 | Flat timing across the hierarchy, func and mbist, slow / fast | slack >= 0 | setup -1.541 ns (674 endpoints, TNS -268.9 ns) / +2.18 ns; hold -0.077 / -0.062 ns (24 endpoints); shift hold -0.376 ns at slow | `scripts/flat_timing.py slack`, routed P3 and T3 with sign-off's parasitics |
@@ -29,14 +29,14 @@ Bench figures come from the testbench at `HEAD`. Layout figures come from runs P
 | Clock-pin slew (own check) | where the SDC limits it | not applicable, no SDC sets `set_max_transition -clock_path` | `scripts/flat_timing.py slew` |
 | Cells per partition | planned 18,000, bar 54,000 | 80,614 judged by `signoff run` (117,130 routed, with tree, repair, hold, spares and diodes) | run P3 |
 | Cells at the top | planned 14,000, limit 28,000 | 32,876 at synthesis with the four partition instances | run T3 |
-| Partition utilization | 52% | 51.22% (held to 52% within 2 points) | `scripts/check_layout.py`, P3 |
+| Partition utilization | 52% | 51.37% (held to 52% within 2 points) | `scripts/check_layout.py`, P4 |
 | Channels between partitions | at most 30 um | 26.46 um, both channels | `scripts/check_layout.py`, T3 |
 | Outline aspect ratio | about 1.3:1 | 1.285:1 (4,795.20 x 3,730.86 um), partition 2,230.08 x 1,818.18 um | `scripts/check_layout.py`, T3 |
 | Pin edges and supply taps | FFT west, output east, AXI and test south, clock at the southwest corner, 3 + 3 taps a rail | every group on its edge, `clk` 10.09 um from the corner, 3 + 3 taps | `scripts/check_layout.py`, T3 and P3 |
-| Decap | at least 5% of a partition's cell area | 6.63% (130,655 um2) | `scripts/check_layout.py`, P3 |
+| Decap | at least 5% of a partition's cell area | 6.61% | `scripts/check_layout.py`, P4 |
 | Spare-cell distance | at most 100 um | 99.81 um in the partition (442 clusters), 85.17 um at the top (253) | `scripts/check_layout.py`, P3 and T3 |
 | TopMetal2 spacing (TM2.bR) | 5 um beside lines over 5 um wide for over 50 um | closest such pair 10.00 um | `scripts/check_layout.py`, T3 |
-| Static IR drop, partition | 0.6% at the workload's power | VDD 0.16%, VSS 0.11% | run P3, `signoff run` |
+| Static IR drop, partition | 0.6% at the workload's power | VDD 0.16%, VSS 0.11% | run P4, `signoff run` |
 | Static IR drop, top | 1.0% at the workload's power | 0.30% (3.6 mV), 40.2 mW in the spine | run T3, `signoff run` |
 | Antennas | zero | partition 0; top 148 nets (ratio up to 395 on Metal4), with the router's antenna rounds skipped | runs P3 and T3, `signoff run` |
 | Routing | no violation | partition 0; top 289 (59 shorts, mostly Metal2 at the spine's centre) after four capped iterations | runs P3 and T3, `signoff run` |
@@ -44,7 +44,7 @@ Bench figures come from the testbench at `HEAD`. Layout figures come from runs P
 | Scan chains | 20 chains near 900 flops | 16 partition chains of 2,739 and 4 spine chains of 1,118; every chain shifts through | `make scan-sim` on the routed P3 and T3 |
 | Four-state reset simulation | no control output unknown after reset | 0 unknown control outputs in 400 cycles | `make xsim` |
 | Coverage, lines / branches | 90% / 90% | 99.58% / 98.70% | `signoff run --only coverage` |
-| Mutants caught, all / control | 26 of 30 / 14 of 20 | 26 of 30 / 17 of 20 in the top's draw; 25 of 30 in the partition's own draw | `signoff run --only mutants` in CI, run P3 |
+| Mutants caught, all / control | 26 of 30 / 14 of 20 | 26 of 30 / 17 of 20 in the top's draw; 28 of 30 / 17 of 20 in the partition's own draw | `signoff run --only mutants` in CI, run P4 |
 
 The partition's sign-off run on P3 had judged every check but DRC when the session ended, so it gave no verdict line. Besides the open `size` it failed `structure` (the unread `test_mode`, since allowed with its reason), `slack`, `electrical`, `clocks` and `mutants` (25 of 30 in its own draw). Every failing check stands in `signoff/pending` with its figure.
 
@@ -68,9 +68,10 @@ Other targets:
 |---|---|
 | `make cases` | regenerates `tests/cases/` from the reference model |
 | `make unit` | builds and runs the unit testbenches under `tests/unit/` |
-| `make part-place`, `make part-route`, `make part-final` | the partition's flow through placement, routing, or GDS and its three timing views (`flow/flow.mk`) |
+| `make part-place`, `make part-route`, `make part-final` | the partition's flow through placement, routing, or fill and GDS (`flow/flow.mk`) |
 | `make top-place`, `make top-route`, `make top-final` | the same for the top, which reads the partition's views (`flow/top.mk`) |
-| `make signoff` | both levels to GDS, `signoff run` on each, then every own check (`make -k`, so each reports) |
+| `make part-eco`, `make top-eco` | an ECO round on the routed database (`flow/scripts/eco.tcl`) with sign-off's parasitics, in the flow variant `eco`, then fill, GDS and (for the partition) its views |
+| `make signoff` | both levels to GDS through their ECO rounds, `signoff run` on each, then every own check (`make -k`, so each reports) |
 | `make layout-check-part`, `make layout-check-top` | `scripts/check_layout.py` on a routed database |
 | `make scan-sim` | the scan flush through all 20 chains (`tests/scan`) |
 | `make flat-timing`, `make clock-check` | timing, insertion and skew across the hierarchy (`scripts/flat_timing.py`) |
