@@ -74,7 +74,7 @@ Plan review
      - ``A_DIN`` and ``A_ADDR`` need 0.9 to 1.1 ns of hold at the slow corner against 0.35 ns clock-to-output, so clock skew alone cannot cover it.
      - minor
      - About 620 hold delay cells per partition are in the area estimate, and any SRAM pre-skew stays within 0.7 ns.
-     - Hold slack at both corners after the tree (first full pass, not run yet).
+     - Sign-off hold of the routed partition after its ECO round (run P4): +0.102, +0.054 and +0.004 ns at the slow, typical and fast corners. The tree's repair in P3 inserted 2,795 hold buffers, nearly all on SRAM inputs.
    * - 13
      - A 130 um spare grid leaves 8 um of margin at best, and clusters pushed out of SRAM halos leave cells beyond 100 um.
      - minor
@@ -104,7 +104,7 @@ A second reading of the plan raised three further cases.
      - Port budgets had no stated clock reference, although port registers are clocked up to 5.1 ns after the clock pin. Neighbours clocked straight from the clock generator would fail setup and hold.
      - serious
      - Port budgets count from the mean clock arrival at the block's port registers. The integration notes publish that latency for each corner, and neighbouring port registers must be balanced to it.
-     - Constraints use ``at_mean_arrival``. The latency figures come from the first routed layout (not run yet).
+     - Constraints use ``at_mean_arrival``. The integration notes (Clocks) give the mean port-register arrival of the routed top, 5.27 ns at the slow corner (run T4), and the flat insertion of runs P3 and T3.
    * - 16
      - Nothing said what leaves the block for symbols sent before the first weights exist, or what the smoother and phase loop do before the first estimate.
      - minor

@@ -78,7 +78,7 @@ Each port is registered next to its pin. Its budget is the share of the clock pe
      - 50% of the period
      - ``clk``
 
-Budgets count from the mean clock arrival at the block's own port registers, not from the ``clk`` pin, because the constraints reference every port delay with ``at_mean_arrival``. The chip's registers that drive or capture these ports must therefore be clocked at the block's insertion delay and balanced to it. The block's own insertion delay is not yet measured on a routed top. Inside it, the routed partition's timing views (run P3) give these clock tree paths from a partition's ``clk`` pin, over the partition's 2.7 ns budget at the slow corner. The spine's tree is balanced to the arrival at the partition pins plus the mean of the two (``flow/xpic_top/clock_balance.tcl``).
+Budgets count from the mean clock arrival at the block's own port registers, not from the ``clk`` pin, because the constraints reference every port delay with ``at_mean_arrival``. The chip's registers that drive or capture these ports must therefore be clocked at the block's insertion delay and balanced to it. On the routed top (run T4 with the partition of P4) the block's port registers are clocked at a mean of 5.27 ns after the ``clk`` pin at the slow corner, and flat timing of the first routed pass (P3 and T3) gives 6.37 ns at the slow corner and 2.86 ns at the fast corner to the latest register. Inside it, the routed partition's timing views (run P3) give these clock tree paths from a partition's ``clk`` pin, over the partition's 2.7 ns budget at the slow corner. The spine's tree is balanced to the arrival at the partition pins plus the mean of the two (``flow/xpic_top/clock_balance.tcl``).
 
 .. list-table::
    :header-rows: 1

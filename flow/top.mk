@@ -47,7 +47,7 @@ top-eco: top-final
 	ln -sf $(top_results)/5_route.odb $(top_func_results)/5_route_in.odb
 	ln -sf $(top_results)/5_route.sdc $(top_func_results)/5_route_in.sdc
 	$(call top_eco_orfs,eco_func) CORNERS="$(ECO_CORNERS)" ECO_SPEF="$(call eco_spef_list,$(top_eco_spef))" \
-	  RUN_SCRIPT=$(CURDIR)/flow/scripts/eco.tcl RUN_LOG_NAME_STEM=5_4_eco run
+	  ECO_MACRO_LEF=$(PART_VIEWS)/xpic_part.lef RUN_SCRIPT=$(CURDIR)/flow/scripts/eco.tcl RUN_LOG_NAME_STEM=5_4_eco run
 	test -f $(top_func_results)/5_route.odb
 	ln -sf $(top_func_results)/5_route.odb $(top_eco_results)/5_route_in.odb
 	ln -sf $(CURDIR)/constraints/xpic_top.shift.sdc $(top_eco_results)/5_route_in.sdc

@@ -105,3 +105,8 @@ Metal2 and Metal3 still miss the global minimum and 17 of their 800 um windows, 
 
 .. image:: p4_partition_eco.png
    :alt: Routed partition after the ECO round, Metal2 to TopMetal1, run P4
+
+Second round
+------------
+
+A second round on P4's database with P4's sign-off parasitics (P5, same script and settings) started from P4's figures in its session (setup -0.082 ns, TNS -0.39 ns) and read +0.052 ns and a hold margin of +0.050 ns after its repairs, with 7 buffers in 141 nets, 60 delay cells and 154 nets routed again. Its antenna round was still routing when the session ended, so it wrote no database and was not judged.

@@ -78,3 +78,21 @@ Every run that decided something, newest last. Timing is at the slow corner in m
      - 0
      - 289
      - 680,640
+   * - P4
+     - ``xpic_part``
+     - ECO round on P3, GDS, ``signoff run`` (two extra DRC decks unfinished)
+     - -0.082
+     - -0.39
+     - +0.004 (fast)
+     - 0
+     - 0
+     - 1,845,900
+   * - T4
+     - ``xpic_top``
+     - GDS with the router run to its end, ``signoff run`` without decks and function
+     - -1.805
+     - -39.38
+     - -0.547
+     - 0
+     - 0
+     - 690,430

@@ -18,6 +18,40 @@ foreach script $::env(ECO_GRT_TCL) {
 }
 set ::eco_block [ord::get_db_block]
 
+# A hardened block's final abstract may obstruct more than the one the level was routed on, so its
+# obstructions join the master's before the repair, and the router clears any wire inside them.
+proc eco_macro_obstructions {lef} {
+  set db [ord::get_db]
+  set tech [$db getTech]
+  set dbu [$tech getDbUnitsPerMicron]
+  set master NULL
+  set in_obs 0
+  set added 0
+  set file [open $lef]
+  while {[gets $file line] >= 0} {
+    set words [regexp -all -inline {\S+} $line]
+    switch -- [lindex $words 0] {
+      MACRO { set master [$db findMaster [lindex $words 1]] }
+      OBS { set in_obs 1 }
+      END { if {$in_obs && [llength $words] == 1} { set in_obs 0 } }
+      LAYER { if {$in_obs} { set layer [$tech findLayer [lindex $words 1]] } }
+      RECT {
+        if {$in_obs && $master ne "NULL"} {
+          lassign [lrange $words 1 4] x1 y1 x2 y2
+          odb::dbBox_create $master $layer [expr {round($x1 * $dbu)}] [expr {round($y1 * $dbu)}] \
+            [expr {round($x2 * $dbu)}] [expr {round($y2 * $dbu)}]
+          incr added
+        }
+      }
+    }
+  }
+  close $file
+  puts "eco: $added obstructions from $lef"
+}
+if {[env_var_exists_and_non_empty ECO_MACRO_LEF]} {
+  eco_macro_obstructions $::env(ECO_MACRO_LEF)
+}
+
 proc eco_report {stage} {
   puts "eco $stage:"
   report_worst_slack -max -digits 3

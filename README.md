@@ -2,13 +2,13 @@
 
 Dunlin-XPIC is the cross-polarization interference canceller of a dual-polarization OFDM point-to-multipoint microwave modem. It takes FFT output at one bin per cycle, estimates the 2x2 channel of every active bin from pilot pairs, computes MMSE separation weights, removes the common phase error of each symbol and returns the separated polarizations in the input's format. It is built in IHP SG13G2 at 120 MHz as a top level `xpic_top` (the spine) and four copies of one hardened partition `xpic_part`, each partition holding five SRAMs (20 in all).
 
-![Routed top level xpic_top with its four partitions, run T3](runs/t3_top_route.png)
+![Routed top level xpic_top with its four partitions, run T4](runs/t4_top_route.png)
 
-The design is **not signed off**. Both levels have been taken through clock trees, routing, fill and GDS (partition run P3, top run T3), and the partition then through an ECO round on its routed database (run P4). `signoff run` has judged P4 on every check, with two of the extra DRC decks unfinished when the session ended, and the top on its logic, timing and layout groups in T3. After the ECO the partition meets hold at every corner and misses setup by 82 ps on eight paths, and passes LVS, routing, antenna, gate-level simulation and the mutant bars, but it misses the `size` bar, a few slew and capacitance limits, the kit's density and two placement-related DRC rules, and its clock tree is deeper than its budget. The top was routed again on P3's abstract with the router run to its end (run T4), and its antenna rounds had not finished. The figures below give each result with the run that made it.
+The design is **not signed off**. Both levels have been taken through clock trees, routing, fill and GDS (partition run P3, top run T3), and the partition then through an ECO round on its routed database (run P4). `signoff run` has judged P4 on every check, with two of the extra DRC decks unfinished when the session ended. After the ECO the partition meets hold at every corner and misses setup by 82 ps on eight paths, and passes LVS, routing, antenna, gate-level simulation and the mutant bars, but it misses the `size` bar, a few slew and capacitance limits, the kit's density and two placement-related DRC rules, and its clock tree is deeper than its budget. The top was routed again on P3's abstract with the router run to its end (run T4) and judged on its logic, timing and layout groups before any ECO round. It routes without a violation, with one antenna net left, and misses setup by 1.81 ns on 107 endpoints and hold by 0.55 ns on scan inputs. The figures below give each result with the run that made it.
 
 ## Targets and results
 
-Bench figures come from the testbench at `HEAD`. Layout figures come from runs P4 (partition after its ECO round), P3 (the routed partition before it) and T3 (top, routed with a capped router), recorded in `runs/`.
+Bench figures come from the testbench at `HEAD`. Layout figures come from runs P4 (partition after its ECO round), P3 (the routed partition before it), T4 (top, routed on P3's abstract and judged with P4's views) and T3 (the top's first pass), recorded in `runs/`.
 
 | Target (statement of work) | Limit | Result | Source |
 |---|---|---|---|
@@ -20,8 +20,8 @@ Bench figures come from the testbench at `HEAD`. Layout figures come from runs P
 | Partition setup at the typical and fast corners, func | slack >= 0 | +1.63 ns / +2.49 ns | run P4, `signoff run` |
 | Partition hold, every mode, slow / typical / fast | slack >= 0 | +0.102 / +0.054 / +0.004 ns | run P4, `signoff run` |
 | Partition slew, capacitance and clock-pin slew | within the library's and the constraints' limits | 3 SRAM BIST address pins over their slew limit and 13 drivers over 300 fF at slow, one register clock pin at 161 ps against 150 ps at typical (P3: 19, 16 and 14 pins) | run P4, `signoff run` |
-| Top setup, func and mbist, slow / typical / fast | slack >= 0 | -1.541 ns WNS, -227.5 ns TNS, 374 of 10,124 endpoints (input port's skid buffer) / +1.25 / +2.35 ns; partitions timed by P3's views | run T3, `signoff run --only logic,timing,layout` |
-| Top hold, func / shift, worst corner | slack >= 0 | -0.092 ns (`ctrl_rst_n` input) / -0.384 ns (AXI inputs, 48 endpoints) | run T3, `signoff run` |
+| Top setup, func and mbist, slow / typical / fast | slack >= 0 | -1.805 ns WNS, -39.38 ns TNS, 107 of 10,124 endpoints (partition outputs into the phase loop's clock-gate enable) / +1.44 / +2.23 ns; partitions timed by P4's views (T3: -1.541 ns, 374 endpoints) | run T4, `signoff run --only logic,timing,layout` |
+| Top hold, func / shift, worst corner | slack >= 0 | -0.547 ns / -0.533 ns (`scan_in[16]` into a control register, four to seven endpoints) | run T4, `signoff run` |
 | Flat timing across the hierarchy, func and mbist, slow / fast | slack >= 0 | setup -1.541 ns (674 endpoints, TNS -268.9 ns) / +2.18 ns; hold -0.077 / -0.062 ns (24 endpoints); shift hold -0.376 ns at slow | `scripts/flat_timing.py slack`, routed P3 and T3 with sign-off's parasitics |
 | Clock insertion from the corner pin, slow / fast | 5.1 ns, 2.4 ns to a partition pin | 6.37 / 2.86 ns; partition pins at 1.84 to 1.88 ns (slow) | `scripts/flat_timing.py clocks`, routed P3 and T3 |
 | Clock insertion inside a partition, slow | 2.7 ns | 2.84 to 3.76 ns in the flat layout (2.94 to 3.88 ns in P3's view) | `scripts/flat_timing.py clocks`, P3 timing view |
@@ -34,13 +34,13 @@ Bench figures come from the testbench at `HEAD`. Layout figures come from runs P
 | Outline aspect ratio | about 1.3:1 | 1.285:1 (4,795.20 x 3,730.86 um), partition 2,230.08 x 1,818.18 um | `scripts/check_layout.py`, T3 |
 | Pin edges and supply taps | FFT west, output east, AXI and test south, clock at the southwest corner, 3 + 3 taps a rail | every group on its edge, `clk` 10.09 um from the corner, 3 + 3 taps | `scripts/check_layout.py`, T3 and P3 |
 | Decap | at least 5% of a partition's cell area | 6.61% | `scripts/check_layout.py`, P4 |
-| Spare-cell distance | at most 100 um | 99.81 um in the partition (442 clusters), 85.17 um at the top (253) | `scripts/check_layout.py`, P3 and T3 |
+| Spare-cell distance | at most 100 um | 99.81 um in the partition (442 clusters), 83.14 um at the top (253) | `scripts/check_layout.py`, P4 and T4 |
 | TopMetal2 spacing (TM2.bR) | 5 um beside lines over 5 um wide for over 50 um | closest such pair 10.00 um | `scripts/check_layout.py`, T3 |
 | Static IR drop, partition | 0.6% at the workload's power | VDD 0.16%, VSS 0.11% | run P4, `signoff run` |
-| Static IR drop, top | 1.0% at the workload's power | 0.30% (3.6 mV), 40.2 mW in the spine | run T3, `signoff run` |
-| Antennas | zero | partition 0; top 148 nets (ratio up to 395 on Metal4), with the router's antenna rounds skipped | runs P3 and T3, `signoff run` |
-| Routing | no violation | partition 0; top 289 (59 shorts, mostly Metal2 at the spine's centre) after four capped iterations | runs P3 and T3, `signoff run` |
-| DRC, LVS and density after fill | clean, in window | partition: LVS clean; DRC unfinished when the session ended, with the main deck clean, 202 M1.b and 4 NW.b1 in the others, and 64 density items (Metal1 to Metal5 windows, Activ fill, and TopMetal2, which the partition leaves to the top); top not run | run P3 `signoff run` |
+| Static IR drop, top | 1.0% at the workload's power | VDD 0.32%, VSS 0.30%, 40.4 mW in the spine | run T4, `signoff run` |
+| Antennas | zero | partition 0; top 1 net (ratio 292 on Metal2) after three antenna rounds | runs P4 and T4, `signoff run` |
+| Routing | no violation | partition 0; top 0 with the router run to its end (T3, capped: 289) | runs P4 and T4, `signoff run` |
+| DRC, LVS and density after fill | clean, in window | partition: LVS clean, main deck clean, 202 M1.b and 4 NW.b1 where two SRAMs abut, 21 density items (Metal2 29.6%, Metal3 31.6% and Activ 33.5% under the kit's 35%, and TopMetal2, which the partition leaves to the top), two extra decks (front-end and latch-up rules of the maximal set) unfinished after over 2 hours in this run and 3 h 20 min in a run on P3; top not run | run P4 `signoff run` |
 | Scan chains | 20 chains near 900 flops | 16 partition chains of 2,739 and 4 spine chains of 1,118; every chain shifts through | `make scan-sim` on the routed P3 and T3 |
 | Four-state reset simulation | no control output unknown after reset | 0 unknown control outputs in 400 cycles | `make xsim` |
 | Coverage, lines / branches | 90% / 90% | 99.58% / 98.70% | `signoff run --only coverage` |
@@ -60,7 +60,7 @@ The test command, which CI runs through `.ci/run`, is:
 
     make test
 
-It runs the reference model's own checks, `signoff run` on the top with `lock,design,bench,coverage,mutants` and on the partition with `lock,design`, the bad-input tests of the project's own checks (`make check-tests`: flat timing, layout, the four-state simulation and the small scan cases), the partition's flow through placement with `scripts/check_floorplan.py` and `signoff run --early`, and the top's synthesis with `signoff run --early` on its netlist. The last full clean-clone run took 58 minutes on 15 cores, before coverage and the check tests were added. With them, the model checks, the bench and the check tests alone took 36 minutes in a clean clone held to three cores, and the partition's synthesis and placement took about 35 minutes of the full run.
+It runs the reference model's own checks, `signoff run` on the top with `lock,design,bench,coverage,mutants` and on the partition with `lock,design`, the bad-input tests of the project's own checks (`make check-tests`: flat timing, layout, the four-state simulation and the small scan cases), the partition's flow through placement with `scripts/check_floorplan.py` and `signoff run --early`, and the top's synthesis with `signoff run --early` on its netlist. CI ran it in 44 minutes (2,661 s) on the commit before the ECO stage, against an aim of 20. The partition's synthesis and placement take about 35 minutes of that, and the sign-off runs of the bench, coverage and mutants most of the rest.
 
 Other targets:
 
@@ -77,13 +77,13 @@ Other targets:
 | `make flat-timing`, `make clock-check` | timing, insertion and skew across the hierarchy (`scripts/flat_timing.py`) |
 | `make xsim` | the four-state reset simulation in Icarus (`tests/xsim`) |
 
-`make signoff` has not been run as one command from a clean checkout. Its stages, as P3 and T3 ran them, took: partition synthesis to placement 34 minutes at eight threads, clock tree 13, global route 42, detailed route 124, finish and GDS 20, views 3; top synthesis to placement 17 at four threads, clock tree 6, global route 17, detailed route 96 at seven threads with the router capped, finish and GDS 5, its sign-off run without decks and function 9; the partition's sign-off run over 100 minutes at seven threads, most of it DRC, without finishing.
+`make signoff` has not been run as one command from a clean checkout, because its stages take longer than one working session. As the runs measured them: partition synthesis to placement 34 minutes at eight threads, clock tree 13, global route 42, detailed route 124, finish and GDS 20 (P3); the partition's ECO round 2 hours at four threads beside other runs, and its finish, GDS and views 18 minutes (P4); top synthesis to placement 9 minutes at seven threads, clock tree 5, global route 18, detailed route 2 h 27 min, and about an hour for each antenna round after it (T4, unfinished); the partition's sign-off run 70 minutes for every check but DRC, whose two slowest decks ran over 3 hours. The sum is over 12 hours before the top's ECO and sign-off.
 
 `build/` holds every generated file and can be a link to a cache folder.
 
 ## Status
 
-Closed: the specification (`doc/specification.rst`), the interface (`doc/interface.rst`), the integration notes (`doc/integration.rst`), the review table (`doc/design_review.rst`), the reference model with its generated cases, the frozen RTL, the testbench (nine runs in CI, coverage above 98%), constraints for the modes `func`, `shift` and `mbist` at both levels, and the first full layout pass of both levels to GDS (runs P3 and T3).
+Closed: the specification (`doc/specification.rst`), the interface (`doc/interface.rst`), the integration notes (`doc/integration.rst`), the review table (`doc/design_review.rst`), the reference model with its generated cases, the frozen RTL, the testbench (eleven runs, coverage above 98%, 28 of 30 partition mutants caught), constraints for the modes `func`, `shift` and `mbist` at both levels, the first full layout pass of both levels to GDS (runs P3 and T3), and an ECO stage on routed databases (`flow/scripts/eco.tcl`, run P4).
 
 The project's own checks, each seen to fail on bad inputs in `make check-tests`:
 
@@ -99,10 +99,10 @@ The project's own checks, each seen to fail on bad inputs in `make check-tests`:
 Open, each listed in `signoff/pending` with its figure:
 
 - Both levels are far above the planned cell counts, and the partition misses the `size` bar. The equalizer's 24 products a bin at one bin per cycle and the 5,120-bit smoothed pilot state cost more than the plan allowed.
-- The clock trees miss their budgets. The partition's register tree is 15 to 16 levels deep and its gated branches eight, so its insertion is 2.94 to 3.88 ns at the slow corner against 2.7 ns, and the clock gates sit on a shallow branch about 1 ns ahead of the registers that drive their enables. That sets the partition's worst setup paths (-0.677 ns) and several slew and capacitance misses. The spine's registers arrive at 5.29 ns on average at the slow corner with 1.52 ns of skew among them.
-- The partition misses hold by 71 ps at the fast corner on seven scan paths, and the top misses hold on its AXI inputs in shift mode and on `ctrl_rst_n`. An ECO on the routed databases is the next step for both.
-- The top's routing was capped and left 289 violations and 148 antenna nets. The spine's centre, where both channels and the phase loop and output merger meet, crowds Metal2, and the next pass should spread it at placement.
-- The top was placed and routed on the partition abstract of P2, whose obstructions differ from P3's (`macros` fails). Its structure check failed on the constant AXI responses and the unread AXI protection, offset and upper-half bits, which now stand under `[[allow]]` with their reasons, and passes with them on T3.
+- The clock trees miss their budgets. The partition's register tree is 15 to 16 levels deep and its gated branches eight, so its insertion is 2.94 to 3.88 ns at the slow corner against 2.7 ns, and the clock gates sit on a shallow branch about 1 ns ahead of the registers that drive their enables. The spine's registers arrive at 5.29 ns on average at the slow corner with 1.52 ns of skew among them (T3).
+- After its ECO round (P4) the partition misses setup by 82 ps on eight SRAM read paths into the BIST read register, 13 drivers exceed 300 fF and three SRAM BIST address pins their slew limit, all on nets that the ECO saw without extracted load, and one register clock pin sees 161 ps against 150 ps. A second round with P4's parasitics (P5) read +0.052 ns of setup and +0.050 ns of hold in its session, but had not finished routing when the session ended.
+- The partition's DRC finds 202 M1.b and 4 NW.b1 items where two SRAMs abut, and Metal2, Metal3 and Activ under the kit's global density with the flow's fill. Two of the extra decks (front-end and latch-up rules of the maximal set) ran over 3 hours without finishing.
+- The top's routing in T3 was capped and left 289 violations and 148 antenna nets. T4 routed to zero violations, but its antenna rounds had not ended when the session ended, so the top has no new routed database or sign-off run. T3 misses setup by 1.54 ns and hold on its AXI inputs in shift mode and on `ctrl_rst_n`.
 - Chains hold 2,739 flops in a partition against about 900, and no lockup latch stands where a chain changes clock branch.
-- Bench run `period_change` fails (see RTL freeze), and with no signal at all the phase loop's frequency integrator performs a random walk (specification, Phase loop).
-- The top's DRC, LVS, gate-level simulation and `levels` check were not run in this pass.
+- Bench run `period_change` fails (see RTL freeze), and with no signal at all the phase loop's frequency integrator performs a random walk (specification, Phase loop). The SRAM wrappers' BIST-enable assertion fires before reset from an all-ones or random start.
+- The top's DRC, LVS, gate-level simulation and `levels` check have not been run. CI takes about 44 minutes against an aim of 20, most of it the partition's synthesis and placement.
