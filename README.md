@@ -46,7 +46,7 @@ Bench figures come from the testbench at `HEAD`. Layout figures come from runs P
 | Coverage, lines / branches | 90% / 90% | 99.58% / 98.70% | `signoff run --only coverage` |
 | Mutants caught, all / control | 26 of 30 / 14 of 20 | 26 of 30 / 17 of 20 in the top's draw; 28 of 30 / 17 of 20 in the partition's own draw | `signoff run --only mutants` in CI, run P4 |
 
-The partition's sign-off run on P3 had judged every check but DRC when the session ended, so it gave no verdict line. Besides the open `size` it failed `structure` (the unread `test_mode`, since allowed with its reason), `slack`, `electrical`, `clocks` and `mutants` (25 of 30 in its own draw). Every failing check stands in `signoff/pending` with its figure.
+The partition's sign-off run on P4 had judged every check but two DRC decks when the session ended, so it gave no verdict line. Every check it judged passed or is open on the pending list (`size`, `slack`, `electrical`, `clocks`, `drc`). The top's run on T4 (logic, timing and layout groups) ended `SIGNOFF FAIL` with 14 checks passed, `macros`, `antenna`, `slack`, `clocks` and `electrical` open, and `routing` failed only because its pending row from T3 had nothing left under it. That row is removed.
 
 ## RTL freeze
 
@@ -102,7 +102,7 @@ Open, each listed in `signoff/pending` with its figure:
 - The clock trees miss their budgets. The partition's register tree is 15 to 16 levels deep and its gated branches eight, so its insertion is 2.94 to 3.88 ns at the slow corner against 2.7 ns, and the clock gates sit on a shallow branch about 1 ns ahead of the registers that drive their enables. The spine's registers arrive at 5.29 ns on average at the slow corner with 1.52 ns of skew among them (T3).
 - After its ECO round (P4) the partition misses setup by 82 ps on eight SRAM read paths into the BIST read register, 13 drivers exceed 300 fF and three SRAM BIST address pins their slew limit, all on nets that the ECO saw without extracted load, and one register clock pin sees 161 ps against 150 ps. A second round with P4's parasitics (P5) read +0.052 ns of setup and +0.050 ns of hold in its session, but had not finished routing when the session ended.
 - The partition's DRC finds 202 M1.b and 4 NW.b1 items where two SRAMs abut, and Metal2, Metal3 and Activ under the kit's global density with the flow's fill. Two of the extra decks (front-end and latch-up rules of the maximal set) ran over 3 hours without finishing.
-- The top's routing in T3 was capped and left 289 violations and 148 antenna nets. T4 routed to zero violations, but its antenna rounds had not ended when the session ended, so the top has no new routed database or sign-off run. T3 misses setup by 1.54 ns and hold on its AXI inputs in shift mode and on `ctrl_rst_n`.
+- The top (T4, routed on P3's abstract and judged with P4's views before any ECO round) misses setup by 1.81 ns on 107 endpoints, behind a 3.8 ns edge on the phase loop's clock-gate enable, and hold by 0.55 ns on a scan input. 33 pins miss their slew limit and 96 drivers their capacitance limit, one net breaks the antenna rule, two phase-loop port registers lie 0.53 ns from the ports' mean arrival against 0.5 ns, and P4's abstract obstructs 1.44 um more than the one T4 was routed on. The top's ECO rounds (`make top-eco`) were not run.
 - Chains hold 2,739 flops in a partition against about 900, and no lockup latch stands where a chain changes clock branch.
 - Bench run `period_change` fails (see RTL freeze), and with no signal at all the phase loop's frequency integrator performs a random walk (specification, Phase loop). The SRAM wrappers' BIST-enable assertion fires before reset from an all-ones or random start.
-- The top's DRC, LVS, gate-level simulation and `levels` check have not been run. CI takes about 44 minutes against an aim of 20, most of it the partition's synthesis and placement.
+- The top's DRC, LVS, function group and `levels` check have not been run on T4, and the flat timing, flat clock and scan flush figures are still those of P3 and T3. CI takes about 44 minutes against an aim of 20, most of it the partition's synthesis and placement.
