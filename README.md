@@ -23,9 +23,9 @@ Bench figures come from the testbench at `HEAD`. Layout figures come from runs P
 | Top setup, func and mbist, slow / typical / fast | slack >= 0 | -1.805 ns WNS, -39.38 ns TNS, 107 of 10,124 endpoints (partition outputs into the phase loop's clock-gate enable) / +1.44 / +2.23 ns; partitions timed by P4's views (T3: -1.541 ns, 374 endpoints) | run T4, `signoff run --only logic,timing,layout` |
 | Top hold, func / shift, worst corner | slack >= 0 | -0.547 ns / -0.533 ns (`scan_in[16]` into a control register, four to seven endpoints) | run T4, `signoff run` |
 | Flat timing across the hierarchy, func and mbist, slow / fast | slack >= 0 | setup -1.541 ns (674 endpoints, TNS -268.9 ns) / +2.18 ns; hold -0.077 / -0.062 ns (24 endpoints); shift hold -0.376 ns at slow | `scripts/flat_timing.py slack`, routed P3 and T3 with sign-off's parasitics |
-| Clock insertion from the corner pin, slow / fast | 5.1 ns, 2.4 ns to a partition pin | 6.37 / 2.86 ns; partition pins at 1.84 to 1.88 ns (slow) | `scripts/flat_timing.py clocks`, routed P3 and T3 |
-| Clock insertion inside a partition, slow | 2.7 ns | 2.84 to 3.76 ns in the flat layout (2.94 to 3.88 ns in P3's view) | `scripts/flat_timing.py clocks`, P3 timing view |
-| Clock skew over every register and SRAM, slow / fast | 0.7 ns | 1.69 / 0.76 ns over 48,327 pins; mean arrivals of the spine and the partitions within 40 ps of each other at the slow corner | `scripts/flat_timing.py clocks`, routed P3 and T3 |
+| Clock insertion from the corner pin, slow / fast | 5.1 ns, 2.4 ns to a partition pin | 6.12 / 2.79 ns; partition pins driven at 1.78 ns (slow); P3 and T3: 6.37 / 2.86 ns | `scripts/flat_timing.py clocks`, routed P4 and T4 |
+| Clock insertion inside a partition, slow | 2.7 ns | 2.84 to 3.76 ns in the flat layout of P4 and T4 (2.94 to 3.88 ns in P3's view) | `scripts/flat_timing.py clocks`, routed P4 and T4 |
+| Clock skew over every register and SRAM, slow / fast | 0.7 ns | 1.50 / 0.71 ns over 48,327 pins (P3 and T3: 1.69 / 0.76 ns); mean arrivals of the spine's registers and the partitions' 5.28 and 5.23 ns at the slow corner | `scripts/flat_timing.py clocks`, routed P4 and T4 |
 | Clock-pin slew (own check) | where the SDC limits it | not applicable, no SDC sets `set_max_transition -clock_path` | `scripts/flat_timing.py slew` |
 | Cells per partition | planned 18,000, bar 54,000 | 80,614 judged by `signoff run` (117,130 routed, with tree, repair, hold, spares and diodes) | run P3 |
 | Cells at the top | planned 14,000, limit 28,000 | 32,876 at synthesis with the four partition instances | run T3 |
@@ -105,4 +105,4 @@ Open, each listed in `signoff/pending` with its figure:
 - The top (T4, routed on P3's abstract and judged with P4's views before any ECO round) misses setup by 1.81 ns on 107 endpoints, behind a 3.8 ns edge on the phase loop's clock-gate enable, and hold by 0.55 ns on a scan input. 33 pins miss their slew limit and 96 drivers their capacitance limit, one net breaks the antenna rule, two phase-loop port registers lie 0.53 ns from the ports' mean arrival against 0.5 ns, and P4's abstract obstructs 1.44 um more than the one T4 was routed on. The top's ECO rounds (`make top-eco`) were not run.
 - Chains hold 2,739 flops in a partition against about 900, and no lockup latch stands where a chain changes clock branch.
 - Bench run `period_change` fails (see RTL freeze), and with no signal at all the phase loop's frequency integrator performs a random walk (specification, Phase loop). The SRAM wrappers' BIST-enable assertion fires before reset from an all-ones or random start.
-- The top's DRC, LVS, function group and `levels` check have not been run on T4, and the flat timing, flat clock and scan flush figures are still those of P3 and T3. CI takes about 44 minutes against an aim of 20, most of it the partition's synthesis and placement.
+- The top's DRC, LVS, function group and `levels` check have not been run on T4, and the flat timing and scan flush figures are still those of P3 and T3. CI takes about 44 minutes against an aim of 20, most of it the partition's synthesis and placement.
