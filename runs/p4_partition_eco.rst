@@ -106,6 +106,36 @@ Metal2 and Metal3 still miss the global minimum and 17 of their 800 um windows, 
 .. image:: p4_partition_eco.png
    :alt: Routed partition after the ECO round, Metal2 to TopMetal1, run P4
 
+Sign-off without the extra decks
+--------------------------------
+
+A second ``signoff run signoff/xpic_part.toml`` on the same database, with ``extra_rules = false`` (as a release of over 10,000 cells runs it), ended in 45 minutes, 2,522 s of it DRC::
+
+   SIGNOFF FAIL xpic_part: 23 passed; failed: record; open: size, drc, slack, clocks, electrical
+
+Every figure outside DRC matched the first run. DRC now reports only density items:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Rule
+     - Figure
+     - Kit's bound
+   * - AFil.g (Activ, global)
+     - 33.50%
+     - at least 35%
+   * - M2.j, M3.j (global)
+     - 29.59%, 31.55%
+     - at least 35%
+   * - M2Fil.h, M3Fil.h (800 um windows)
+     - 12 and 5 windows under the bound
+     - at least 25%
+   * - TM2.c (global)
+     - 0%
+     - at least 25%, the top's layer
+
+The M1.b and NW.b1 markers of the first run are still in the back-end and well reports, where the two SRAMs of each macro row abut, but the check does not count them. ``record`` failed because ``runs/signoff.csv`` does not exist yet, which a full run with ``--record`` writes.
+
 Second round
 ------------
 

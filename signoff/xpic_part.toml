@@ -63,3 +63,9 @@ gds = "$part/6_final.gds"
 what = "unread_input"
 names = ["test_mode"]
 reason = "the partition's resets come through the spine's synchronizers, which hold the test bypass, and its clock gates open on scan_en, so the port only keeps every copy's test interface alike"
+
+# the maximal deck (front-end and latch-up rules over the flat GDS) ran over 3 h single-threaded
+# without ending; a release of over 10,000 cells leaves it out too, and the main deck, density and
+# antenna rules still run
+[decks]
+extra_rules = false

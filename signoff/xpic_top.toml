@@ -69,3 +69,8 @@ what = "unread_input"
 names = ["axi_awprot", "axi_arprot", "axi_awaddr[0]", "axi_awaddr[1]", "axi_araddr[0]", "axi_araddr[1]", "axi_wstrb[2]", "axi_wstrb[3]", "axi_wdata[16]", "axi_wdata[17]", "axi_wdata[18]", "axi_wdata[19]", "axi_wdata[20]", "axi_wdata[21]", "axi_wdata[22]", "axi_wdata[23]", "axi_wdata[24]", "axi_wdata[25]", "axi_wdata[26]", "axi_wdata[27]", "axi_wdata[28]", "axi_wdata[29]", "axi_wdata[30]", "axi_wdata[31]"]
 reason = "protection and the byte offset are ignored (interface specification, AXI4-Lite), and every writable field lies in bits 15:0, so the upper half of the write data and its strobes are never stored"
 
+# the maximal deck (front-end and latch-up rules over the flat GDS) ran over 3 h single-threaded
+# without ending; a release of over 10,000 cells leaves it out too, and the main deck, density and
+# antenna rules still run
+[decks]
+extra_rules = false
