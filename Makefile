@@ -2,7 +2,7 @@ PYTHON ?= python3
 SIGNOFF ?= signoff
 VERILATOR ?= verilator
 
-.PHONY: all test cases model-check bench unit ci-flow top-early check-tests signoff signoff-part signoff-top own-checks clean
+.PHONY: all test cases model-check bench unit ci-part ci-flow top-early check-tests signoff signoff-part signoff-top own-checks clean
 
 all: test
 
@@ -13,8 +13,8 @@ model-check:
 	$(PYTHON) -m pytest -q model/test_model.py
 
 bench:
-	$(SIGNOFF) run signoff/xpic_top.toml --only lock,design,bench,coverage,mutants
-	$(SIGNOFF) run signoff/xpic_part.toml --only lock,design
+	$(SIGNOFF) run signoff/xpic_top.toml --only lock,design,bench,coverage,mutants --out build/signoff/bench_top
+	$(SIGNOFF) run signoff/xpic_part.toml --only lock,design --out build/signoff/bench_part
 
 include flow/flow.mk
 include flow/top.mk
@@ -26,14 +26,21 @@ include mk/layout.mk
 top-early: top-synth
 	$(SIGNOFF) run signoff/xpic_top.toml --early $(top_results)/1_2_yosys.v
 
-ci-flow: part-place part-check part-early top-early
+# the partition's checks read its placement, so they follow it in one recipe
+ci-part: part-place
+	$(MAKE) part-check
+	$(MAKE) part-early
+
+ci-flow: ci-part top-early
 
 # bad-input tests of the project's own checks
 # The scan flush's tests on a real netlist need a placed partition, so CI runs the small ones.
 check-tests: timing-check-test layout-check-test xsim xsim-test
 	$(PYTHON) -m pytest -q tests/scan -k small
 
-test: model-check bench check-tests ci-flow
+# the benches and the early flow share no files, so they run side by side
+test:
+	$(MAKE) -j4 --output-sync=target model-check bench check-tests ci-flow
 
 # unit benches
 sram_models = $(addprefix $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/, \

@@ -1,7 +1,8 @@
 FLOW_WORK ?= $(CURDIR)/build/flow
 FLOW_CORES ?= 8
 SIGNOFF ?= signoff
-ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) WORK_HOME=$(FLOW_WORK) FLOW_VARIANT=base NUM_CORES=$(FLOW_CORES)
+# the flow's own makefile races under a parallel make, so it runs one job at a time
+ORFS = $(MAKE) -j1 --no-print-directory -C $(FLOW_HOME) WORK_HOME=$(FLOW_WORK) FLOW_VARIANT=base NUM_CORES=$(FLOW_CORES)
 
 part_config = $(CURDIR)/flow/xpic_part/config.mk
 part_results = $(FLOW_WORK)/results/ihp-sg13g2/xpic_part/base
@@ -44,7 +45,7 @@ part-final: part-route $(part_fill)
 # ECO round on the routed partition (flow/scripts/eco.tcl), in a variant of its own, then the stock
 # finishing stages and the views, which sign-off and the top read from that variant.
 ECO_CORNERS = slow typ fast
-ORFS_ECO = $(MAKE) --no-print-directory -C $(FLOW_HOME) WORK_HOME=$(FLOW_WORK) FLOW_VARIANT=eco NUM_CORES=$(FLOW_CORES)
+ORFS_ECO = $(MAKE) -j1 --no-print-directory -C $(FLOW_HOME) WORK_HOME=$(FLOW_WORK) FLOW_VARIANT=eco NUM_CORES=$(FLOW_CORES)
 part_eco_results = $(FLOW_WORK)/results/ihp-sg13g2/xpic_part/eco
 part_eco_spef = $(FLOW_WORK)/eco_parasitics/xpic_part
 eco_spef_list = slow=$(1)/parasitics/slow_1p08V_125C.spef typ=$(1)/parasitics/typ_1p20V_25C.spef \
@@ -89,7 +90,7 @@ part-image:
 PART_ABSTRACT_SOURCE ?= 6_final
 
 PART_VARIANT ?= base
-ORFS_VIEWS = $(MAKE) --no-print-directory -C $(FLOW_HOME) WORK_HOME=$(FLOW_WORK) FLOW_VARIANT=$(PART_VARIANT) \
+ORFS_VIEWS = $(MAKE) -j1 --no-print-directory -C $(FLOW_HOME) WORK_HOME=$(FLOW_WORK) FLOW_VARIANT=$(PART_VARIANT) \
   NUM_CORES=$(FLOW_CORES) DESIGN_CONFIG=$(part_config) ABSTRACT_SOURCE=$(PART_ABSTRACT_SOURCE)
 
 part-abstract:

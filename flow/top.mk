@@ -1,7 +1,7 @@
 TOP_WORK ?= $(CURDIR)/build/flow
 TOP_CORES ?= 7
 PART_VIEWS ?= $(CURDIR)/build/flow/results/ihp-sg13g2/xpic_part/eco
-TOP_ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) WORK_HOME=$(TOP_WORK) FLOW_VARIANT=base \
+TOP_ORFS = $(MAKE) -j1 --no-print-directory -C $(FLOW_HOME) WORK_HOME=$(TOP_WORK) FLOW_VARIANT=base \
   NUM_CORES=$(TOP_CORES) DESIGN_CONFIG=$(CURDIR)/flow/xpic_top/config.mk
 
 top_results = $(TOP_WORK)/results/ihp-sg13g2/xpic_top/base
@@ -35,7 +35,7 @@ top-final: top-route $(PART_VIEWS)/6_final.gds
 
 # ECO rounds on the routed top: the partition's repairs under the flow's constraints, then a hold
 # round under the shift mode's, whose control clock bypasses its divider.
-top_eco_orfs = $(MAKE) --no-print-directory -C $(FLOW_HOME) WORK_HOME=$(TOP_WORK) FLOW_VARIANT=$(1) \
+top_eco_orfs = $(MAKE) -j1 --no-print-directory -C $(FLOW_HOME) WORK_HOME=$(TOP_WORK) FLOW_VARIANT=$(1) \
   NUM_CORES=$(TOP_CORES) DESIGN_CONFIG=$(CURDIR)/flow/xpic_top/config.mk PART_VIEWS=$(PART_VIEWS)
 top_func_results = $(TOP_WORK)/results/ihp-sg13g2/xpic_top/eco_func
 top_eco_results = $(TOP_WORK)/results/ihp-sg13g2/xpic_top/eco

@@ -60,7 +60,7 @@ The test command, which CI runs through `.ci/run`, is:
 
     make test
 
-It runs the reference model's own checks, `signoff run` on the top with `lock,design,bench,coverage,mutants` and on the partition with `lock,design`, the bad-input tests of the project's own checks (`make check-tests`: flat timing, layout, the four-state simulation and the small scan cases), the partition's flow through placement with `scripts/check_floorplan.py` and `signoff run --early`, and the top's synthesis with `signoff run --early` on its netlist. CI ran it in 44 minutes (2,661 s) on the commit before the ECO stage, against an aim of 20. The partition's synthesis and placement take about 35 minutes of that, and the sign-off runs of the bench, coverage and mutants most of the rest.
+It runs the reference model's own checks, `signoff run` on the top with `lock,design,bench,coverage,mutants` and on the partition with `lock,design`, the bad-input tests of the project's own checks (`make check-tests`: flat timing, layout, the four-state simulation and the small scan cases), the partition's flow through placement with `scripts/check_floorplan.py` and `signoff run --early`, and the top's synthesis with `signoff run --early` on its netlist. It runs the benches and the early flow side by side (`make -j4`), and the flow's own makefile one job at a time. `.ci/run` on a clean clone with an empty `HOME` took 19 min 33 s on the build machine, against an aim of 20 (44 minutes before, one target after another).
 
 Other targets:
 
@@ -105,4 +105,4 @@ Open, each listed in `signoff/pending` with its figure:
 - The top (T4, routed on P3's abstract and judged with P4's views before any ECO round) misses setup by 1.81 ns on 107 endpoints, behind a 3.8 ns edge on the phase loop's clock-gate enable, and hold by 0.55 ns on a scan input. 33 pins miss their slew limit and 96 drivers their capacitance limit, one net breaks the antenna rule, two phase-loop port registers lie 0.53 ns from the ports' mean arrival against 0.5 ns, and P4's abstract obstructs 1.44 um more than the one T4 was routed on. The top's ECO rounds (`make top-eco`) were not run.
 - Chains hold 2,739 flops in a partition against about 900, and no lockup latch stands where a chain changes clock branch.
 - Bench run `period_change` fails (see RTL freeze), and with no signal at all the phase loop's frequency integrator performs a random walk (specification, Phase loop). The SRAM wrappers' BIST-enable assertion fires before reset from an all-ones or random start.
-- The top's DRC, LVS, function group and `levels` check have not been run on T4, and the flat timing and scan flush figures are still those of P3 and T3. CI takes about 44 minutes against an aim of 20, most of it the partition's synthesis and placement.
+- The top's DRC, LVS, function group and `levels` check have not been run on T4, and the flat timing and scan flush figures are still those of P3 and T3.
