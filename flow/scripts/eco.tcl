@@ -18,38 +18,34 @@ foreach script $::env(ECO_GRT_TCL) {
 }
 set ::eco_block [ord::get_db_block]
 
-# A hardened block's final abstract may obstruct more than the one the level was routed on, so its
-# obstructions join the master's before the repair, and the router clears any wire inside them.
-proc eco_macro_obstructions {lef} {
+# A hardened block's final abstract can differ from the one that the level was routed on. Its
+# instances move to a master read from the final LEF, through a library of another name, since
+# the database keeps one library a name, and the router then clears any wire that it obstructs.
+proc eco_replace_abstract {lef} {
   set db [ord::get_db]
-  set tech [$db getTech]
-  set dbu [$tech getDbUnitsPerMicron]
-  set master NULL
-  set in_obs 0
-  set added 0
-  set file [open $lef]
-  while {[gets $file line] >= 0} {
-    set words [regexp -all -inline {\S+} $line]
-    switch -- [lindex $words 0] {
-      MACRO { set master [$db findMaster [lindex $words 1]] }
-      OBS { set in_obs 1 }
-      END { if {$in_obs && [llength $words] == 1} { set in_obs 0 } }
-      LAYER { if {$in_obs} { set layer [$tech findLayer [lindex $words 1]] } }
-      RECT {
-        if {$in_obs && $master ne "NULL"} {
-          lassign [lrange $words 1 4] x1 y1 x2 y2
-          odb::dbBox_create $master $layer [expr {round($x1 * $dbu)}] [expr {round($y1 * $dbu)}] \
-            [expr {round($x2 * $dbu)}] [expr {round($y2 * $dbu)}]
-          incr added
+  set cell [file rootname [file tail $lef]]
+  set staging [file join $::env(RESULTS_DIR) ${cell}_staging.lef]
+  file copy -force $lef $staging
+  foreach step [list $staging $lef] {
+    set old [$db findMaster $cell]
+    read_lef $step
+    set lib [$db findLib [file rootname [file tail $step]]]
+    set swapped 0
+    foreach inst [$::eco_block getInsts] {
+      if {[$inst getMaster] eq $old} {
+        if {![$inst swapMaster [$lib findMaster $cell]]} {
+          error "eco: [$inst getName] keeps its old abstract"
         }
+        incr swapped
       }
     }
+    odb::dbLib_destroy [$old getLib]
   }
-  close $file
-  puts "eco: $added obstructions from $lef"
+  file delete $staging
+  puts "eco: $swapped instances on the abstract of $lef"
 }
 if {[env_var_exists_and_non_empty ECO_MACRO_LEF]} {
-  eco_macro_obstructions $::env(ECO_MACRO_LEF)
+  eco_replace_abstract $::env(ECO_MACRO_LEF)
 }
 
 proc eco_report {stage} {
@@ -121,6 +117,106 @@ proc eco_clock_slew {limit} {
   puts "eco clock slew: $count buffers"
 }
 
+# A clock net with more loads than the library's fanout limit gets one buffer for each group of
+# nearby loads, the groups cut in halves across the wider spread until each is small enough.
+proc eco_split_loads {loads limit} {
+  if {[llength $loads] <= $limit} {
+    return [list $loads]
+  }
+  set xs {}
+  set ys {}
+  foreach load $loads {
+    lassign $load pin x y
+    lappend xs $x
+    lappend ys $y
+  }
+  set dx [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set dy [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  set index [expr {$dx >= $dy ? 1 : 2}]
+  set sorted [lsort -real -index $index $loads]
+  set half [expr {[llength $sorted] / 2}]
+  return [concat [eco_split_loads [lrange $sorted 0 [expr {$half - 1}]] $limit] \
+    [eco_split_loads [lrange $sorted $half end] $limit]]
+}
+
+proc eco_clock_fanout {limit} {
+  set count 0
+  set dbu [$::eco_block getDbUnitsPerMicron]
+  foreach net [$::eco_block getNets] {
+    if {[$net getSigType] ne "CLOCK" && ![string match clknet_* [$net getName]]} {
+      continue
+    }
+    set loads {}
+    foreach it [$net getITerms] {
+      if {[$it isInputSignal] || [$it getIoType] eq "INPUT"} {
+        set box [[$it getInst] getBBox]
+        lappend loads [list [sta::find_pin "[[$it getInst] getName]/[[$it getMTerm] getName]"] [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] \
+          [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]]
+      }
+    }
+    if {[llength $loads] <= $limit} {
+      continue
+    }
+    set groups [eco_split_loads $loads $limit]
+    puts "eco clock fanout: [$net getName], [llength $loads] loads in [llength $groups] groups"
+    foreach group $groups {
+      set pins {}
+      set sx 0
+      set sy 0
+      foreach load $group {
+        lassign $load pin x y
+        lappend pins $pin
+        set sx [expr {$sx + $x}]
+        set sy [expr {$sy + $y}]
+      }
+      set x [expr {$sx / [llength $group]}]
+      set y [expr {$sy / [llength $group]}]
+      insert_buffer -buffer_cell $::env(ECO_CLOCK_BUFFER) -load_pins $pins -location [list $x $y] \
+        -buffer_name eco_clkfan_$count -net_name eco_clkfannet_$count
+      set buffer [[[[sta::sta_to_db_pin [lindex $pins 0]] getNet] getFirstOutput] getInst]
+      $buffer setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
+      $buffer setPlacementStatus PLACED
+      incr count
+    }
+  }
+  puts "eco clock fanout: $count buffers"
+}
+
+# A new buffer whose place lies far from every row (in a channel without rows, at the top) would
+# be legalised into the nearest rows, which can be a millimetre along its net, so it is removed
+# again and its net keeps the wire it had.
+proc eco_sweep_rowless {before reach} {
+  set dbu [$::eco_block getDbUnitsPerMicron]
+  set limit [expr {$reach * $dbu}]
+  set rows {}
+  foreach row [$::eco_block getRows] {
+    lappend rows [$row getBBox]
+  }
+  set names {}
+  foreach inst [$::eco_block getInsts] {
+    if {[dict exists $before [$inst getName]] || ![[$inst getMaster] isBuffer]} {
+      continue
+    }
+    lassign [$inst getLocation] x y
+    set near 0
+    foreach box $rows {
+      set dx [expr {max([$box xMin] - $x, 0, $x - [$box xMax])}]
+      set dy [expr {max([$box yMin] - $y, 0, $y - [$box yMax])}]
+      if {$dx + $dy <= $limit} {
+        set near 1
+        break
+      }
+    }
+    if {!$near} {
+      lappend names [$inst getName]
+    }
+  }
+  if {[llength $names]} {
+    remove_buffers {*}$names
+  }
+  puts "eco: [llength $names] new buffers removed, over $reach um from any row"
+}
+
 eco_report before
 
 # Filler goes, so that new and larger cells find room; decap stays where it is.
@@ -146,19 +242,59 @@ set repairs [expr {[env_var_exists_and_non_empty ECO_REPAIRS] ? $::env(ECO_REPAI
 if {"design" in $repairs} {
   set_max_capacitance $::env(ECO_MAX_CAP) [current_design]
   log_cmd repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_CAP_MARGIN) -verbose
+  eco_sweep_rowless $before_cells $::env(ECO_ROW_REACH)
   eco_report "after repair_design"
 }
 if {"clock" in $repairs} {
+  eco_clock_fanout $::env(ECO_CLOCK_FANOUT)
   eco_clock_slew $::env(ECO_CLOCK_SLEW)
 }
 if {"setup" in $repairs} {
   log_cmd repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns 100 -verbose
+  eco_sweep_rowless $before_cells $::env(ECO_ROW_REACH)
   eco_report "after setup repair"
 }
 if {"hold" in $repairs} {
   log_cmd repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -verbose
+  eco_sweep_rowless $before_cells $::env(ECO_ROW_REACH)
   eco_report "after hold repair"
 }
+
+# Repair puts buffers on straight lines between pins, and some fall inside a hardened block, where
+# the legaliser would carry them up to 1.5 mm away. Each moves first to just outside the nearest
+# edge of that block, into the channel that the route takes.
+set blocks {}
+foreach inst [$::eco_block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    lappend blocks [$inst getBBox]
+  }
+}
+set margin [expr {2 * [$::eco_block getDbUnitsPerMicron]}]
+set moved 0
+set planned [dict create]
+foreach inst [$::eco_block getInsts] {
+  if {[dict exists $before_cells [$inst getName]]} {
+    continue
+  }
+  lassign [$inst getLocation] x y
+  foreach box $blocks {
+    if {$x > [$box xMin] && $x < [$box xMax] && $y > [$box yMin] && $y < [$box yMax]} {
+      set width [[$inst getMaster] getWidth]
+      set height [[$inst getMaster] getHeight]
+      set choices [list \
+        [list [expr {$x - [$box xMin]}] [expr {[$box xMin] - $margin - $width}] $y] \
+        [list [expr {[$box xMax] - $x}] [expr {[$box xMax] + $margin}] $y] \
+        [list [expr {$y - [$box yMin]}] $x [expr {[$box yMin] - $margin - $height}]] \
+        [list [expr {[$box yMax] - $y}] $x [expr {[$box yMax] + $margin}]]]
+      lassign [lindex [lsort -integer -index 0 $choices] 0] distance x y
+      $inst setLocation $x $y
+      incr moved
+      break
+    }
+  }
+  dict set planned [$inst getName] [list $x $y]
+}
+puts "eco: $moved new cells moved out of hardened blocks"
 
 # Only new and resized cells move in legalisation.
 set locked {}
@@ -175,6 +311,21 @@ log_cmd detailed_placement
 foreach inst $locked {
   $inst setPlacementStatus PLACED
 }
+set far 0
+set worst {0 none}
+dict for {name place} $planned {
+  lassign $place x0 y0
+  lassign [[$::eco_block findInst $name] getLocation] x y
+  set distance [expr {(abs($x - $x0) + abs($y - $y0)) / double([$::eco_block getDbUnitsPerMicron])}]
+  if {$distance > 50} {
+    incr far
+  }
+  if {$distance > [lindex $worst 0]} {
+    set worst [list $distance $name]
+  }
+}
+puts "eco: [dict size $planned] new cells legalised, $far moved over 50 um, the farthest\
+  [format %.1f [lindex $worst 0]] um ([lindex $worst 1])"
 check_placement -verbose
 global_connect
 
@@ -203,7 +354,11 @@ append_env_var additional_args VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
 append_env_var additional_args DISABLE_VIA_GEN -disable_via_gen 0
 append_env_var additional_args REPAIR_PDN_VIA_LAYER -repair_pdn_vias 1
 set route_args [concat [list -output_drc $::env(REPORTS_DIR)/5_eco_drc.rpt -verbose 1] $additional_args]
-log_cmd detailed_route {*}$route_args
+# A round that changed nothing (hold already met in its mode) keeps the routing as it is, unless
+# a block's abstract was replaced, whose new obstructions can cut wires.
+if {$changed > 0 || [env_var_exists_and_non_empty ECO_MACRO_LEF]} {
+  log_cmd detailed_route {*}$route_args
+}
 set round 0
 while {[check_antennas] && $round < $::env(ECO_ANTENNA_ROUNDS)} {
   repair_antennas

@@ -89,6 +89,12 @@ export ECO_SLEW_MARGIN = 10
 export ECO_CAP_MARGIN = 0
 export ECO_CLOCK_SLEW = 0.20
 export ECO_CLOCK_BUFFER = sg13g2_buf_16
-export ECO_SETUP_MARGIN = 0.05
+# the library's fanout limit, which holds clock nets too
+export ECO_CLOCK_FANOUT = 8
+# new buffers farther than this from a row are taken out again (um)
+export ECO_ROW_REACH = 30
+# Setup is repaired to 150 ps over the target: after P4's round sign-off read its new and rerouted
+# nets 133 ps slower than the session that repaired them without their wires.
+export ECO_SETUP_MARGIN = 0.15
 export ECO_HOLD_MARGIN = 0.05
 export ECO_ANTENNA_ROUNDS = 3
