@@ -70,7 +70,10 @@ unit:
 
 # full build to GDS and sign-off, outside CI
 # The sign-off runs and the own checks each report, whatever the others find, and any failure fails.
-signoff: part-eco
+# The partition's ECO round and the top's route run side by side, on the partition's routed views.
+signoff: part-final
+	$(MAKE) part-abstract PART_VARIANT=base
+	$(MAKE) -j2 part-eco top-final
 	$(MAKE) top-eco
 	$(MAKE) -k signoff-part signoff-top own-checks
 

@@ -26,6 +26,10 @@ $(part_fill): $(FLOW_HOME)/platforms/ihp-sg13g2/fill.json flow/scripts/fill_rule
 	mkdir -p $(@D)
 	$(PYTHON) flow/scripts/fill_rules.py $< $@
 
+# Activ, Metal2 and Metal3 filler, which the flow's fill doesn't reach, drawn into the streamed GDS
+gds_fill = klayout -b -r $(CURDIR)/flow/scripts/gds_fill.py -rd input=$(1) -rd output=$(1).fill.gds \
+  -rd threads=$(FLOW_CORES) && mv $(1).fill.gds $(1)
+
 # partition
 part-synth: $(sram_libs)
 	$(ORFS) DESIGN_CONFIG=$(part_config) synth
@@ -41,6 +45,11 @@ part-route: part-place
 
 part-final: part-route $(part_fill)
 	$(ORFS) DESIGN_CONFIG=$(part_config) FILL_CONFIG=$(part_fill) finish
+	$(MAKE) $(part_results)/6_final.gds.filled
+
+$(part_results)/6_final.gds.filled: $(part_results)/6_final.gds flow/scripts/gds_fill.py
+	$(call gds_fill,$<)
+	touch $@
 
 # ECO round on the routed partition (flow/scripts/eco.tcl), in a variant of its own, then the stock
 # finishing stages and the views, which sign-off and the top read from that variant.
@@ -64,6 +73,7 @@ part-eco: part-final
 	test -f $(part_eco_results)/5_route.odb
 	$(ORFS_ECO) DESIGN_CONFIG=$(part_config) FILL_CONFIG=$(part_fill) do-finish
 	$(ORFS_ECO) DESIGN_CONFIG=$(part_config) do-gds
+	$(call gds_fill,$(part_eco_results)/6_final.gds)
 	$(MAKE) part-abstract PART_VARIANT=eco
 
 part_eco_views = $(addprefix $(part_eco_results)/,xpic_part.lef xpic_part_slow.lib xpic_part_fast.lib \
