@@ -69,18 +69,16 @@ unit:
 	$(call unit_bench,xpic_top_tb,tests/unit/xpic_top_tb.sv tests/unit/xpic_top_part_standin.sv $(filter-out rtl/xpic_part.sv rtl/rx_write.sv rtl/smoother.sv rtl/pilot_res.sv rtl/interp.sv rtl/equalizer.sv rtl/product_sum.sv rtl/inv_%.sv rtl/mbist.sv rtl/sram_%.sv,$(wildcard rtl/*.sv)) $(gate_model))
 
 # full build to GDS and sign-off, outside CI
-# The sign-off runs and the own checks each report, whatever the others find, and any failure fails.
-# The partition's ECO round and the top's route run side by side, on the partition's routed views.
-signoff: part-final
-	$(MAKE) part-abstract PART_VARIANT=base
-	$(MAKE) -j2 part-eco top-final
-	$(MAKE) top-eco
-	$(MAKE) -k signoff-part signoff-top own-checks
+# The top is placed and routed on the partition's views after its clock tree, beside the partition's
+# routing and ECO round; the partition's sign-off run follows its ECO round, beside the top's. The
+# sign-off runs and the own checks each report, whatever the others find, and any failure fails.
+signoff:
+	$(MAKE) -k -j3 signoff-part signoff-top; status=$$?; $(MAKE) -k own-checks && exit $$status
 
-signoff-part:
+signoff-part: $(part_eco_views)
 	$(SIGNOFF) run signoff/xpic_part.toml -D part=$(part_eco_results)
 
-signoff-top:
+signoff-top: top-eco
 	$(SIGNOFF) run signoff/xpic_top.toml -D part=$(part_eco_results) -D top=$(top_eco_results)
 
 own-checks:

@@ -7,7 +7,7 @@ ORFS = $(MAKE) -j1 --no-print-directory -C $(FLOW_HOME) WORK_HOME=$(FLOW_WORK) F
 part_config = $(CURDIR)/flow/xpic_part/config.mk
 part_results = $(FLOW_WORK)/results/ihp-sg13g2/xpic_part/base
 
-.PHONY: part-synth part-floorplan part-place part-route part-final part-eco part-check part-early part-image part-abstract
+.PHONY: part-synth part-floorplan part-place part-cts part-route part-final part-eco part-check part-early part-image part-abstract
 
 # The SRAM views give A_DOUT a max capacitance of 6.4e-14 pF, a unit slip for 64 fF that stops
 # repair_design, so the flow reads copies with 0.064 pF.
@@ -40,7 +40,16 @@ part-floorplan: part-synth
 part-place: part-floorplan
 	$(ORFS) DESIGN_CONFIG=$(part_config) place
 
-part-route: part-place
+# The clock tree stage is a file, so that the route and the top's early views (flow/top.mk) share one
+# build of it under a parallel make.
+$(part_results)/3_place.odb: | part-place ;
+
+$(part_results)/4_cts.odb: $(part_results)/3_place.odb
+	$(ORFS) DESIGN_CONFIG=$(part_config) cts
+
+part-cts: $(part_results)/4_cts.odb
+
+part-route: part-cts
 	$(ORFS) DESIGN_CONFIG=$(part_config) route
 
 part-final: part-route $(part_fill)
@@ -60,27 +69,34 @@ part_eco_spef = $(FLOW_WORK)/eco_parasitics/xpic_part
 eco_spef_list = slow=$(1)/parasitics/slow_1p08V_125C.spef typ=$(1)/parasitics/typ_1p20V_25C.spef \
   fast=$(1)/parasitics/fast_1p32V_m40C.spef
 
-# The ECO reads sign-off's parasitics of the routed database.
-part-eco: part-final
-	$(SIGNOFF) run signoff/xpic_part.toml -D part=$(part_results) --only parasitics --out $(part_eco_spef)
-	mkdir -p $(part_eco_results)
-	ln -sf $(part_results)/5_route.odb $(part_eco_results)/5_route_in.odb
-	ln -sf $(part_results)/5_route.sdc $(part_eco_results)/5_route_in.sdc
-	ln -sf $(part_results)/1_2_yosys.v $(part_eco_results)/1_2_yosys.v
-	$(ORFS_ECO) DESIGN_CONFIG=$(part_config) CORNERS="$(ECO_CORNERS)" \
-	  ECO_SPEF="$(call eco_spef_list,$(part_eco_spef))" \
-	  RUN_SCRIPT=$(CURDIR)/flow/scripts/eco.tcl RUN_LOG_NAME_STEM=5_4_eco run
-	test -f $(part_eco_results)/5_route.odb
-	$(ORFS_ECO) DESIGN_CONFIG=$(part_config) FILL_CONFIG=$(part_fill) do-finish
-	$(ORFS_ECO) DESIGN_CONFIG=$(part_config) do-gds
-	$(call gds_fill,$(part_eco_results)/6_final.gds)
-	$(MAKE) part-abstract PART_VARIANT=eco
+# The ECO reads sign-off's parasitics of the routed database. The views are built in the calling
+# make's own graph, so that under a parallel make the partition's stages run once.
+define part_eco_recipe
+$(SIGNOFF) run signoff/xpic_part.toml -D part=$(part_results) --only parasitics --out $(part_eco_spef)
+mkdir -p $(part_eco_results)
+ln -sf $(part_results)/5_route.odb $(part_eco_results)/5_route_in.odb
+ln -sf $(part_results)/5_route.sdc $(part_eco_results)/5_route_in.sdc
+ln -sf $(part_results)/1_2_yosys.v $(part_eco_results)/1_2_yosys.v
+$(ORFS_ECO) DESIGN_CONFIG=$(part_config) CORNERS="$(ECO_CORNERS)" \
+  ECO_SPEF="$(call eco_spef_list,$(part_eco_spef))" \
+  RUN_SCRIPT=$(CURDIR)/flow/scripts/eco.tcl RUN_LOG_NAME_STEM=5_4_eco run
+test -f $(part_eco_results)/5_route.odb
+$(ORFS_ECO) DESIGN_CONFIG=$(part_config) FILL_CONFIG=$(part_fill) do-finish
+$(ORFS_ECO) DESIGN_CONFIG=$(part_config) do-gds
+$(call gds_fill,$(part_eco_results)/6_final.gds)
+$(MAKE) part-abstract PART_VARIANT=eco
+endef
 
 part_eco_views = $(addprefix $(part_eco_results)/,xpic_part.lef xpic_part_slow.lib xpic_part_fast.lib \
   xpic_part_typ.lib 6_final.gds)
 
-$(part_eco_views):
-	$(MAKE) part-eco
+# always runs the round
+part-eco: part-final
+	$(part_eco_recipe)
+
+# runs it where its views are missing
+$(part_eco_views) &: | part-final
+	$(part_eco_recipe)
 
 part-check:
 	openroad -python -exit scripts/check_floorplan.py $(part_results)/3_place.odb flow/xpic_part/config.mk

@@ -1,10 +1,11 @@
 TOP_WORK ?= $(CURDIR)/build/flow
 TOP_CORES ?= 7
-# The top is placed and routed on the routed partition's abstract and views before its ECO round
-# (PART_BASE_VIEWS), so that it runs beside the partition's ECO, and its own ECO rounds swap in the
-# final ones (PART_VIEWS).
+# The top is placed and routed on views of the partition taken after its clock tree (PART_CTS_VIEWS),
+# so that it runs beside the partition's routing and ECO round, and its own ECO rounds swap in the
+# final ones (PART_VIEWS): the final abstract's obstructions by master swap and reroute, the final
+# timing views by the rounds' repairs.
 PART_VIEWS ?= $(CURDIR)/build/flow/results/ihp-sg13g2/xpic_part/eco
-PART_BASE_VIEWS ?= $(CURDIR)/build/flow/results/ihp-sg13g2/xpic_part/base
+PART_CTS_VIEWS ?= $(CURDIR)/build/flow/results/ihp-sg13g2/xpic_part/cts
 TOP_ORFS = $(MAKE) -j1 --no-print-directory -C $(FLOW_HOME) WORK_HOME=$(TOP_WORK) FLOW_VARIANT=base \
   NUM_CORES=$(TOP_CORES) DESIGN_CONFIG=$(CURDIR)/flow/xpic_top/config.mk
 
@@ -12,7 +13,7 @@ top_results = $(TOP_WORK)/results/ihp-sg13g2/xpic_top/base
 top_rtl = $(wildcard $(CURDIR)/rtl/*.sv)
 top_floorplan_scripts = flow/xpic_top/floorplan.tcl flow/xpic_top/pdn.tcl flow/xpic_top/taps.tcl \
   flow/floorplan/top_floorplan.py
-part_base_views = $(addprefix $(PART_BASE_VIEWS)/,xpic_part.lef xpic_part_slow.lib xpic_part_fast.lib \
+part_cts_views = $(addprefix $(PART_CTS_VIEWS)/,xpic_part.lef xpic_part_slow.lib xpic_part_fast.lib \
   xpic_part_typ.lib)
 
 .PHONY: top-synth top-floorplan top-place top-route top-final top-eco
@@ -21,26 +22,29 @@ part_base_views = $(addprefix $(PART_BASE_VIEWS)/,xpic_part.lef xpic_part_slow.l
 $(top_results)/1_2_yosys.v: $(top_rtl) flow/xpic_top/config.mk flow/xpic_top/flow.sdc
 	$(TOP_ORFS) PART_VIEWS= do-yosys-canonicalize do-yosys
 
-$(part_base_views) &:
-	$(MAKE) part-final
-	$(MAKE) part-abstract PART_VARIANT=base
+# The abstract of the partition after its clock tree, in a variant of its own, one corner a session
+$(part_cts_views) &: $(part_results)/4_cts.odb
+	mkdir -p $(PART_CTS_VIEWS)
+	cp $(part_results)/4_cts.odb $(part_results)/4_cts.sdc $(PART_CTS_VIEWS)/
+	$(MAKE) part-abstract PART_VARIANT=cts PART_ABSTRACT_SOURCE=4_cts
 
-$(top_results)/2_floorplan.odb: $(top_results)/1_2_yosys.v $(top_floorplan_scripts) $(part_base_views)
-	$(TOP_ORFS) PART_VIEWS=$(PART_BASE_VIEWS) do-1_synth do-floorplan
+$(top_results)/2_floorplan.odb: $(top_results)/1_2_yosys.v $(top_floorplan_scripts) $(part_cts_views)
+	$(TOP_ORFS) PART_VIEWS=$(PART_CTS_VIEWS) do-1_synth do-floorplan
 
 $(top_results)/3_place.odb: $(top_results)/2_floorplan.odb
-	$(TOP_ORFS) PART_VIEWS=$(PART_BASE_VIEWS) do-place
+	$(TOP_ORFS) PART_VIEWS=$(PART_CTS_VIEWS) do-place
 
 top-synth: $(top_results)/1_2_yosys.v
 top-floorplan: $(top_results)/2_floorplan.odb
 top-place: $(top_results)/3_place.odb
 
 top-route: top-place
-	$(TOP_ORFS) PART_VIEWS=$(PART_BASE_VIEWS) route
+	$(TOP_ORFS) PART_VIEWS=$(PART_CTS_VIEWS) route
 
-# The base variant's GDS merges the routed partition's, the ECO variant's the final one.
+# The base variant's final database and reports, without a GDS: only the ECO variant's GDS merges
+# the partition's, the final one.
 top-final: top-route
-	$(TOP_ORFS) PART_VIEWS=$(PART_BASE_VIEWS) finish
+	$(TOP_ORFS) PART_VIEWS=$(PART_CTS_VIEWS) $(TOP_WORK)/logs/ihp-sg13g2/xpic_top/base/6_report.log
 
 # ECO rounds on the routed top, one corner a session, since the control clock is generated and
 # with several corners loaded its latency mixes them: the slow corner under the functional
@@ -52,7 +56,11 @@ top_func_results = $(TOP_WORK)/results/ihp-sg13g2/xpic_top/eco_func
 top_eco_results = $(TOP_WORK)/results/ihp-sg13g2/xpic_top/eco
 top_eco_spef = $(TOP_WORK)/eco_parasitics/xpic_top/parasitics
 
-top-eco: top-final $(part_eco_views)
+top_eco_done = $(top_eco_results)/6_final.gds.filled
+
+top-eco: $(top_eco_done)
+
+$(top_eco_done): $(part_eco_views) | top-final
 	$(SIGNOFF) run signoff/xpic_top.toml -D part=$(PART_VIEWS) -D top=$(top_results) --only parasitics --out $(dir $(top_eco_spef))
 	mkdir -p $(top_func_results) $(top_eco_results)
 	ln -sf $(top_results)/5_route.odb $(top_func_results)/5_route_in.odb
@@ -71,3 +79,4 @@ top-eco: top-final $(part_eco_views)
 	$(call top_eco_orfs,eco) do-finish
 	$(call top_eco_orfs,eco) do-gds
 	$(call gds_fill,$(top_eco_results)/6_final.gds)
+	touch $@

@@ -107,14 +107,20 @@ proc eco_clock_slew {limit} {
     set x [expr {$sx / [llength $far] / $dbu}]
     set y [expr {$sy / [llength $far] / $dbu}]
     puts "eco clock slew: $name, [llength $far] far sinks, buffer at [format {%.1f %.1f} $x $y]"
-    insert_buffer -buffer_cell $::env(ECO_CLOCK_BUFFER) -load_pins $far -location [list $x $y] \
-      -buffer_name eco_clkbuf_$count -net_name eco_clknet_$count
-    set buffer [[[[sta::sta_to_db_pin [lindex $far 0]] getNet] getFirstOutput] getInst]
-    $buffer setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
-    $buffer setPlacementStatus PLACED
+    eco_clock_buffer $far $x $y eco_clkbuf_$count eco_clknet_$count
     incr count
   }
   puts "eco clock slew: $count buffers"
+}
+
+# A clock buffer named NAME driving the load pins PINS from a new net NET, placed at X Y (um)
+proc eco_clock_buffer {pins x y name net} {
+  set dbu [$::eco_block getDbUnitsPerMicron]
+  insert_buffer -buffer_cell $::env(ECO_CLOCK_BUFFER) -load_pins $pins -location [list $x $y] \
+    -buffer_name $name -net_name $net
+  set buffer [[[[sta::sta_to_db_pin [lindex $pins 0]] getNet] getFirstOutput] getInst]
+  $buffer setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
+  $buffer setPlacementStatus PLACED
 }
 
 # A clock net with more loads than the library's fanout limit gets one buffer for each group of
@@ -171,11 +177,7 @@ proc eco_clock_fanout {limit} {
       }
       set x [expr {$sx / [llength $group]}]
       set y [expr {$sy / [llength $group]}]
-      insert_buffer -buffer_cell $::env(ECO_CLOCK_BUFFER) -load_pins $pins -location [list $x $y] \
-        -buffer_name eco_clkfan_$count -net_name eco_clkfannet_$count
-      set buffer [[[[sta::sta_to_db_pin [lindex $pins 0]] getNet] getFirstOutput] getInst]
-      $buffer setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
-      $buffer setPlacementStatus PLACED
+      eco_clock_buffer $pins $x $y eco_clkfan_$count eco_clkfannet_$count
       incr count
     }
   }

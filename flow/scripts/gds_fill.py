@@ -39,38 +39,31 @@ FILL_RULES = {
             (46, 21, 1.5, "solid"),
             (1, 23, 0.0, "solid"),
         ],
-    },
-    "metal2": {
-        "fill": (10, 22),
-        "shapes": [(5.0, 5.0, 1.5), (5.0, 2.0, 1.5), (2.0, 5.0, 1.5), (2.0, 2.0, 1.0),
-                   (1.0, 5.0, 1.0), (5.0, 1.0, 1.0), (1.0, 1.0, 0.6)],
-        "space": 0.6,
-        "blackbox": 0.5,
-        "keepouts": [
-            (10, 0, 0.5, "solid"),
-            (10, 2, 0.5, "solid"),
-            (10, 24, 0.5, "solid"),
-            (26, 0, 1.0, "solid"),
-            (10, 23, 0.0, "solid"),
-            (160, 0, 0.0, "solid"),
-        ],
-    },
-    "metal3": {
-        "fill": (30, 22),
-        "shapes": [(5.0, 5.0, 1.5), (5.0, 2.0, 1.5), (2.0, 5.0, 1.5), (2.0, 2.0, 1.0),
-                   (1.0, 5.0, 1.0), (5.0, 1.0, 1.0), (1.0, 1.0, 0.6)],
-        "space": 0.6,
-        "blackbox": 0.5,
-        "keepouts": [
-            (30, 0, 0.5, "solid"),
-            (30, 2, 0.5, "solid"),
-            (30, 24, 0.5, "solid"),
-            (26, 0, 1.0, "solid"),
-            (30, 23, 0.0, "solid"),
-            (160, 0, 0.0, "solid"),
-        ],
-    },
+    }
 }
+
+
+def metal_rules(layer):
+    """Metal2 and Metal3 share their fill rules (M2Fil and M3Fil), on their own layer numbers."""
+    return {
+        "fill": (layer, 22),
+        "shapes": [(5.0, 5.0, 1.5), (5.0, 2.0, 1.5), (2.0, 5.0, 1.5), (2.0, 2.0, 1.0),
+                   (1.0, 5.0, 1.0), (5.0, 1.0, 1.0), (1.0, 1.0, 0.6)],
+        "space": 0.6,
+        "blackbox": 0.5,
+        "keepouts": [
+            (layer, 0, 0.5, "solid"),
+            (layer, 2, 0.5, "solid"),
+            (layer, 24, 0.5, "solid"),
+            (26, 0, 1.0, "solid"),
+            (layer, 23, 0.0, "solid"),
+            (160, 0, 0.0, "solid"),
+        ],
+    }
+
+
+FILL_RULES["metal2"] = metal_rules(10)
+FILL_RULES["metal3"] = metal_rules(30)
 
 # options
 input_path = option("input")

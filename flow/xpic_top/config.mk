@@ -49,7 +49,7 @@ export ABC_AREA = 1
 # partition views and corners
 # Synthesis runs with PART_VIEWS empty, so it never waits for the partition. No SRAM is placed at
 # this level, and their Liberty only lets the partition's RTL elaborate.
-PART_VIEWS ?= $(XPIC_ROOT)/build/flow/results/ihp-sg13g2/xpic_part/base
+PART_VIEWS ?= $(XPIC_ROOT)/build/flow/results/ihp-sg13g2/xpic_part/eco
 sram_macros = RM_IHPSG13_1P_256x48_c2_bm_bist RM_IHPSG13_1P_512x64_c2_bm_bist
 export ADDITIONAL_SLOW_LIBS = $(foreach macro,$(sram_macros),$(PLATFORM_DIR)/lib/$(macro)_slow_1p08V_125C.lib)
 export ADDITIONAL_FAST_LIBS = $(foreach macro,$(sram_macros),$(PLATFORM_DIR)/lib/$(macro)_fast_1p32V_m55C.lib)
@@ -112,13 +112,17 @@ export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = TopMetal1
 export PRE_GLOBAL_ROUTE_TCL = $(XPIC_ROOT)/flow/xpic_top/pre_global_route.tcl
 export POST_GLOBAL_ROUTE_TCL = $(XPIC_ROOT)/flow/scripts/post_global_route.tcl
+# T4's wires broke the rule on 123 nets after a repair at a margin of 30, and each antenna round
+# after detailed routing reran the router over the whole top for about an hour
+export ANTENNA_RATIO_MARGIN = 50
 
 # finishing
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2
 export USE_FILL = 1
 
-# The router runs to its end, with at most three rounds of antenna repair after it (run T4).
-export MAX_REPAIR_ANTENNAS_ITER_DRT = 3
+# The router runs to its end, with one round of antenna repair after it, and the ECO rounds repair
+# what is left (T4's second and third rounds took an hour each for 14 nets and one).
+export MAX_REPAIR_ANTENNAS_ITER_DRT = 1
 export PRE_FINAL_REPORT_TCL = $(XPIC_ROOT)/flow/xpic_top/final_names.tcl
 
 # ECO round on the routed database (flow/scripts/eco.tcl, make top-eco), with the partition's settings
