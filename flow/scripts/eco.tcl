@@ -195,8 +195,17 @@ proc eco_sweep_rowless {before reach} {
     lappend rows [$row getBBox]
   }
   set names {}
+  set buffers [dict create]
   foreach inst [$::eco_block getInsts] {
-    if {[dict exists $before [$inst getName]] || ![[$inst getMaster] isBuffer]} {
+    if {[dict exists $before [$inst getName]]} {
+      continue
+    }
+    set master [[$inst getMaster] getName]
+    if {![dict exists $buffers $master]} {
+      set cell [lindex [get_lib_cells -quiet */$master] 0]
+      dict set buffers $master [expr {$cell ne "" && [get_property $cell is_buffer]}]
+    }
+    if {![dict get $buffers $master]} {
       continue
     }
     lassign [$inst getLocation] x y
