@@ -114,8 +114,15 @@ proc eco_clock_slew {limit} {
 }
 
 # A clock buffer named NAME driving the load pins PINS from a new net NET, placed at X Y (um)
+# The net loses the tree's non-default rule first: the incremental global route crashed at its end
+# after a root clock net that kept its rule was split (top, clknet_0_clk_ctrl, signal 11).
 proc eco_clock_buffer {pins x y name net} {
   set dbu [$::eco_block getDbUnitsPerMicron]
+  set old [[sta::sta_to_db_pin [lindex $pins 0]] getNet]
+  if {[$old getNonDefaultRule] ne "NULL"} {
+    puts "eco clock: [$old getName] leaves its non-default rule"
+    $old setNonDefaultRule NULL
+  }
   insert_buffer -buffer_cell $::env(ECO_CLOCK_BUFFER) -load_pins $pins -location [list $x $y] \
     -buffer_name $name -net_name $net
   set buffer [[[[sta::sta_to_db_pin [lindex $pins 0]] getNet] getFirstOutput] getInst]
@@ -281,6 +288,7 @@ foreach inst [$::eco_block getInsts] {
   }
 }
 set margin [expr {2 * [$::eco_block getDbUnitsPerMicron]}]
+set core [$::eco_block getCoreArea]
 set moved 0
 set planned [dict create]
 foreach inst [$::eco_block getInsts] {
@@ -297,9 +305,19 @@ foreach inst [$::eco_block getInsts] {
         [list [expr {[$box xMax] - $x}] [expr {[$box xMax] + $margin}] $y] \
         [list [expr {$y - [$box yMin]}] $x [expr {[$box yMin] - $margin - $height}]] \
         [list [expr {[$box yMax] - $y}] $x [expr {[$box yMax] + $margin}]]]
-      lassign [lindex [lsort -integer -index 0 $choices] 0] distance x y
-      $inst setLocation $x $y
-      incr moved
+      # only places inside the core
+      set inside {}
+      foreach choice $choices {
+        lassign $choice distance cx cy
+        if {$cx >= [$core xMin] && $cx + $width <= [$core xMax] && $cy >= [$core yMin] && $cy + $height <= [$core yMax]} {
+          lappend inside $choice
+        }
+      }
+      if {[llength $inside]} {
+        lassign [lindex [lsort -integer -index 0 $inside] 0] distance x y
+        $inst setLocation $x $y
+        incr moved
+      }
       break
     }
   }
