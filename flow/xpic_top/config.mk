@@ -126,7 +126,7 @@ export MAX_REPAIR_ANTENNAS_ITER_DRT = 1
 export PRE_FINAL_REPORT_TCL = $(XPIC_ROOT)/flow/xpic_top/final_names.tcl
 
 # ECO round on the routed database (flow/scripts/eco.tcl, make top-eco), with the partition's settings
-export ECO_GRT_TCL = $(XPIC_ROOT)/flow/scripts/fastroute.tcl
+export ECO_GRT_TCL = $(XPIC_ROOT)/flow/scripts/fastroute.tcl $(XPIC_ROOT)/flow/xpic_top/global_route_layers.tcl
 export ECO_MAX_CAP = 0.27
 export ECO_SLEW_MARGIN = 10
 export ECO_CAP_MARGIN = 0
