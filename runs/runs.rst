@@ -96,3 +96,21 @@ Every run that decided something, newest last. Timing is at the slow corner in m
      - 0
      - 0
      - 690,430
+   * - P6
+     - ``xpic_part``
+     - clean build, ECO round, GDS with drawn filler, ``signoff run`` (main deck)
+     - -0.101
+     - -0.23
+     - -0.015 (fast)
+     - 0
+     - 0
+     - 1,846,384
+   * - T5
+     - ``xpic_top``
+     - clean build on P6's tree views, routed, ``signoff run`` without decks, before any ECO round
+     - -1.982
+     - -263.6
+     - -0.381 (shift)
+     - 0
+     - 0
+     - 684,070

@@ -10,6 +10,8 @@ if "lefs" in globals() and lefs:
 view = pya.LayoutView()
 view.load_layout(layout, options, True)
 view.load_layer_props(os.path.join(os.environ["FLOW_HOME"], "platforms/ihp-sg13g2/sg13g2.lyp"))
+# a DEF read through its LEFs has named layers only, which the GDS numbers of the .lyp miss
+view.add_missing_layers()
 view.max_hier()
 
 # placement shows cells on Metal1 and the straps; a routed layout shows its wiring
@@ -20,7 +22,8 @@ else:
 layer = view.begin_layers()
 while not layer.at_end():
     properties = layer.current()
-    properties.visible = any(properties.name.startswith(name) for name in shown)
+    label = properties.name or properties.source.split("@")[0].strip()
+    properties.visible = any(label.startswith(name) for name in shown)
     view.set_layer_properties(layer, properties)
     layer.next()
 

@@ -2,51 +2,51 @@
 
 Dunlin-XPIC is the cross-polarization interference canceller of a dual-polarization OFDM point-to-multipoint microwave modem. It takes FFT output at one bin per cycle, estimates the 2x2 channel of every active bin from pilot pairs, computes MMSE separation weights, removes the common phase error of each symbol and returns the separated polarizations in the input's format. It is built in IHP SG13G2 at 120 MHz as a top level `xpic_top` (the spine) and four copies of one hardened partition `xpic_part`, each partition holding five SRAMs (20 in all).
 
-![Routed top level xpic_top with its four partitions, run T4](runs/t4_top_route.png)
+![Routed top level xpic_top with its four partitions, run T5](runs/t5_top_route.png)
 
-The design is **not signed off**. Both levels have been taken through clock trees, routing, fill and GDS (partition run P3, top run T3), and the partition then through an ECO round on its routed database (run P4). `signoff run` has judged P4 on every check, with two of the extra DRC decks unfinished when the session ended. After the ECO the partition meets hold at every corner and misses setup by 82 ps on eight paths, and passes LVS, routing, antenna, gate-level simulation and the mutant bars, but it misses the `size` bar, a few slew and capacitance limits, the kit's density and two placement-related DRC rules, and its clock tree is deeper than its budget. The top was routed again on P3's abstract with the router run to its end (run T4) and judged on its logic, timing and layout groups before any ECO round. It routes without a violation, with one antenna net left, and misses setup by 1.81 ns on 107 endpoints and hold by 0.55 ns on scan inputs. The figures below give each result with the run that made it.
+The design is **not signed off**. Both levels were rebuilt from an empty `build/` by the targets of `make signoff` (partition run P6, top run T5). The partition went through routing, one ECO round with sign-off's parasitics, fill and GDS, and its `signoff run` ends `SIGNOFF OPEN`: everything that fails stands on the pending list. It misses setup by 101 ps on four endpoints and hold by 15 ps on one scan input, a few slew and capacitance limits, one clock-pin slew, the `size` bar and two global densities (Activ, and TopMetal2, which it leaves to the top), and passes LVS, the main DRC deck, routing, antennas, equivalence, gate-level simulation and the mutant bars. The top was placed and routed on the partition's views after its clock tree and judged with its final views before any ECO round: it routes without a violation, and misses setup by 1.98 ns on 271 endpoints, hold by 0.38 ns on scan paths, its drop limit with the partitions' power counted (1.47% against 1.0%), and gate-level simulation on the SRAM wrappers' BIST-enable assertion. Its ECO round crashed in the incremental global route, was fixed twice and had not finished, so the top has no final GDS, DRC or LVS. The figures below give each result with the run that made it.
 
 ## Targets and results
 
-Bench figures come from the testbench at `HEAD`. Layout figures come from runs P4 (partition after its ECO round), P3 (the routed partition before it), T4 (top, routed on P3's abstract and judged with P4's views) and T3 (the top's first pass), recorded in `runs/`.
+Bench figures come from the testbench at `HEAD`. Layout figures come from runs P6 (the partition from a clean build through its ECO round) and T5 (the top on P6's tree views, before its ECO round), and where stated from P4, T4 and the runs before them, recorded in `runs/`.
 
 | Target (statement of work) | Limit | Result | Source |
 |---|---|---|---|
 | Sustained throughput, one bin per cycle | 1.0 bins/cycle | 1.0000 | bench run `workload` |
 | Weight refresh at `INV_MULTS` = 4 | 4 symbols (4,096 cycles) | 3,964 cycles | bench run `workload` |
 | Phase loop latency, last residual to every derotator | 40 cycles | 37 cycles to the latch, in use from 38 | unit bench `phase_loop_tb` |
-| Partition setup, func and mbist, slow corner with 5% OCV | slack >= 0 | -0.082 ns WNS, -0.39 ns TNS, 8 of 22,579 endpoints (SRAM reads into the BIST read register); P3 before the ECO -0.677 ns | run P4, `signoff run` |
-| Partition setup, shift (25 MHz), slow | slack >= 0 | +15.97 ns | run P4, `signoff run` |
-| Partition setup at the typical and fast corners, func | slack >= 0 | +1.63 ns / +2.49 ns | run P4, `signoff run` |
-| Partition hold, every mode, slow / typical / fast | slack >= 0 | +0.102 / +0.054 / +0.004 ns | run P4, `signoff run` |
-| Partition slew, capacitance and clock-pin slew | within the library's and the constraints' limits | 3 SRAM BIST address pins over their slew limit and 13 drivers over 300 fF at slow, one register clock pin at 161 ps against 150 ps at typical (P3: 19, 16 and 14 pins) | run P4, `signoff run` |
-| Top setup, func and mbist, slow / typical / fast | slack >= 0 | -1.805 ns WNS, -39.38 ns TNS, 107 of 10,124 endpoints (partition outputs into the phase loop's clock-gate enable) / +1.44 / +2.23 ns; partitions timed by P4's views (T3: -1.541 ns, 374 endpoints) | run T4, `signoff run --only logic,timing,layout` |
-| Top hold, func / shift, worst corner | slack >= 0 | -0.547 ns / -0.533 ns (`scan_in[16]` into a control register, four to seven endpoints) | run T4, `signoff run` |
+| Partition setup, func and mbist, slow corner with 5% OCV | slack >= 0 | -0.101 ns WNS, -0.23 ns TNS, 4 of 22,579 endpoints (equalizer products); P4 -0.082 ns | run P6, `signoff run` |
+| Partition setup, shift (25 MHz), slow | slack >= 0 | +15.96 ns | run P6, `signoff run` |
+| Partition setup at the typical and fast corners, func | slack >= 0 | +1.64 ns / +2.51 ns | run P6, `signoff run` |
+| Partition hold, every mode, slow / typical / fast | slack >= 0 | +0.017 / -0.013 / -0.015 ns (one scan input of the inverse engine's prefetch); P4 +0.102 / +0.054 / +0.004 | run P6, `signoff run` |
+| Partition slew, capacitance and clock-pin slew | within the library's and the constraints' limits | 14 pins over their slew limit and 11 drivers over 300 fF at slow, the receive buffer's `A_BIST_ADDR[5]` at 0.66 ns against 0.48 ns at typical, one register clock pin at 337.8 ps against 150 ps at typical | run P6, `signoff run` |
+| Top setup, func and mbist, slow / typical / fast | slack >= 0 | -1.982 ns WNS, -263.6 ns TNS, 271 of 10,124 endpoints / +1.49 / +2.47 ns, before any ECO round; partitions timed by P6's views (T4: -1.805 ns, 107 endpoints) | run T5, `signoff run` without the decks |
+| Top hold, func / shift, worst corner | slack >= 0 | -0.043 ns (one endpoint) / -0.381 ns (41 scan paths at slow), before any ECO round | run T5, `signoff run` without the decks |
 | Flat timing across the hierarchy, func and mbist, slow / fast | slack >= 0 | setup -1.541 ns (674 endpoints, TNS -268.9 ns) / +2.18 ns; hold -0.077 / -0.062 ns (24 endpoints); shift hold -0.376 ns at slow | `scripts/flat_timing.py slack`, routed P3 and T3 with sign-off's parasitics |
 | Clock insertion from the corner pin, slow / fast | 5.1 ns, 2.4 ns to a partition pin | 6.12 / 2.79 ns; partition pins driven at 1.78 ns (slow); P3 and T3: 6.37 / 2.86 ns | `scripts/flat_timing.py clocks`, routed P4 and T4 |
 | Clock insertion inside a partition, slow | 2.7 ns | 2.84 to 3.76 ns in the flat layout of P4 and T4 (2.94 to 3.88 ns in P3's view) | `scripts/flat_timing.py clocks`, routed P4 and T4 |
 | Clock skew over every register and SRAM, slow / fast | 0.7 ns | 1.50 / 0.71 ns over 48,327 pins (P3 and T3: 1.69 / 0.76 ns); mean arrivals of the spine's registers and the partitions' 5.28 and 5.23 ns at the slow corner | `scripts/flat_timing.py clocks`, routed P4 and T4 |
 | Clock-pin slew (own check) | where the SDC limits it | not applicable, no SDC sets `set_max_transition -clock_path` | `scripts/flat_timing.py slew` |
-| Cells per partition | planned 18,000, bar 54,000 | 80,614 judged by `signoff run` (117,130 routed, with tree, repair, hold, spares and diodes) | run P3 |
-| Cells at the top | planned 14,000, limit 28,000 | 32,876 at synthesis with the four partition instances | run T3 |
-| Partition utilization | 52% | 51.37% (held to 52% within 2 points) | `scripts/check_layout.py`, P4 |
-| Channels between partitions | at most 30 um | 26.46 um, both channels | `scripts/check_layout.py`, T3 |
-| Outline aspect ratio | about 1.3:1 | 1.285:1 (4,795.20 x 3,730.86 um), partition 2,230.08 x 1,818.18 um | `scripts/check_layout.py`, T3 |
-| Pin edges and supply taps | FFT west, output east, AXI and test south, clock at the southwest corner, 3 + 3 taps a rail | every group on its edge, `clk` 10.09 um from the corner, 3 + 3 taps | `scripts/check_layout.py`, T3 and P3 |
-| Decap | at least 5% of a partition's cell area | 6.61% | `scripts/check_layout.py`, P4 |
-| Spare-cell distance | at most 100 um | 99.81 um in the partition (442 clusters), 83.14 um at the top (253) | `scripts/check_layout.py`, P4 and T4 |
-| TopMetal2 spacing (TM2.bR) | 5 um beside lines over 5 um wide for over 50 um | closest such pair 10.00 um | `scripts/check_layout.py`, T3 |
-| Static IR drop, partition | 0.6% at the workload's power | VDD 0.16%, VSS 0.11% | run P4, `signoff run` |
-| Static IR drop, top | 1.0% at the workload's power | VDD 0.32%, VSS 0.30%, 40.4 mW in the spine | run T4, `signoff run` |
-| Antennas | zero | partition 0; top 1 net (ratio 292 on Metal2) after three antenna rounds | runs P4 and T4, `signoff run` |
-| Routing | no violation | partition 0; top 0 with the router run to its end (T3, capped: 289) | runs P4 and T4, `signoff run` |
-| DRC, LVS and density after fill | clean, in window | partition: LVS clean, main deck clean, 202 M1.b and 4 NW.b1 where two SRAMs abut, 21 density items (Metal2 29.6%, Metal3 31.6% and Activ 33.5% under the kit's 35%, and TopMetal2, which the partition leaves to the top), two extra decks (front-end and latch-up rules of the maximal set) unfinished after over 2 hours in this run and 3 h 20 min in a run on P3; top not run | run P4 `signoff run` |
-| Scan chains | 20 chains near 900 flops | 16 partition chains of 2,739 and 4 spine chains of 1,118; every chain shifts through | `make scan-sim` on the routed P3 and T3 |
+| Cells per partition | planned 18,000, bar 54,000 | 80,614 judged by `signoff run` (117,482 placed, with tree, repair, hold, spares and diodes) | runs P3 and P6 |
+| Cells at the top | planned 14,000, limit 28,000 | 32,872 at synthesis with the four partition instances | run T5 |
+| Partition utilization | 52% | 51.38% (held to 52% within 2 points) | `scripts/check_layout.py`, P6 |
+| Channels between partitions | at most 30 um | 26.46 um, both channels | `scripts/check_layout.py`, T5 |
+| Outline aspect ratio | about 1.3:1 | 1.285:1 (4,795.20 x 3,730.86 um), partition 2,230.08 x 1,818.18 um | `scripts/check_layout.py`, T5 and P6 |
+| Pin edges and supply taps | FFT west, output east, AXI and test south, clock at the southwest corner, 3 + 3 taps a rail | every group on its edge, `clk` 10.09 um from the corner, 3 + 3 taps | `scripts/check_layout.py`, T5 and P6 |
+| Decap | at least 5% of a partition's cell area | 6.61% | `scripts/check_layout.py`, P6 |
+| Spare-cell distance | at most 100 um | 99.81 um in the partition (438 clusters), 83.25 um at the top (253) | `scripts/check_layout.py`, P6 and T5 |
+| TopMetal2 spacing (TM2.bR) | 5 um beside lines over 5 um wide for over 50 um | closest such pair 10.00 um | `scripts/check_layout.py`, T5 |
+| Static IR drop, partition | 0.6% at the workload's power | VDD 0.159%, VSS 0.107% at 74.27 mW | run P6, `signoff run` |
+| Static IR drop, top | 1.0% at the workload's power | VDD 1.47%, VSS 1.42% at 337.1 mW with each partition's 74.27 mW in the top's grid, worst at the spine's centre (T4: 0.32% with the spine's 40 mW alone) | run T5, `signoff run` |
+| Antennas | zero | partition 0; top 11 nets (worst ratio 941 on Metal4) after one antenna round, before any ECO round | runs P6 and T5, `signoff run` |
+| Routing | no violation | partition 0; top 0 | runs P6 and T5, `signoff run` |
+| DRC, LVS and density after fill | clean, in window | partition: LVS clean, main deck clean but two global densities, Activ under 35% (`AFil.g`) and TopMetal2 at 0% (`TM2.c`, a layer the partition leaves to the top); Metal2 and Metal3 meet their densities with the drawn filler; the kit's extra rules not run (over 3 h single-threaded in P4); top not run | run P6, `signoff run` |
+| Scan chains | 20 chains near 900 flops | 16 partition chains of 2,737 to 2,739 and 4 spine chains of 1,117 to 1,118; every chain shifts through (20 passed) | `make scan-sim` on the routed P6 and T5 |
 | Four-state reset simulation | no control output unknown after reset | 0 unknown control outputs in 400 cycles | `make xsim` |
 | Coverage, lines / branches | 90% / 90% | 99.58% / 98.70% | `signoff run --only coverage` |
 | Mutants caught, all / control | 26 of 30 / 14 of 20 | 26 of 30 / 17 of 20 in the top's draw; 28 of 30 / 17 of 20 in the partition's own draw | `signoff run --only mutants` in CI, run P4 |
 
-The partition's sign-off run on P4 had judged every check but two DRC decks when the session ended, so it gave no verdict line. Every check it judged passed or is open on the pending list (`size`, `slack`, `electrical`, `clocks`, `drc`). The top's run on T4 (logic, timing and layout groups) ended `SIGNOFF FAIL` with 14 checks passed, `macros`, `antenna`, `slack`, `clocks` and `electrical` open, and `routing` failed only because its pending row from T3 had nothing left under it. That row is removed.
+`signoff run` on P6 (every check, the kit's extra rules left out as `[decks] extra_rules = false` states) ended `SIGNOFF OPEN xpic_part (not signed off): 23 passed; open: size, drc, slack, clocks, electrical` and wrote the partition's row of `runs/signoff.csv`. On T5, with the groups function, logic, timing, layout and project (DRC and LVS need the ECO variant's GDS), it ended `SIGNOFF FAIL xpic_top (not signed off): 20 passed; failed: gatesim, ir, record; open: macros, antenna, slack, clocks, electrical, levels`; `gatesim` and `ir` are new misses, now on the pending list, and a run with `--record` wrote the top's row.
 
 ## RTL freeze
 
@@ -77,13 +77,13 @@ Other targets:
 | `make flat-timing`, `make clock-check` | timing, insertion and skew across the hierarchy (`scripts/flat_timing.py`) |
 | `make xsim` | the four-state reset simulation in Icarus (`tests/xsim`) |
 
-`make signoff` has not been run as one command from a clean checkout, because its stages take longer than one working session. As the runs measured them: partition synthesis to placement 34 minutes at eight threads, clock tree 13, global route 42, detailed route 124, finish and GDS 20 (P3); the partition's ECO round 2 hours at four threads beside other runs, and its finish, GDS and views 18 minutes (P4); top synthesis to placement 9 minutes at seven threads, clock tree 5, global route 18, detailed route 2 h 27 min, and about an hour for each antenna round after it (T4, unfinished); the partition's sign-off run 70 minutes for every check but DRC, whose two slowest decks ran over 3 hours. The sum is over 12 hours before the top's ECO and sign-off.
+`make signoff` runs both levels in one make graph (`make -k -j3 signoff-part signoff-top`, then the own checks). The top starts from the partition's abstract and timing views after its clock tree (`build/flow/results/ihp-sg13g2/xpic_part/cts`), beside the partition's routing and ECO round, and the partition's sign-off run follows its ECO views, beside the top's ECO rounds. Runs P6 and T5 came from an empty `build/` by these targets on a 15-core machine, at eight threads for the partition and seven for the top, but not in one unbroken command: the tree stage ran twice under the parallel make (fixed in `94dde62`), and the partition's ECO round (`008bcc6`), the top's global route (`008bcc6`) and the top's ECO round (`19c816f`, `ee6d8bf`) each stopped once and were started again by hand from their last stage. Stage times: partition synthesis to placement 18 minutes, tree 4.5, global route 20, detailed route 69 with three antenna rounds, finish and filled GDS 10, ECO round with its fill, GDS and views 51, sign-off run 26 (2 h of partition stages before the ECO); top synthesis to placement 5.5 minutes, tree 4, global route 7.5, detailed route 92 with one antenna round, final report 3. The top's ECO round did not finish: its incremental global route ran over 25 minutes twice, the first time to a crash, so a complete `make signoff` has no measured duration yet; without the top's ECO, GDS and decks it took 4 h 24 min from the empty `build/` to the top's sign-off run.
 
 `build/` holds every generated file and can be a link to a cache folder.
 
 ## Status
 
-Closed: the specification (`doc/specification.rst`), the interface (`doc/interface.rst`), the integration notes (`doc/integration.rst`), the review table (`doc/design_review.rst`), the reference model with its generated cases, the frozen RTL, the testbench (eleven runs, coverage above 98%, 28 of 30 partition mutants caught), constraints for the modes `func`, `shift` and `mbist` at both levels, the first full layout pass of both levels to GDS (runs P3 and T3), and an ECO stage on routed databases (`flow/scripts/eco.tcl`, run P4).
+Closed: the specification (`doc/specification.rst`), the interface (`doc/interface.rst`), the integration notes (`doc/integration.rst`), the review table (`doc/design_review.rst`), the reference model with its generated cases, the frozen RTL, the testbench (eleven runs, coverage above 98%, 28 of 30 partition mutants caught), constraints for the modes `func`, `shift` and `mbist` at both levels, the first full layout pass of both levels to GDS (runs P3 and T3), an ECO stage on routed databases (`flow/scripts/eco.tcl`, runs P4 and P6), Activ, Metal2 and Metal3 filler drawn into each GDS (`flow/scripts/gds_fill.py`), and a clean rebuild of the partition to a sign-off run whose every miss is on the pending list (P6).
 
 The project's own checks, each seen to fail on bad inputs in `make check-tests`:
 
@@ -99,10 +99,11 @@ The project's own checks, each seen to fail on bad inputs in `make check-tests`:
 Open, each listed in `signoff/pending` with its figure:
 
 - Both levels are far above the planned cell counts, and the partition misses the `size` bar. The equalizer's 24 products a bin at one bin per cycle and the 5,120-bit smoothed pilot state cost more than the plan allowed.
-- The clock trees miss their budgets. The partition's register tree is 15 to 16 levels deep and its gated branches eight, so its insertion is 2.94 to 3.88 ns at the slow corner against 2.7 ns, and the clock gates sit on a shallow branch about 1 ns ahead of the registers that drive their enables. The spine's registers arrive at 5.29 ns on average at the slow corner with 1.52 ns of skew among them (T3).
-- After its ECO round (P4) the partition misses setup by 82 ps on eight SRAM read paths into the BIST read register, 13 drivers exceed 300 fF and three SRAM BIST address pins their slew limit, all on nets that the ECO saw without extracted load, and one register clock pin sees 161 ps against 150 ps. A second round with P4's parasitics (P5) read +0.052 ns of setup and +0.050 ns of hold in its session, but had not finished routing when the session ended.
-- The partition's DRC finds 202 M1.b and 4 NW.b1 items where two SRAMs abut, and Metal2, Metal3 and Activ under the kit's global density with the flow's fill. Two of the extra decks (front-end and latch-up rules of the maximal set) ran over 3 hours without finishing.
-- The top (T4, routed on P3's abstract and judged with P4's views before any ECO round) misses setup by 1.81 ns on 107 endpoints, behind a 3.8 ns edge on the phase loop's clock-gate enable, and hold by 0.55 ns on a scan input. 33 pins miss their slew limit and 96 drivers their capacitance limit, one net breaks the antenna rule, two phase-loop port registers lie 0.53 ns from the ports' mean arrival against 0.5 ns, and P4's abstract obstructs 1.44 um more than the one T4 was routed on. The top's ECO rounds (`make top-eco`) were not run.
+- The clock trees miss their budgets. The partition's register tree is 15 to 16 levels deep and its gated branches eight, so its insertion is 2.94 to 3.88 ns at the slow corner against 2.7 ns (P3's view), and the clock gates sit on a shallow branch about 1 ns ahead of the registers that drive their enables. On P6's views after its tree the top balanced its spine to partition registers at 6.30 ns (T5); the flat clock figures below are still those of P4 and T4.
+- After its ECO round (P6) the partition misses setup by 101 ps on four equalizer paths and hold by 15 ps on one scan input; 14 pins miss their slew limit and 11 drivers 300 fF, on nets that the ECO created or loaded and saw without wire load, and one register clock pin sees 337.8 ps against 150 ps. A second round with P6's parasitics would see them loaded.
+- The partition's DRC finds Activ under the kit's 35% global density (the drawn Activ filler adds only 0.5% of the die, between the rows' cells) and TopMetal2 at 0%, a layer it leaves to the top. The kit's extra rules are not run (over 3 h single-threaded in P4).
+- The top (T5, before any ECO round) misses setup by 1.98 ns on 271 endpoints and hold by 0.38 ns on 41 scan paths; 6 pins miss their slew limit, 86 drivers 600 fF, `clkbuf_0_clk_ctrl` its fanout limit, eleven nets break the antenna rule, one phase-loop port register lies 0.524 ns from the ports' mean arrival, and P6's final abstract obstructs otherwise than the tree-stage one T5 was routed on. Its static drop is 1.47% against 1.0% with the partitions' power in its grid. Its ECO round (`make top-eco`) read +0.033 ns of setup and +0.081 ns of hold in its session but crashed in the incremental global route; with two causes fixed it was running again, over 25 minutes in the same route, when these results were taken. The top has no final GDS, and its DRC and LVS have not run.
+- The top's gate-level runs simulate the partition from its RTL and stop on the SRAM wrappers' BIST-enable assertion, which fires before reset from an all-ones or random start (`xpic_top:gatesim`, `sram_bist_assertion`).
 - Chains hold 2,739 flops in a partition against about 900, and no lockup latch stands where a chain changes clock branch.
-- Bench run `period_change` fails (see RTL freeze), and with no signal at all the phase loop's frequency integrator performs a random walk (specification, Phase loop). The SRAM wrappers' BIST-enable assertion fires before reset from an all-ones or random start.
-- The top's DRC, LVS, function group and `levels` check have not been run on T4, and the flat timing and scan flush figures are still those of P3 and T3.
+- Bench run `period_change` fails (see RTL freeze), and with no signal at all the phase loop's frequency integrator performs a random walk (specification, Phase loop).
+- Five mutants survive the partition's draw in P6 (14, 29 in the whole draw; 96, 98, 99 in control logic: the BIST address into the receive buffer, the interpolator's step, the smoother's write index, an estimate SRAM's read enable and the receive writer's first event); each wants a sharper bench check.
