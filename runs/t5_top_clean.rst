@@ -36,7 +36,7 @@ The first global route at the flow's reduction of 0.15 ended with GRT-0116: afte
 ECO
 ---
 
-``make top-eco`` read sign-off's parasitics of T5 and started its first round (slow corner, functional constraints) with P6's final views. In its session the round brought setup from -1.982 ns to +0.033 ns and hold from -0.181 ns to +0.081 ns; ``repair_design`` inserted buffers of which 154 lay over 30 um from any row and were taken out again, ``clknet_0_clk_ctrl`` (32 loads) was split into four groups, and 733 nets were to be routed again. The round then crashed at the end of its incremental global route (signal 11 in ``updateDirtyRoutes``) after about 25 minutes there. Two causes were fixed and the round started again: the split root clock net kept the tree's non-default rule (``19c816f``), and the ECO routed at the flow's 0.15 where the top needs 0.10 (``ee6d8bf``). The second start had spent over 25 minutes in the same incremental route when the session's results were taken, so the top's ECO rounds, its GDS and its decks have no result here.
+``make top-eco`` read sign-off's parasitics of T5 and started its first round (slow corner, functional constraints) with P6's final views. In its session the round brought setup from -1.982 ns to +0.033 ns and hold from -0.181 ns to +0.081 ns; ``repair_design`` inserted buffers of which 154 lay over 30 um from any row and were taken out again, ``clknet_0_clk_ctrl`` (32 loads) was split into four groups, and 733 nets were to be routed again. The round then crashed at the end of its incremental global route (signal 11 in ``updateDirtyRoutes``) after about 25 minutes there. Two causes were fixed and the round started again: the split root clock net kept the tree's non-default rule (``19c816f``), and the ECO routed at the flow's 0.15 where the top needs 0.10 (``ee6d8bf``). The second start, with both fixes, read the same slack in its session and crashed in the same place after 28 minutes in the incremental route, so neither fix is the crash's whole cause. The partition's round, with one buffer taken out again and no hardened block, passed the same route in a few minutes; the top's took out 154 and moved 20 cells out of the partitions. A third start without the row sweep (``ECO_ROW_REACH`` 1,000,000) was running when these results were taken. The top's ECO rounds, its GDS and its decks have no result here.
 
 Layout checks
 -------------
@@ -51,7 +51,10 @@ Sign-off
    SIGNOFF FAIL xpic_top (not signed off): 20 passed; failed: gatesim, ir, record; open: macros, antenna,
    slack, clocks, electrical, levels; not applicable: frozen, rebuilt, faults; not run: drc, lvs
 
-That first run had no top row in ``runs/signoff.csv``; the recorded run writes it.
+That first run had no top row in ``runs/signoff.csv``; a second run with ``--record`` wrote it. With ``gatesim`` and ``ir`` on the pending list a third run ends::
+
+   SIGNOFF PARTIAL xpic_top (not signed off): 21 passed; open: gatesim, macros, antenna, ir, slack,
+   clocks, electrical, levels; not applicable: frozen, rebuilt, faults; not run: drc, lvs
 
 .. list-table::
    :header-rows: 1
@@ -75,3 +78,28 @@ Two checks fail that T4 did not reach. ``gatesim`` runs the bench on the top's n
 
 .. image:: t5_top_route.png
    :alt: Routed top level with its four partitions, Metal4 to TopMetal2, run T5
+
+Flat clock figures
+------------------
+
+``make clock-check`` on P6's and T5's final netlists with sign-off's parasitics (``scripts/flat_timing.py clocks``), 48,327 register and SRAM clock pins, arrivals from the rising edge at ``clk``::
+
+   slow: insertion 6.291 ns (limit 5.1), skew 1.632 ns (limit 0.7); inside a partition 2.829 to 3.766 ns (limit 2.7)
+         spine registers 4.820 to 6.291 ns (mean 5.276), partitions 4.658 to 5.644 ns (means 5.289 to 5.342)
+         partition clock pins driven at 1.827 (south) and 1.881 ns (north)
+   fast: insertion 2.824 ns, skew 0.747 ns; inside a partition 1.296 to 1.786 ns
+   clock tree: FAIL (7 failures)
+
+Flat timing
+-----------
+
+``make flat-timing`` on the same netlists and parasitics (``scripts/flat_timing.py slack``), every mode at the slow and fast corners, no net without parasitics::
+
+   mode   corner  setup WNS   setup TNS  fails   hold WNS    hold TNS  fails
+   func   slow       -1.982    -264.545    289     -0.034      -0.208     14
+   shift  slow       14.115       0.000      0     -0.346     -11.414     54
+   mbist  slow       -1.982    -264.545    289     -0.034      -0.208     14
+   func   fast        2.217       0.000      0     -0.022      -0.124     13
+   shift  fast       17.398       0.000      0     -0.154      -4.318     53
+   mbist  fast        2.217       0.000      0     -0.022      -0.124     13
+   flat timing: FAIL (8 failures)

@@ -114,8 +114,9 @@ proc eco_clock_slew {limit} {
 }
 
 # A clock buffer named NAME driving the load pins PINS from a new net NET, placed at X Y (um)
-# The net loses the tree's non-default rule first: the incremental global route crashed at its end
-# after a root clock net that kept its rule was split (top, clknet_0_clk_ctrl, signal 11).
+# The net loses the tree's non-default rule first, since a repaired clock net that kept it is a
+# known global-route crash. The top's round crashed at the end of its incremental route (signal 11)
+# both with and without this (runs T5), so it is not that crash's whole cause.
 proc eco_clock_buffer {pins x y name net} {
   set dbu [$::eco_block getDbUnitsPerMicron]
   set old [[sta::sta_to_db_pin [lindex $pins 0]] getNet]

@@ -4,7 +4,7 @@ Dunlin-XPIC is the cross-polarization interference canceller of a dual-polarizat
 
 ![Routed top level xpic_top with its four partitions, run T5](runs/t5_top_route.png)
 
-The design is **not signed off**. Both levels were rebuilt from an empty `build/` by the targets of `make signoff` (partition run P6, top run T5). The partition went through routing, one ECO round with sign-off's parasitics, fill and GDS, and its `signoff run` ends `SIGNOFF OPEN`: everything that fails stands on the pending list. It misses setup by 101 ps on four endpoints and hold by 15 ps on one scan input, a few slew and capacitance limits, one clock-pin slew, the `size` bar and two global densities (Activ, and TopMetal2, which it leaves to the top), and passes LVS, the main DRC deck, routing, antennas, equivalence, gate-level simulation and the mutant bars. The top was placed and routed on the partition's views after its clock tree and judged with its final views before any ECO round: it routes without a violation, and misses setup by 1.98 ns on 271 endpoints, hold by 0.38 ns on scan paths, its drop limit with the partitions' power counted (1.47% against 1.0%), and gate-level simulation on the SRAM wrappers' BIST-enable assertion. Its ECO round crashed in the incremental global route, was fixed twice and had not finished, so the top has no final GDS, DRC or LVS. The figures below give each result with the run that made it.
+The design is **not signed off**. Both levels were rebuilt from an empty `build/` by the targets of `make signoff` (partition run P6, top run T5). The partition went through routing, one ECO round with sign-off's parasitics, fill and GDS, and its `signoff run` ends `SIGNOFF OPEN`: everything that fails stands on the pending list. It misses setup by 101 ps on four endpoints and hold by 15 ps on one scan input, a few slew and capacitance limits, one clock-pin slew, the `size` bar and two global densities (Activ, and TopMetal2, which it leaves to the top), and passes LVS, the main DRC deck, routing, antennas, equivalence, gate-level simulation and the mutant bars. The top was placed and routed on the partition's views after its clock tree and judged with its final views before any ECO round: it routes without a violation, and misses setup by 1.98 ns on 271 endpoints, hold by 0.38 ns on scan paths, its drop limit with the partitions' power counted (1.47% against 1.0%), and gate-level simulation on the SRAM wrappers' BIST-enable assertion. Its ECO round crashed twice at the end of its incremental global route, so the top has no final GDS, DRC or LVS. The figures below give each result with the run that made it.
 
 ## Targets and results
 
@@ -22,10 +22,10 @@ Bench figures come from the testbench at `HEAD`. Layout figures come from runs P
 | Partition slew, capacitance and clock-pin slew | within the library's and the constraints' limits | 14 pins over their slew limit and 11 drivers over 300 fF at slow, the receive buffer's `A_BIST_ADDR[5]` at 0.66 ns against 0.48 ns at typical, one register clock pin at 337.8 ps against 150 ps at typical | run P6, `signoff run` |
 | Top setup, func and mbist, slow / typical / fast | slack >= 0 | -1.982 ns WNS, -263.6 ns TNS, 271 of 10,124 endpoints / +1.49 / +2.47 ns, before any ECO round; partitions timed by P6's views (T4: -1.805 ns, 107 endpoints) | run T5, `signoff run` without the decks |
 | Top hold, func / shift, worst corner | slack >= 0 | -0.043 ns (one endpoint) / -0.381 ns (41 scan paths at slow), before any ECO round | run T5, `signoff run` without the decks |
-| Flat timing across the hierarchy, func and mbist, slow / fast | slack >= 0 | setup -1.541 ns (674 endpoints, TNS -268.9 ns) / +2.18 ns; hold -0.077 / -0.062 ns (24 endpoints); shift hold -0.376 ns at slow | `scripts/flat_timing.py slack`, routed P3 and T3 with sign-off's parasitics |
-| Clock insertion from the corner pin, slow / fast | 5.1 ns, 2.4 ns to a partition pin | 6.12 / 2.79 ns; partition pins driven at 1.78 ns (slow); P3 and T3: 6.37 / 2.86 ns | `scripts/flat_timing.py clocks`, routed P4 and T4 |
-| Clock insertion inside a partition, slow | 2.7 ns | 2.84 to 3.76 ns in the flat layout of P4 and T4 (2.94 to 3.88 ns in P3's view) | `scripts/flat_timing.py clocks`, routed P4 and T4 |
-| Clock skew over every register and SRAM, slow / fast | 0.7 ns | 1.50 / 0.71 ns over 48,327 pins (P3 and T3: 1.69 / 0.76 ns); mean arrivals of the spine's registers and the partitions' 5.28 and 5.23 ns at the slow corner | `scripts/flat_timing.py clocks`, routed P4 and T4 |
+| Flat timing across the hierarchy, func and mbist, slow / fast | slack >= 0 | setup -1.982 ns (289 endpoints, TNS -264.5 ns) / +2.22 ns; hold -0.034 / -0.022 ns (14 and 13 endpoints); shift hold -0.346 ns at slow (54 endpoints) and -0.154 ns at fast; T5 before its ECO round | `scripts/flat_timing.py slack`, routed P6 and T5 with sign-off's parasitics |
+| Clock insertion from the corner pin, slow / fast | 5.1 ns, 2.4 ns to a partition pin | 6.29 / 2.82 ns; partition pins driven at 1.83 to 1.88 ns (slow), 0.82 to 0.85 ns (fast); P4 and T4: 6.12 / 2.79 ns | `scripts/flat_timing.py clocks`, routed P6 and T5 |
+| Clock insertion inside a partition, slow | 2.7 ns | 2.83 to 3.77 ns in the flat layout of P6 and T5 (P4 and T4: 2.84 to 3.76 ns) | `scripts/flat_timing.py clocks`, routed P6 and T5 |
+| Clock skew over every register and SRAM, slow / fast | 0.7 ns | 1.63 / 0.75 ns over 48,327 pins (P4 and T4: 1.50 / 0.71 ns); mean arrivals of the spine's registers and the partitions' 5.28 and 5.29 to 5.34 ns at the slow corner | `scripts/flat_timing.py clocks`, routed P6 and T5 |
 | Clock-pin slew (own check) | where the SDC limits it | not applicable, no SDC sets `set_max_transition -clock_path` | `scripts/flat_timing.py slew` |
 | Cells per partition | planned 18,000, bar 54,000 | 80,614 judged by `signoff run` (117,482 placed, with tree, repair, hold, spares and diodes) | runs P3 and P6 |
 | Cells at the top | planned 14,000, limit 28,000 | 32,872 at synthesis with the four partition instances | run T5 |
@@ -46,7 +46,7 @@ Bench figures come from the testbench at `HEAD`. Layout figures come from runs P
 | Coverage, lines / branches | 90% / 90% | 99.58% / 98.70% | `signoff run --only coverage` |
 | Mutants caught, all / control | 26 of 30 / 14 of 20 | 26 of 30 / 17 of 20 in the top's draw; 28 of 30 / 17 of 20 in the partition's own draw | `signoff run --only mutants` in CI, run P4 |
 
-`signoff run` on P6 (every check, the kit's extra rules left out as `[decks] extra_rules = false` states) ended `SIGNOFF OPEN xpic_part (not signed off): 23 passed; open: size, drc, slack, clocks, electrical` and wrote the partition's row of `runs/signoff.csv`. On T5, with the groups function, logic, timing, layout and project (DRC and LVS need the ECO variant's GDS), it ended `SIGNOFF FAIL xpic_top (not signed off): 20 passed; failed: gatesim, ir, record; open: macros, antenna, slack, clocks, electrical, levels`; `gatesim` and `ir` are new misses, now on the pending list, and a run with `--record` wrote the top's row.
+`signoff run` on P6 (every check, the kit's extra rules left out as `[decks] extra_rules = false` states) ended `SIGNOFF OPEN xpic_part (not signed off): 23 passed; open: size, drc, slack, clocks, electrical` and wrote the partition's row of `runs/signoff.csv`. On T5, with the groups function, logic, timing, layout and project (DRC and LVS need the ECO variant's GDS), it ended `SIGNOFF FAIL xpic_top (not signed off): 20 passed; failed: gatesim, ir, record; open: macros, antenna, slack, clocks, electrical, levels`; `gatesim` and `ir` are new misses, and a run with `--record` wrote the top's row. With those two on the pending list the same run ends `SIGNOFF PARTIAL xpic_top (not signed off): 21 passed; open: gatesim, macros, antenna, ir, slack, clocks, electrical, levels; not run: drc, lvs`: every check it ran passes or is open.
 
 ## RTL freeze
 
@@ -77,7 +77,7 @@ Other targets:
 | `make flat-timing`, `make clock-check` | timing, insertion and skew across the hierarchy (`scripts/flat_timing.py`) |
 | `make xsim` | the four-state reset simulation in Icarus (`tests/xsim`) |
 
-`make signoff` runs both levels in one make graph (`make -k -j3 signoff-part signoff-top`, then the own checks). The top starts from the partition's abstract and timing views after its clock tree (`build/flow/results/ihp-sg13g2/xpic_part/cts`), beside the partition's routing and ECO round, and the partition's sign-off run follows its ECO views, beside the top's ECO rounds. Runs P6 and T5 came from an empty `build/` by these targets on a 15-core machine, at eight threads for the partition and seven for the top, but not in one unbroken command: the tree stage ran twice under the parallel make (fixed in `94dde62`), and the partition's ECO round (`008bcc6`), the top's global route (`008bcc6`) and the top's ECO round (`19c816f`, `ee6d8bf`) each stopped once and were started again by hand from their last stage. Stage times: partition synthesis to placement 18 minutes, tree 4.5, global route 20, detailed route 69 with three antenna rounds, finish and filled GDS 10, ECO round with its fill, GDS and views 51, sign-off run 26 (2 h of partition stages before the ECO); top synthesis to placement 5.5 minutes, tree 4, global route 7.5, detailed route 92 with one antenna round, final report 3. The top's ECO round did not finish: its incremental global route ran over 25 minutes twice, the first time to a crash, so a complete `make signoff` has no measured duration yet; without the top's ECO, GDS and decks it took 4 h 24 min from the empty `build/` to the top's sign-off run.
+`make signoff` runs both levels in one make graph (`make -k -j3 signoff-part signoff-top`, then the own checks). The top starts from the partition's abstract and timing views after its clock tree (`build/flow/results/ihp-sg13g2/xpic_part/cts`), beside the partition's routing and ECO round, and the partition's sign-off run follows its ECO views, beside the top's ECO rounds. Runs P6 and T5 came from an empty `build/` by these targets on a 15-core machine, at eight threads for the partition and seven for the top, but not in one unbroken command: the tree stage ran twice under the parallel make (fixed in `94dde62`), and the partition's ECO round (fixed in `008bcc6`) and the top's global route (`008bcc6`) each stopped once and were started again by hand from their last stage. Stage times: partition synthesis to placement 18 minutes, tree 4.5, global route 20, detailed route 69 with three antenna rounds, finish and filled GDS 10, ECO round with its fill, GDS and views 51, sign-off run 26 (2 h of partition stages before the ECO); top synthesis to placement 5.5 minutes, tree 4, global route 7.5, detailed route 92 with one antenna round, final report 3. The top's ECO round did not finish: its incremental global route crashed twice after about 25 minutes, so a complete `make signoff` has no measured duration yet; without the top's ECO, GDS and decks it took 4 h 24 min from the empty `build/` to the top's sign-off run.
 
 `build/` holds every generated file and can be a link to a cache folder.
 
@@ -99,10 +99,10 @@ The project's own checks, each seen to fail on bad inputs in `make check-tests`:
 Open, each listed in `signoff/pending` with its figure:
 
 - Both levels are far above the planned cell counts, and the partition misses the `size` bar. The equalizer's 24 products a bin at one bin per cycle and the 5,120-bit smoothed pilot state cost more than the plan allowed.
-- The clock trees miss their budgets. The partition's register tree is 15 to 16 levels deep and its gated branches eight, so its insertion is 2.94 to 3.88 ns at the slow corner against 2.7 ns (P3's view), and the clock gates sit on a shallow branch about 1 ns ahead of the registers that drive their enables. On P6's views after its tree the top balanced its spine to partition registers at 6.30 ns (T5); the flat clock figures below are still those of P4 and T4.
+- The clock trees miss their budgets. The partition's register tree is 15 to 16 levels deep and its gated branches eight, so its insertion is 2.94 to 3.88 ns at the slow corner against 2.7 ns (P3's view), and the clock gates sit on a shallow branch about 1 ns ahead of the registers that drive their enables. In the flat layout of P6 and T5 the insertion is 6.29 ns at the slow corner against 5.1, 2.83 to 3.77 ns inside a partition, and the skew 1.63 ns (0.75 ns fast) against 0.7.
 - After its ECO round (P6) the partition misses setup by 101 ps on four equalizer paths and hold by 15 ps on one scan input; 14 pins miss their slew limit and 11 drivers 300 fF, on nets that the ECO created or loaded and saw without wire load, and one register clock pin sees 337.8 ps against 150 ps. A second round with P6's parasitics would see them loaded.
 - The partition's DRC finds Activ under the kit's 35% global density (the drawn Activ filler adds only 0.5% of the die, between the rows' cells) and TopMetal2 at 0%, a layer it leaves to the top. The kit's extra rules are not run (over 3 h single-threaded in P4).
-- The top (T5, before any ECO round) misses setup by 1.98 ns on 271 endpoints and hold by 0.38 ns on 41 scan paths; 6 pins miss their slew limit, 86 drivers 600 fF, `clkbuf_0_clk_ctrl` its fanout limit, eleven nets break the antenna rule, one phase-loop port register lies 0.524 ns from the ports' mean arrival, and P6's final abstract obstructs otherwise than the tree-stage one T5 was routed on. Its static drop is 1.47% against 1.0% with the partitions' power in its grid. Its ECO round (`make top-eco`) read +0.033 ns of setup and +0.081 ns of hold in its session but crashed in the incremental global route; with two causes fixed it was running again, over 25 minutes in the same route, when these results were taken. The top has no final GDS, and its DRC and LVS have not run.
+- The top (T5, before any ECO round) misses setup by 1.98 ns on 271 endpoints and hold by 0.38 ns on 41 scan paths; 6 pins miss their slew limit, 86 drivers 600 fF, `clkbuf_0_clk_ctrl` its fanout limit, eleven nets break the antenna rule, one phase-loop port register lies 0.524 ns from the ports' mean arrival, and P6's final abstract obstructs otherwise than the tree-stage one T5 was routed on. Its static drop is 1.47% against 1.0% with the partitions' power in its grid. Its ECO round (`make top-eco`) read +0.033 ns of setup and +0.081 ns of hold in its session but crashed at the end of its incremental global route (signal 11), twice: once as first written, once with the split clock net's non-default rule removed and the top's own layer reduction (T5). The top has no final GDS, and its DRC and LVS have not run.
 - The top's gate-level runs simulate the partition from its RTL and stop on the SRAM wrappers' BIST-enable assertion, which fires before reset from an all-ones or random start (`xpic_top:gatesim`, `sram_bist_assertion`).
 - Chains hold 2,739 flops in a partition against about 900, and no lockup latch stands where a chain changes clock branch.
 - Bench run `period_change` fails (see RTL freeze), and with no signal at all the phase loop's frequency integrator performs a random walk (specification, Phase loop).
