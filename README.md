@@ -44,7 +44,7 @@ Bench figures come from the testbench at `HEAD`. Layout figures come from runs P
 | Scan chains | 20 chains near 900 flops | 16 partition chains of 2,737 to 2,739 and 4 spine chains of 1,117 to 1,118; every chain shifts through (20 passed) | `make scan-sim` on the routed P6 and T5 |
 | Four-state reset simulation | no control output unknown after reset | 0 unknown control outputs in 400 cycles | `make xsim` |
 | Coverage, lines / branches | 90% / 90% | 99.58% / 98.70% | `signoff run --only coverage` |
-| Mutants caught, all / control | 26 of 30 / 14 of 20 | 26 of 30 / 17 of 20 in the top's draw; 28 of 30 / 17 of 20 in the partition's own draw | `signoff run --only mutants` in CI, run P4 |
+| Mutants caught, all / control | 26 of 30 / 14 of 20 | 26 of 30 / 17 of 20 in the top's draw; 28 of 30 / 17 of 20 in the partition's own draw | `signoff run --only mutants` in CI, runs P4 and P6 |
 
 `signoff run` on P6 (every check, the kit's extra rules left out as `[decks] extra_rules = false` states) ended `SIGNOFF OPEN xpic_part (not signed off): 23 passed; open: size, drc, slack, clocks, electrical` and wrote the partition's row of `runs/signoff.csv`. On T5, with the groups function, logic, timing, layout and project (DRC and LVS need the ECO variant's GDS), it ended `SIGNOFF FAIL xpic_top (not signed off): 20 passed; failed: gatesim, ir, record; open: macros, antenna, slack, clocks, electrical, levels`; `gatesim` and `ir` are new misses, and a run with `--record` wrote the top's row. With those two on the pending list the same run ends `SIGNOFF PARTIAL xpic_top (not signed off): 21 passed; open: gatesim, macros, antenna, ir, slack, clocks, electrical, levels; not run: drc, lvs`: every check it ran passes or is open.
 
