@@ -36,7 +36,7 @@ The first global route at the flow's reduction of 0.15 ended with GRT-0116: afte
 ECO
 ---
 
-``make top-eco`` read sign-off's parasitics of T5 and started its first round (slow corner, functional constraints) with P6's final views. In its session the round brought setup from -1.982 ns to +0.033 ns and hold from -0.181 ns to +0.081 ns; ``repair_design`` inserted buffers of which 154 lay over 30 um from any row and were taken out again, ``clknet_0_clk_ctrl`` (32 loads) was split into four groups, and 733 nets were to be routed again. The round then crashed at the end of its incremental global route (signal 11 in ``updateDirtyRoutes``) after about 25 minutes there. Two causes were fixed and the round started again: the split root clock net kept the tree's non-default rule (``19c816f``), and the ECO routed at the flow's 0.15 where the top needs 0.10 (``ee6d8bf``). The second start, with both fixes, read the same slack in its session and crashed in the same place after 28 minutes in the incremental route, so neither fix is the crash's whole cause. The partition's round, with one buffer taken out again and no hardened block, passed the same route in a few minutes; the top's took out 154 and moved 20 cells out of the partitions. A third start without the row sweep (``ECO_ROW_REACH`` 1,000,000) was running when these results were taken. The top's ECO rounds, its GDS and its decks have no result here.
+``make top-eco`` read sign-off's parasitics of T5 and started its first round (slow corner, functional constraints) with P6's final views. In its session the round brought setup from -1.982 ns to +0.033 ns and hold from -0.181 ns to +0.081 ns; ``repair_design`` inserted buffers of which 154 lay over 30 um from any row and were taken out again, ``clknet_0_clk_ctrl`` (32 loads) was split into four groups, and 733 nets were to be routed again. The round then crashed at the end of its incremental global route (signal 11 in ``updateDirtyRoutes``) after about 25 minutes there. Two causes were fixed and the round started again: the split root clock net kept the tree's non-default rule (``19c816f``), and the ECO routed at the flow's 0.15 where the top needs 0.10 (``ee6d8bf``). The second start, with both fixes, read the same slack in its session and crashed in the same place after 28 minutes in the incremental route, so neither fix is the crash's whole cause. The partition's round, with one buffer taken out again and no hardened block, passed the same route in a few minutes; the top's took out 154 and moved 20 cells out of the partitions. A third start without the row sweep (``ECO_ROW_REACH`` 1,000,000), which left all new buffers in place (1,043 nets to route again, one buffer legalised 1.5 mm away), was still in the same incremental route after 47 minutes without a crash, disabling the tree's non-default rules on clock nets to relieve congestion (GRT-0273), when these results were taken. The next attempt should take the far buffers out before the incremental route starts, or route the ECO without it. The top's ECO rounds, its GDS and its decks have no result here.
 
 Layout checks
 -------------
