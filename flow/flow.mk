@@ -60,43 +60,62 @@ $(part_results)/6_final.gds.filled: $(part_results)/6_final.gds flow/scripts/gds
 	$(call gds_fill,$<)
 	touch $@
 
-# ECO round on the routed partition (flow/scripts/eco.tcl), in a variant of its own, then the stock
-# finishing stages and the views, which sign-off and the top read from that variant.
+# ECO rounds on the routed partition (flow/scripts/eco.tcl), each in a variant of its own, then the
+# stock finishing stages and the views. The first round starts from the routed database, the second
+# from the first's; the top is routed on the first's views, and sign-off and the top's own ECO rounds
+# read the second's. A round repairs new and rerouted nets without their wires (run P6's first round
+# read +0.077 ns in its session and -0.101 ns at sign-off), so the second sees them extracted.
 ECO_CORNERS = slow typ fast
-ORFS_ECO = $(MAKE) -j1 --no-print-directory -C $(FLOW_HOME) WORK_HOME=$(FLOW_WORK) FLOW_VARIANT=eco NUM_CORES=$(FLOW_CORES)
-part_eco_results = $(FLOW_WORK)/results/ihp-sg13g2/xpic_part/eco
-part_eco_spef = $(FLOW_WORK)/eco_parasitics/xpic_part
+orfs_eco = $(MAKE) -j1 --no-print-directory -C $(FLOW_HOME) WORK_HOME=$(FLOW_WORK) FLOW_VARIANT=$(1) \
+  NUM_CORES=$(FLOW_CORES) DESIGN_CONFIG=$(part_config)
+part_eco1_results = $(FLOW_WORK)/results/ihp-sg13g2/xpic_part/eco
+part_eco_results = $(FLOW_WORK)/results/ihp-sg13g2/xpic_part/eco2
 eco_spef_list = slow=$(1)/parasitics/slow_1p08V_125C.spef typ=$(1)/parasitics/typ_1p20V_25C.spef \
   fast=$(1)/parasitics/fast_1p32V_m40C.spef
 
-# The ECO reads sign-off's parasitics of the routed database. The views are built in the calling
-# make's own graph, so that under a parallel make the partition's stages run once.
-define part_eco_recipe
-$(SIGNOFF) run signoff/xpic_part.toml -D part=$(part_results) --only parasitics --out $(part_eco_spef)
-mkdir -p $(part_eco_results)
-ln -sf $(part_results)/5_route.odb $(part_eco_results)/5_route_in.odb
-ln -sf $(part_results)/5_route.sdc $(part_eco_results)/5_route_in.sdc
-ln -sf $(part_results)/1_2_yosys.v $(part_eco_results)/1_2_yosys.v
-$(ORFS_ECO) DESIGN_CONFIG=$(part_config) CORNERS="$(ECO_CORNERS)" \
-  ECO_SPEF="$(call eco_spef_list,$(part_eco_spef))" \
+# The last round also puts decap cells into the wide gaps, one every 7.68 um and 0.96 um from
+# any neighbour, for Activ density (run P6: 34.0% against 35%, with the filler drawn by gds_fill.py).
+part_decap_args = ECO_DECAP_CELLS=sg13g2_decap_8 ECO_DECAP_MARGIN=0.96 ECO_DECAP_PITCH=7.68
+
+# $(call part_eco_round,input results,variant[,settings]): sign-off's parasitics of the input's final database,
+# the round on its routed database, the finishing stages, the filled GDS and the views. The views are
+# built in the calling make's own graph, so that under a parallel make the partition's stages run once.
+define part_eco_round
+$(SIGNOFF) run signoff/xpic_part.toml -D part=$(1) --only parasitics --out $(FLOW_WORK)/eco_parasitics/xpic_part_$(2)
+mkdir -p $(FLOW_WORK)/results/ihp-sg13g2/xpic_part/$(2)
+ln -sf $(1)/5_route.odb $(FLOW_WORK)/results/ihp-sg13g2/xpic_part/$(2)/5_route_in.odb
+ln -sf $(1)/5_route.sdc $(FLOW_WORK)/results/ihp-sg13g2/xpic_part/$(2)/5_route_in.sdc
+ln -sf $(part_results)/1_2_yosys.v $(FLOW_WORK)/results/ihp-sg13g2/xpic_part/$(2)/1_2_yosys.v
+$(call orfs_eco,$(2)) CORNERS="$(ECO_CORNERS)" $(3) \
+  ECO_SPEF="$(call eco_spef_list,$(FLOW_WORK)/eco_parasitics/xpic_part_$(2))" \
   RUN_SCRIPT=$(CURDIR)/flow/scripts/eco.tcl RUN_LOG_NAME_STEM=5_4_eco run
-test -f $(part_eco_results)/5_route.odb
-$(ORFS_ECO) DESIGN_CONFIG=$(part_config) FILL_CONFIG=$(part_fill) do-finish
-$(ORFS_ECO) DESIGN_CONFIG=$(part_config) do-gds
-$(call gds_fill,$(part_eco_results)/6_final.gds)
-$(MAKE) part-abstract PART_VARIANT=eco
+test -f $(FLOW_WORK)/results/ihp-sg13g2/xpic_part/$(2)/5_route.odb
+$(call orfs_eco,$(2)) FILL_CONFIG=$(part_fill) do-finish
+$(call orfs_eco,$(2)) do-gds
+$(call gds_fill,$(FLOW_WORK)/results/ihp-sg13g2/xpic_part/$(2)/6_final.gds)
+$(MAKE) part-abstract PART_VARIANT=$(2)
 endef
 
-part_eco_views = $(addprefix $(part_eco_results)/,xpic_part.lef xpic_part_slow.lib xpic_part_fast.lib \
-  xpic_part_typ.lib 6_final.gds)
+part_view_files = xpic_part.lef xpic_part_slow.lib xpic_part_fast.lib xpic_part_typ.lib 6_final.gds
+part_eco1_views = $(addprefix $(part_eco1_results)/,$(part_view_files))
+part_eco_views = $(addprefix $(part_eco_results)/,$(part_view_files))
 
-# always runs the round
-part-eco: part-final
-	$(part_eco_recipe)
+.PHONY: part-eco1 part-eco2
 
-# runs it where its views are missing
-$(part_eco_views) &: | part-final
-	$(part_eco_recipe)
+# always run the rounds
+part-eco1: part-final
+	$(call part_eco_round,$(part_results),eco)
+part-eco2:
+	$(call part_eco_round,$(part_eco1_results),eco2,$(part_decap_args))
+part-eco: part-eco1
+	$(MAKE) part-eco2
+
+# run them where their views are missing
+$(part_eco1_views) &: | part-final
+	$(call part_eco_round,$(part_results),eco)
+
+$(part_eco_views) &: | $(part_eco1_views)
+	$(call part_eco_round,$(part_eco1_results),eco2,$(part_decap_args))
 
 part-check:
 	openroad -python -exit scripts/check_floorplan.py $(part_results)/3_place.odb flow/xpic_part/config.mk

@@ -359,6 +359,86 @@ puts "eco: [dict size $planned] new cells legalised, $far moved over 50 um, the 
 check_placement -verbose
 global_connect
 
+# Decap in the middle of wide gaps (ECO_DECAP_CELLS, ECO_DECAP_MARGIN um from each neighbour, one
+# every ECO_DECAP_PITCH um along a gap), for the Activ density that filler cells don't reach: a decap_8 holds 6.4 um2 of Activ, the filler cells
+# of its width 3.7. Signal wires run on Metal2 and up, and Metal1 reaches out of a cell only at its
+# pins, so a decap that keeps the margin meets no wire on its own Metal1.
+proc eco_decap_gaps {masters margin pitch} {
+  set db [ord::get_db]
+  set dbu [$::eco_block getDbUnitsPerMicron]
+  set margin [expr {round($margin * $dbu)}]
+  set pitch [expr {round($pitch * $dbu)}]
+  set blockers {}
+  foreach blockage [$::eco_block getBlockages] {
+    lappend blockers [$blockage getBBox]
+  }
+  set rows [dict create]
+  set spans [dict create]
+  foreach row [$::eco_block getRows] {
+    set y [[$row getBBox] yMin]
+    dict set rows $y $row
+    dict set spans $y {}
+  }
+  foreach inst [$::eco_block getInsts] {
+    set box [$inst getBBox]
+    if {[[$inst getMaster] isBlock]} {
+      lappend blockers $box
+      continue
+    }
+    if {[dict exists $spans [$box yMin]]} {
+      dict lappend spans [$box yMin] [list [$box xMin] [$box xMax]]
+    }
+  }
+  set count 0
+  set area 0
+  foreach master_name $masters {
+    set master [$db findMaster $master_name]
+    set width [$master getWidth]
+    set height [$master getHeight]
+    dict for {y row} $rows {
+      set rbox [$row getBBox]
+      set site [[$row getSite] getWidth]
+      set x0 [$rbox xMin]
+      set taken [lsort -integer -index 0 [dict get $spans $y]]
+      lappend taken [list [$rbox xMax] [$rbox xMax]]
+      set cursor $x0
+      foreach span $taken {
+        lassign $span left right
+        set start [expr {$cursor + $margin}]
+        set start [expr {$x0 + (($start - $x0 + $site - 1) / $site) * $site}]
+        set stop [expr {$left - $margin}]
+        while {$start + $width <= $stop} {
+          set clear 1
+          foreach b $blockers {
+            if {$start < [$b xMax] && $start + $width > [$b xMin] && $y < [$b yMax] && $y + $height > [$b yMin]} {
+              set clear 0
+              break
+            }
+          }
+          if {!$clear} {
+            break
+          }
+          set inst [odb::dbInst_create $::eco_block $master eco_decap_$count]
+          $inst setOrient [$row getOrient]
+          $inst setLocation $start $y
+          $inst setPlacementStatus PLACED
+          dict lappend spans $y [list $start [expr {$start + $width}]]
+          incr count
+          set area [expr {$area + $width * $height}]
+          set start [expr {$start + max($width, $pitch)}]
+        }
+        set cursor [expr {max($cursor, $right)}]
+      }
+    }
+  }
+  global_connect
+  puts [format "eco: %d decap cells in wide gaps, %.0f um2" $count [expr {$area / double($dbu * $dbu)}]]
+}
+if {[env_var_exists_and_non_empty ECO_DECAP_CELLS]} {
+  eco_decap_gaps $::env(ECO_DECAP_CELLS) $::env(ECO_DECAP_MARGIN) $::env(ECO_DECAP_PITCH)
+  check_placement -verbose
+}
+
 set after_nets [eco_net_signatures]
 set changed 0
 foreach net [$::eco_block getNets] {

@@ -62,7 +62,11 @@ ADDITIONAL_FAST_LIBS += $(PART_VIEWS)/xpic_part_fast.lib
 ADDITIONAL_TYP_LIBS += $(PART_VIEWS)/xpic_part_typ.lib
 endif
 export ADDITIONAL_LIBS = $(ADDITIONAL_SLOW_LIBS)
-export CORNERS = slow fast
+# One corner: the control clock is generated, and with two corners loaded its latency mixes them, so
+# that run T5's repair after global routing stayed 1,500 moves on one control-block register at
+# -1.57 ns and left the spine's own long nets unrepaired (-1.98 ns at sign-off). The same netlist
+# repaired at the slow corner alone reached +0.03 ns in 19 s. Fast-corner hold is the ECO round's.
+export CORNERS = slow
 export LIB_FILES = $(SLOW_LIB_FILES)
 
 # floorplan
