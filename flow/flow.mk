@@ -52,9 +52,15 @@ part-cts: $(part_results)/4_cts.odb
 part-route: part-cts
 	$(ORFS) DESIGN_CONFIG=$(part_config) route
 
+# The stock finish target streams the GDS again at every call (its merge step has a phony
+# prerequisite), so the final stage and the GDS are asked for as files.
 part-final: part-route $(part_fill)
-	$(ORFS) DESIGN_CONFIG=$(part_config) FILL_CONFIG=$(part_fill) finish
+	$(ORFS) DESIGN_CONFIG=$(part_config) FILL_CONFIG=$(part_fill) \
+	  $(FLOW_WORK)/logs/ihp-sg13g2/xpic_part/base/6_report.log $(part_results)/6_final.v $(part_results)/6_final.sdc
 	$(MAKE) $(part_results)/6_final.gds.filled
+
+$(part_results)/6_final.gds: $(part_results)/6_final.odb
+	$(ORFS) DESIGN_CONFIG=$(part_config) do-gds
 
 $(part_results)/6_final.gds.filled: $(part_results)/6_final.gds flow/scripts/gds_fill.py
 	$(call gds_fill,$<)
