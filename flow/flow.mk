@@ -67,25 +67,31 @@ $(part_results)/6_final.gds.filled: $(part_results)/6_final.gds flow/scripts/gds
 	touch $@
 
 # ECO rounds on the routed partition (flow/scripts/eco.tcl), each in a variant of its own, then the
-# stock finishing stages and the views. The first round starts from the routed database, the second
-# from the first's; the top is routed on the first's views, and sign-off and the top's own ECO rounds
-# read the second's. A round repairs new and rerouted nets without their wires (run P6's first round
-# read +0.077 ns in its session and -0.101 ns at sign-off), so the second sees them extracted.
+# stock finishing stages and the views. The first round starts from the routed database, each later
+# one from the round before it. A round repairs new and rerouted nets without their wires (run P6's
+# first round read +0.077 ns in its session and -0.101 ns at sign-off), so the next sees them
+# extracted. The top is routed on the first round's views and repaired on the second's, beside the
+# partition's later rounds; its GDS, sign-off and the partition's sign-off take the last round's.
 ECO_CORNERS = slow typ fast
 orfs_eco = $(MAKE) -j1 --no-print-directory -C $(FLOW_HOME) WORK_HOME=$(FLOW_WORK) FLOW_VARIANT=$(1) \
   NUM_CORES=$(FLOW_CORES) DESIGN_CONFIG=$(part_config)
 part_eco1_results = $(FLOW_WORK)/results/ihp-sg13g2/xpic_part/eco
-part_eco_results = $(FLOW_WORK)/results/ihp-sg13g2/xpic_part/eco2
+part_eco2_results = $(FLOW_WORK)/results/ihp-sg13g2/xpic_part/eco2
+part_eco_results = $(FLOW_WORK)/results/ihp-sg13g2/xpic_part/eco3
 eco_spef_list = slow=$(1)/parasitics/slow_1p08V_125C.spef typ=$(1)/parasitics/typ_1p20V_25C.spef \
   fast=$(1)/parasitics/fast_1p32V_m40C.spef
 
-# The last round also puts decap cells into the wide gaps, one every 7.68 um and 0.96 um from
-# any neighbour, for Activ density (run P6: 34.0% against 35%, with the filler drawn by gds_fill.py).
+# The second and third rounds put decap cells into the wide gaps, one every 7.68 um and 0.96 um from
+# any neighbour, for Activ density (run P6: 34.0% against 35%, with the filler drawn by gds_fill.py);
+# the third adds none where the second has. The third also buffers the far loads of nets that
+# repair_design leaves over their limits (run P7: an SRAM's BIST address pins and six drivers).
 part_decap_args = ECO_DECAP_CELLS=sg13g2_decap_8 ECO_DECAP_MARGIN=0.96 ECO_DECAP_PITCH=7.68
+part_split_args = ECO_SPLIT_BUFFER=sg13g2_buf_4 ECO_SPLIT_REACH=150
 
-# $(call part_eco_round,input results,variant[,settings]): sign-off's parasitics of the input's final database,
-# the round on its routed database, the finishing stages, the filled GDS and the views. The views are
-# built in the calling make's own graph, so that under a parallel make the partition's stages run once.
+# $(call part_eco_round,input results,variant[,settings]): sign-off's parasitics of the input's
+# final database, the round on its routed database, the finishing stages, the filled GDS and the
+# views. The views are built in the calling make's own graph, so that under a parallel make the
+# partition's stages run once.
 define part_eco_round
 $(SIGNOFF) run signoff/xpic_part.toml -D part=$(1) --only parasitics --out $(FLOW_WORK)/eco_parasitics/xpic_part_$(2)
 mkdir -p $(FLOW_WORK)/results/ihp-sg13g2/xpic_part/$(2)
@@ -104,24 +110,31 @@ endef
 
 part_view_files = xpic_part.lef xpic_part_slow.lib xpic_part_fast.lib xpic_part_typ.lib 6_final.gds
 part_eco1_views = $(addprefix $(part_eco1_results)/,$(part_view_files))
+part_eco2_views = $(addprefix $(part_eco2_results)/,$(part_view_files))
 part_eco_views = $(addprefix $(part_eco_results)/,$(part_view_files))
 
-.PHONY: part-eco1 part-eco2
+.PHONY: part-eco1 part-eco2 part-eco3
 
 # always run the rounds
 part-eco1: part-final
 	$(call part_eco_round,$(part_results),eco)
 part-eco2:
 	$(call part_eco_round,$(part_eco1_results),eco2,$(part_decap_args))
+part-eco3:
+	$(call part_eco_round,$(part_eco2_results),eco3,$(part_decap_args) $(part_split_args))
 part-eco: part-eco1
 	$(MAKE) part-eco2
+	$(MAKE) part-eco3
 
 # run them where their views are missing
 $(part_eco1_views) &: | part-final
 	$(call part_eco_round,$(part_results),eco)
 
-$(part_eco_views) &: | $(part_eco1_views)
+$(part_eco2_views) &: | $(part_eco1_views)
 	$(call part_eco_round,$(part_eco1_results),eco2,$(part_decap_args))
+
+$(part_eco_views) &: | $(part_eco2_views)
+	$(call part_eco_round,$(part_eco2_results),eco3,$(part_decap_args) $(part_split_args))
 
 part-check:
 	openroad -python -exit scripts/check_floorplan.py $(part_results)/3_place.odb flow/xpic_part/config.mk

@@ -1,11 +1,13 @@
 TOP_WORK ?= $(CURDIR)/build/flow
 TOP_CORES ?= 7
 # The top is placed and routed on the partition's views after its first ECO round (PART_ROUTE_VIEWS),
-# so that it runs beside the partition's second round, and its own ECO rounds and GDS take the final
-# ones (PART_VIEWS). Run T5 was routed on views taken after the partition's clock tree, whose clock
-# latency differed from the routed partition's by up to 0.9 ns, and missed setup by 1.98 ns.
+# repaired in its own ECO rounds on the second round's (PART_ECO_VIEWS), beside the partition's later
+# rounds, and streamed and signed off with the last round's (PART_VIEWS). Run T5 was routed on views
+# taken after the partition's clock tree, whose clock latency differed from the routed partition's by
+# up to 0.9 ns, and missed setup by 1.98 ns.
 PART_VIEWS ?= $(part_eco_results)
 PART_ROUTE_VIEWS ?= $(part_eco1_results)
+PART_ECO_VIEWS ?= $(part_eco2_results)
 TOP_ORFS = $(MAKE) -j1 --no-print-directory -C $(FLOW_HOME) WORK_HOME=$(TOP_WORK) FLOW_VARIANT=base \
   NUM_CORES=$(TOP_CORES) DESIGN_CONFIG=$(CURDIR)/flow/xpic_top/config.mk
 
@@ -47,35 +49,39 @@ top-final: top-route
 # that removed them again inside the incremental global route stopped there on signal 11, and the
 # one that kept them passed.
 top_eco_orfs = $(MAKE) -j1 --no-print-directory -C $(FLOW_HOME) WORK_HOME=$(TOP_WORK) FLOW_VARIANT=$(1) \
-  NUM_CORES=$(TOP_CORES) DESIGN_CONFIG=$(CURDIR)/flow/xpic_top/config.mk PART_VIEWS=$(PART_VIEWS) \
-  ECO_ROW_REACH=1000000
+  NUM_CORES=$(TOP_CORES) DESIGN_CONFIG=$(CURDIR)/flow/xpic_top/config.mk ECO_ROW_REACH=1000000
 top_func_results = $(TOP_WORK)/results/ihp-sg13g2/xpic_top/eco_func
 top_eco_results = $(TOP_WORK)/results/ihp-sg13g2/xpic_top/eco
 top_eco_spef = $(TOP_WORK)/eco_parasitics/xpic_top/parasitics
 
+top_eco_rounds = $(top_eco_results)/5_route.odb
 top_eco_done = $(top_eco_results)/6_final.gds.filled
 
 top-eco: $(top_eco_done)
 
-$(top_eco_done): $(part_eco_views) | top-final
-	$(SIGNOFF) run signoff/xpic_top.toml -D part=$(PART_VIEWS) -D top=$(top_results) --only parasitics --out $(dir $(top_eco_spef))
+$(top_eco_rounds): $(part_eco2_views) | top-final
+	$(SIGNOFF) run signoff/xpic_top.toml -D part=$(PART_ECO_VIEWS) -D top=$(top_results) --only parasitics --out $(dir $(top_eco_spef))
 	mkdir -p $(top_func_results) $(top_eco_results)
 	ln -sf $(top_results)/5_route.odb $(top_func_results)/5_route_in.odb
 	ln -sf $(CURDIR)/constraints/xpic_top.func.sdc $(top_func_results)/5_route_in.sdc
 	ln -sf $(top_results)/1_2_yosys.v $(top_func_results)/1_2_yosys.v
-	lef=$$(cmp -s $(PART_ROUTE_VIEWS)/xpic_part.lef $(PART_VIEWS)/xpic_part.lef || echo $(PART_VIEWS)/xpic_part.lef); \
-	$(call top_eco_orfs,eco_func) CORNERS=slow ECO_SPEF=slow=$(top_eco_spef)/slow_1p08V_125C.spef \
-	  ECO_FLOW_SDC=$(top_results)/5_route.sdc ECO_MACRO_LEF=$$lef \
+	lef=$$(cmp -s $(PART_ROUTE_VIEWS)/xpic_part.lef $(PART_ECO_VIEWS)/xpic_part.lef || echo $(PART_ECO_VIEWS)/xpic_part.lef); \
+	$(call top_eco_orfs,eco_func) PART_VIEWS=$(PART_ECO_VIEWS) CORNERS=slow \
+	  ECO_SPEF=slow=$(top_eco_spef)/slow_1p08V_125C.spef ECO_FLOW_SDC=$(top_results)/5_route.sdc ECO_MACRO_LEF=$$lef \
 	  RUN_SCRIPT=$(CURDIR)/flow/scripts/eco.tcl RUN_LOG_NAME_STEM=5_4_eco run
 	test -f $(top_func_results)/5_route.odb
 	ln -sf $(top_func_results)/5_route.odb $(top_eco_results)/5_route_in.odb
 	ln -sf $(CURDIR)/flow/xpic_top/flow.sdc $(top_eco_results)/5_route_in.sdc
 	ln -sf $(top_results)/1_2_yosys.v $(top_eco_results)/1_2_yosys.v
-	$(call top_eco_orfs,eco) CORNERS=fast ECO_SPEF=fast=$(top_eco_spef)/fast_1p32V_m40C.spef ECO_REPAIRS=hold \
-	  ECO_FLOW_SDC=$(top_results)/5_route.sdc RUN_SCRIPT=$(CURDIR)/flow/scripts/eco.tcl RUN_LOG_NAME_STEM=5_4_eco run
-	test -f $(top_eco_results)/5_route.odb
-	$(call top_eco_orfs,eco) do-finish
-	$(call top_eco_orfs,eco) do-gds
+	$(call top_eco_orfs,eco) PART_VIEWS=$(PART_ECO_VIEWS) CORNERS=fast \
+	  ECO_SPEF=fast=$(top_eco_spef)/fast_1p32V_m40C.spef ECO_REPAIRS=hold ECO_FLOW_SDC=$(top_results)/5_route.sdc \
+	  RUN_SCRIPT=$(CURDIR)/flow/scripts/eco.tcl RUN_LOG_NAME_STEM=5_4_eco run
+	test -f $@
+
+# the final stages and the GDS, with the partition's last views and GDS
+$(top_eco_done): $(top_eco_rounds) $(part_eco_views)
+	$(call top_eco_orfs,eco) PART_VIEWS=$(PART_VIEWS) do-finish
+	$(call top_eco_orfs,eco) PART_VIEWS=$(PART_VIEWS) do-gds
 	$(call gds_fill,$(top_eco_results)/6_final.gds)
 	touch $@
 

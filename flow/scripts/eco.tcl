@@ -194,7 +194,8 @@ proc eco_clock_fanout {limit} {
 
 # A new buffer whose place lies far from every row (in a channel without rows, at the top) would
 # be legalised into the nearest rows, which can be a millimetre along its net, so it is removed
-# again and its net keeps the wire it had.
+# again and its net keeps the wire it had. Run P7's rounds took out the clock buffer that each had
+# put at its far sinks' centre, over an SRAM, so the round's own buffers stay.
 proc eco_sweep_rowless {before reach} {
   set dbu [$::eco_block getDbUnitsPerMicron]
   set limit [expr {$reach * $dbu}]
@@ -205,7 +206,8 @@ proc eco_sweep_rowless {before reach} {
   set names {}
   set buffers [dict create]
   foreach inst [$::eco_block getInsts] {
-    if {[dict exists $before [$inst getName]]} {
+    # the round's own clock and split buffers are placed on purpose, and leave a block below
+    if {[dict exists $before [$inst getName]] || [string match eco_* [$inst getName]]} {
       continue
     }
     set master [[$inst getMaster] getName]
@@ -236,6 +238,81 @@ proc eco_sweep_rowless {before reach} {
   puts "eco: [llength $names] new buffers removed, over $reach um from any row"
 }
 
+# Pins that repair_design leaves over their slew or capacitance limit: it can't divide a net whose
+# wire comes from the parasitics file (run P7: an SRAM's BIST address pin at 0.91 ns, a buf_1
+# driving 341 fF to one flop 480 um away). The loads of such a net farther than REACH um from its
+# driver get one buffer halfway to their centre, on a net of their own.
+proc eco_violators {} {
+  sta::redirect_string_begin
+  report_check_types -max_slew -max_capacitance -violators
+  set text [sta::redirect_string_end]
+  set pins {}
+  foreach line [split $text "\n"] {
+    if {[regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+\s+\(VIOLATED\)} $line -> pin]} {
+      lappend pins $pin
+    }
+  }
+  return [lsort -unique $pins]
+}
+
+proc eco_split_far_loads {cell reach} {
+  set dbu [$::eco_block getDbUnitsPerMicron]
+  set done [dict create]
+  set count 0
+  foreach name [eco_violators] {
+    set pin [sta::find_pin $name]
+    if {$pin eq "NULL" || $pin eq "" || [sta::sta_to_db_pin $pin] eq "NULL"} {
+      puts "eco split: $name is no instance pin, left alone"
+      continue
+    }
+    set it [sta::sta_to_db_pin $pin]
+    set net [$it getNet]
+    if {$net eq "NULL" || [dict exists $done [$net getName]] || [$net getSigType] ne "SIGNAL"
+        || [string match clknet_* [$net getName]]} {
+      continue
+    }
+    dict set done [$net getName] 1
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      continue
+    }
+    set box [$driver getBBox]
+    set dx [expr {([$box xMin] + [$box xMax]) / 2.0}]
+    set dy [expr {([$box yMin] + [$box yMax]) / 2.0}]
+    set far {}
+    set sx 0
+    set sy 0
+    foreach load [$net getITerms] {
+      # diodes stay beside the wire they protect
+      if {![$load isInputSignal] || [string match *antenna* [[[$load getInst] getMaster] getName]]} {
+        continue
+      }
+      set box [$load getBBox]
+      set lx [expr {([$box xMin] + [$box xMax]) / 2.0}]
+      set ly [expr {([$box yMin] + [$box yMax]) / 2.0}]
+      if {abs($lx - $dx) + abs($ly - $dy) > $reach * $dbu} {
+        lappend far [sta::find_pin "[[$load getInst] getName]/[[$load getMTerm] getName]"]
+        set sx [expr {$sx + $lx}]
+        set sy [expr {$sy + $ly}]
+      }
+    }
+    if {![llength $far]} {
+      continue
+    }
+    set x [expr {($dx + $sx / [llength $far]) / 2.0 / $dbu}]
+    set y [expr {($dy + $sy / [llength $far]) / 2.0 / $dbu}]
+    puts "eco split: [$net getName], [llength $far] far loads, buffer at [format {%.1f %.1f} $x $y]"
+    insert_buffer -buffer_cell $cell -load_pins $far -location [list $x $y] \
+      -buffer_name eco_split_$count -net_name eco_splitnet_$count
+    set buffer [[[sta::sta_to_db_pin [lindex $far 0]] getNet] getFirstOutput]
+    set buffer [$buffer getInst]
+    $buffer setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
+    $buffer setPlacementStatus PLACED
+    incr count
+  }
+  puts "eco split: $count buffers"
+}
+
 eco_report before
 
 # Filler goes, so that new and larger cells find room; decap stays where it is.
@@ -263,6 +340,10 @@ if {"design" in $repairs} {
   log_cmd repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_CAP_MARGIN) -verbose
   eco_sweep_rowless $before_cells $::env(ECO_ROW_REACH)
   eco_report "after repair_design"
+  if {[env_var_exists_and_non_empty ECO_SPLIT_BUFFER]} {
+    eco_split_far_loads $::env(ECO_SPLIT_BUFFER) $::env(ECO_SPLIT_REACH)
+    eco_report "after the far loads' buffers"
+  }
 }
 if {"clock" in $repairs} {
   eco_clock_fanout $::env(ECO_CLOCK_FANOUT)
