@@ -85,11 +85,11 @@ $(top_eco_done): $(top_eco_rounds) $(part_eco_views)
 	$(call gds_fill,$(top_eco_results)/6_final.gds)
 	touch $@
 
-# The routed top before its ECO rounds, streamed with the partition's final GDS, for an early look
-# at the decks (not part of make signoff)
+# The routed top before its ECO rounds, streamed with the partition's second-round GDS, for an early
+# look at the decks beside the ECO rounds (not part of make signoff)
 top_base_gds = $(top_results)/6_final.gds.filled
 top-base-gds: $(top_base_gds)
-$(top_base_gds): $(part_eco_views) | top-final
-	$(TOP_ORFS) PART_VIEWS=$(PART_VIEWS) do-gds
+$(top_base_gds): $(part_eco2_views) | top-final
+	$(TOP_ORFS) PART_VIEWS=$(PART_ECO_VIEWS) do-gds
 	$(call gds_fill,$(top_results)/6_final.gds)
 	touch $@

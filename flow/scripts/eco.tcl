@@ -407,6 +407,46 @@ foreach inst [$::eco_block getInsts] {
 }
 puts "eco: $moved new cells moved out of hardened blocks"
 
+# Decap that an earlier round put into a gap gives way to the new cells planned near it: locked, it
+# left a clock buffer of run P8's first try no room (DPL-0036). The gaps get decap again below.
+if {[env_var_exists_and_non_empty ECO_DECAP_CELLS]} {
+  set reach [expr {20 * [$::eco_block getDbUnitsPerMicron]}]
+  set decaps {}
+  foreach inst [$::eco_block getInsts] {
+    if {[string match eco_decap_* [$inst getName]]} {
+      lappend decaps [list $inst [$inst getBBox]]
+    }
+  }
+  # new cells, and resized ones, which grow in place
+  set movers $planned
+  foreach inst [$::eco_block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $before_cells $name]
+        && [dict get $before_cells $name] ne "[[$inst getMaster] getName] [$inst getLocation]"} {
+      dict set movers $name [$inst getLocation]
+    }
+  }
+  set clear [dict create]
+  dict for {name place} $movers {
+    lassign $place x0 y0
+    set master [[$::eco_block findInst $name] getMaster]
+    set x1 [expr {$x0 + [$master getWidth] + $reach}]
+    set y1 [expr {$y0 + [$master getHeight] + $reach}]
+    set x0 [expr {$x0 - $reach}]
+    set y0 [expr {$y0 - $reach}]
+    foreach entry $decaps {
+      lassign $entry inst box
+      if {[$box xMax] > $x0 && [$box xMin] < $x1 && [$box yMax] > $y0 && [$box yMin] < $y1} {
+        dict set clear [$inst getName] $inst
+      }
+    }
+  }
+  dict for {name inst} $clear {
+    odb::dbInst_destroy $inst
+  }
+  puts "eco: [dict size $clear] decap cells cleared near new cells"
+}
+
 # Only new and resized cells move in legalisation.
 set locked {}
 foreach inst [$::eco_block getInsts] {
@@ -471,6 +511,7 @@ proc eco_decap_gaps {masters margin pitch} {
     }
   }
   set count 0
+  set serial 0
   set area 0
   foreach master_name $masters {
     set master [$db findMaster $master_name]
@@ -499,7 +540,10 @@ proc eco_decap_gaps {masters margin pitch} {
           if {!$clear} {
             break
           }
-          set inst [odb::dbInst_create $::eco_block $master eco_decap_$count]
+          while {[$::eco_block findInst eco_decap_$serial] ne "NULL"} {
+            incr serial
+          }
+          set inst [odb::dbInst_create $::eco_block $master eco_decap_$serial]
           $inst setOrient [$row getOrient]
           $inst setLocation $start $y
           $inst setPlacementStatus PLACED
