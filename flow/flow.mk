@@ -70,23 +70,22 @@ $(part_results)/6_final.gds.filled: $(part_results)/6_final.gds flow/scripts/gds
 # stock finishing stages and the views. The first round starts from the routed database, each later
 # one from the round before it. A round repairs new and rerouted nets without their wires (run P6's
 # first round read +0.077 ns in its session and -0.101 ns at sign-off), so the next sees them
-# extracted. The top is routed on the first round's views and repaired on the second's, beside the
-# partition's later rounds; its GDS, sign-off and the partition's sign-off take the last round's.
+# extracted. The top is routed on the first round's views beside the second round, and repaired,
+# streamed and signed off, as the partition is, on the second's.
 ECO_CORNERS = slow typ fast
 orfs_eco = $(MAKE) -j1 --no-print-directory -C $(FLOW_HOME) WORK_HOME=$(FLOW_WORK) FLOW_VARIANT=$(1) \
   NUM_CORES=$(FLOW_CORES) DESIGN_CONFIG=$(part_config)
 part_eco1_results = $(FLOW_WORK)/results/ihp-sg13g2/xpic_part/eco
-part_eco2_results = $(FLOW_WORK)/results/ihp-sg13g2/xpic_part/eco2
-part_eco_results = $(FLOW_WORK)/results/ihp-sg13g2/xpic_part/eco3
+part_eco_results = $(FLOW_WORK)/results/ihp-sg13g2/xpic_part/eco2
 eco_spef_list = slow=$(1)/parasitics/slow_1p08V_125C.spef typ=$(1)/parasitics/typ_1p20V_25C.spef \
   fast=$(1)/parasitics/fast_1p32V_m40C.spef
 
-# The second and third rounds put decap cells into the wide gaps, one every 7.68 um and 0.96 um from
-# any neighbour, for Activ density (run P6: 34.0% against 35%, with the filler drawn by gds_fill.py);
-# the third adds none where the second has. The third also buffers the far loads of nets that
-# repair_design leaves over their limits (run P7: an SRAM's BIST address pins and six drivers).
+# The second round puts decap cells into the wide gaps, one every 7.68 um and 0.96 um from any
+# neighbour, for Activ density (run P6: 34.0% against 35%, with the filler drawn by gds_fill.py).
+# A third round that buffered the far loads of nets left over their limits and kept its clock buffer
+# (ECO_SPLIT_BUFFER, run P8) cured most of them but missed setup by 0.34 ns and hold by 0.17 ns on the
+# new nets, which it had repaired without their wires, so the second round stays the last.
 part_decap_args = ECO_DECAP_CELLS=sg13g2_decap_8 ECO_DECAP_MARGIN=0.96 ECO_DECAP_PITCH=7.68
-part_split_args = ECO_SPLIT_BUFFER=sg13g2_buf_4 ECO_SPLIT_REACH=150
 
 # $(call part_eco_round,input results,variant[,settings]): sign-off's parasitics of the input's
 # final database, the round on its routed database, the finishing stages, the filled GDS and the
@@ -110,31 +109,24 @@ endef
 
 part_view_files = xpic_part.lef xpic_part_slow.lib xpic_part_fast.lib xpic_part_typ.lib 6_final.gds
 part_eco1_views = $(addprefix $(part_eco1_results)/,$(part_view_files))
-part_eco2_views = $(addprefix $(part_eco2_results)/,$(part_view_files))
 part_eco_views = $(addprefix $(part_eco_results)/,$(part_view_files))
 
-.PHONY: part-eco1 part-eco2 part-eco3
+.PHONY: part-eco1 part-eco2
 
 # always run the rounds
 part-eco1: part-final
 	$(call part_eco_round,$(part_results),eco)
 part-eco2:
 	$(call part_eco_round,$(part_eco1_results),eco2,$(part_decap_args))
-part-eco3:
-	$(call part_eco_round,$(part_eco2_results),eco3,$(part_decap_args) $(part_split_args))
 part-eco: part-eco1
 	$(MAKE) part-eco2
-	$(MAKE) part-eco3
 
 # run them where their views are missing
 $(part_eco1_views) &: | part-final
 	$(call part_eco_round,$(part_results),eco)
 
-$(part_eco2_views) &: | $(part_eco1_views)
+$(part_eco_views) &: | $(part_eco1_views)
 	$(call part_eco_round,$(part_eco1_results),eco2,$(part_decap_args))
-
-$(part_eco_views) &: | $(part_eco2_views)
-	$(call part_eco_round,$(part_eco2_results),eco3,$(part_decap_args) $(part_split_args))
 
 part-check:
 	openroad -python -exit scripts/check_floorplan.py $(part_results)/3_place.odb flow/xpic_part/config.mk

@@ -1,13 +1,13 @@
 TOP_WORK ?= $(CURDIR)/build/flow
 TOP_CORES ?= 7
 # The top is placed and routed on the partition's views after its first ECO round (PART_ROUTE_VIEWS),
-# repaired in its own ECO rounds on the second round's (PART_ECO_VIEWS), beside the partition's later
-# rounds, and streamed and signed off with the last round's (PART_VIEWS). Run T5 was routed on views
+# beside the partition's second round, and repaired in its own ECO rounds, streamed and signed off
+# with the second round's (PART_ECO_VIEWS, PART_VIEWS). Run T5 was routed on views
 # taken after the partition's clock tree, whose clock latency differed from the routed partition's by
 # up to 0.9 ns, and missed setup by 1.98 ns.
 PART_VIEWS ?= $(part_eco_results)
 PART_ROUTE_VIEWS ?= $(part_eco1_results)
-PART_ECO_VIEWS ?= $(part_eco2_results)
+PART_ECO_VIEWS ?= $(part_eco_results)
 TOP_ORFS = $(MAKE) -j1 --no-print-directory -C $(FLOW_HOME) WORK_HOME=$(TOP_WORK) FLOW_VARIANT=base \
   NUM_CORES=$(TOP_CORES) DESIGN_CONFIG=$(CURDIR)/flow/xpic_top/config.mk
 
@@ -59,7 +59,7 @@ top_eco_done = $(top_eco_results)/6_final.gds.filled
 
 top-eco: $(top_eco_done)
 
-$(top_eco_rounds): $(part_eco2_views) | top-final
+$(top_eco_rounds): $(part_eco_views) | top-final
 	$(SIGNOFF) run signoff/xpic_top.toml -D part=$(PART_ECO_VIEWS) -D top=$(top_results) --only parasitics --out $(dir $(top_eco_spef))
 	mkdir -p $(top_func_results) $(top_eco_results)
 	ln -sf $(top_results)/5_route.odb $(top_func_results)/5_route_in.odb
@@ -85,11 +85,11 @@ $(top_eco_done): $(top_eco_rounds) $(part_eco_views)
 	$(call gds_fill,$(top_eco_results)/6_final.gds)
 	touch $@
 
-# The routed top before its ECO rounds, streamed with the partition's second-round GDS, for an early
-# look at the decks beside the ECO rounds (not part of make signoff)
+# The routed top before its ECO rounds, streamed with the partition's final GDS, for an early look at
+# the decks beside the ECO rounds (not part of make signoff)
 top_base_gds = $(top_results)/6_final.gds.filled
 top-base-gds: $(top_base_gds)
-$(top_base_gds): $(part_eco2_views) | top-final
+$(top_base_gds): $(part_eco_views) | top-final
 	$(TOP_ORFS) PART_VIEWS=$(PART_ECO_VIEWS) do-gds
 	$(call gds_fill,$(top_results)/6_final.gds)
 	touch $@

@@ -194,8 +194,9 @@ proc eco_clock_fanout {limit} {
 
 # A new buffer whose place lies far from every row (in a channel without rows, at the top) would
 # be legalised into the nearest rows, which can be a millimetre along its net, so it is removed
-# again and its net keeps the wire it had. Run P7's rounds took out the clock buffer that each had
-# put at its far sinks' centre, over an SRAM, so the round's own buffers stay.
+# again and its net keeps the wire it had. The clock buffer that runs P6 and P7 put at one net's far
+# sinks' centre lay over an SRAM and went again; kept (run P8), it moved its registers' clock and
+# broke hold, since the round sees the new clock net without its wire.
 proc eco_sweep_rowless {before reach} {
   set dbu [$::eco_block getDbUnitsPerMicron]
   set limit [expr {$reach * $dbu}]
@@ -206,8 +207,8 @@ proc eco_sweep_rowless {before reach} {
   set names {}
   set buffers [dict create]
   foreach inst [$::eco_block getInsts] {
-    # the round's own clock and split buffers are placed on purpose, and leave a block below
-    if {[dict exists $before [$inst getName]] || [string match eco_* [$inst getName]]} {
+    # the far loads' buffers are placed on purpose, and leave a block below
+    if {[dict exists $before [$inst getName]] || [string match eco_split* [$inst getName]]} {
       continue
     }
     set master [[$inst getMaster] getName]
