@@ -114,3 +114,30 @@ Every run that decided something, newest last. Timing is at the slow corner in m
      - 0
      - 0
      - 684,070
+   * - P7
+     - ``xpic_part``
+     - second ECO round on P6 with decap in wide gaps, GDS, ``signoff run``
+     - +0.030
+     - 0
+     - +0.007 (fast)
+     - 0
+     - 0
+     - 1,847,760
+   * - P8
+     - ``xpic_part``
+     - third ECO round buffering far loads (not kept), ``signoff run`` stopped after timing
+     - -0.343
+     - n/a
+     - -0.170 (fast)
+     - 0
+     - 0
+     - n/a
+   * - T6
+     - ``xpic_top``
+     - clean build at the slow corner alone on P6's round views, routed, ``signoff run`` without decks on P7's views, before any ECO round
+     - -1.273
+     - -76.4
+     - -0.464 (shift)
+     - 0
+     - 0
+     - 671,994

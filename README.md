@@ -2,7 +2,7 @@
 
 Dunlin-XPIC is the cross-polarization interference canceller of a dual-polarization OFDM point-to-multipoint microwave modem. It takes FFT output at one bin per cycle, estimates the 2x2 channel of every active bin from pilot pairs, computes MMSE separation weights, removes the common phase error of each symbol and returns the separated polarizations in the input's format. It is built in IHP SG13G2 at 120 MHz as a top level `xpic_top` (the spine) and four copies of one hardened partition `xpic_part`, each partition holding five SRAMs (20 in all).
 
-![Routed top level xpic_top with its four partitions, run T5](runs/t5_top_route.png)
+![Routed top level xpic_top with its four partitions, run T6](runs/t6_top_route.png)
 
 The design is **not signed off**. Both levels were rebuilt from an empty `build/` by the targets of `make signoff` (partition run P6, top run T5). The partition went through routing, one ECO round with sign-off's parasitics, fill and GDS, and its `signoff run` ends `SIGNOFF OPEN`: everything that fails stands on the pending list. It misses setup by 101 ps on four endpoints and hold by 15 ps on one scan input, a few slew and capacitance limits, one clock-pin slew, the `size` bar and two global densities (Activ, and TopMetal2, which it leaves to the top), and passes LVS, the main DRC deck, routing, antennas, equivalence, gate-level simulation and the mutant bars. The top was placed and routed on the partition's views after its clock tree and judged with its final views before any ECO round: it routes without a violation, and misses setup by 1.98 ns on 271 endpoints, hold by 0.38 ns on scan paths, its drop limit with the partitions' power counted (1.47% against 1.0%), and gate-level simulation on the SRAM wrappers' BIST-enable assertion. Its ECO round crashed twice at the end of its incremental global route, so the top has no final GDS, DRC or LVS. The figures below give each result with the run that made it.
 
@@ -15,11 +15,11 @@ Bench figures come from the testbench at `HEAD`. Layout figures come from runs P
 | Sustained throughput, one bin per cycle | 1.0 bins/cycle | 1.0000 | bench run `workload` |
 | Weight refresh at `INV_MULTS` = 4 | 4 symbols (4,096 cycles) | 3,964 cycles | bench run `workload` |
 | Phase loop latency, last residual to every derotator | 40 cycles | 37 cycles to the latch, in use from 38 | unit bench `phase_loop_tb` |
-| Partition setup, func and mbist, slow corner with 5% OCV | slack >= 0 | -0.101 ns WNS, -0.23 ns TNS, 4 of 22,579 endpoints (equalizer products); P4 -0.082 ns | run P6, `signoff run` |
-| Partition setup, shift (25 MHz), slow | slack >= 0 | +15.96 ns | run P6, `signoff run` |
-| Partition setup at the typical and fast corners, func | slack >= 0 | +1.64 ns / +2.51 ns | run P6, `signoff run` |
-| Partition hold, every mode, slow / typical / fast | slack >= 0 | +0.017 / -0.013 / -0.015 ns (one scan input of the inverse engine's prefetch); P4 +0.102 / +0.054 / +0.004 | run P6, `signoff run` |
-| Partition slew, capacitance and clock-pin slew | within the library's and the constraints' limits | 14 pins over their slew limit and 11 drivers over 300 fF at slow, the receive buffer's `A_BIST_ADDR[5]` at 0.66 ns against 0.48 ns at typical, one register clock pin at 337.8 ps against 150 ps at typical | run P6, `signoff run` |
+| Partition setup, func and mbist, slow corner with 5% OCV | slack >= 0 | +0.030 ns (P6: -0.101 ns on 4 endpoints) | run P7, `signoff run` |
+| Partition setup, shift (25 MHz), slow | slack >= 0 | +16.11 ns | run P7, `signoff run` |
+| Partition setup at the typical and fast corners, func | slack >= 0 | +1.74 ns / +2.56 ns | run P7, `signoff run` |
+| Partition hold, every mode, slow / typical / fast | slack >= 0 | +0.149 / +0.071 / +0.007 ns (P6: +0.017 / -0.013 / -0.015) | run P7, `signoff run` |
+| Partition slew, capacitance and clock-pin slew | within the library's and the constraints' limits | the receive buffer's `A_BIST_ADDR[5]` and `[3]` over the SRAM's slew limit at every corner (0.906 ns against 0.595 ns at slow), 5 pins in all at slow, and 6 drivers over 300 fF (worst 341.3 fF); one register clock pin at 335.2 ps against 150 ps at typical (P6: 14 slew, 11 capacitance) | run P7, `signoff run` |
 | Top setup, func and mbist, slow / typical / fast | slack >= 0 | -1.982 ns WNS, -263.6 ns TNS, 271 of 10,124 endpoints / +1.49 / +2.47 ns, before any ECO round; partitions timed by P6's views (T4: -1.805 ns, 107 endpoints) | run T5, `signoff run` without the decks |
 | Top hold, func / shift, worst corner | slack >= 0 | -0.043 ns (one endpoint) / -0.381 ns (41 scan paths at slow), before any ECO round | run T5, `signoff run` without the decks |
 | Flat timing across the hierarchy, func and mbist, slow / fast | slack >= 0 | setup -1.982 ns (289 endpoints, TNS -264.5 ns) / +2.22 ns; hold -0.034 / -0.022 ns (14 and 13 endpoints); shift hold -0.346 ns at slow (54 endpoints) and -0.154 ns at fast; T5 before its ECO round | `scripts/flat_timing.py slack`, routed P6 and T5 with sign-off's parasitics |
@@ -29,14 +29,14 @@ Bench figures come from the testbench at `HEAD`. Layout figures come from runs P
 | Clock-pin slew (own check) | where the SDC limits it | not applicable, no SDC sets `set_max_transition -clock_path` | `scripts/flat_timing.py slew` |
 | Cells per partition | planned 18,000, bar 54,000 | 80,614 judged by `signoff run` (117,482 placed, with tree, repair, hold, spares and diodes) | runs P3 and P6 |
 | Cells at the top | planned 14,000, limit 28,000 | 32,872 at synthesis with the four partition instances | run T5 |
-| Partition utilization | 52% | 51.38% (held to 52% within 2 points) | `scripts/check_layout.py`, P6 |
+| Partition utilization | 52% | 51.41% (held to 52% within 2 points; fill and decap aside) | `scripts/check_layout.py`, P7 |
 | Channels between partitions | at most 30 um | 26.46 um, both channels | `scripts/check_layout.py`, T5 |
 | Outline aspect ratio | about 1.3:1 | 1.285:1 (4,795.20 x 3,730.86 um), partition 2,230.08 x 1,818.18 um | `scripts/check_layout.py`, T5 and P6 |
 | Pin edges and supply taps | FFT west, output east, AXI and test south, clock at the southwest corner, 3 + 3 taps a rail | every group on its edge, `clk` 10.09 um from the corner, 3 + 3 taps | `scripts/check_layout.py`, T5 and P6 |
-| Decap | at least 5% of a partition's cell area | 6.61% | `scripts/check_layout.py`, P6 |
+| Decap | at least 5% of a partition's cell area | 26.69% (P6: 6.61%; the second ECO round adds decap in wide gaps for Activ density) | `scripts/check_layout.py`, P7 |
 | Spare-cell distance | at most 100 um | 99.81 um in the partition (438 clusters), 83.25 um at the top (253) | `scripts/check_layout.py`, P6 and T5 |
 | TopMetal2 spacing (TM2.bR) | 5 um beside lines over 5 um wide for over 50 um | closest such pair 10.00 um | `scripts/check_layout.py`, T5 |
-| Static IR drop, partition | 0.6% at the workload's power | VDD 0.159%, VSS 0.107% at 74.27 mW | run P6, `signoff run` |
+| Static IR drop, partition | 0.6% at the workload's power | VDD 0.153%, VSS 0.110% at 74.30 mW | run P7, `signoff run` |
 | Static IR drop, top | 1.0% at the workload's power | VDD 1.47%, VSS 1.42% at 337.1 mW with each partition's 74.27 mW in the top's grid, worst at the spine's centre (T4: 0.32% with the spine's 40 mW alone) | run T5, `signoff run` |
 | Antennas | zero | partition 0; top 11 nets (worst ratio 941 on Metal4) after one antenna round, before any ECO round | runs P6 and T5, `signoff run` |
 | Routing | no violation | partition 0; top 0 | runs P6 and T5, `signoff run` |
@@ -70,7 +70,9 @@ Other targets:
 | `make unit` | builds and runs the unit testbenches under `tests/unit/` |
 | `make part-place`, `make part-route`, `make part-final` | the partition's flow through placement, routing, or fill and GDS (`flow/flow.mk`) |
 | `make top-place`, `make top-route`, `make top-final` | the same for the top, which reads the partition's views (`flow/top.mk`) |
-| `make part-eco`, `make top-eco` | an ECO round on the routed database (`flow/scripts/eco.tcl`) with sign-off's parasitics, in the flow variant `eco`, then fill, GDS and (for the partition) its views |
+| `make part-eco` (`part-eco1`, `part-eco2`, `part-eco3`) | the partition's three ECO rounds on its routed database (`flow/scripts/eco.tcl`) with sign-off's parasitics of the round before, in the flow variants `eco`, `eco2` and `eco3`, each with its fill, GDS and views |
+| `make top-eco` | the top's two ECO rounds (slow corner under the functional constraints, fast corner under the flow's), then fill and GDS with the partition's last views |
+| `make top-base-gds` | the routed top before its ECO rounds, streamed for an early look at the decks |
 | `make signoff` | both levels to GDS through their ECO rounds, `signoff run` on each, then every own check (`make -k`, so each reports) |
 | `make layout-check-part`, `make layout-check-top` | `scripts/check_layout.py` on a routed database |
 | `make scan-sim` | the scan flush through all 20 chains (`tests/scan`) |
