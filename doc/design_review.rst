@@ -64,7 +64,7 @@ Plan review
      - The C-shaped macro arrangement did not fit the partition outline, left 11.5 um gaps over the pins of each 256x48 and gave 47.6% utilization in a 67% full spine.
      - serious
      - Estimate and weight rows lie along the die and channel edges, flush with the outer side, and the receive buffer lies flat against the outer side at mid-height. The partition outline comes from the first synthesis at 52%.
-     - ``scripts/check_floorplan.py`` in CI, the first placement of the partition in ``runs/``, and ``scripts/check_layout.py`` on the routed partition of run P3 (utilization 51.22%, pins and macros in place) and of run P6, rebuilt from a clean build (51.38%).
+     - ``scripts/check_floorplan.py`` in CI, the first placement of the partition in ``runs/``, and ``scripts/check_layout.py`` on the routed partition of run P3 (utilization 51.22%, pins and macros in place), of run P6, rebuilt from a clean build (51.38%), and of run P7 after its second ECO round (51.41%, fill and decap aside).
    * - 11
      - A divider flop, test multiplexer and own tree put the control registers about 1.45 ns after the spine's tree, over the 0.7 ns skew limit on timed paths between the clocks.
      - serious
