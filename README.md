@@ -22,10 +22,10 @@ Bench figures come from the testbench at `HEAD`. Layout figures come from runs P
 | Partition slew, capacitance and clock-pin slew | within the library's and the constraints' limits | the receive buffer's `A_BIST_ADDR[5]` and `[3]` over the SRAM's slew limit at every corner (0.906 ns against 0.595 ns at slow), 5 pins in all at slow, and 6 drivers over 300 fF (worst 341.3 fF); one register clock pin at 335.2 ps against 150 ps at typical (P6: 14 slew, 11 capacitance) | run P7, `signoff run` |
 | Top setup, func and mbist, slow / typical / fast | slack >= 0 | -1.273 ns WNS, -76.4 ns TNS, 197 of 10,124 endpoints / +1.73 / +2.40 ns, before any ECO round; partitions timed by P7's views (T5: -1.982 ns, 271 endpoints) | run T6, `signoff run` without the decks |
 | Top hold, func / shift, worst corner | slack >= 0 | -0.093 ns at fast (55 endpoints of the output merge) / -0.464 ns at slow (42 AXI inputs into the control block), before any ECO round (T5: -0.043 / -0.381 ns) | run T6, `signoff run` without the decks |
-| Flat timing across the hierarchy, func and mbist, slow / fast | slack >= 0 | setup -1.982 ns (289 endpoints, TNS -264.5 ns) / +2.22 ns; hold -0.034 / -0.022 ns (14 and 13 endpoints); shift hold -0.346 ns at slow (54 endpoints) and -0.154 ns at fast; T5 before its ECO round | `scripts/flat_timing.py slack`, routed P6 and T5 with sign-off's parasitics |
-| Clock insertion from the corner pin, slow / fast | 5.1 ns, 2.4 ns to a partition pin | 6.29 / 2.82 ns; partition pins driven at 1.83 to 1.88 ns (slow), 0.82 to 0.85 ns (fast); P4 and T4: 6.12 / 2.79 ns | `scripts/flat_timing.py clocks`, routed P6 and T5 |
-| Clock insertion inside a partition, slow | 2.7 ns | 2.83 to 3.77 ns in the flat layout of P6 and T5 (P4 and T4: 2.84 to 3.76 ns) | `scripts/flat_timing.py clocks`, routed P6 and T5 |
-| Clock skew over every register and SRAM, slow / fast | 0.7 ns | 1.63 / 0.75 ns over 48,327 pins (P4 and T4: 1.50 / 0.71 ns); mean arrivals of the spine's registers and the partitions' 5.28 and 5.29 to 5.34 ns at the slow corner | `scripts/flat_timing.py clocks`, routed P6 and T5 |
+| Flat timing across the hierarchy, func and mbist, slow / fast | slack >= 0 | setup -1.273 ns (196 endpoints, TNS -75.8 ns) / +2.225 ns; hold -0.029 / -0.093 ns (1 and 56 endpoints); shift hold -0.443 ns at slow (43 endpoints) and -0.193 ns at fast (97); T6 before its ECO round (T5: setup -1.982 ns) | `scripts/flat_timing.py slack`, routed P7 and T6 with sign-off's parasitics |
+| Clock insertion from the corner pin, slow / fast | 5.1 ns, 2.4 ns to a partition pin | 6.151 / 2.747 ns; partition pins driven at 1.81 to 1.83 ns (slow), 0.82 to 0.83 ns (fast); P6 and T5: 6.29 / 2.82 ns | `scripts/flat_timing.py clocks`, routed P7 and T6 |
+| Clock insertion inside a partition, slow | 2.7 ns | 2.83 to 3.76 ns in the flat layout of P7 and T6 (P6 and T5: 2.83 to 3.77 ns) | `scripts/flat_timing.py clocks`, routed P7 and T6 |
+| Clock skew over every register and SRAM, slow / fast | 0.7 ns | 1.510 / 0.708 ns over 48,327 pins (P6 and T5: 1.63 / 0.75 ns); mean arrival 5.28 ns at the slow corner, partitions' registers 5.27 to 5.29 ns | `scripts/flat_timing.py clocks`, routed P7 and T6 |
 | Clock-pin slew (own check) | where the SDC limits it | not applicable, no SDC sets `set_max_transition -clock_path` | `scripts/flat_timing.py slew` |
 | Cells per partition | planned 18,000, bar 54,000 | 80,614 judged by `signoff run` (117,482 placed, with tree, repair, hold, spares and diodes) | runs P3 and P6 |
 | Cells at the top | planned 14,000, limit 28,000 | 32,872 at synthesis with the four partition instances; `size` reads 25,993 without buffers and ties against its bar of 42,000 | run T6 |
