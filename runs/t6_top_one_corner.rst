@@ -82,7 +82,12 @@ Its incremental global route ran without the signal 11 of T5's rounds, but had n
 Decks
 -----
 
-``signoff run ... --only decks --out build/signoff/xpic_top_base_decks`` on T6's GDS with P7's GDS merged started at 04:09; see the README for its outcome.
+``signoff run ... --only decks --out build/signoff/xpic_top_base_decks`` on T6's GDS (``make top-base-gds``: the flow's stream with P7's GDS merged, then the drawn filler, 15 minutes) started at 04:09 beside the other runs. LVS extracted the merged layout in Magic and ended::
+
+   ERROR lvs          10 of 11 items passed, 1664 s
+           error inside/xpic_part: nothing shows that this macro is clean: give its SPICE as netlist, or give its gds and sign that off first
+
+The partition's own report, which would show its GDS clean, had been emptied by a new sign-off run of P7 at the time. DRC ran its front-end, back-end, density and well decks in tiles; after 40 minutes the front-end deck was still deriving layers, the density deck at ``M1Fil.h`` and the well deck at ``NW.b``, and the run was stopped at 05:10 to leave the machine to a CI run on a clean clone before the session's end. The top's DRC has therefore still not run to its end; at the top it wants a run of its own, on the ECO variant's GDS, with the partition's run present.
 
 .. image:: t6_top_route.png
    :alt: Routed top level with its four partitions, run T6

@@ -40,7 +40,7 @@ Bench figures come from the testbench at `HEAD`. Layout figures come from runs P
 | Static IR drop, top | 1.0% at the workload's power | VDD 1.47%, VSS 1.42% at 337.1 mW with each partition's 74.27 mW in the top's grid, worst at the spine's centre (run T5); T6 read 0.31% with the spine's 40.4 mW alone, since the partition's report was missing during its run | run T5, `signoff run` |
 | Antennas | zero | partition 0; top 12 nets (worst ratio 458 on Metal4) after the route's antenna round, before any ECO round (T5: 11) | runs P7 and T6, `signoff run` |
 | Routing | no violation | partition 0; top 0 | runs P7 and T6, `signoff run` |
-| DRC, LVS and density after fill | clean, in window | partition: LVS clean, main deck clean but two global densities, Activ under 35% (`AFil.g`) and TopMetal2 at 0% (`TM2.c`, a layer the partition leaves to the top); Metal2 and Metal3 meet their densities with the drawn filler; the kit's extra rules not run (over 3 h single-threaded in P4); top not run | run P6, `signoff run` |
+| DRC, LVS and density after fill | clean, in window | partition: LVS clean, main deck clean but TopMetal2 at 0% (`TM2.c`, a layer the partition leaves to the top); Activ 36.7% with decap in the wide gaps (P6: 34.0%, `AFil.g`), Metal2 and Metal3 meet their densities with the drawn filler; the kit's extra rules not run (over 3 h single-threaded in P4). Top, on T6's GDS before its ECO round: LVS 10 of 11 items, one error for want of the partition's own report beside it; DRC stopped unfinished after 40 minutes | runs P7 and T6, `signoff run` |
 | Scan chains | 20 chains near 900 flops | 16 partition chains of 2,737 to 2,739 and 4 spine chains of 1,117 to 1,118; every chain shifts through (20 passed) | `make scan-sim` on the routed P6 and T5 |
 | Four-state reset simulation | no control output unknown after reset | 0 unknown control outputs in 400 cycles | `make xsim` |
 | Coverage, lines / branches | 90% / 90% | 99.58% / 98.70% | `signoff run --only coverage` |
