@@ -46,7 +46,7 @@ Bench figures come from the testbench at `HEAD`. Layout figures come from runs P
 | Coverage, lines / branches | 90% / 90% | 99.58% / 98.70% | `signoff run --only coverage` |
 | Mutants caught, all / control | 26 of 30 / 14 of 20 | 26 of 30 / 17 of 20 in the top's draw; 28 of 30 / 17 of 20 in the partition's own draw | `signoff run --only mutants` in CI, runs P4 and P6 |
 
-`signoff run` on P7 (every check, the kit's extra rules left out as `[decks] extra_rules = false` states) ended `SIGNOFF FAIL xpic_part (not signed off): 23 passed; failed: slack; open: size, drc, clocks, electrical` and wrote the partition's rows of `runs/signoff.csv`: `slack` failed only on its pending row, which P7 no longer needed (`nothing fails under the pending row xpic_part:slack: remove the row`), and the row is gone. A second run with the row removed was stopped by the machine's memory limit after 24 checks (`slack` now passing 45 of 45 items; `size`, `electrical` and `clocks` open as before; IR, routing, DRC, LVS, levels, goals and record not reached), so it gave no verdict line. On T6, with the groups function, logic, timing, layout and project, it ended `SIGNOFF FAIL xpic_top (not signed off): 20 passed; failed: macros, ir, record; open: gatesim, antenna, slack, clocks, electrical, levels; not run: drc, lvs`: `macros` failed only on its pending row (gone now), `ir` on its row while the partition's power was missing from the run (the row stays, with T5's figure), and `record` because setup and power moved; no run with `--record` followed.
+`signoff run` on P7 (every check, the kit's extra rules left out as `[decks] extra_rules = false` states) ended `SIGNOFF FAIL xpic_part (not signed off): 23 passed; failed: slack; open: size, drc, clocks, electrical` and wrote the partition's rows of `runs/signoff.csv`: `slack` failed only on its pending row, which P7 no longer needed (`nothing fails under the pending row xpic_part:slack: remove the row`), and the row is gone. A run with the row removed then ended `SIGNOFF OPEN xpic_part (not signed off): 24 passed; open: size, drc, clocks, electrical`: every miss is on the pending list. On T6, with the groups function, logic, timing, layout and project, it ended `SIGNOFF FAIL xpic_top (not signed off): 20 passed; failed: macros, ir, record; open: gatesim, antenna, slack, clocks, electrical, levels; not run: drc, lvs`: `macros` failed only on its pending row (gone now), `ir` on its row while the partition's power was missing from the run (the row stays, with T5's figure), and `record` because setup and power moved; no run with `--record` followed.
 
 ## RTL freeze
 
