@@ -25,7 +25,7 @@ Sign-off
 
    SIGNOFF FAIL xpic_part (not signed off): 23 passed; failed: slack; open: size, drc, clocks, electrical
 
-``slack`` fails only on its pending row: ``nothing fails under the pending row xpic_part:slack: remove the row``. With the row removed (``d12acda``), a third run, after a second that the machine's memory limit stopped, ended at 05:35 in 45 minutes::
+``slack`` fails only on its pending row: ``nothing fails under the pending row xpic_part:slack: remove the row``. With the row removed (``d12acda``), a later run ended at 05:35 in 45 minutes (two re-runs before it were stopped, one by the machine's memory limit, one to free the partition's reports for the flat checks)::
 
    SIGNOFF OPEN xpic_part (not signed off): 24 passed; open: size, drc, clocks, electrical
 
