@@ -49,7 +49,7 @@ top-final: top-route
 # that removed them again inside the incremental global route stopped there on signal 11, and the
 # one that kept them passed.
 top_eco_orfs = $(MAKE) -j1 --no-print-directory -C $(FLOW_HOME) WORK_HOME=$(TOP_WORK) FLOW_VARIANT=$(1) \
-  NUM_CORES=$(TOP_CORES) DESIGN_CONFIG=$(CURDIR)/flow/xpic_top/config.mk ECO_ROW_REACH=1000000
+  NUM_CORES=$(TOP_CORES) DESIGN_CONFIG=$(CURDIR)/flow/xpic_top/config.mk ECO_ROW_REACH=1000000 ECO_KEEP_PORT_NETS=1
 top_func_results = $(TOP_WORK)/results/ihp-sg13g2/xpic_top/eco_func
 top_eco_results = $(TOP_WORK)/results/ihp-sg13g2/xpic_top/eco
 top_eco_spef = $(TOP_WORK)/eco_parasitics/xpic_top/parasitics
@@ -59,7 +59,7 @@ top_eco_done = $(top_eco_results)/6_final.gds.filled
 
 top-eco: $(top_eco_done)
 
-$(top_eco_rounds): $(part_eco_views) | top-final
+$(top_eco_rounds): $(part_eco_views) flow/scripts/eco.tcl flow/xpic_top/shift_hold.sdc | top-final
 	$(SIGNOFF) run signoff/xpic_top.toml -D part=$(PART_ECO_VIEWS) -D top=$(top_results) --only parasitics --out $(dir $(top_eco_spef))
 	mkdir -p $(top_func_results) $(top_eco_results)
 	ln -sf $(top_results)/5_route.odb $(top_func_results)/5_route_in.odb
@@ -71,7 +71,8 @@ $(top_eco_rounds): $(part_eco_views) | top-final
 	  RUN_SCRIPT=$(CURDIR)/flow/scripts/eco.tcl RUN_LOG_NAME_STEM=5_4_eco run
 	test -f $(top_func_results)/5_route.odb
 	ln -sf $(top_func_results)/5_route.odb $(top_eco_results)/5_route_in.odb
-	ln -sf $(CURDIR)/flow/xpic_top/flow.sdc $(top_eco_results)/5_route_in.sdc
+	rm -f $(top_eco_results)/5_route_in.sdc
+	cat flow/xpic_top/flow.sdc flow/xpic_top/shift_hold.sdc >$(top_eco_results)/5_route_in.sdc
 	ln -sf $(top_results)/1_2_yosys.v $(top_eco_results)/1_2_yosys.v
 	$(call top_eco_orfs,eco) PART_VIEWS=$(PART_ECO_VIEWS) CORNERS=fast \
 	  ECO_SPEF=fast=$(top_eco_spef)/fast_1p32V_m40C.spef ECO_REPAIRS=hold ECO_FLOW_SDC=$(top_results)/5_route.sdc \

@@ -316,6 +316,21 @@ proc eco_split_far_loads {cell reach} {
 
 eco_report before
 
+# At the top, a port on the die's west or east side is joined to its buffer in the spine by a wire
+# across a whole partition, over which no row lies. Buffers that repair put on such a wire were
+# carried into the spine by the legaliser, up to 1.5 mm from where they were planned (run T6's
+# round), so with ECO_KEEP_PORT_NETS set the nets on the ports are left as they are routed.
+if {[env_var_exists_and_non_empty ECO_KEEP_PORT_NETS]} {
+  set kept 0
+  foreach net [$::eco_block getNets] {
+    if {[llength [$net getBTerms]] && [$net getSigType] eq "SIGNAL"} {
+      $net setDoNotTouch 1
+      incr kept
+    }
+  }
+  puts "eco: $kept port nets kept as routed"
+}
+
 # Filler goes, so that new and larger cells find room; decap stays where it is.
 set fillers 0
 foreach inst [$::eco_block getInsts] {
