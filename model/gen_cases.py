@@ -479,6 +479,34 @@ def short_bands():
     return case
 
 
+def held_state():
+    case = Case("held_state", "short symbols that close while a pilot state write waits for the interpolator", 25)
+    link = channel.Channel(seed=19, echo=0.4, delay=9.0)
+    case.configure(block.PILOT, 0x0E01)
+    traffic(case, link, 2, lambda n: 0.2, noise=20.0, period_code=1, offset=14)
+
+    # A symbol of a few bins with period 32 is still being interpolated when
+    # the next one, with period 16, ends 8 bins after its pilot pair. The
+    # write of that pair waits for the interpolator, and the close arrives
+    # while it waits. Earlier pairs wait at most 13 cycles, so no estimate
+    # meets a held write.
+    for first_offset, length, offset, pair in ((7, 1, 14, 4), (5, 2, 14, 4), (23, 1, 14, 3), (7, 3, 14, 4), (2, 1, 14, 4)):
+
+        # The close reaches the estimator only with the next bin 0, which
+        # waits for a free receive-buffer half, so the buffers drain first.
+        case.idle(1500)
+        case.write(block.PILOT, (first_offset << 8) | 2)
+        sent, flags = channel.transmit(case.random, 2, first_offset, length)
+        case.symbol(channel.receive(link, sent, 0.2, 20.0, case.random), flags)
+        case.write(block.PILOT, (offset << 8) | 1)
+        sent, flags = channel.transmit(case.random, 1, offset, 16 * pair + offset + 9)
+        case.symbol(channel.receive(link, sent, 0.2, 20.0, case.random), flags)
+        traffic(case, link, 1, lambda n: 0.2, noise=20.0, period_code=1, offset=offset)
+    traffic(case, link, 3, lambda n: 0.2, noise=20.0, period_code=1, offset=14)
+    closing_reads(case)
+    return case
+
+
 SCENARIOS = {
     "workload": workload,
     "phase_step": phase_step,
@@ -496,6 +524,7 @@ SCENARIOS = {
     "short_symbols": short_symbols,
     "pilot_pattern": pilot_pattern,
     "short_bands": short_bands,
+    "held_state": held_state,
 }
 
 

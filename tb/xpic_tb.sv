@@ -1465,7 +1465,10 @@ module xpic_tb;
       "phase_step": play_case("phase_step");
       "freq_offset": play_case("freq_offset");
       "pilot_pattern": play_case("pilot_pattern");
-      "short_bands": play_case("short_bands");
+      "short_bands": begin
+        play_case("short_bands");
+        play_case("held_state");
+      end
       "noise_only": begin
         play_case("noise_only");
         play_case("weak_signal");
