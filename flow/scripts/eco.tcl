@@ -56,6 +56,26 @@ proc eco_report {stage} {
   report_check_types -max_slew -max_capacitance -max_fanout -violators
 }
 
+# nets named in a router's violation report
+proc eco_violation_nets {report} {
+  set names {}
+  if {![file exists $report]} {
+    return $names
+  }
+  set stream [open $report]
+  foreach line [split [read $stream] "\n"] {
+    if {[regexp {^\s*srcs:(.*)$} $line -> sources]} {
+      foreach source [split [string trim $sources]] {
+        if {[regexp {^net:(.+)$} $source -> name]} {
+          lappend names $name
+        }
+      }
+    }
+  }
+  close $stream
+  return [lsort -unique $names]
+}
+
 # Each net's pins, with their cells' masters, places and orientations.
 proc eco_net_signatures {} {
   set sig [dict create]
@@ -347,7 +367,13 @@ foreach inst [$::eco_block getInsts] {
   dict set before_cells [$inst getName] "[[$inst getMaster] getName] [$inst getLocation]"
 }
 
-log_cmd global_route -start_incremental
+# At the top the incremental route reworks the routed design's own congestion, one clock net's
+# non-default rule at a time (run T7's first try: 11 nets in 25 minutes), so with ECO_FULL_GRT
+# every net gets new guides from a plain global route and the router keeps the existing wires.
+set incremental [expr {![env_var_exists_and_non_empty ECO_FULL_GRT]}]
+if {$incremental} {
+  log_cmd global_route -start_incremental
+}
 
 # a round for another mode reads its constraints as 5_route_in.sdc and names the flow's in ECO_FLOW_SDC
 set repairs [expr {[env_var_exists_and_non_empty ECO_REPAIRS] ? $::env(ECO_REPAIRS) : "design clock setup hold"}]
@@ -374,6 +400,15 @@ if {"hold" in $repairs} {
   log_cmd repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -verbose
   eco_sweep_rowless $before_cells $::env(ECO_ROW_REACH)
   eco_report "after hold repair"
+}
+
+# the port nets take diodes in the antenna rounds
+if {[env_var_exists_and_non_empty ECO_KEEP_PORT_NETS]} {
+  foreach net [$::eco_block getNets] {
+    if {[$net isDoNotTouch]} {
+      $net setDoNotTouch 0
+    }
+  }
 }
 
 # Repair puts buffers on straight lines between pins, and some fall inside a hardened block, where
@@ -592,36 +627,81 @@ foreach net [$::eco_block getNets] {
     if {$wire ne "NULL"} {
       odb::dbWire_destroy $wire
     }
+    if {[env_var_exists_and_non_empty ECO_CLEAR_NDR] && [$net getNonDefaultRule] ne "NULL"} {
+      puts "eco: [$net getName] leaves its non-default rule"
+      $net setNonDefaultRule NULL
+    }
     incr changed
   }
 }
 puts "eco: $changed nets to route again"
-log_cmd global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
 
-set additional_args ""
-append_env_var additional_args dbProcessNode -db_process_node 1
-append_env_var additional_args VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer 1
-append_env_var additional_args VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
-append_env_var additional_args DISABLE_VIA_GEN -disable_via_gen 0
-append_env_var additional_args REPAIR_PDN_VIA_LAYER -repair_pdn_vias 1
-set route_args [concat [list -output_drc $::env(REPORTS_DIR)/5_eco_drc.rpt -verbose 1] $additional_args]
-# A round that changed nothing (hold already met in its mode) keeps the routing as it is, unless
-# a block's abstract was replaced, whose new obstructions can cut wires.
-if {$changed > 0 || [env_var_exists_and_non_empty ECO_MACRO_LEF]} {
-  log_cmd detailed_route {*}$route_args
+# A round whose routing waits for the next one (ECO_SKIP_ROUTE) leaves its changed nets without
+# wires: at the top each round's global and detailed route takes over an hour.
+set skip_route [env_var_exists_and_non_empty ECO_SKIP_ROUTE]
+if {!$skip_route} {
+  if {$incremental} {
+    log_cmd global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
+  } else {
+    log_cmd global_route -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt -allow_congestion \
+      -congestion_iterations $::env(ECO_GRT_ITERATIONS) -verbose
+  }
+
+  set additional_args ""
+  append_env_var additional_args dbProcessNode -db_process_node 1
+  append_env_var additional_args VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer 1
+  append_env_var additional_args VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
+  append_env_var additional_args DISABLE_VIA_GEN -disable_via_gen 0
+  append_env_var additional_args REPAIR_PDN_VIA_LAYER -repair_pdn_vias 1
+  set route_args [concat [list -output_drc $::env(REPORTS_DIR)/5_eco_drc.rpt -verbose 1] $additional_args]
+  # A round that changed nothing (hold already met in its mode) keeps the routing as it is, unless
+  # a block's abstract was replaced, whose new obstructions can cut wires.
+  if {$changed > 0 || [env_var_exists_and_non_empty ECO_MACRO_LEF] || ![design_is_routed]} {
+    log_cmd detailed_route {*}$route_args
+  }
+  # router violations left
+  # At the top the router ended run T7's first round with about 50 shorts where the rerouted long
+  # nets cross the spine's centre, so with ECO_DRC_ROUNDS set the nets named in its report lose
+  # their wires and are routed again from new guides.
+  set round 0
+  while {[env_var_exists_and_non_empty ECO_DRC_ROUNDS] && $round < $::env(ECO_DRC_ROUNDS)} {
+    set cleared 0
+    foreach name [eco_violation_nets $::env(REPORTS_DIR)/5_eco_drc.rpt] {
+      set net [$::eco_block findNet $name]
+      if {$net eq "NULL" || [$net getSigType] in {POWER GROUND} || [$net isSpecial]} {
+        continue
+      }
+      set wire [$net getWire]
+      if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+        incr cleared
+      }
+    }
+    if {!$cleared} {
+      break
+    }
+    puts "eco: $cleared nets in router violations to route again"
+    log_cmd global_route -congestion_report_file $::env(REPORTS_DIR)/congestion_eco_drc.rpt -allow_congestion \
+      -congestion_iterations $::env(ECO_GRT_ITERATIONS)
+    log_cmd detailed_route {*}$route_args
+    incr round
+  }
+
+  set round 0
+  while {[check_antennas] && $round < $::env(ECO_ANTENNA_ROUNDS)} {
+    repair_antennas
+    detailed_route {*}$route_args
+    incr round
+  }
 }
-set round 0
-while {[check_antennas] && $round < $::env(ECO_ANTENNA_ROUNDS)} {
-  repair_antennas
-  detailed_route {*}$route_args
-  incr round
+if {!$skip_route} {
+  check_antennas -report_file $::env(REPORTS_DIR)/eco_antennas.log
 }
-check_antennas -report_file $::env(REPORTS_DIR)/eco_antennas.log
 
 filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement -verbose
-if {![design_is_routed]} {
+if {!$skip_route && ![design_is_routed]} {
   error "eco: nets left unrouted"
 }
 orfs_write_db $::env(RESULTS_DIR)/5_route.odb
