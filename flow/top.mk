@@ -42,18 +42,21 @@ top-final: top-route
 
 # ECO rounds on the routed top, one corner a session, since the control clock is generated and
 # with several corners loaded its latency mixes them: the slow corner under the functional
-# constraints (clock fanout and slew, setup, hold), then the fast corner under the flow's with the
+# constraints (setup, hold), then the fast corner under the flow's with the
 # shift mode's minimum input delays (hold in the functional and shift modes at once, with both test
-# controls free). The first round leaves its changed nets to the second's route. The partition's
+# controls free). The partition's
 # final abstract is swapped in where it differs from the one that the top was routed on.
 # New buffers stay in the database however far from a row they were put: each of run T5's rounds
 # that removed them again inside the incremental global route stopped there on signal 11. The nets
-# on the ports keep their wires, and the changed nets get their guides from a plain global route.
+# on the ports keep their wires, and the incremental global route stops after a few congestion rounds.
 # The slew and capacitance repair is left out: its buffers split the spine's long nets, whose new
 # wires crossed the spine's centre and ended in shorts over the partitions (run T7's first try).
+# So are the clock buffers for fanout and slew: in run T7 they delayed the control clock and the
+# phase loop's clock gate by 0.2 to 0.4 ns after the rounds had timed them without wires, and sign-off
+# read hold -0.37 ns at the slow corner.
 top_eco_orfs = $(MAKE) -j1 --no-print-directory -C $(FLOW_HOME) WORK_HOME=$(TOP_WORK) FLOW_VARIANT=$(1) \
   NUM_CORES=$(TOP_CORES) DESIGN_CONFIG=$(CURDIR)/flow/xpic_top/config.mk ECO_ROW_REACH=1000000 \
-  ECO_KEEP_PORT_NETS=1 ECO_FULL_GRT=1 ECO_DRC_ROUNDS=2 ECO_GRT_ITERATIONS=10
+  ECO_KEEP_PORT_NETS=1 ECO_DRC_ROUNDS=2 ECO_GRT_ITERATIONS=10 ECO_ANTENNA_ROUNDS=0 ECO_SETUP_ARGS=-skip_buffering
 top_func_results = $(TOP_WORK)/results/ihp-sg13g2/xpic_top/eco_func
 top_eco_results = $(TOP_WORK)/results/ihp-sg13g2/xpic_top/eco
 top_eco_spef = $(TOP_WORK)/eco_parasitics/xpic_top/parasitics
@@ -71,7 +74,7 @@ $(top_func_round): $(part_eco_views) flow/scripts/eco.tcl | top-final
 	ln -sf $(CURDIR)/constraints/xpic_top.func.sdc $(top_func_results)/5_route_in.sdc
 	ln -sf $(top_results)/1_2_yosys.v $(top_func_results)/1_2_yosys.v
 	lef=$$(cmp -s $(PART_ROUTE_VIEWS)/xpic_part.lef $(PART_ECO_VIEWS)/xpic_part.lef || echo $(PART_ECO_VIEWS)/xpic_part.lef); \
-	$(call top_eco_orfs,eco_func) PART_VIEWS=$(PART_ECO_VIEWS) CORNERS=slow ECO_REPAIRS="clock setup hold" ECO_SKIP_ROUTE=1 \
+	$(call top_eco_orfs,eco_func) PART_VIEWS=$(PART_ECO_VIEWS) CORNERS=slow ECO_REPAIRS="setup hold" \
 	  ECO_SPEF=slow=$(top_eco_spef)/slow_1p08V_125C.spef ECO_FLOW_SDC=$(top_results)/5_route.sdc ECO_MACRO_LEF=$$lef \
 	  RUN_SCRIPT=$(CURDIR)/flow/scripts/eco.tcl RUN_LOG_NAME_STEM=5_4_eco run
 	test -f $@

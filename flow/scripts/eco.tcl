@@ -367,13 +367,7 @@ foreach inst [$::eco_block getInsts] {
   dict set before_cells [$inst getName] "[[$inst getMaster] getName] [$inst getLocation]"
 }
 
-# At the top the incremental route reworks the routed design's own congestion, one clock net's
-# non-default rule at a time (run T7's first try: 11 nets in 25 minutes), so with ECO_FULL_GRT
-# every net gets new guides from a plain global route and the router keeps the existing wires.
-set incremental [expr {![env_var_exists_and_non_empty ECO_FULL_GRT]}]
-if {$incremental} {
-  log_cmd global_route -start_incremental
-}
+log_cmd global_route -start_incremental
 
 # a round for another mode reads its constraints as 5_route_in.sdc and names the flow's in ECO_FLOW_SDC
 set repairs [expr {[env_var_exists_and_non_empty ECO_REPAIRS] ? $::env(ECO_REPAIRS) : "design clock setup hold"}]
@@ -392,7 +386,10 @@ if {"clock" in $repairs} {
   eco_clock_slew $::env(ECO_CLOCK_SLEW)
 }
 if {"setup" in $repairs} {
-  log_cmd repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns 100 -verbose
+  # At the top the resizer builds a new buffer tree from the global route, which an incremental
+  # route on a routed database lacks (RSZ-0074), so buffering stays off there (ECO_SETUP_ARGS).
+  set setup_args [expr {[env_var_exists_and_non_empty ECO_SETUP_ARGS] ? $::env(ECO_SETUP_ARGS) : ""}]
+  log_cmd repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns 100 -verbose {*}$setup_args
   eco_sweep_rowless $before_cells $::env(ECO_ROW_REACH)
   eco_report "after setup repair"
 }
@@ -636,72 +633,66 @@ foreach net [$::eco_block getNets] {
 }
 puts "eco: $changed nets to route again"
 
-# A round whose routing waits for the next one (ECO_SKIP_ROUTE) leaves its changed nets without
-# wires: at the top each round's global and detailed route takes over an hour.
-set skip_route [env_var_exists_and_non_empty ECO_SKIP_ROUTE]
-if {!$skip_route} {
-  if {$incremental} {
-    log_cmd global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
-  } else {
-    log_cmd global_route -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt -allow_congestion \
-      -congestion_iterations $::env(ECO_GRT_ITERATIONS) -verbose
-  }
-
-  set additional_args ""
-  append_env_var additional_args dbProcessNode -db_process_node 1
-  append_env_var additional_args VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer 1
-  append_env_var additional_args VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
-  append_env_var additional_args DISABLE_VIA_GEN -disable_via_gen 0
-  append_env_var additional_args REPAIR_PDN_VIA_LAYER -repair_pdn_vias 1
-  set route_args [concat [list -output_drc $::env(REPORTS_DIR)/5_eco_drc.rpt -verbose 1] $additional_args]
-  # A round that changed nothing (hold already met in its mode) keeps the routing as it is, unless
-  # a block's abstract was replaced, whose new obstructions can cut wires.
-  if {$changed > 0 || [env_var_exists_and_non_empty ECO_MACRO_LEF] || ![design_is_routed]} {
-    log_cmd detailed_route {*}$route_args
-  }
-  # router violations left
-  # At the top the router ended run T7's first round with about 50 shorts where the rerouted long
-  # nets cross the spine's centre, so with ECO_DRC_ROUNDS set the nets named in its report lose
-  # their wires and are routed again from new guides.
-  set round 0
-  while {[env_var_exists_and_non_empty ECO_DRC_ROUNDS] && $round < $::env(ECO_DRC_ROUNDS)} {
-    set cleared 0
-    foreach name [eco_violation_nets $::env(REPORTS_DIR)/5_eco_drc.rpt] {
-      set net [$::eco_block findNet $name]
-      if {$net eq "NULL" || [$net getSigType] in {POWER GROUND} || [$net isSpecial]} {
-        continue
-      }
-      set wire [$net getWire]
-      if {$wire ne "NULL"} {
-        odb::dbWire_destroy $wire
-        incr cleared
-      }
-    }
-    if {!$cleared} {
-      break
-    }
-    puts "eco: $cleared nets in router violations to route again"
-    log_cmd global_route -congestion_report_file $::env(REPORTS_DIR)/congestion_eco_drc.rpt -allow_congestion \
-      -congestion_iterations $::env(ECO_GRT_ITERATIONS)
-    log_cmd detailed_route {*}$route_args
-    incr round
-  }
-
-  set round 0
-  while {[check_antennas] && $round < $::env(ECO_ANTENNA_ROUNDS)} {
-    repair_antennas
-    detailed_route {*}$route_args
-    incr round
-  }
+# At the top the incremental route reworks the routed spine's own congestion, one clock net's
+# non-default rule at a time (run T7's first try: 11 nets in 25 minutes), so with ECO_GRT_ITERATIONS
+# it stops after that many rounds, and the router settles what congestion is left.
+set grt_args {}
+if {[env_var_exists_and_non_empty ECO_GRT_ITERATIONS]} {
+  set grt_args [list -allow_congestion -congestion_iterations $::env(ECO_GRT_ITERATIONS)]
 }
-if {!$skip_route} {
-  check_antennas -report_file $::env(REPORTS_DIR)/eco_antennas.log
+log_cmd global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt {*}$grt_args
+
+set additional_args ""
+append_env_var additional_args dbProcessNode -db_process_node 1
+append_env_var additional_args VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer 1
+append_env_var additional_args VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
+append_env_var additional_args DISABLE_VIA_GEN -disable_via_gen 0
+append_env_var additional_args REPAIR_PDN_VIA_LAYER -repair_pdn_vias 1
+set route_args [concat [list -output_drc $::env(REPORTS_DIR)/5_eco_drc.rpt -verbose 1] $additional_args]
+# A round that changed nothing (hold already met in its mode) keeps the routing as it is, unless
+# a block's abstract was replaced, whose new obstructions can cut wires.
+if {$changed > 0 || [env_var_exists_and_non_empty ECO_MACRO_LEF]} {
+  log_cmd detailed_route {*}$route_args
 }
+# router violations left
+# At the top the router ended run T7's first round with about 50 shorts where the rerouted long
+# nets cross the spine's centre, so with ECO_DRC_ROUNDS set the nets named in its report lose
+# their wires and are routed again from new guides.
+set round 0
+while {[env_var_exists_and_non_empty ECO_DRC_ROUNDS] && $round < $::env(ECO_DRC_ROUNDS)} {
+  set cleared 0
+  foreach name [eco_violation_nets $::env(REPORTS_DIR)/5_eco_drc.rpt] {
+    set net [$::eco_block findNet $name]
+    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND} || [$net isSpecial]} {
+      continue
+    }
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+      incr cleared
+    }
+  }
+  if {!$cleared} {
+    break
+  }
+  puts "eco: $cleared nets in router violations to route again"
+  log_cmd global_route -congestion_report_file $::env(REPORTS_DIR)/congestion_eco_drc.rpt {*}$grt_args
+  log_cmd detailed_route {*}$route_args
+  incr round
+}
+
+set round 0
+while {[check_antennas] && $round < $::env(ECO_ANTENNA_ROUNDS)} {
+  repair_antennas
+  detailed_route {*}$route_args
+  incr round
+}
+check_antennas -report_file $::env(REPORTS_DIR)/eco_antennas.log
 
 filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement -verbose
-if {!$skip_route && ![design_is_routed]} {
+if {![design_is_routed]} {
   error "eco: nets left unrouted"
 }
 orfs_write_db $::env(RESULTS_DIR)/5_route.odb

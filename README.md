@@ -109,4 +109,4 @@ Open, each listed in `signoff/pending` with its figure:
 - The top's gate-level runs simulate the partition from its RTL and stop on the SRAM wrappers' BIST-enable assertion, which fires before reset from an all-ones or random start (`xpic_top:gatesim`, `sram_bist_assertion`).
 - Chains hold 2,739 flops in a partition against about 900, and no lockup latch stands where a chain changes clock branch.
 - Bench run `period_change` fails (see RTL freeze), and with no signal at all the phase loop's frequency integrator performs a random walk (specification, Phase loop).
-- Five mutants survive the partition's draw (14, 29 in the whole draw; 96, 98, 99 in control logic: the BIST address into the receive buffer, the interpolator's step, the smoother's write index, an estimate SRAM's read enable and the receive writer's first event); each wants a sharper bench check.
+- Mutants survive in both draws. In the top's draw: 6 (the smoother's shift on an estimate's second beat, which differs only if the parity or shift changes between the two beats, and no sequence in the bench or the specification makes that happen), 8 (the input port's bin count wrapping to 2, read only inside a symbol, whose start sets it to 1), 12 (one output slot's clock gate on the falling edge, seen only with `scan_en` high during traffic), 28 (the receive buffer's read enable held high: reads and writes never share a cycle, so only the SRAM's output register after a write changes), 90 (the pilot estimator's bin flag, which needs a pilot offset of 31, outside the interface's range), and 92 and 103 (the BIST mismatch, which needs a faulty memory, while the kit's SRAM model holds every word written). In the partition's draw: 14 (the BIST address into the receive buffer, for the same reason as 92), 99 (the receive writer's first event: configuration reaches a partition only with a symbol start after its previous close), and 29 and 98 (the interpolator's step and an estimate SRAM's read enable), not yet analysed. The smoother's write index (96) is caught since the `held_state` case joined the `short_bands` run. A BIST run on a receive-buffer model with a stuck cell would catch 14, 92 and 103, but needs an SRAM model of the project's own in place of the kit's.
