@@ -58,10 +58,15 @@ top_eco_orfs = $(MAKE) -j1 --no-print-directory -C $(FLOW_HOME) WORK_HOME=$(TOP_
   NUM_CORES=$(TOP_CORES) DESIGN_CONFIG=$(CURDIR)/flow/xpic_top/config.mk ECO_ROW_REACH=1000000 \
   ECO_KEEP_PORT_NETS=1 ECO_DRC_ROUNDS=2 ECO_GRT_ITERATIONS=10 ECO_ANTENNA_ROUNDS=0 ECO_SETUP_ARGS=-skip_buffering
 top_func_results = $(TOP_WORK)/results/ihp-sg13g2/xpic_top/eco_func
-top_eco_results = $(TOP_WORK)/results/ihp-sg13g2/xpic_top/eco
+top_hold_results = $(TOP_WORK)/results/ihp-sg13g2/xpic_top/eco
+top_setup_results = $(TOP_WORK)/results/ihp-sg13g2/xpic_top/eco_setup
+top_eco_results = $(TOP_WORK)/results/ihp-sg13g2/xpic_top/eco_shift
 top_eco_spef = $(TOP_WORK)/eco_parasitics/xpic_top/parasitics
+top_hold_spef = $(TOP_WORK)/eco_parasitics/xpic_top_eco/parasitics
 
 top_func_round = $(top_func_results)/5_route.odb
+top_hold_round = $(top_hold_results)/5_route.odb
+top_setup_round = $(top_setup_results)/5_route.odb
 top_eco_rounds = $(top_eco_results)/5_route.odb
 top_eco_done = $(top_eco_results)/6_final.gds.filled
 
@@ -79,21 +84,50 @@ $(top_func_round): $(part_eco_views) flow/scripts/eco.tcl | top-final
 	  RUN_SCRIPT=$(CURDIR)/flow/scripts/eco.tcl RUN_LOG_NAME_STEM=5_4_eco run
 	test -f $@
 
-$(top_eco_rounds): $(top_func_round) flow/xpic_top/shift_hold.sdc
-	mkdir -p $(top_eco_results)
-	ln -sf $(top_func_results)/5_route.odb $(top_eco_results)/5_route_in.odb
-	rm -f $(top_eco_results)/5_route_in.sdc
-	cat flow/xpic_top/flow.sdc flow/xpic_top/shift_hold.sdc >$(top_eco_results)/5_route_in.sdc
-	ln -sf $(top_results)/1_2_yosys.v $(top_eco_results)/1_2_yosys.v
+$(top_hold_round): $(top_func_round) flow/xpic_top/shift_hold.sdc
+	mkdir -p $(top_hold_results)
+	ln -sf $(top_func_results)/5_route.odb $(top_hold_results)/5_route_in.odb
+	rm -f $(top_hold_results)/5_route_in.sdc
+	cat flow/xpic_top/flow.sdc flow/xpic_top/shift_hold.sdc >$(top_hold_results)/5_route_in.sdc
+	ln -sf $(top_results)/1_2_yosys.v $(top_hold_results)/1_2_yosys.v
 	$(call top_eco_orfs,eco) PART_VIEWS=$(PART_ECO_VIEWS) CORNERS=fast \
 	  ECO_SPEF=fast=$(top_eco_spef)/fast_1p32V_m40C.spef ECO_REPAIRS=hold ECO_FLOW_SDC=$(top_results)/5_route.sdc \
 	  RUN_SCRIPT=$(CURDIR)/flow/scripts/eco.tcl RUN_LOG_NAME_STEM=5_4_eco run
 	test -f $@
 
+# Two more rounds see the first two's nets extracted. Run T8 read setup -0.155 ns on five phase-loop
+# endpoints at the slow corner, and hold -0.120 ns in shift at the fast corner on AXI inputs, whose
+# capture registers the shift mode clocks through the open control-clock gate, unlike the flow's
+# constraints: the third round repairs setup at the slow corner, the fourth hold under the shift
+# mode's own constraints at the fast corner.
+$(top_hold_results)/6_final.odb: $(top_hold_round)
+	$(call top_eco_orfs,eco) PART_VIEWS=$(PART_ECO_VIEWS) do-finish
+
+$(top_setup_round): $(top_hold_results)/6_final.odb
+	$(SIGNOFF) run signoff/xpic_top.toml -D part=$(PART_ECO_VIEWS) -D top=$(top_hold_results) --only parasitics --out $(dir $(top_hold_spef))
+	mkdir -p $(top_setup_results)
+	ln -sf $(top_hold_results)/5_route.odb $(top_setup_results)/5_route_in.odb
+	ln -sf $(CURDIR)/constraints/xpic_top.func.sdc $(top_setup_results)/5_route_in.sdc
+	ln -sf $(top_results)/1_2_yosys.v $(top_setup_results)/1_2_yosys.v
+	$(call top_eco_orfs,eco_setup) PART_VIEWS=$(PART_ECO_VIEWS) CORNERS=slow ECO_REPAIRS=setup \
+	  ECO_SPEF=slow=$(top_hold_spef)/slow_1p08V_125C.spef ECO_FLOW_SDC=$(top_results)/5_route.sdc \
+	  RUN_SCRIPT=$(CURDIR)/flow/scripts/eco.tcl RUN_LOG_NAME_STEM=5_4_eco run
+	test -f $@
+
+$(top_eco_rounds): $(top_setup_round)
+	mkdir -p $(top_eco_results)
+	ln -sf $(top_setup_results)/5_route.odb $(top_eco_results)/5_route_in.odb
+	ln -sf $(CURDIR)/constraints/xpic_top.shift.sdc $(top_eco_results)/5_route_in.sdc
+	ln -sf $(top_results)/1_2_yosys.v $(top_eco_results)/1_2_yosys.v
+	$(call top_eco_orfs,eco_shift) PART_VIEWS=$(PART_ECO_VIEWS) CORNERS=fast ECO_REPAIRS=hold ECO_RELOAD_SDC=1 \
+	  ECO_SPEF=fast=$(top_hold_spef)/fast_1p32V_m40C.spef ECO_FLOW_SDC=$(top_results)/5_route.sdc \
+	  RUN_SCRIPT=$(CURDIR)/flow/scripts/eco.tcl RUN_LOG_NAME_STEM=5_4_eco run
+	test -f $@
+
 # the final stages and the GDS, with the partition's last views and GDS
 $(top_eco_done): $(top_eco_rounds) $(part_eco_views)
-	$(call top_eco_orfs,eco) PART_VIEWS=$(PART_VIEWS) do-finish
-	$(call top_eco_orfs,eco) PART_VIEWS=$(PART_VIEWS) do-gds
+	$(call top_eco_orfs,eco_shift) PART_VIEWS=$(PART_VIEWS) do-finish
+	$(call top_eco_orfs,eco_shift) PART_VIEWS=$(PART_VIEWS) do-gds
 	$(call gds_fill,$(top_eco_results)/6_final.gds)
 	touch $@
 

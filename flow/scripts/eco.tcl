@@ -13,6 +13,13 @@ foreach entry $::env(ECO_SPEF) {
   lassign [split $entry =] corner spef
   log_cmd read_spef -corner $corner $spef
 }
+# The shift mode's ports are timed from a register that at_mean_arrival picks by its clock arrival,
+# which the first reading of the constraints saw with ideal clocks and no wires: run T8's round at
+# the fast corner read hold +0.036 ns where sign-off read -0.120 ns on the AXI inputs.
+if {[env_var_exists_and_non_empty ECO_RELOAD_SDC]} {
+  log_cmd read_sdc $::env(RESULTS_DIR)/5_route_in.sdc
+  set_propagated_clock [all_clocks]
+}
 foreach script $::env(ECO_GRT_TCL) {
   source $script
 }
