@@ -141,3 +141,30 @@ Every run that decided something, newest last. Timing is at the slow corner in m
      - 0
      - 0
      - 671,994
+   * - T7
+     - ``xpic_top``
+     - two ECO rounds on T6 with clock buffers and a plain global route, GDS, ``signoff run`` without decks
+     - -1.553
+     - -127.9
+     - -0.377 (shift)
+     - 913 in the round's global route
+     - 0
+     - 674,333
+   * - T8
+     - ``xpic_top``
+     - two ECO rounds on T6, clock tree kept, incremental route, GDS, ``signoff run`` without decks
+     - -0.155
+     - -0.32
+     - -0.120 (shift, fast)
+     - 0
+     - 0
+     - 675,028
+   * - T9
+     - ``xpic_top``
+     - two more ECO rounds on T8's extracted nets (setup at slow, hold under the shift constraints at fast), GDS, ``signoff run`` without decks, LVS
+     - -0.194
+     - -0.51
+     - +0.033 (fast)
+     - 0
+     - 0
+     - 675,615

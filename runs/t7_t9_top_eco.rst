@@ -1,5 +1,5 @@
-T7: the top's ECO rounds routed to a final GDS
-==============================================
+T7 to T9: the top's ECO rounds to a final GDS
+=============================================
 
 The routed top of run T6 is the base, unchanged (its flow's shift-mode input delays moved into the fast round's constraints, ``flow/xpic_top/shift_hold.sdc``, so that nothing before the ECO rounds is rebuilt). Partitions are P7's views and GDS. Seven threads throughout.
 
@@ -96,7 +96,35 @@ No rerouted net grew by over 200 um (total wire +617 um against T6). Finishing, 
 
 The five setup misses are the phase loop's accumulator (``u_phase_loop.take[0]`` to ``sum_re[31]``), which the slow round had timed without the wires of its own resized nets. The shift misses are AXI inputs into the control block (``axi_wvalid`` to ``u_axi_csr.write_data[8]``): the shift mode clocks those registers through the open control-clock gate, and the flow's constraints, under which the fast round repaired them, through the divided clock. Router violations 0, 17 antenna nets (worst 438.26 on Metal4), drop 1.43% at 337.7 mW, port skew 0.748 ns at slow (the phase loop's ``cpe_valid``, as in T6), ``clkbuf_0_clk_ctrl`` still at a fanout of 32, 11 slew and 81 capacitance pins, cell area 675,028 um2 (42,179 placed cells). ``scripts/check_layout.py`` passes. The scan flush (``tests/scan/scan_sim.py`` on T8's and P7's final netlists) passes on all 20 chains (16 partition chains of 2,737 to 2,739 flops, 4 spine chains of 1,117 to 1,118).
 
-What follows
-------------
+T9: two more rounds on T8's extracted nets
+------------------------------------------
 
-Two more rounds see the first two's nets extracted: setup at the slow corner, then hold at the fast corner under the shift mode's own constraints.
+``flow/top.mk`` at ``118113c``, then with the shift-mode round's constraints read again after the clocks are propagated. The third round repairs setup at the slow corner with sign-off's parasitics of T8, the fourth hold at the fast corner under ``constraints/xpic_top.shift.sdc``. Its first try read hold +0.036 ns where sign-off had read -0.120 ns: ``at_mean_arrival`` had chosen the ports' reference register while the clocks were still ideal. Read again (``ECO_RELOAD_SDC``), the constraints gave -0.120 ns in the round too::
+
+   third round:  setup -0.155 -> +0.152 ns (3 cells sized up); 42 nets, routed in 5 min 20 s to 0 violations
+   fourth round: shift hold at fast -0.120 -> +0.050 ns (43 endpoints); 70 nets, routed in 5 min 11 s to 0 violations
+
+``signoff run ... --only function,logic,timing,layout,project``, 10 minutes::
+
+   SIGNOFF FAIL xpic_top (not signed off): 21 passed; failed: record; open: gatesim, antenna, ir,
+   slack, clocks, electrical, levels; not applicable: frozen, rebuilt, faults; not run: drc, lvs
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - Setup slow / typical / fast (ns)
+     - Hold slow / typical / fast (ns)
+   * - func, mbist
+     - -0.194 (5 endpoints, TNS -0.51) / +1.805 / +2.405
+     - +0.125 / +0.113 / +0.033
+   * - shift
+     - +12.87 / +15.64 / +17.06
+     - +0.125 / +0.113 / +0.033
+
+Hold is met in every mode at every corner. Setup still misses on the same five endpoints of the phase loop's accumulator, now by 0.194 ns: the three cells the third round sized up lie on nets whose wires it timed from T8's extraction, and the router took them anew. The path runs through ``place15411`` (``sg13g2_buf_16``, 2,208 um of wire to two loads) and a ``buf_1`` that follows it with 0.95 ns of delay; only buffering along the spine would shorten it, and the rounds don't buffer. ``record`` failed because setup and hold had moved since T5; ``signoff run ... --only parasitics,slack --record`` renewed them in ``runs/signoff.csv``. Other figures as T8: router violations 0, 17 antenna nets, drop 1.43% and 1.39% at 337.7 mW, 11 slew and 81 capacitance pins, port skew 0.749 ns, cell area 675,615 um2 (42,214 placed cells). ``scripts/check_layout.py`` passes, and the scan flush passes on all 20 chains of T9's and P7's netlists.
+
+``--only lvs`` on T9's merged GDS ended as on T7's: 10 of 11 items, the partition's item in error. The decks started on T8's GDS were stopped after 40 minutes (front-end deck still in its tiles) to free memory for the flat checks.
+
+.. image:: t9_top_eco.png
+   :alt: Routed top level after four ECO rounds, run T9
