@@ -60,13 +60,20 @@ top_eco_orfs = $(MAKE) -j1 --no-print-directory -C $(FLOW_HOME) WORK_HOME=$(TOP_
 top_func_results = $(TOP_WORK)/results/ihp-sg13g2/xpic_top/eco_func
 top_hold_results = $(TOP_WORK)/results/ihp-sg13g2/xpic_top/eco
 top_setup_results = $(TOP_WORK)/results/ihp-sg13g2/xpic_top/eco_setup
-top_eco_results = $(TOP_WORK)/results/ihp-sg13g2/xpic_top/eco_shift
+top_shift_results = $(TOP_WORK)/results/ihp-sg13g2/xpic_top/eco_shift
+top_edit_results = $(TOP_WORK)/results/ihp-sg13g2/xpic_top/eco_edit
+top_edit_func_results = $(TOP_WORK)/results/ihp-sg13g2/xpic_top/eco_edit_func
+top_eco_results = $(TOP_WORK)/results/ihp-sg13g2/xpic_top/eco_edit_shift
 top_eco_spef = $(TOP_WORK)/eco_parasitics/xpic_top/parasitics
 top_hold_spef = $(TOP_WORK)/eco_parasitics/xpic_top_eco/parasitics
+top_shift_spef = $(TOP_WORK)/eco_parasitics/xpic_top_eco_shift/parasitics
 
 top_func_round = $(top_func_results)/5_route.odb
 top_hold_round = $(top_hold_results)/5_route.odb
 top_setup_round = $(top_setup_results)/5_route.odb
+top_shift_round = $(top_shift_results)/5_route.odb
+top_edit_round = $(top_edit_results)/5_route.odb
+top_edit_func_round = $(top_edit_func_results)/5_route.odb
 top_eco_rounds = $(top_eco_results)/5_route.odb
 top_eco_done = $(top_eco_results)/6_final.gds.filled
 
@@ -114,20 +121,64 @@ $(top_setup_round): $(top_hold_results)/6_final.odb
 	  RUN_SCRIPT=$(CURDIR)/flow/scripts/eco.tcl RUN_LOG_NAME_STEM=5_4_eco run
 	test -f $@
 
-$(top_eco_rounds): $(top_setup_round)
-	mkdir -p $(top_eco_results)
-	ln -sf $(top_setup_results)/5_route.odb $(top_eco_results)/5_route_in.odb
-	ln -sf $(CURDIR)/constraints/xpic_top.shift.sdc $(top_eco_results)/5_route_in.sdc
-	ln -sf $(top_results)/1_2_yosys.v $(top_eco_results)/1_2_yosys.v
+$(top_shift_round): $(top_setup_round)
+	mkdir -p $(top_shift_results)
+	ln -sf $(top_setup_results)/5_route.odb $(top_shift_results)/5_route_in.odb
+	ln -sf $(CURDIR)/constraints/xpic_top.shift.sdc $(top_shift_results)/5_route_in.sdc
+	ln -sf $(top_results)/1_2_yosys.v $(top_shift_results)/1_2_yosys.v
 	$(call top_eco_orfs,eco_shift) PART_VIEWS=$(PART_ECO_VIEWS) CORNERS=fast ECO_REPAIRS=hold ECO_RELOAD_SDC=1 \
 	  ECO_SPEF=fast=$(top_hold_spef)/fast_1p32V_m40C.spef ECO_FLOW_SDC=$(top_results)/5_route.sdc \
 	  RUN_SCRIPT=$(CURDIR)/flow/scripts/eco.tcl RUN_LOG_NAME_STEM=5_4_eco run
 	test -f $@
 
+$(top_shift_results)/6_final.odb: $(top_shift_round)
+	$(call top_eco_orfs,eco_shift) PART_VIEWS=$(PART_ECO_VIEWS) do-finish
+
+# Three more rounds on the extracted T9, whose five setup misses ran through one select gate placed
+# 1.2 mm off their path, and which left 81 drivers over their capacitance limit, 11 pins over their
+# slew limit and 17 nets over the antenna ratio: the hand edits of flow/xpic_top/eco_edits.tcl with
+# setup and hold at the slow corner, then hold at the fast corner in the functional and in the shift
+# mode, each under its own constraints. The last round gives the antennas left diodes of their own
+# after routing, up to three times.
+top_edit_args = ECO_EDIT_TCL=$(CURDIR)/flow/xpic_top/eco_edits.tcl ECO_EDITS="detour electrical antennas" \
+  ECO_EDIT_BUFFER=sg13g2_buf_8 ECO_EDIT_DIODE=sg13g2_antennanp
+
+$(top_edit_round): $(top_shift_results)/6_final.odb flow/xpic_top/eco_edits.tcl
+	$(SIGNOFF) run signoff/xpic_top.toml -D part=$(PART_ECO_VIEWS) -D top=$(top_shift_results) --only parasitics --out $(dir $(top_shift_spef))
+	mkdir -p $(top_edit_results)
+	ln -sf $(top_shift_results)/5_route.odb $(top_edit_results)/5_route_in.odb
+	ln -sf $(CURDIR)/constraints/xpic_top.func.sdc $(top_edit_results)/5_route_in.sdc
+	ln -sf $(top_results)/1_2_yosys.v $(top_edit_results)/1_2_yosys.v
+	$(call top_eco_orfs,eco_edit) PART_VIEWS=$(PART_ECO_VIEWS) CORNERS=slow ECO_REPAIRS="setup hold" $(top_edit_args) \
+	  ECO_SPEF=slow=$(top_shift_spef)/slow_1p08V_125C.spef ECO_FLOW_SDC=$(top_results)/5_route.sdc \
+	  RUN_SCRIPT=$(CURDIR)/flow/scripts/eco.tcl RUN_LOG_NAME_STEM=5_4_eco run
+	test -f $@
+
+$(top_edit_func_round): $(top_edit_round)
+	mkdir -p $(top_edit_func_results)
+	ln -sf $(top_edit_results)/5_route.odb $(top_edit_func_results)/5_route_in.odb
+	ln -sf $(CURDIR)/constraints/xpic_top.func.sdc $(top_edit_func_results)/5_route_in.sdc
+	ln -sf $(top_results)/1_2_yosys.v $(top_edit_func_results)/1_2_yosys.v
+	$(call top_eco_orfs,eco_edit_func) PART_VIEWS=$(PART_ECO_VIEWS) CORNERS=fast ECO_REPAIRS=hold ECO_RELOAD_SDC=1 \
+	  ECO_SPEF=fast=$(top_shift_spef)/fast_1p32V_m40C.spef ECO_FLOW_SDC=$(top_results)/5_route.sdc \
+	  RUN_SCRIPT=$(CURDIR)/flow/scripts/eco.tcl RUN_LOG_NAME_STEM=5_4_eco run
+	test -f $@
+
+$(top_eco_rounds): $(top_edit_func_round)
+	mkdir -p $(top_eco_results)
+	ln -sf $(top_edit_func_results)/5_route.odb $(top_eco_results)/5_route_in.odb
+	ln -sf $(CURDIR)/constraints/xpic_top.shift.sdc $(top_eco_results)/5_route_in.sdc
+	ln -sf $(top_results)/1_2_yosys.v $(top_eco_results)/1_2_yosys.v
+	$(call top_eco_orfs,eco_edit_shift) PART_VIEWS=$(PART_ECO_VIEWS) CORNERS=fast ECO_REPAIRS=hold ECO_RELOAD_SDC=1 \
+	  ECO_EDIT_TCL=$(CURDIR)/flow/xpic_top/eco_edits.tcl ECO_EDIT_DIODE=sg13g2_antennanp ECO_DIODE_ROUNDS=3 \
+	  ECO_SPEF=fast=$(top_shift_spef)/fast_1p32V_m40C.spef ECO_FLOW_SDC=$(top_results)/5_route.sdc \
+	  RUN_SCRIPT=$(CURDIR)/flow/scripts/eco.tcl RUN_LOG_NAME_STEM=5_4_eco run
+	test -f $@
+
 # the final stages and the GDS, with the partition's last views and GDS
 $(top_eco_done): $(top_eco_rounds) $(part_eco_views)
-	$(call top_eco_orfs,eco_shift) PART_VIEWS=$(PART_VIEWS) do-finish
-	$(call top_eco_orfs,eco_shift) PART_VIEWS=$(PART_VIEWS) do-gds
+	$(call top_eco_orfs,eco_edit_shift) PART_VIEWS=$(PART_VIEWS) do-finish
+	$(call top_eco_orfs,eco_edit_shift) PART_VIEWS=$(PART_VIEWS) do-gds
 	$(call gds_fill,$(top_eco_results)/6_final.gds)
 	touch $@
 

@@ -376,6 +376,12 @@ foreach inst [$::eco_block getInsts] {
 
 log_cmd global_route -start_incremental
 
+# hand edits of the round, each routed again like the repairs' changes
+if {[env_var_exists_and_non_empty ECO_EDIT_TCL]} {
+  source $::env(ECO_EDIT_TCL)
+  eco_report "after the edits"
+}
+
 # a round for another mode reads its constraints as 5_route_in.sdc and names the flow's in ECO_FLOW_SDC
 set repairs [expr {[env_var_exists_and_non_empty ECO_REPAIRS] ? $::env(ECO_REPAIRS) : "design clock setup hold"}]
 if {"design" in $repairs} {
@@ -661,6 +667,49 @@ set route_args [concat [list -output_drc $::env(REPORTS_DIR)/5_eco_drc.rpt -verb
 if {$changed > 0 || [env_var_exists_and_non_empty ECO_MACRO_LEF]} {
   log_cmd detailed_route {*}$route_args
 }
+# Antennas left after routing get diodes of their own (edit_antennas of ECO_EDIT_TCL), placed by
+# the legaliser with every other cell held, and their nets are routed again, as a round's
+# changes are. Each pass can leave new violations on the rerouted nets (run T10's first round: 17
+# nets with a diode, then 10 others over the ratio).
+set round 0
+while {[env_var_exists_and_non_empty ECO_DIODE_ROUNDS] && $round < $::env(ECO_DIODE_ROUNDS)} {
+  set known [dict create]
+  foreach inst [$::eco_block getInsts] {
+    dict set known [$inst getName] 1
+  }
+  log_cmd global_route -start_incremental
+  set diodes [edit_antennas]
+  set held {}
+  foreach inst [$::eco_block getInsts] {
+    if {[dict exists $known [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend held $inst
+    }
+  }
+  if {$diodes} {
+    log_cmd detailed_placement
+  }
+  foreach inst $held {
+    $inst setPlacementStatus PLACED
+  }
+  foreach inst [$::eco_block getInsts] {
+    if {![dict exists $known [$inst getName]]} {
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && [$net getSigType] eq "SIGNAL" && [$net getWire] ne "NULL"} {
+          odb::dbWire_destroy [$net getWire]
+        }
+      }
+    }
+  }
+  log_cmd global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_eco_diodes.rpt {*}$grt_args
+  if {!$diodes} {
+    break
+  }
+  log_cmd detailed_route {*}$route_args
+  incr round
+}
+
 # router violations left
 # At the top the router ended run T7's first round with about 50 shorts where the rerouted long
 # nets cross the spine's centre, so with ECO_DRC_ROUNDS set the nets named in its report lose
