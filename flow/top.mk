@@ -61,9 +61,7 @@ top_func_results = $(TOP_WORK)/results/ihp-sg13g2/xpic_top/eco_func
 top_hold_results = $(TOP_WORK)/results/ihp-sg13g2/xpic_top/eco
 top_setup_results = $(TOP_WORK)/results/ihp-sg13g2/xpic_top/eco_setup
 top_shift_results = $(TOP_WORK)/results/ihp-sg13g2/xpic_top/eco_shift
-top_edit_results = $(TOP_WORK)/results/ihp-sg13g2/xpic_top/eco_edit
-top_edit_func_results = $(TOP_WORK)/results/ihp-sg13g2/xpic_top/eco_edit_func
-top_eco_results = $(TOP_WORK)/results/ihp-sg13g2/xpic_top/eco_edit_shift
+top_eco_results = $(TOP_WORK)/results/ihp-sg13g2/xpic_top/eco_skew_shift
 top_eco_spef = $(TOP_WORK)/eco_parasitics/xpic_top/parasitics
 top_hold_spef = $(TOP_WORK)/eco_parasitics/xpic_top_eco/parasitics
 top_shift_spef = $(TOP_WORK)/eco_parasitics/xpic_top_eco_shift/parasitics
@@ -72,8 +70,6 @@ top_func_round = $(top_func_results)/5_route.odb
 top_hold_round = $(top_hold_results)/5_route.odb
 top_setup_round = $(top_setup_results)/5_route.odb
 top_shift_round = $(top_shift_results)/5_route.odb
-top_edit_round = $(top_edit_results)/5_route.odb
-top_edit_func_round = $(top_edit_func_results)/5_route.odb
 top_eco_rounds = $(top_eco_results)/5_route.odb
 top_eco_done = $(top_eco_results)/6_final.gds.filled
 
@@ -134,51 +130,80 @@ $(top_shift_round): $(top_setup_round)
 $(top_shift_results)/6_final.odb: $(top_shift_round)
 	$(call top_eco_orfs,eco_shift) PART_VIEWS=$(PART_ECO_VIEWS) do-finish
 
-# Three more rounds on the extracted T9, whose five setup misses ran through one select gate placed
-# 1.2 mm off their path, and which left 81 drivers over their capacitance limit, 11 pins over their
-# slew limit and 17 nets over the antenna ratio: the hand edits of flow/xpic_top/eco_edits.tcl with
-# setup and hold at the slow corner, then hold at the fast corner in the functional and in the shift
-# mode, each under its own constraints. The last round gives the antennas left diodes of their own
-# after routing, up to three times.
-top_edit_args = ECO_EDIT_TCL=$(CURDIR)/flow/xpic_top/eco_edits.tcl ECO_EDITS="detour electrical antennas" \
-  ECO_EDIT_BUFFER=sg13g2_buf_8 ECO_EDIT_DIODE=sg13g2_antennanp
+# $(call top_round,variant,input results,constraints,corner,parasitics,settings): one ECO round on
+# the input's routed database
+top_variant = $(TOP_WORK)/results/ihp-sg13g2/xpic_top/$(1)
+define top_round
+mkdir -p $(call top_variant,$(1))
+ln -sf $(2)/5_route.odb $(call top_variant,$(1))/5_route_in.odb
+ln -sf $(3) $(call top_variant,$(1))/5_route_in.sdc
+ln -sf $(top_results)/1_2_yosys.v $(call top_variant,$(1))/1_2_yosys.v
+$(call top_eco_orfs,$(1)) PART_VIEWS=$(PART_ECO_VIEWS) CORNERS=$(4) ECO_SPEF=$(4)=$(5) \
+  ECO_FLOW_SDC=$(top_results)/5_route.sdc $(6) RUN_SCRIPT=$(CURDIR)/flow/scripts/eco.tcl RUN_LOG_NAME_STEM=5_4_eco run
+test -f $(call top_variant,$(1))/5_route.odb
+endef
+top_func_sdc = $(CURDIR)/constraints/xpic_top.func.sdc
+top_shift_sdc = $(CURDIR)/constraints/xpic_top.shift.sdc
+top_slow_spef = $(top_shift_spef)/slow_1p08V_125C.spef
+top_fast_spef = $(top_shift_spef)/fast_1p32V_m40C.spef
+top_edits = ECO_EDIT_TCL=$(CURDIR)/flow/xpic_top/eco_edits.tcl ECO_EDIT_BUFFER=sg13g2_buf_8 \
+  ECO_EDIT_DIODE=sg13g2_antennanp
 
-$(top_edit_round): $(top_shift_results)/6_final.odb flow/xpic_top/eco_edits.tcl
+$(top_shift_spef)/slow_1p08V_125C.spef: $(top_shift_results)/6_final.odb
 	$(SIGNOFF) run signoff/xpic_top.toml -D part=$(PART_ECO_VIEWS) -D top=$(top_shift_results) --only parasitics --out $(dir $(top_shift_spef))
-	mkdir -p $(top_edit_results)
-	ln -sf $(top_shift_results)/5_route.odb $(top_edit_results)/5_route_in.odb
-	ln -sf $(CURDIR)/constraints/xpic_top.func.sdc $(top_edit_results)/5_route_in.sdc
-	ln -sf $(top_results)/1_2_yosys.v $(top_edit_results)/1_2_yosys.v
-	$(call top_eco_orfs,eco_edit) PART_VIEWS=$(PART_ECO_VIEWS) CORNERS=slow ECO_REPAIRS="setup hold" $(top_edit_args) \
-	  ECO_SPEF=slow=$(top_shift_spef)/slow_1p08V_125C.spef ECO_FLOW_SDC=$(top_results)/5_route.sdc \
-	  RUN_SCRIPT=$(CURDIR)/flow/scripts/eco.tcl RUN_LOG_NAME_STEM=5_4_eco run
-	test -f $@
+
+# Run T10, kept as a record (make top-eco-edit): three rounds on the extracted T9, whose five setup
+# misses ran through one select gate placed 1.2 mm off their path, and which left 81 drivers over
+# their capacitance limit and 17 nets over the antenna ratio. The slow round moves the gate to its
+# loads, sizes the drivers up and puts diodes at the antenna pins; the fast rounds repair hold in
+# the functional and the shift mode, the last one adding diodes after routing. The 211 long nets
+# that these edits routed again took detours through the spine's congested centre (the sized
+# drivers' nets by about half their length), and sign-off read setup -0.927 ns and slews up to 5.3 ns.
+top_edit_round = $(call top_variant,eco_edit)/5_route.odb
+top_edit_func_round = $(call top_variant,eco_edit_func)/5_route.odb
+top_edit_shift_round = $(call top_variant,eco_edit_shift)/5_route.odb
+
+.PHONY: top-eco-edit
+top-eco-edit: $(top_edit_shift_round)
+
+$(top_edit_round): $(top_shift_spef)/slow_1p08V_125C.spef flow/xpic_top/eco_edits.tcl
+	$(call top_round,eco_edit,$(top_shift_results),$(top_func_sdc),slow,$(top_slow_spef),ECO_REPAIRS="setup hold" \
+	  $(top_edits) ECO_EDITS="detour electrical antennas")
 
 $(top_edit_func_round): $(top_edit_round)
-	mkdir -p $(top_edit_func_results)
-	ln -sf $(top_edit_results)/5_route.odb $(top_edit_func_results)/5_route_in.odb
-	ln -sf $(CURDIR)/constraints/xpic_top.func.sdc $(top_edit_func_results)/5_route_in.sdc
-	ln -sf $(top_results)/1_2_yosys.v $(top_edit_func_results)/1_2_yosys.v
-	$(call top_eco_orfs,eco_edit_func) PART_VIEWS=$(PART_ECO_VIEWS) CORNERS=fast ECO_REPAIRS=hold ECO_RELOAD_SDC=1 \
-	  ECO_SPEF=fast=$(top_shift_spef)/fast_1p32V_m40C.spef ECO_FLOW_SDC=$(top_results)/5_route.sdc \
-	  RUN_SCRIPT=$(CURDIR)/flow/scripts/eco.tcl RUN_LOG_NAME_STEM=5_4_eco run
-	test -f $@
+	$(call top_round,eco_edit_func,$(call top_variant,eco_edit),$(top_func_sdc),fast,$(top_fast_spef),ECO_REPAIRS=hold \
+	  ECO_RELOAD_SDC=1)
 
-$(top_eco_rounds): $(top_edit_func_round)
-	mkdir -p $(top_eco_results)
-	ln -sf $(top_edit_func_results)/5_route.odb $(top_eco_results)/5_route_in.odb
-	ln -sf $(CURDIR)/constraints/xpic_top.shift.sdc $(top_eco_results)/5_route_in.sdc
-	ln -sf $(top_results)/1_2_yosys.v $(top_eco_results)/1_2_yosys.v
-	$(call top_eco_orfs,eco_edit_shift) PART_VIEWS=$(PART_ECO_VIEWS) CORNERS=fast ECO_REPAIRS=hold ECO_RELOAD_SDC=1 \
-	  ECO_EDIT_TCL=$(CURDIR)/flow/xpic_top/eco_edits.tcl ECO_EDIT_DIODE=sg13g2_antennanp ECO_DIODE_ROUNDS=3 \
-	  ECO_SPEF=fast=$(top_shift_spef)/fast_1p32V_m40C.spef ECO_FLOW_SDC=$(top_results)/5_route.sdc \
-	  RUN_SCRIPT=$(CURDIR)/flow/scripts/eco.tcl RUN_LOG_NAME_STEM=5_4_eco run
-	test -f $@
+$(top_edit_shift_round): $(top_edit_func_round)
+	$(call top_round,eco_edit_shift,$(call top_variant,eco_edit_func),$(top_shift_sdc),fast,$(top_fast_spef),ECO_REPAIRS=hold \
+	  ECO_RELOAD_SDC=1 $(top_edits) ECO_DIODE_ROUNDS=3)
+
+# Run T11: the same three rounds on the extracted T9 with edits that route no long net again but
+# the antennas' own. The worst setup endpoints get their clock later through a delay cell where
+# the paths that they launch and their hold leave 1 ns, and the antenna pins get diodes, before
+# the repairs and again after routing.
+top_skew_round = $(call top_variant,eco_skew)/5_route.odb
+top_skew_func_round = $(call top_variant,eco_skew_func)/5_route.odb
+top_skew_edits = $(top_edits) ECO_EDIT_SKEW_ROOM=1.0 ECO_EDIT_SKEW_SLACK=0.1 ECO_EDIT_SKEW_BUFFER=sg13g2_buf_2 \
+  ECO_EDIT_SKEW_DELAY=sg13g2_dlygate4sd2_1
+
+$(top_skew_round): $(top_shift_spef)/slow_1p08V_125C.spef flow/xpic_top/eco_edits.tcl
+	$(call top_round,eco_skew,$(top_shift_results),$(top_func_sdc),slow,$(top_slow_spef),ECO_REPAIRS="setup hold" \
+	  $(top_skew_edits) ECO_EDITS="skew antennas" ECO_DIODE_ROUNDS=2)
+
+$(top_skew_func_round): $(top_skew_round)
+	$(call top_round,eco_skew_func,$(call top_variant,eco_skew),$(top_func_sdc),fast,$(top_fast_spef),ECO_REPAIRS=hold \
+	  ECO_RELOAD_SDC=1)
+
+# The last round also widens the grid's straps once every signal is routed (flow/xpic_top/pdn_eco.tcl).
+$(top_eco_rounds): $(top_skew_func_round) flow/xpic_top/pdn_eco.tcl
+	$(call top_round,eco_skew_shift,$(call top_variant,eco_skew_func),$(top_shift_sdc),fast,$(top_fast_spef),ECO_REPAIRS=hold \
+	  ECO_RELOAD_SDC=1 $(top_edits) ECO_DIODE_ROUNDS=3 ECO_PDN_TCL=$(CURDIR)/flow/xpic_top/pdn_eco.tcl)
 
 # the final stages and the GDS, with the partition's last views and GDS
 $(top_eco_done): $(top_eco_rounds) $(part_eco_views)
-	$(call top_eco_orfs,eco_edit_shift) PART_VIEWS=$(PART_VIEWS) do-finish
-	$(call top_eco_orfs,eco_edit_shift) PART_VIEWS=$(PART_VIEWS) do-gds
+	$(call top_eco_orfs,eco_skew_shift) PART_VIEWS=$(PART_VIEWS) do-finish
+	$(call top_eco_orfs,eco_skew_shift) PART_VIEWS=$(PART_VIEWS) do-gds
 	$(call gds_fill,$(top_eco_results)/6_final.gds)
 	touch $@
 

@@ -745,6 +745,11 @@ while {[check_antennas] && $round < $::env(ECO_ANTENNA_ROUNDS)} {
 }
 check_antennas -report_file $::env(REPORTS_DIR)/eco_antennas.log
 
+# metal-only changes to the power grid, once every signal is routed
+if {[env_var_exists_and_non_empty ECO_PDN_TCL]} {
+  source $::env(ECO_PDN_TCL)
+}
+
 filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement -verbose

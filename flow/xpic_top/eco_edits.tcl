@@ -283,6 +283,74 @@ proc edit_electrical {} {
   puts "eco edit: $resized drivers resized, $buffered buffered"
 }
 
+# useful skew
+# The worst setup endpoints of run T9 were accumulator registers that launch nothing tight (3.6 ns
+# of setup slack from them, 1.6 ns of hold into them at the slow corner), so their clock comes
+# later: each leaf net's group of them gets a delay cell and a buffer on its clock pins. An endpoint
+# takes it only with ECO_EDIT_SKEW_ROOM ns in hand on the paths that it launches and on its hold.
+proc edit_slack {paths} {
+  if {![llength $paths]} {
+    return 1e9
+  }
+  get_property [lindex $paths 0] slack
+}
+
+proc edit_skew {} {
+  set room $::env(ECO_EDIT_SKEW_ROOM)
+  set groups [dict create]
+  # a later search frees the paths of an earlier one, so the endpoints are taken first
+  set ends {}
+  foreach path [find_timing_paths -path_delay max -group_path_count 100 -slack_max $::env(ECO_EDIT_SKEW_SLACK)] {
+    lappend ends [get_full_name [get_property $path endpoint]]
+  }
+  foreach name [lsort -unique $ends] {
+    set end [get_pins $name]
+    set inst [sta::sta_to_db_inst [$end instance]]
+    set clock_pin [get_pins -quiet "[get_full_name [$end instance]]/CLK"]
+    if {![llength $clock_pin]} {
+      continue
+    }
+    set launch [edit_slack [find_timing_paths -from $clock_pin -path_delay max -group_path_count 1]]
+    set hold [edit_slack [find_timing_paths -to $end -path_delay min -group_path_count 1]]
+    if {$launch < $room || $hold < $room} {
+      puts [format "eco edit: %s keeps its clock, %.3f ns launched, %.3f ns hold" [$inst getName] $launch $hold]
+      continue
+    }
+    set net [[sta::sta_to_db_pin $clock_pin] getNet]
+    dict lappend groups [$net getName] $clock_pin
+  }
+  set count 0
+  dict for {net pins} $groups {
+    set pins [lsort -unique $pins]
+    set sx 0
+    set sy 0
+    foreach pin $pins {
+      lassign [edit_center [[sta::sta_to_db_pin $pin] getInst]] x y
+      set sx [expr {$sx + $x / double([llength $pins])}]
+      set sy [expr {$sy + $y / double([llength $pins])}]
+    }
+    # a repaired clock net that keeps the tree's non-default rule is a known global-route crash
+    set clock_net [$::eco_block findNet $net]
+    if {[$clock_net getNonDefaultRule] ne "NULL"} {
+      $clock_net setNonDefaultRule NULL
+    }
+    set dbu [$::eco_block getDbUnitsPerMicron]
+    set where [list [expr {$sx / $dbu}] [expr {$sy / $dbu}]]
+    insert_buffer -buffer_cell $::env(ECO_EDIT_SKEW_BUFFER) -load_pins $pins -location $where \
+      -buffer_name eco_skew_buffer_$count -net_name eco_skew_net_$count
+    set buffer [[[[sta::sta_to_db_pin [lindex $pins 0]] getNet] getFirstOutput] getInst]
+    edit_place $buffer $sx $sy
+    set input [get_pins "[$buffer getName]/A"]
+    insert_buffer -buffer_cell $::env(ECO_EDIT_SKEW_DELAY) -load_pins $input -location $where \
+      -buffer_name eco_skew_delay_$count -net_name eco_skew_delaynet_$count
+    set delay [[[[sta::sta_to_db_pin $input] getNet] getFirstOutput] getInst]
+    edit_place $delay $sx $sy
+    puts "eco edit: [llength $pins] clock pins of $net behind [$delay getName] and [$buffer getName]"
+    incr count
+  }
+  puts "eco edit: $count clock groups delayed"
+}
+
 # antennas
 # Gates over the antenna ratio get a diode beside their input, which the router joins to the net.
 # The round that repaired them through the flow stopped on congested guides (DRT-0352, run T7).
