@@ -663,8 +663,9 @@ append_env_var additional_args DISABLE_VIA_GEN -disable_via_gen 0
 append_env_var additional_args REPAIR_PDN_VIA_LAYER -repair_pdn_vias 1
 set route_args [concat [list -output_drc $::env(REPORTS_DIR)/5_eco_drc.rpt -verbose 1] $additional_args]
 # A round that changed nothing (hold already met in its mode) keeps the routing as it is, unless
-# a block's abstract was replaced, whose new obstructions can cut wires.
-if {$changed > 0 || [env_var_exists_and_non_empty ECO_MACRO_LEF]} {
+# a block's abstract was replaced, whose new obstructions can cut wires, or a repair that was
+# tried and undone left a net without its wire (run T11's last round).
+if {$changed > 0 || [env_var_exists_and_non_empty ECO_MACRO_LEF] || ![design_is_routed]} {
   log_cmd detailed_route {*}$route_args
 }
 # Antennas left after routing get diodes of their own (edit_antennas of ECO_EDIT_TCL), placed by
@@ -753,7 +754,10 @@ if {[env_var_exists_and_non_empty ECO_PDN_TCL]} {
 filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement -verbose
-if {![design_is_routed]} {
+if {![design_is_routed -verbose]} {
+  log_cmd detailed_route {*}$route_args
+}
+if {![design_is_routed -verbose]} {
   error "eco: nets left unrouted"
 }
 orfs_write_db $::env(RESULTS_DIR)/5_route.odb
