@@ -16,7 +16,7 @@ top_rtl = $(wildcard $(CURDIR)/rtl/*.sv)
 top_floorplan_scripts = flow/xpic_top/floorplan.tcl flow/xpic_top/pdn.tcl flow/xpic_top/taps.tcl \
   flow/floorplan/top_floorplan.py
 
-.PHONY: top-synth top-floorplan top-place top-route top-final top-eco top-base-gds
+.PHONY: top-synth top-floorplan top-place top-route top-final top-eco top-base-gds top-image
 
 # The partition stays a black box, so synthesis runs without its views.
 $(top_results)/1_2_yosys.v: $(top_rtl) flow/xpic_top/config.mk flow/xpic_top/flow.sdc
@@ -61,7 +61,7 @@ top_func_results = $(TOP_WORK)/results/ihp-sg13g2/xpic_top/eco_func
 top_hold_results = $(TOP_WORK)/results/ihp-sg13g2/xpic_top/eco
 top_setup_results = $(TOP_WORK)/results/ihp-sg13g2/xpic_top/eco_setup
 top_shift_results = $(TOP_WORK)/results/ihp-sg13g2/xpic_top/eco_shift
-top_eco_results = $(TOP_WORK)/results/ihp-sg13g2/xpic_top/eco_skew_shift
+top_eco_results = $(TOP_WORK)/results/ihp-sg13g2/xpic_top/eco_fix_shift
 top_eco_spef = $(TOP_WORK)/eco_parasitics/xpic_top/parasitics
 top_hold_spef = $(TOP_WORK)/eco_parasitics/xpic_top_eco/parasitics
 top_shift_spef = $(TOP_WORK)/eco_parasitics/xpic_top_eco_shift/parasitics
@@ -196,14 +196,39 @@ $(top_skew_func_round): $(top_skew_round)
 	  ECO_RELOAD_SDC=1)
 
 # The last round also widens the grid's straps once every signal is routed (flow/xpic_top/pdn_eco.tcl).
-$(top_eco_rounds): $(top_skew_func_round) flow/xpic_top/pdn_eco.tcl
+top_skew_shift_round = $(call top_variant,eco_skew_shift)/5_route.odb
+$(top_skew_shift_round): $(top_skew_func_round) flow/xpic_top/pdn_eco.tcl
 	$(call top_round,eco_skew_shift,$(call top_variant,eco_skew_func),$(top_shift_sdc),fast,$(top_fast_spef),ECO_REPAIRS=hold \
 	  ECO_RELOAD_SDC=1 $(top_edits) ECO_DIODE_ROUNDS=3 ECO_PDN_TCL=$(CURDIR)/flow/xpic_top/pdn_eco.tcl)
 
+# Run T12: three more rounds on the extracted T11, whose diode nets came back longer from the router
+# (the phase loop's clock-gate enable at 5.4 ns of slew behind a nand4_1, setup -1.80 ns there, and
+# a buf_1 at 305 fF on the output merge's path, -0.56 ns). Setup repair sizes with the new wires
+# in view, the gate without a larger size gets a buffer, and diodes follow routing again.
+top_skew_spef = $(TOP_WORK)/eco_parasitics/xpic_top_eco_skew_shift/parasitics
+top_fix_round = $(call top_variant,eco_fix)/5_route.odb
+top_fix_func_round = $(call top_variant,eco_fix_func)/5_route.odb
+
+$(top_skew_spef)/slow_1p08V_125C.spef: $(top_skew_shift_round)
+	$(call top_eco_orfs,eco_skew_shift) PART_VIEWS=$(PART_ECO_VIEWS) do-finish
+	$(SIGNOFF) run signoff/xpic_top.toml -D part=$(PART_ECO_VIEWS) -D top=$(call top_variant,eco_skew_shift) --only parasitics --out $(dir $(top_skew_spef))
+
+$(top_fix_round): $(top_skew_spef)/slow_1p08V_125C.spef flow/xpic_top/eco_edits.tcl
+	$(call top_round,eco_fix,$(call top_variant,eco_skew_shift),$(top_func_sdc),slow,$(top_skew_spef)/slow_1p08V_125C.spef,ECO_REPAIRS="setup hold" \
+	  $(top_edits) ECO_EDITS=drive ECO_DIODE_ROUNDS=2)
+
+$(top_fix_func_round): $(top_fix_round)
+	$(call top_round,eco_fix_func,$(call top_variant,eco_fix),$(top_func_sdc),fast,$(top_skew_spef)/fast_1p32V_m40C.spef,ECO_REPAIRS=hold \
+	  ECO_RELOAD_SDC=1)
+
+$(top_eco_rounds): $(top_fix_func_round)
+	$(call top_round,eco_fix_shift,$(call top_variant,eco_fix_func),$(top_shift_sdc),fast,$(top_skew_spef)/fast_1p32V_m40C.spef,ECO_REPAIRS=hold \
+	  ECO_RELOAD_SDC=1 $(top_edits) ECO_DIODE_ROUNDS=3)
+
 # the final stages and the GDS, with the partition's last views and GDS
 $(top_eco_done): $(top_eco_rounds) $(part_eco_views)
-	$(call top_eco_orfs,eco_skew_shift) PART_VIEWS=$(PART_VIEWS) do-finish
-	$(call top_eco_orfs,eco_skew_shift) PART_VIEWS=$(PART_VIEWS) do-gds
+	$(call top_eco_orfs,eco_fix_shift) PART_VIEWS=$(PART_VIEWS) do-finish
+	$(call top_eco_orfs,eco_fix_shift) PART_VIEWS=$(PART_VIEWS) do-gds
 	$(call gds_fill,$(top_eco_results)/6_final.gds)
 	touch $@
 
@@ -215,3 +240,10 @@ $(top_base_gds): $(part_eco_views) | top-final
 	$(TOP_ORFS) PART_VIEWS=$(PART_ECO_VIEWS) do-gds
 	$(call gds_fill,$(top_results)/6_final.gds)
 	touch $@
+
+# the picture of the final top for the run records
+top_lefs = $(part_lefs),$(PART_VIEWS)/xpic_part.lef
+top-image:
+	LAYOUT_ODB=$(top_eco_results)/6_final.odb LAYOUT_DEF=$(TOP_WORK)/xpic_top_final.def openroad -no_init -exit flow/scripts/write_def.tcl
+	klayout -zz -r flow/scripts/layout_image.py -rd layout=$(TOP_WORK)/xpic_top_final.def -rd lefs=$(top_lefs) \
+	  -rd layers=Metal4,Metal5,TopMetal1,TopMetal2,PR_bnd,prBoundary -rd image=$(TOP_WORK)/xpic_top_final.png

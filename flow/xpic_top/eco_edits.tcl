@@ -224,7 +224,7 @@ proc edit_cap_limits {} {
   return $limits
 }
 
-proc edit_electrical {} {
+proc edit_electrical {{resize 1}} {
   set limits [edit_cap_limits]
   set drivers [dict create]
   foreach name [edit_violators] {
@@ -262,6 +262,9 @@ proc edit_electrical {} {
       }
     }
     if {$choice ne ""} {
+      if {!$resize} {
+        continue
+      }
       puts [format "eco edit: %s %s to %s, %.1f fF" $name $master $choice [expr {$load * 1e15}]]
       replace_cell $name $choice
       incr resized
@@ -349,6 +352,14 @@ proc edit_skew {} {
     incr count
   }
   puts "eco edit: $count clock groups delayed"
+}
+
+# Sizing a driver up routes its long net again, which in run T10 took detours through the spine's
+# congested centre, so after T11 only the gates without a larger size get a buffer (the phase
+# loop's clock-gate enable, a nand4_1 at 5.4 ns of slew), and setup repair sizes the rest where
+# timing needs it.
+proc edit_drive {} {
+  edit_electrical 0
 }
 
 # antennas
