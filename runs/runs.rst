@@ -168,3 +168,30 @@ Every run that decided something, newest last. Timing is at the slow corner in m
      - 0
      - 0
      - 675,615
+   * - T10
+     - ``xpic_top``
+     - three ECO rounds on T9's extraction with hand edits (a select gate moved, 80 drivers sized up, diodes), GDS, ``signoff run`` without decks
+     - -0.927
+     - -14.88
+     - +0.038 (fast)
+     - congestion in the round's global route
+     - 0
+     - 676,690
+   * - T11
+     - ``xpic_top``
+     - three ECO rounds on T9's extraction with useful skew at the accumulator, diodes and the grid widened after routing, GDS, ``signoff run`` without decks, LVS
+     - -1.801
+     - -5.91
+     - +0.032 (fast)
+     - congestion in the round's global route
+     - 0
+     - 675,909
+   * - T12
+     - ``xpic_top``
+     - three ECO rounds on T11's extraction (setup sizing, a buffer at the clock-gate enable), GDS, ``signoff run`` without decks
+     - -0.500
+     - -0.82
+     - +0.034 (fast)
+     - congestion in the round's global route
+     - 0
+     - 676,073
