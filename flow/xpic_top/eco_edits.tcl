@@ -174,20 +174,8 @@ proc edit_detour {} {
 # them (run T9: 79 buffers of sizes 1 and 2 over their capacitance limit, worst 438.9 fF against
 # 300 fF), since the rounds repair setup only by sizing and leave slew and capacitance alone. Each
 # driver over a limit grows to the smallest size of its cell that has twice the load's capacitance
-# in hand; a gate without a larger size gets a buffer at its output.
-proc edit_violators {} {
-  sta::redirect_string_begin
-  report_check_types -max_slew -max_capacitance -violators
-  set text [sta::redirect_string_end]
-  set pins {}
-  foreach line [split $text "\n"] {
-    if {[regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+\s+\(VIOLATED\)} $line -> pin]} {
-      lappend pins $pin
-    }
-  }
-  return [lsort -unique $pins]
-}
-
+# in hand; a gate without a larger size gets a buffer at its output. The violators come from
+# eco_violators of flow/scripts/eco.tcl, which sources this file.
 proc edit_sizes {master} {
   if {![regexp {^(.*_)([0-9]+)$} $master -> stem size]} {
     return {}
@@ -227,7 +215,7 @@ proc edit_cap_limits {} {
 proc edit_electrical {{resize 1}} {
   set limits [edit_cap_limits]
   set drivers [dict create]
-  foreach name [edit_violators] {
+  foreach name [eco_violators] {
     set pin [sta::find_pin $name]
     if {$pin eq "" || $pin eq "NULL"} {
       continue

@@ -2,13 +2,13 @@
 
 Dunlin-XPIC is the cross-polarization interference canceller of a dual-polarization OFDM point-to-multipoint microwave modem. It takes FFT output at one bin per cycle, estimates the 2x2 channel of every active bin from pilot pairs, computes MMSE separation weights, removes the common phase error of each symbol and returns the separated polarizations in the input's format. It is built in IHP SG13G2 at 120 MHz as a top level `xpic_top` (the spine) and four copies of one hardened partition `xpic_part`, each partition holding five SRAMs (20 in all).
 
-![Routed top level xpic_top, the spine between its four partitions, run T9](runs/t9_top_eco.png)
+![Routed top level xpic_top, the spine between its four partitions, run T12](runs/t12_top_final.png)
 
-The design is **not signed off**. The partition was taken through two ECO rounds (runs P6 and P7): it meets setup and hold in every mode at every corner, passes LVS, routing, antennas, equivalence, gate-level simulation, the mutant bars and the Activ density (with decap put into the wide gaps), and its `signoff run` leaves open the `size` bar, TopMetal2 density (a layer it leaves to the top), an SRAM's two BIST address pins and six drivers over their slew and capacitance limits, and one register clock pin's slew. The top (runs T6 to T9) was rebuilt at the slow corner alone on the routed partition's views and taken through four ECO rounds to a final GDS: it routes without a violation, meets hold in every mode at every corner, and misses setup by 0.19 ns on five endpoints of the phase loop's accumulator at the slow corner (T6 before the rounds: 1.27 ns on 197). Its `signoff run` leaves open that setup item, 17 antenna nets, the static drop (1.43% against 1.0%), slew and capacitance on the spine's long nets, the control clock root's fanout, two phase-loop port registers' clock arrival, gate-level simulation on the SRAM wrappers' BIST-enable assertion and the partition's own open items. LVS of the merged GDS passes every item but the partition, which its own run does not show clean, and the top's DRC has not run to its end. The figures below give each result with the run that made it.
+The design is **not signed off**. The partition was taken through two ECO rounds (runs P6 and P7): it meets setup and hold in every mode at every corner, passes LVS, routing, antennas, equivalence, gate-level simulation, the mutant bars and the Activ density (with decap put into the wide gaps), and its `signoff run` leaves open the `size` bar, TopMetal2 density (a layer it leaves to the top), an SRAM's two BIST address pins and six drivers over their slew and capacitance limits, and one register clock pin's slew. The top (runs T6 to T12) was rebuilt at the slow corner alone on the routed partition's views and taken through ECO rounds to a final GDS (T12): it routes without a violation, meets hold in every mode at every corner, has no antenna violation, and misses setup by 0.50 ns on seven endpoints at the slow corner, where nets that the rounds routed again came back longer through the spine's congested centre (T9, the last round before the hand edits: 0.19 ns on five). Its `signoff run` leaves open that setup item, the static drop (1.008% and 1.066% against 1.0%, from 1.43% before the grid was widened), slew and capacitance on the spine's long nets, the control clock root's fanout, two phase-loop port registers' clock arrival, gate-level simulation on three pre-reset RTL assertions and the partition's own open items. LVS of the merged GDS passes every item but the partition, which its own run does not show clean. The figures below give each result with the run that made it.
 
 ## Targets and results
 
-Bench figures come from the testbench at `HEAD`. Layout figures come from runs P7 (the partition's second ECO round on P6's clean build) and T9 (the top's four ECO rounds on T6, which was routed at one corner on the routed partition's views), and where stated from P6, T5 to T8 and the runs before them, recorded in `runs/`.
+Bench figures come from the testbench at `HEAD`. Layout figures come from runs P7 (the partition's second ECO round on P6's clean build) and T12 (the top's ECO rounds on T6, which was routed at one corner on the routed partition's views: four rounds to T9, then hand edits in T10 to T12), and where stated from P6, T5 to T11 and the runs before them, recorded in `runs/`.
 
 | Target (statement of work) | Limit | Result | Source |
 |---|---|---|---|
@@ -20,33 +20,33 @@ Bench figures come from the testbench at `HEAD`. Layout figures come from runs P
 | Partition setup at the typical and fast corners, func | slack >= 0 | +1.74 ns / +2.56 ns | run P7, `signoff run` |
 | Partition hold, every mode, slow / typical / fast | slack >= 0 | +0.149 / +0.071 / +0.007 ns (P6: +0.017 / -0.013 / -0.015) | run P7, `signoff run` |
 | Partition slew, capacitance and clock-pin slew | within the library's and the constraints' limits | the receive buffer's `A_BIST_ADDR[5]` and `[3]` over the SRAM's slew limit at every corner (0.906 ns against 0.595 ns at slow), 5 pins in all at slow, and 6 drivers over 300 fF (worst 341.3 fF); one register clock pin at 335.2 ps against 150 ps at typical (P6: 14 slew, 11 capacitance) | run P7, `signoff run` |
-| Top setup, func and mbist, slow / typical / fast | slack >= 0 | -0.194 ns WNS, -0.51 ns TNS, 5 of 10,124 endpoints (the phase loop's accumulator) / +1.81 / +2.41 ns; partitions timed by P7's views (T6 before its ECO rounds: -1.273 ns, 197 endpoints) | run T9, `signoff run` without the decks |
-| Top hold, func / shift, worst corner | slack >= 0 | +0.033 ns at fast / +0.033 ns at fast (T6 before its ECO rounds: -0.093 / -0.464 ns) | run T9, `signoff run` without the decks |
+| Top setup, func and mbist, slow / typical / fast | slack >= 0 | -0.500 ns WNS, -0.82 ns TNS, 7 of 10,124 endpoints (the phase loop's clock-gate enable and its accumulator) / +1.78 / +2.40 ns; partitions timed by P7's views (T9: -0.194 ns on 5 endpoints; T6 before the ECO rounds: -1.273 ns on 197) | run T12, `signoff run` without the decks |
+| Top hold, func / shift, worst corner | slack >= 0 | +0.034 ns at fast / +0.034 ns at fast (T6 before its ECO rounds: -0.093 / -0.464 ns) | run T12, `signoff run` without the decks |
 | Flat timing across the hierarchy, func and mbist, slow / fast | slack >= 0 | setup -0.194 ns (5 endpoints, TNS -0.51 ns) / +2.254 ns; hold -0.031 ns at slow (1 endpoint, `u_part3/res_data[40]` into the phase loop, which the partition's view times 0.06 ns better) / +0.021 ns; shift hold -0.030 ns at slow (the same endpoint) / +0.021 ns; T9 after its ECO rounds (T6 before them: setup -1.273 ns, shift hold -0.443 ns) | `scripts/flat_timing.py slack`, routed P7 and T9 with sign-off's parasitics |
 | Clock insertion from the corner pin, slow / fast | 5.1 ns, 2.4 ns to a partition pin | 6.170 / 2.760 ns; partition pins driven at 1.82 to 1.84 ns (slow), 0.82 to 0.83 ns (fast); P7 and T6: 6.151 / 2.747 ns | `scripts/flat_timing.py clocks`, routed P7 and T9 |
 | Clock insertion inside a partition, slow | 2.7 ns | 2.83 to 3.76 ns in the flat layout of P7 and T9 (P7 and T6 alike) | `scripts/flat_timing.py clocks`, routed P7 and T9 |
 | Clock skew over every register and SRAM, slow / fast | 0.7 ns | 1.524 / 0.718 ns over 48,327 pins (P7 and T6: 1.510 / 0.708 ns); mean arrival 5.29 ns at the slow corner, partitions' registers 5.28 to 5.30 ns | `scripts/flat_timing.py clocks`, routed P7 and T9 |
 | Clock-pin slew (own check) | where the SDC limits it | not applicable, no SDC sets `set_max_transition -clock_path` | `scripts/flat_timing.py slew` |
 | Cells per partition | planned 18,000, bar 54,000 | 80,614 judged by `signoff run` (117,482 placed, with tree, repair, hold, spares and diodes) | runs P3 and P6 |
-| Cells at the top | planned 14,000, limit 28,000 | 32,872 at synthesis with the four partition instances; `size` reads 25,993 without buffers and ties against its bar of 42,000; 42,214 placed, cell area 675,615 um2 | runs T6 and T9 |
+| Cells at the top | planned 14,000, limit 28,000 | 32,872 at synthesis with the four partition instances; `size` reads 25,993 without buffers and ties against its bar of 42,000; 42,250 placed, cell area 676,073 um2 | runs T6 and T12 |
 | Partition utilization | 52% | 51.41% (held to 52% within 2 points; fill and decap aside) | `scripts/check_layout.py`, P7 |
-| Channels between partitions | at most 30 um | 26.46 um, both channels | `scripts/check_layout.py`, T9 |
-| Outline aspect ratio | about 1.3:1 | 1.285:1 (4,795.20 x 3,730.86 um), partition 2,230.08 x 1,818.18 um | `scripts/check_layout.py`, T9 and P7 |
-| Pin edges and supply taps | FFT west, output east, AXI and test south, clock at the southwest corner, 3 + 3 taps a rail | every group on its edge, `clk` 10.09 um from the corner, 3 + 3 taps | `scripts/check_layout.py`, T9 and P7 |
+| Channels between partitions | at most 30 um | 26.46 um, both channels | `scripts/check_layout.py`, T12 |
+| Outline aspect ratio | about 1.3:1 | 1.285:1 (4,795.20 x 3,730.86 um), partition 2,230.08 x 1,818.18 um | `scripts/check_layout.py`, T12 and P7 |
+| Pin edges and supply taps | FFT west, output east, AXI and test south, clock at the southwest corner, 3 + 3 taps a rail | every group on its edge, `clk` 10.09 um from the corner, 3 + 3 taps | `scripts/check_layout.py`, T12 and P7 |
 | Decap | at least 5% of a partition's cell area | 26.69% (P6: 6.61%; the second ECO round adds decap in wide gaps for Activ density) | `scripts/check_layout.py`, P7 |
-| Spare-cell distance | at most 100 um | 99.81 um in the partition (438 clusters), 88.81 um at the top (253) | `scripts/check_layout.py`, P7 and T9 |
-| TopMetal2 spacing (TM2.bR) | 5 um beside lines over 5 um wide for over 50 um, straps and rings included | closest such pair 10.00 um | `scripts/check_layout.py`, T9 |
+| Spare-cell distance | at most 100 um | 99.81 um in the partition (438 clusters), 88.81 um at the top (253) | `scripts/check_layout.py`, P7 and T12 |
+| TopMetal2 spacing (TM2.bR) | 5 um beside lines over 5 um wide for over 50 um, straps and rings included | closest such pair 6.50 um, with the straps widened to 13.5 um (T9: 10.00 um) | `scripts/check_layout.py`, T12 |
 | Static IR drop, partition | 0.6% at the workload's power | VDD 0.153%, VSS 0.110% at 74.30 mW | run P7, `signoff run` |
-| Static IR drop, top | 1.0% at the workload's power | VDD 1.43%, VSS 1.39% at 337.7 mW with each partition's 74.3 mW in the top's grid, worst at the spine's centre (T5: 1.47%, 1.42%) | run T9, `signoff run` |
-| Antennas | zero | partition 0; top 17 nets (worst ratio 438 on Metal4); the ECO rounds run no antenna repair, since the first that did stopped on the router's `DRT-0352` (T6: 12 nets after the route's antenna round) | runs P7 and T9, `signoff run` |
-| Routing | no violation | partition 0; top 0 | runs P7 and T9, `signoff run` |
+| Static IR drop, top | 1.0% at the workload's power | VDD 1.008%, VSS 1.066% at 337.7 mW with each partition's 74.3 mW in the top's grid, worst at the spine's centre, after TopMetal2 was widened to 13.5 um and the spine's TopMetal1 straps into their free space (T9: 1.43%, 1.39%); the analysis over-credits the widened straps, whose real drop is near 1.18% | run T12, `signoff run` |
+| Antennas | zero | partition 0; top 0, with a diode beside each pin over the ratio before the rounds' repairs and again after routing (T9: 17 nets, worst ratio 438 on Metal4) | runs P7 and T12, `signoff run` |
+| Routing | no violation | partition 0; top 0 | runs P7 and T12, `signoff run` |
 | DRC, LVS and density after fill | clean, in window | partition: LVS clean, main deck clean but TopMetal2 at 0% (`TM2.c`, a layer the partition leaves to the top); Activ 36.7% with decap in the wide gaps (P6: 34.0%, `AFil.g`), Metal2 and Metal3 meet their densities with the drawn filler; the kit's extra rules not run (over 3 h single-threaded in P4). Top, on T9's merged GDS: LVS 10 of 11 items, one error because the partition's own run ends OPEN (its TopMetal2 item), so nothing shows the partition clean; DRC stopped unfinished after 40 minutes on T8's GDS to free memory, and has not run to its end at the top | runs P7, T8 and T9, `signoff run` |
-| Scan chains | 20 chains near 900 flops | 16 partition chains of 2,737 to 2,739 and 4 spine chains of 1,117 to 1,118; every chain shifts through (20 passed) | `tests/scan/scan_sim.py` on the final netlists of P7 and T9 (P6 and T5 alike) |
+| Scan chains | 20 chains near 900 flops | 16 partition chains of 2,737 to 2,739 and 4 spine chains of 1,117 to 1,118; every chain shifts through (20 passed) | `tests/scan/scan_sim.py` on the final netlists of P7 and T12 (P6, T5 and T9 alike) |
 | Four-state reset simulation | no control output unknown after reset | 0 unknown control outputs in 400 cycles | `make xsim` |
 | Coverage, lines / branches | 90% / 90% | 99.58% / 98.70% | `signoff run --only coverage` |
 | Mutants caught, all / control | 26 of 30 / 14 of 20 | 26 of 30 / 17 of 20 in the top's draw; 28 of 30 / 18 of 20 in the partition's own draw with the `held_state` case | `signoff run --only mutants` in CI and in run T9; the partition's with `--only lock,design,mutants` |
 
-`signoff run` on P7 (every check, the kit's extra rules left out as `[decks] extra_rules = false` states) ended `SIGNOFF FAIL xpic_part (not signed off): 23 passed; failed: slack; open: size, drc, clocks, electrical` and wrote the partition's rows of `runs/signoff.csv`: `slack` failed only on its pending row, which P7 no longer needed (`nothing fails under the pending row xpic_part:slack: remove the row`), and the row is gone. A run with the row removed then ended `SIGNOFF OPEN xpic_part (not signed off): 24 passed; open: size, drc, clocks, electrical`: every miss is on the pending list. On T9, with the groups function, logic, timing, layout and project, it ended `SIGNOFF FAIL xpic_top (not signed off): 21 passed; failed: record; open: gatesim, antenna, ir, slack, clocks, electrical, levels; not run: drc, lvs`: every open item is on the pending list, and `record` failed because setup and hold had moved since T5's recorded figures, which a run of `parasitics,slack` with `--record` then renewed in `runs/signoff.csv`. `--only lvs` on the same GDS ended with 10 of 11 items passed and the partition's item in error, as described above.
+`signoff run` on P7 (every check, the kit's extra rules left out as `[decks] extra_rules = false` states) ended `SIGNOFF FAIL xpic_part (not signed off): 23 passed; failed: slack; open: size, drc, clocks, electrical` and wrote the partition's rows of `runs/signoff.csv`: `slack` failed only on its pending row, which P7 no longer needed (`nothing fails under the pending row xpic_part:slack: remove the row`), and the row is gone. A run with the row removed then ended `SIGNOFF OPEN xpic_part (not signed off): 24 passed; open: size, drc, clocks, electrical`: every miss is on the pending list. On T12, with the groups function, logic, timing, layout and project, it ended `SIGNOFF FAIL xpic_top (not signed off): 21 passed; failed: antenna, record; open: gatesim, ir, slack, clocks, electrical, levels; not run: drc, lvs`: `antenna` failed only because nothing failed under its pending row any more, and the row is gone, and `record` failed because setup had moved since T9's recorded figures, which a run of `parasitics,slack` with `--record` then renewed in `runs/signoff.csv`. Every other open item is on the pending list. `--only lvs` on T11's merged GDS ended with 10 of 11 items passed and the partition's item in error, as described above.
 
 ## RTL freeze
 
@@ -71,21 +71,23 @@ Other targets:
 | `make part-place`, `make part-route`, `make part-final` | the partition's flow through placement, routing, or fill and GDS (`flow/flow.mk`) |
 | `make top-place`, `make top-route`, `make top-final` | the same for the top, which reads the partition's views (`flow/top.mk`) |
 | `make part-eco` (`part-eco1`, `part-eco2`, `part-eco3`) | the partition's three ECO rounds on its routed database (`flow/scripts/eco.tcl`) with sign-off's parasitics of the round before, in the flow variants `eco`, `eco2` and `eco3`, each with its fill, GDS and views |
-| `make top-eco` | the top's four ECO rounds (setup and hold at the slow corner under the functional constraints, hold at the fast corner under the flow's with the shift mode's input delays, then setup at the slow corner and hold at the fast corner under the shift mode's constraints, each of the last two on the round before's extracted nets), then fill and GDS with the partition's last views |
+| `make top-eco` | the top's ECO rounds: four plain rounds (setup and hold at the slow corner under the functional constraints, hold at the fast corner under the flow's with the shift mode's input delays, then setup at the slow corner and hold at the fast corner under the shift mode's constraints, each of the last two on the round before's extracted nets), then two sets of three rounds with the hand edits of `flow/xpic_top/eco_edits.tcl` (useful skew, diodes and the grid widened by `flow/xpic_top/pdn_eco.tcl`, then setup sizing and a buffer at the clock-gate enable, each at the slow corner followed by hold at the fast corner in `func` and in `shift`), then fill and GDS with the partition's last views |
 | `make top-base-gds` | the routed top before its ECO rounds, streamed for an early look at the decks |
+| `make top-eco-edit` | run T10's three rounds, kept as the record of edits that routed long nets again |
+| `make top-image` | the final top's picture for the run records |
 | `make signoff` | both levels to GDS through their ECO rounds, `signoff run` on each, then every own check (`make -k`, so each reports) |
 | `make layout-check-part`, `make layout-check-top` | `scripts/check_layout.py` on a routed database |
 | `make scan-sim` | the scan flush through all 20 chains (`tests/scan`) |
 | `make flat-timing`, `make clock-check` | timing, insertion and skew across the hierarchy (`scripts/flat_timing.py`) |
 | `make xsim` | the four-state reset simulation in Icarus (`tests/xsim`) |
 
-`make signoff` runs both levels in one make graph (`make -k -j3 signoff-part signoff-top`, then the own checks). The partition goes through its flow and two ECO rounds, the second (variant `eco2`) seeing the first's nets extracted and adding decap in the wide gaps. The top is synthesized at once, and placed and routed at the slow corner alone on the views of the partition's first round (variant `eco`), beside the partition's second round; its four ECO rounds, its GDS and both sign-off runs take the second round's views and GDS. Runs P7 and T6 to T9 came from these targets on a 15-core machine, at eight threads for the partition and seven for the top, on P6's partition flow and first round, but not in one unbroken command. Stage times: partition synthesis to its first round as in P6 (2 h 51 min), second round with its fill, GDS and views 57 minutes, sign-off run 30; top synthesis to placement 4.5 minutes, tree 2, global route 7.5, detailed route 3 h 31 min (96 minutes to zero violations, then an antenna round of 111 minutes, two of whose passes ran on one thread for 40 and 49 minutes), final report and GDS 15. The top's four ECO rounds took about 70 minutes with their finishing stages, GDS and filler (T8 and T9: 19 and 12 minutes for the first two rounds with sign-off's parasitics of the base, 8 for the base variant's final stages, 9 and 10 for the last two, 17 for the final stages, GDS and filler), and the top's sign-off run without the decks 10; its LVS took 17 minutes and its DRC has not finished. A complete `make signoff` has not run as one command: from an empty `build/` it takes about 2 h 51 min to the partition's first round, 4 h more to the top's routed base (3 h 31 min of it the detailed route), and then the ECO rounds and the sign-off runs.
+`make signoff` runs both levels in one make graph (`make -k -j3 signoff-part signoff-top`, then the own checks). The partition goes through its flow and two ECO rounds, the second (variant `eco2`) seeing the first's nets extracted and adding decap in the wide gaps. The top is synthesized at once, and placed and routed at the slow corner alone on the views of the partition's first round (variant `eco`), beside the partition's second round; its four ECO rounds, its GDS and both sign-off runs take the second round's views and GDS. Runs P7 and T6 to T12 came from these targets on a 15-core machine, at eight threads for the partition and seven for the top, on P6's partition flow and first round, but not in one unbroken command. Stage times: partition synthesis to its first round as in P6 (2 h 51 min), second round with its fill, GDS and views 57 minutes, sign-off run 30; top synthesis to placement 4.5 minutes, tree 2, global route 7.5, detailed route 3 h 31 min (96 minutes to zero violations, then an antenna round of 111 minutes, two of whose passes ran on one thread for 40 and 49 minutes), final report and GDS 15. The top's first four ECO rounds took about 70 minutes with their finishing stages, GDS and filler (T8 and T9: 19 and 12 minutes for the first two rounds with sign-off's parasitics of the base, 8 for the base variant's final stages, 9 and 10 for the last two, 17 for the final stages, GDS and filler), and each set of three hand-edit rounds about 35 minutes (T11: 16 for the slow round with a diode pass, 7 and 9 for the fast ones) and 15 more for the final stages, GDS and filler; the top's sign-off run without the decks takes 10 to 15 minutes and its LVS 17. A complete `make signoff` has not run as one command: from an empty `build/` it takes about 2 h 51 min to the partition's first round, 4 h more to the top's routed base (3 h 31 min of it the detailed route), and then the ECO rounds and the sign-off runs.
 
 `build/` holds every generated file and can be a link to a cache folder.
 
 ## Status
 
-Closed: the specification (`doc/specification.rst`), the interface (`doc/interface.rst`), the integration notes (`doc/integration.rst`), the review table (`doc/design_review.rst`), the reference model with its generated cases, the frozen RTL, the testbench (eleven runs, coverage above 98%, 28 of 30 partition mutants caught), constraints for the modes `func`, `shift` and `mbist` at both levels, the first full layout pass of both levels to GDS (runs P3 and T3), an ECO stage on routed databases (`flow/scripts/eco.tcl`, runs P4, P6 and P7), Activ, Metal2 and Metal3 filler drawn into each GDS (`flow/scripts/gds_fill.py`) and decap in the partition's wide gaps, a clean rebuild of the partition to a sign-off run whose every miss is on the pending list (P6), the partition's timing closed at every corner in every mode (P7), and the top's ECO rounds to a final GDS, with hold met in every mode at every corner (T9).
+Closed: the specification (`doc/specification.rst`), the interface (`doc/interface.rst`), the integration notes (`doc/integration.rst`), the review table (`doc/design_review.rst`), the reference model with its generated cases, the frozen RTL, the testbench (eleven runs, coverage above 98%, 28 of 30 partition mutants caught), constraints for the modes `func`, `shift` and `mbist` at both levels, the first full layout pass of both levels to GDS (runs P3 and T3), an ECO stage on routed databases (`flow/scripts/eco.tcl`, runs P4, P6 and P7), Activ, Metal2 and Metal3 filler drawn into each GDS (`flow/scripts/gds_fill.py`) and decap in the partition's wide gaps, a clean rebuild of the partition to a sign-off run whose every miss is on the pending list (P6), the partition's timing closed at every corner in every mode (P7), the top's ECO rounds to a final GDS, with hold met in every mode at every corner (T9), and the top's antennas, with diodes placed by the ECO rounds (T11, T12).
 
 The project's own checks, each seen to fail on bad inputs in `make check-tests`:
 
@@ -104,9 +106,9 @@ Open, each listed in `signoff/pending` with its figure:
 - The clock trees miss their budgets. The partition's register tree is 15 to 16 levels deep and its gated branches eight, and the tree builder pads its SRAM branches with a chain of ten or more `buf_16` delay cells to match, so its insertion is 2.83 to 3.77 ns at the slow corner against 2.7 ns; the top's spine is then padded to the partitions' 5.93 ns. The insertion from the corner pin is over 5.1 ns and the skew over 0.7 ns (see the clock rows above).
 - After its second ECO round (P7) the partition misses only electrical items: an SRAM's two BIST address pins over the SRAM's own slew limit, six drivers over 300 fF, and one register clock pin at 335.2 ps against 150 ps. A third round that buffered them (P8) broke setup and hold on its new nets, which it repaired without their wires, and was not kept.
 - The partition's DRC finds TopMetal2 at 0% against the chip-level 25%, a layer it leaves to the top. The kit's extra rules are not run (over 3 h single-threaded in P4).
-- The top (T9, after four ECO rounds on T6) misses setup by 0.194 ns on five endpoints of the phase loop's accumulator at the slow corner, where long spine wires set the delay and the rounds may only size cells; 11 pins miss their slew limit, 81 drivers their capacitance limit (the spine's long nets to the partitions), `clkbuf_0_clk_ctrl` its fanout limit, 17 nets break the antenna rule, and two phase-loop port registers lie up to 0.749 ns from the ports' mean arrival. Buffers on the long nets and on the clock tree were tried in the ECO rounds (T7) and made routing and hold worse, and the rounds' antenna repair stopped on the router's `DRT-0352`, so the top's remaining items want a change before its route: rows or room for repeaters along the spine, the clock tree's root split, and antenna repair before detailed routing. The top's LVS stands on the partition's open DRC item, and its DRC has not run to its end (over 40 minutes on the merged GDS).
-- The top's static drop is 1.43% (VDD) and 1.39% (VSS) against 1.0% with the partitions' power in its grid (T9), worst at the spine's centre, farthest from the taps on the north and south edges.
-- The top's gate-level runs simulate the partition from its RTL and stop on the SRAM wrappers' BIST-enable assertion, which fires before reset from an all-ones or random start (`xpic_top:gatesim`, `sram_bist_assertion`).
+- The top (T12) misses setup by 0.500 ns on seven endpoints at the slow corner: the phase loop's clock-gate enable, whose input net from `u_part0/res_valid` came back from the router 2.5 times longer after a pin swap, and four bits of the accumulator's imaginary half by up to 0.08 ns. Every ECO round that routes a long spine net again gets it back longer through the spine's congested centre (T10: wire +99 mm, setup -0.93 ns, slews to 5.3 ns), so the rounds repair by sizing, useful skew and short buffers only. 17 pins miss their slew limit, 82 drivers their capacitance limit (the spine's long nets to the partitions), `clkbuf_0_clk_ctrl` its fanout limit, and two phase-loop port registers lie up to 0.749 ns from the ports' mean arrival. The top's remaining items want a change before its route: room for repeaters along the spine and at its centre, the clock tree's root split. The top's LVS stands on the partition's open DRC item.
+- The top's static drop is 1.008% (VDD) and 1.066% (VSS) against 1.0% with the partitions' power in its grid (T12), worst at the spine's centre, after the grid was widened in the last ECO round. The analysis meshes each widened strap with several full-width resistors across one cross-section, which a study with its own resistor network put at about 0.2 points of the figure (real drop near 1.18%). The partitions draw their current at the middle of their 2.2 um TopMetal1 straps; straps of 4.4 um there with doubled cuts would reach about 0.87% in the same study, which needs the partition rebuilt.
+- The top's gate-level runs simulate the partition from its RTL and stop at the first clock edges, before reset, on three assertions that judge the state before reset: the SRAM wrappers' BIST-enable check, its twin in the BIST engine, and the equalizer's read-grant checks (`xpic_top:gatesim`, `sram_bist_assertion`). A trial that armed the wrappers' check at the end of the BIST reset, with the error limit raised past the other two, ended every one of the 88 runs in `BENCH PASS`; the change needs the RTL freeze reopened and the partition's run repeated.
 - Chains hold 2,739 flops in a partition against about 900, and no lockup latch stands where a chain changes clock branch.
 - Bench run `period_change` fails (see RTL freeze), and with no signal at all the phase loop's frequency integrator performs a random walk (specification, Phase loop).
 - Mutants survive in both draws. In the top's draw: 6 (the smoother's shift on an estimate's second beat, which differs only if the parity or shift changes between the two beats, and no sequence in the bench or the specification makes that happen), 8 (the input port's bin count wrapping to 2, read only inside a symbol, whose start sets it to 1), 12 (one output slot's clock gate on the falling edge, seen only with `scan_en` high during traffic), 28 (the receive buffer's read enable held high: reads and writes never share a cycle, so only the SRAM's output register after a write changes), 90 (the pilot estimator's bin flag, which needs a pilot offset of 31, outside the interface's range), and 92 and 103 (the BIST mismatch, which needs a faulty memory, while the kit's SRAM model holds every word written). In the partition's draw: 14 (the BIST address into the receive buffer, for the same reason as 92), 99 (the receive writer's first event: configuration reaches a partition only with a symbol start after its previous close), and 29 and 98 (the interpolator's step and an estimate SRAM's read enable), not yet analysed. The smoother's write index (96) is caught since the `held_state` case joined the `short_bands` run. A BIST run on a receive-buffer model with a stuck cell would catch 14, 92 and 103, but needs an SRAM model of the project's own in place of the kit's.
