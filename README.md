@@ -22,10 +22,10 @@ Bench figures come from the testbench at `HEAD`. Layout figures come from runs P
 | Partition slew, capacitance and clock-pin slew | within the library's and the constraints' limits | the receive buffer's `A_BIST_ADDR[5]` and `[3]` over the SRAM's slew limit at every corner (0.906 ns against 0.595 ns at slow), 5 pins in all at slow, and 6 drivers over 300 fF (worst 341.3 fF); one register clock pin at 335.2 ps against 150 ps at typical (P6: 14 slew, 11 capacitance) | run P7, `signoff run` |
 | Top setup, func and mbist, slow / typical / fast | slack >= 0 | -0.500 ns WNS, -0.82 ns TNS, 7 of 10,124 endpoints (the phase loop's clock-gate enable and its accumulator) / +1.78 / +2.40 ns; partitions timed by P7's views (T9: -0.194 ns on 5 endpoints; T6 before the ECO rounds: -1.273 ns on 197) | run T12, `signoff run` without the decks |
 | Top hold, func / shift, worst corner | slack >= 0 | +0.034 ns at fast / +0.034 ns at fast (T6 before its ECO rounds: -0.093 / -0.464 ns) | run T12, `signoff run` without the decks |
-| Flat timing across the hierarchy, func and mbist, slow / fast | slack >= 0 | setup -0.194 ns (5 endpoints, TNS -0.51 ns) / +2.254 ns; hold -0.031 ns at slow (1 endpoint, `u_part3/res_data[40]` into the phase loop, which the partition's view times 0.06 ns better) / +0.021 ns; shift hold -0.030 ns at slow (the same endpoint) / +0.021 ns; T9 after its ECO rounds (T6 before them: setup -1.273 ns, shift hold -0.443 ns) | `scripts/flat_timing.py slack`, routed P7 and T9 with sign-off's parasitics |
-| Clock insertion from the corner pin, slow / fast | 5.1 ns, 2.4 ns to a partition pin | 6.170 / 2.760 ns; partition pins driven at 1.82 to 1.84 ns (slow), 0.82 to 0.83 ns (fast); P7 and T6: 6.151 / 2.747 ns | `scripts/flat_timing.py clocks`, routed P7 and T9 |
-| Clock insertion inside a partition, slow | 2.7 ns | 2.83 to 3.76 ns in the flat layout of P7 and T9 (P7 and T6 alike) | `scripts/flat_timing.py clocks`, routed P7 and T9 |
-| Clock skew over every register and SRAM, slow / fast | 0.7 ns | 1.524 / 0.718 ns over 48,327 pins (P7 and T6: 1.510 / 0.708 ns); mean arrival 5.29 ns at the slow corner, partitions' registers 5.28 to 5.30 ns | `scripts/flat_timing.py clocks`, routed P7 and T9 |
+| Flat timing across the hierarchy, func and mbist, slow / fast | slack >= 0 | setup -0.328 ns (7 endpoints, TNS -0.647 ns: the phase loop's clock-gate enable and the accumulator's imaginary half) / +2.253 ns; hold -0.031 ns at slow (1 endpoint, `u_part3/res_data[40]` into the phase loop, which the partition's view times 0.06 ns better) / +0.021 ns; shift hold -0.031 ns at slow (the same endpoint) / +0.021 ns; T12 (T9: setup -0.194 ns on 5 endpoints; T6 before the ECO rounds: -1.273 ns) | `scripts/flat_timing.py slack`, routed P7 and T12 with sign-off's parasitics |
+| Clock insertion from the corner pin, slow / fast | 5.1 ns, 2.4 ns to a partition pin | 6.362 / 2.797 ns, the latest the seven accumulator registers that take their clock through a delay cell for setup (T9: 6.170 / 2.760 ns); partition pins driven at 1.82 to 1.85 ns (slow), 0.82 to 0.84 ns (fast) | `scripts/flat_timing.py clocks`, routed P7 and T12 |
+| Clock insertion inside a partition, slow | 2.7 ns | 2.83 to 3.76 ns in the flat layout of P7 and T12 (P7 with T6 and T9 alike) | `scripts/flat_timing.py clocks`, routed P7 and T12 |
+| Clock skew over every register and SRAM, slow / fast | 0.7 ns | 1.710 / 0.753 ns over 48,327 pins, raised by the accumulator's delayed clocks (T9: 1.524 / 0.718 ns); mean arrival 5.29 ns at the slow corner, partitions' registers 5.28 to 5.30 ns | `scripts/flat_timing.py clocks`, routed P7 and T12 |
 | Clock-pin slew (own check) | where the SDC limits it | not applicable, no SDC sets `set_max_transition -clock_path` | `scripts/flat_timing.py slew` |
 | Cells per partition | planned 18,000, bar 54,000 | 80,614 judged by `signoff run` (117,482 placed, with tree, repair, hold, spares and diodes) | runs P3 and P6 |
 | Cells at the top | planned 14,000, limit 28,000 | 32,872 at synthesis with the four partition instances; `size` reads 25,993 without buffers and ties against its bar of 42,000; 42,250 placed, cell area 676,073 um2 | runs T6 and T12 |
