@@ -40,7 +40,7 @@ Bench figures come from the testbench at `HEAD`. Layout figures come from runs P
 | Static IR drop, top | 1.0% at the workload's power | VDD 1.008%, VSS 1.066% at 337.7 mW with each partition's 74.3 mW in the top's grid, worst at the spine's centre, after TopMetal2 was widened to 13.5 um and the spine's TopMetal1 straps into their free space (T9: 1.43%, 1.39%); the analysis over-credits the widened straps, whose real drop is near 1.18% | run T12, `signoff run` |
 | Antennas | zero | partition 0; top 0, with a diode beside each pin over the ratio before the rounds' repairs and again after routing (T9: 17 nets, worst ratio 438 on Metal4) | runs P7 and T12, `signoff run` |
 | Routing | no violation | partition 0; top 0 | runs P7 and T12, `signoff run` |
-| DRC, LVS and density after fill | clean, in window | partition: LVS clean, main deck clean but TopMetal2 at 0% (`TM2.c`, a layer the partition leaves to the top); Activ 36.7% with decap in the wide gaps (P6: 34.0%, `AFil.g`), Metal2 and Metal3 meet their densities with the drawn filler; the kit's extra rules not run (over 3 h single-threaded in P4). Top, on T12's merged GDS: LVS 10 of 11 items, one error because the partition's own run ends OPEN (its TopMetal2 item), so nothing shows the partition clean (T9 and T11 alike); DRC has not run to its end at the top: its front-end and back-end decks need about 19 and 15 GB at once, and the run on T11's GDS lost its front-end job to the out-of-memory killer beside the ECO rounds | runs P7, T11 and T12, `signoff run` |
+| DRC, LVS and density after fill | clean, in window | partition: LVS clean, main deck clean but TopMetal2 at 0% (`TM2.c`, a layer the partition leaves to the top); Activ 36.7% with decap in the wide gaps (P6: 34.0%, `AFil.g`), Metal2 and Metal3 meet their densities with the drawn filler; the kit's extra rules not run (over 3 h single-threaded in P4). Top, on T12's merged GDS: LVS 10 of 11 items, one error because the partition's own run ends OPEN (its TopMetal2 item), so nothing shows the partition clean (T9 and T11 alike); DRC has not run to its end at the top: `signoff run` starts its four decks at once, and on this 47 GB machine the front-end deck (19.5 GB) was killed by the out-of-memory killer beside the back-end deck (15 GB), on T12's GDS with nothing else running and on T11's beside the ECO rounds; the item stays open as a `tool:` row, with no own check in its place, and wants a machine with more memory | runs P7, T11 and T12, `signoff run` |
 | Scan chains | 20 chains near 900 flops | 16 partition chains of 2,737 to 2,739 and 4 spine chains of 1,117 to 1,118; every chain shifts through (20 passed) | `tests/scan/scan_sim.py` on the final netlists of P7 and T12 (P6, T5 and T9 alike) |
 | Four-state reset simulation | no control output unknown after reset | 0 unknown control outputs in 400 cycles | `make xsim` |
 | Coverage, lines / branches | 90% / 90% | 99.58% / 98.70% | `signoff run --only coverage` |
@@ -106,7 +106,7 @@ Open, each listed in `signoff/pending` with its figure:
 - The clock trees miss their budgets. The partition's register tree is 15 to 16 levels deep and its gated branches eight, and the tree builder pads its SRAM branches with a chain of ten or more `buf_16` delay cells to match, so its insertion is 2.83 to 3.77 ns at the slow corner against 2.7 ns; the top's spine is then padded to the partitions' 5.93 ns. The insertion from the corner pin is over 5.1 ns and the skew over 0.7 ns (see the clock rows above).
 - After its second ECO round (P7) the partition misses only electrical items: an SRAM's two BIST address pins over the SRAM's own slew limit, six drivers over 300 fF, and one register clock pin at 335.2 ps against 150 ps. A third round that buffered them (P8) broke setup and hold on its new nets, which it repaired without their wires, and was not kept.
 - The partition's DRC finds TopMetal2 at 0% against the chip-level 25%, a layer it leaves to the top. The kit's extra rules are not run (over 3 h single-threaded in P4).
-- The top (T12) misses setup by 0.500 ns on seven endpoints at the slow corner: the phase loop's clock-gate enable, whose input net from `u_part0/res_valid` came back from the router 2.5 times longer after a pin swap, and four bits of the accumulator's imaginary half by up to 0.08 ns. Every ECO round that routes a long spine net again gets it back longer through the spine's congested centre (T10: wire +99 mm, setup -0.93 ns, slews to 5.3 ns), so the rounds repair by sizing, useful skew and short buffers only. 17 pins miss their slew limit, 82 drivers their capacitance limit (the spine's long nets to the partitions), `clkbuf_0_clk_ctrl` its fanout limit, and two phase-loop port registers lie up to 0.749 ns from the ports' mean arrival. The top's remaining items want a change before its route: room for repeaters along the spine and at its centre, the clock tree's root split. The top's LVS stands on the partition's open DRC item.
+- The top (T12) misses setup by 0.500 ns on seven endpoints at the slow corner: the phase loop's clock-gate enable, whose input net from `u_part0/res_valid` came back from the router 2.5 times longer after a pin swap, and four bits of the accumulator's imaginary half by up to 0.08 ns. Every ECO round that routes a long spine net again gets it back longer through the spine's congested centre (T10: wire +99 mm, setup -0.93 ns, slews to 5.3 ns), so the rounds repair by sizing, useful skew and short buffers only. 17 pins miss their slew limit, 82 drivers their capacitance limit (the spine's long nets to the partitions), `clkbuf_0_clk_ctrl` its fanout limit, and two phase-loop port registers lie up to 0.749 ns from the ports' mean arrival. The top's remaining items want a change before its route: room for repeaters along the spine and at its centre, the clock tree's root split. The top's LVS stands on the partition's open DRC item, and its DRC does not fit this machine's memory (`xpic_top:drc`).
 - The top's static drop is 1.008% (VDD) and 1.066% (VSS) against 1.0% with the partitions' power in its grid (T12), worst at the spine's centre, after the grid was widened in the last ECO round. The analysis meshes each widened strap with several full-width resistors across one cross-section, which a study with its own resistor network put at about 0.2 points of the figure (real drop near 1.18%). The partitions draw their current at the middle of their 2.2 um TopMetal1 straps; straps of 4.4 um there with doubled cuts would reach about 0.87% in the same study, which needs the partition rebuilt.
 - The top's gate-level runs simulate the partition from its RTL and stop at the first clock edges, before reset, on three assertions that judge the state before reset: the SRAM wrappers' BIST-enable check, its twin in the BIST engine, and the equalizer's read-grant checks (`xpic_top:gatesim`, `sram_bist_assertion`). A trial that armed the wrappers' check at the end of the BIST reset, with the error limit raised past the other two, ended every one of the 88 runs in `BENCH PASS`; the change needs the RTL freeze reopened and the partition's run repeated.
 - Chains hold 2,739 flops in a partition against about 900, and no lockup latch stands where a chain changes clock branch.
