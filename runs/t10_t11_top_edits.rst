@@ -89,6 +89,8 @@ T12: sizing on T11's wires
 
 The clock-gate enable, now buffered, meets its own wire, but one of its inputs does not: a pin swap on ``_32092_`` (``or4_1``) rerouted the net that ``place17068`` (``buf_16``) drives from ``u_part0/res_valid``, and it came back at 862 fF instead of 341 fF, with 5.23 ns of slew at the gate. That path misses by 0.500 ns; four bits of the accumulator's imaginary half (``sum_im[27]`` to ``[33]``), which T11's skew did not take (their slack was over 0.1 ns then), miss by up to 0.082 ns. 7 endpoints miss in all, TNS -0.82 ns. Antennas stay at zero, the drop at 1.008% (VDD) and 1.066% (VSS), 82 capacitance and 17 slew pins are over, port skew reads 0.749 ns, wire length 3.63 m, cell area 676,073 um2 (42,250 placed cells). ``record`` failed on the setup figure; ``--only parasitics,slack --record`` renewed it in ``runs/signoff.csv``. The layout check passes, and the scan flush passes on all 20 chains.
 
+``--only lvs`` on T12's merged GDS ended with 10 of 11 items and the partition's in error. ``--only drc`` on it, with nothing else running, lost its front-end deck to the out-of-memory killer after 1 h 8 min at 19.5 GB beside the back-end deck's 15 GB (the density and well decks had finished), as the run on T11's GDS had beside the rounds, so the top's DRC still has no result.
+
 T12 is the top's final database: it closes the antenna item and most of the drop that T9 left, at 0.31 ns more of setup miss on two more endpoints. Each round here routed some long net again, and each such net came back longer from the router through the spine's congested centre; the next step is to keep the long nets' wires through a round (no pin swaps on them, no new loads) and buffer them where they leave the spine, or to give the spine's centre more routing room at the floorplan.
 
 .. image:: t12_top_final.png
