@@ -61,7 +61,7 @@ top_func_results = $(TOP_WORK)/results/ihp-sg13g2/xpic_top/eco_func
 top_hold_results = $(TOP_WORK)/results/ihp-sg13g2/xpic_top/eco
 top_setup_results = $(TOP_WORK)/results/ihp-sg13g2/xpic_top/eco_setup
 top_shift_results = $(TOP_WORK)/results/ihp-sg13g2/xpic_top/eco_shift
-top_eco_results = $(TOP_WORK)/results/ihp-sg13g2/xpic_top/eco_fix_shift
+top_eco_results = $(TOP_WORK)/results/ihp-sg13g2/xpic_top/eco_cap_shift
 top_eco_spef = $(TOP_WORK)/eco_parasitics/xpic_top/parasitics
 top_hold_spef = $(TOP_WORK)/eco_parasitics/xpic_top_eco/parasitics
 top_shift_spef = $(TOP_WORK)/eco_parasitics/xpic_top_eco_shift/parasitics
@@ -221,14 +221,101 @@ $(top_fix_func_round): $(top_fix_round)
 	$(call top_round,eco_fix_func,$(call top_variant,eco_fix),$(top_func_sdc),fast,$(top_skew_spef)/fast_1p32V_m40C.spef,ECO_REPAIRS=hold \
 	  ECO_RELOAD_SDC=1)
 
-$(top_eco_rounds): $(top_fix_func_round)
+top_fix_shift_round = $(call top_variant,eco_fix_shift)/5_route.odb
+$(top_fix_shift_round): $(top_fix_func_round)
 	$(call top_round,eco_fix_shift,$(call top_variant,eco_fix_func),$(top_shift_sdc),fast,$(top_skew_spef)/fast_1p32V_m40C.spef,ECO_REPAIRS=hold \
 	  ECO_RELOAD_SDC=1 $(top_edits) ECO_DIODE_ROUNDS=3)
 
-# the final stages and the GDS, with the partition's last views and GDS
-$(top_eco_done): $(top_eco_rounds) $(part_eco_views)
+# Run T13: three more rounds on the extracted T12. Every round since T10 that routed a long spine net
+# again got it back longer (T12: the net from u_part0/res_valid's buffer at 965 fF after a pin swap,
+# 5.2 ns of slew, setup -0.50 ns). The slow round cuts each net with over 0.25 ns of wire delay on a
+# path within 0.3 ns of a setup miss, and each net over its slew limit, into stretches of about
+# 400 um with repeaters, and then holds every other net of over 100 fF and its cells (dont_touch),
+# so that setup repair neither sizes nor swaps pins on them, and the two port registers that take
+# their clock over 0.5 ns after the ports' mean arrival take it from higher up their tree
+# (flow/xpic_top/eco_repeat.tcl).
+top_fix_spef = $(TOP_WORK)/eco_parasitics/xpic_top_eco_fix_shift/parasitics
+top_fix_done = $(call top_variant,eco_fix_shift)/6_final.gds.filled
+top_rep_round = $(call top_variant,eco_rep)/5_route.odb
+top_rep_func_round = $(call top_variant,eco_rep_func)/5_route.odb
+top_repeat_edits = ECO_EDIT_TCL=$(CURDIR)/flow/xpic_top/eco_repeat.tcl ECO_EDIT_BUFFER=sg13g2_buf_8 \
+  ECO_EDIT_DIODE=sg13g2_antennanp ECO_EDIT_REPEAT_SLACK=0.3 ECO_EDIT_REPEAT_WIRE=0.25 ECO_EDIT_REPEAT_REACH=400 \
+  ECO_EDIT_REPEAT_BUFFER=sg13g2_buf_8 ECO_EDIT_KEEP_CAP=100 ECO_EDIT_PORT_SKEW=0.4 ECO_EDIT_PORT_TARGET=0.1
+
+$(top_fix_done): $(top_fix_shift_round) $(part_eco_views)
 	$(call top_eco_orfs,eco_fix_shift) PART_VIEWS=$(PART_VIEWS) do-finish
 	$(call top_eco_orfs,eco_fix_shift) PART_VIEWS=$(PART_VIEWS) do-gds
+	$(call gds_fill,$(call top_variant,eco_fix_shift)/6_final.gds)
+	touch $@
+
+$(top_fix_spef)/slow_1p08V_125C.spef: $(top_fix_done)
+	$(SIGNOFF) run signoff/xpic_top.toml -D part=$(PART_ECO_VIEWS) -D top=$(call top_variant,eco_fix_shift) --only parasitics --out $(dir $(top_fix_spef))
+
+$(top_rep_round): $(top_fix_spef)/slow_1p08V_125C.spef flow/xpic_top/eco_repeat.tcl flow/xpic_top/eco_edits.tcl
+	$(call top_round,eco_rep,$(call top_variant,eco_fix_shift),$(top_func_sdc),slow,$(top_fix_spef)/slow_1p08V_125C.spef,ECO_REPAIRS="setup hold" \
+	  $(top_repeat_edits) ECO_EDITS="repeat port_clock keep" ECO_SETUP_ARGS="-skip_buffering -skip_pin_swap" ECO_DIODE_ROUNDS=2)
+
+$(top_rep_func_round): $(top_rep_round)
+	$(call top_round,eco_rep_func,$(call top_variant,eco_rep),$(top_func_sdc),fast,$(top_fix_spef)/fast_1p32V_m40C.spef,ECO_REPAIRS=hold \
+	  ECO_RELOAD_SDC=1 $(top_repeat_edits) ECO_EDITS=release)
+
+top_rep_shift_round = $(call top_variant,eco_rep_shift)/5_route.odb
+$(top_rep_shift_round): $(top_rep_func_round)
+	$(call top_round,eco_rep_shift,$(call top_variant,eco_rep_func),$(top_shift_sdc),fast,$(top_fix_spef)/fast_1p32V_m40C.spef,ECO_REPAIRS=hold \
+	  ECO_RELOAD_SDC=1 $(top_repeat_edits) ECO_EDITS=release ECO_DIODE_ROUNDS=3)
+
+# Run T14: three more rounds on the extracted T13. T13's move of cpe_valid up to the phase loop's
+# gated root put a 918 um branch on that net, which delayed every gated register by about 0.25 ns
+# (hold -0.24 ns) and gave cpe_valid 865 ps of clock slew, so each far port register now takes its
+# clock through a chain of buffers from its net's driver, and the round times the root net
+# without its old wire. The slow round also cuts the nets whose drivers are over their capacitance
+# limit (the spine's long nets to the partitions) and gives each signal driver over the fanout
+# limit of 8 a buffer for each far group of loads. Run T14b (make top-eco-iso) takes the same
+# rounds without those two edits.
+top_rep_done = $(call top_variant,eco_rep_shift)/6_final.gds.filled
+top_rep_spef = $(TOP_WORK)/eco_parasitics/xpic_top_eco_rep_shift/parasitics
+top_isolate_edits = $(top_repeat_edits) ECO_EDIT_CLOCK_REACH=300 ECO_EDIT_CLOCK_BUFFER=sg13g2_buf_16
+
+$(top_rep_done): $(top_rep_shift_round) $(part_eco_views)
+	$(call top_eco_orfs,eco_rep_shift) PART_VIEWS=$(PART_VIEWS) do-finish
+	$(call top_eco_orfs,eco_rep_shift) PART_VIEWS=$(PART_VIEWS) do-gds
+	$(call gds_fill,$(call top_variant,eco_rep_shift)/6_final.gds)
+	touch $@
+
+$(top_rep_spef)/slow_1p08V_125C.spef: $(top_rep_done)
+	$(SIGNOFF) run signoff/xpic_top.toml -D part=$(PART_ECO_VIEWS) -D top=$(call top_variant,eco_rep_shift) --only parasitics --out $(dir $(top_rep_spef))
+
+# slow round, func and shift rounds of a variant: name, edits
+define top_t14
+$(call top_variant,$(1))/5_route.odb: $(top_rep_spef)/slow_1p08V_125C.spef flow/xpic_top/eco_repeat.tcl flow/xpic_top/eco_edits.tcl
+	$$(call top_round,$(1),$(call top_variant,eco_rep_shift),$(top_func_sdc),slow,$(top_rep_spef)/slow_1p08V_125C.spef,ECO_REPAIRS="setup hold" \
+	  $(top_isolate_edits) $(2) ECO_SETUP_ARGS="-skip_buffering -skip_pin_swap" ECO_DIODE_ROUNDS=2)
+
+$(call top_variant,$(1)_func)/5_route.odb: $(call top_variant,$(1))/5_route.odb
+	$$(call top_round,$(1)_func,$(call top_variant,$(1)),$(top_func_sdc),fast,$(top_rep_spef)/fast_1p32V_m40C.spef,ECO_REPAIRS=hold \
+	  ECO_RELOAD_SDC=1 $(top_isolate_edits) ECO_EDITS=release)
+
+$(call top_variant,$(1)_shift)/5_route.odb: $(call top_variant,$(1)_func)/5_route.odb
+	$$(call top_round,$(1)_shift,$(call top_variant,$(1)_func),$(top_shift_sdc),fast,$(top_rep_spef)/fast_1p32V_m40C.spef,ECO_REPAIRS=hold \
+	  ECO_RELOAD_SDC=1 $(top_isolate_edits) ECO_EDITS=release ECO_DIODE_ROUNDS=3)
+endef
+
+$(eval $(call top_t14,eco_cap,ECO_EDIT_REPEAT_CAP=1 ECO_EDITS="clock_isolate repeat fanout keep"))
+$(eval $(call top_t14,eco_iso,ECO_EDITS="clock_isolate repeat keep"))
+
+top_iso_done = $(call top_variant,eco_iso_shift)/6_final.gds.filled
+.PHONY: top-eco-iso
+top-eco-iso: $(top_iso_done)
+$(top_iso_done): $(call top_variant,eco_iso_shift)/5_route.odb $(part_eco_views)
+	$(call top_eco_orfs,eco_iso_shift) PART_VIEWS=$(PART_VIEWS) do-finish
+	$(call top_eco_orfs,eco_iso_shift) PART_VIEWS=$(PART_VIEWS) do-gds
+	$(call gds_fill,$(call top_variant,eco_iso_shift)/6_final.gds)
+	touch $@
+
+# the final stages and the GDS, with the partition's last views and GDS
+$(top_eco_done): $(top_eco_rounds) $(part_eco_views)
+	$(call top_eco_orfs,$(notdir $(top_eco_results))) PART_VIEWS=$(PART_VIEWS) do-finish
+	$(call top_eco_orfs,$(notdir $(top_eco_results))) PART_VIEWS=$(PART_VIEWS) do-gds
 	$(call gds_fill,$(top_eco_results)/6_final.gds)
 	touch $@
 
