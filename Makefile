@@ -55,6 +55,22 @@ define unit_bench
 	$(unit_dir)/$(1)/sim
 endef
 
+# assertion benches: from all ones and random starts, with and without cycles before the first reset
+define random_starts
+	for lead in 0 20; do \
+	  $(unit_dir)/$(1)/sim +verilator+rand+reset+1 +lead=$$lead || exit 1; \
+	  for seed in 1 2 3; do \
+	    $(unit_dir)/$(1)/sim +verilator+rand+reset+2 +verilator+seed+$$seed +lead=$$lead || exit 1; \
+	  done; \
+	done
+endef
+
+# a bad input after reset, which must stop the run on the named assertion
+define failing_run
+	! $(unit_dir)/$(1)/sim $(4) > $(unit_dir)/$(1)/$(2).log 2>&1
+	grep -m1 "Assertion failed in $(1).$(3)" $(unit_dir)/$(1)/$(2).log
+endef
+
 unit:
 	$(call unit_bench,inv_engine_tb,tests/unit/inv_engine_tb.sv rtl/inv_engine.sv rtl/inv_mult.sv rtl/inv_hold.sv rtl/inv_queue.sv rtl/clock_gate.sv $(gate_model))
 	$(call unit_bench,cordic_rotate_tb,tests/unit/cordic_rotate_tb.sv rtl/cordic_rotate.sv)
@@ -67,6 +83,25 @@ unit:
 	$(call unit_bench,product_sum_tb,tests/unit/product_sum_tb.sv rtl/product_sum.sv)
 	$(call unit_bench,xpic_part_tb,tests/unit/xpic_part_tb.sv $(filter-out rtl/xpic_top.sv rtl/input_port.sv rtl/splitter.sv rtl/output_merge.sv rtl/pilot_est.sv rtl/phase_loop.sv rtl/cordic_%.sv rtl/axi_csr.sv rtl/ctrl_clock.sv rtl/wsp_wrapper.sv rtl/refresh_monitor.sv rtl/spine_reset.sv rtl/pilot_pattern.sv rtl/reset_sync.sv,$(wildcard rtl/*.sv)) $(gate_model) $(sram_models))
 	$(call unit_bench,xpic_top_tb,tests/unit/xpic_top_tb.sv tests/unit/xpic_top_part_standin.sv $(filter-out rtl/xpic_part.sv rtl/rx_write.sv rtl/smoother.sv rtl/pilot_res.sv rtl/interp.sv rtl/equalizer.sv rtl/product_sum.sv rtl/inv_%.sv rtl/mbist.sv rtl/sram_%.sv,$(wildcard rtl/*.sv)) $(gate_model))
+	$(call unit_bench,sram_check_tb,--assert --x-initial unique tests/unit/sram_check_tb.sv rtl/sram_256x48.sv rtl/sram_512x64.sv $(sram_models))
+	$(call random_starts,sram_check_tb)
+	$(call failing_run,sram_check_tb,access_before.hest,u_hest: access next to a change of bist_en,+test=access_before +memory=hest)
+	$(call failing_run,sram_check_tb,access_after.hest,u_hest: access next to a change of bist_en,+test=access_after +memory=hest)
+	$(call failing_run,sram_check_tb,access_in_reset.hest,u_hest: access next to a change of bist_en,+test=access_in_reset +memory=hest)
+	$(call failing_run,sram_check_tb,access_before.rxbuf,u_rxbuf: access next to a change of bist_en,+test=access_before +memory=rxbuf)
+	$(call failing_run,sram_check_tb,access_after.rxbuf,u_rxbuf: access next to a change of bist_en,+test=access_after +memory=rxbuf)
+	$(call failing_run,sram_check_tb,access_in_reset.rxbuf,u_rxbuf: access next to a change of bist_en,+test=access_in_reset +memory=rxbuf)
+	$(call unit_bench,mbist_check_tb,--assert --x-initial unique tests/unit/mbist_check_tb.sv rtl/mbist.sv)
+	$(call random_starts,mbist_check_tb)
+	$(call failing_run,mbist_check_tb,access_before,dut: mbist: access next to a change of A_BIST_EN,+test=access_before)
+	$(call failing_run,mbist_check_tb,access_after,dut: mbist: access next to a change of A_BIST_EN,+test=access_after)
+	$(call failing_run,mbist_check_tb,release_after,dut: mbist: access next to a change of A_BIST_EN,+test=release_after)
+	$(call failing_run,mbist_check_tb,access_in_reset,dut: mbist: access next to a change of A_BIST_EN,+test=access_in_reset)
+	$(call unit_bench,equalizer_check_tb,--assert --x-initial unique tests/unit/equalizer_check_tb.sv rtl/equalizer.sv rtl/product_sum.sv)
+	$(call random_starts,equalizer_check_tb)
+	$(call failing_run,equalizer_check_tb,grant_with_write,dut: read grant delayed by a buffer write,+test=grant_with_write)
+	$(call failing_run,equalizer_check_tb,grant_after_reset,dut: read grant delayed by a buffer write,+test=grant_after_reset)
+	$(call failing_run,equalizer_check_tb,grant_before_release,dut: read grant before the previous part was released,+test=grant_before_release +verilator+error+limit+3)
 
 # full build to GDS and sign-off, outside CI
 # The top is placed and routed on the partition's views after its clock tree, beside the partition's

@@ -312,9 +312,19 @@ module equalizer (
     end
   end
 
+  // Before the first reset rst_n and the grants are arbitrary, so the checks wait for one. The
+  // flag feeds only the assertions.
+  logic reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   // the spine never grants in a cycle that carries a bin for this partition
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (rst_n && reset_seen) begin
       assert (!(out_req && write_busy) && (read_backlog == 2'd0))
         else $error("read grant delayed by a buffer write");
       assert (!(out_req && done_wait))

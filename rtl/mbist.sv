@@ -248,8 +248,23 @@ module mbist (
     hold_previous <= func_hold;
   end
 
+  // The previous-cycle copies still hold the start state one edge after a one-cycle reset, so the
+  // check is armed from the edge after that, and stays armed through later resets. The flags feed
+  // only the assertion.
+  logic reset_seen = 1'b0;
+  logic check_armed = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!wsp_rst_n) begin
+      reset_seen <= 1'b1;
+    end
+    if (wsp_rst_n && reset_seen) begin
+      check_armed <= 1'b1;
+    end
+  end
+
   always @(posedge clk) begin
-    if (sram_bist_en != en_previous) begin
+    if (check_armed && sram_bist_en != en_previous) begin
       assert (sram_bist_men == 5'b00000 && men_previous == 5'b00000 && func_hold && hold_previous)
         else $error("mbist: access next to a change of A_BIST_EN");
     end

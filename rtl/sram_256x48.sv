@@ -1,5 +1,6 @@
 module sram_256x48 (
   input  logic        clk,
+  input  logic        bist_rst_n,
   input  logic        men,
   input  logic        wen,
   input  logic        ren,
@@ -44,8 +45,26 @@ module sram_256x48 (
     access_last <= men | bist_men;
   end
 
+  // bist_rst_n is the partition's test reset pin, which the BIST engine takes one register later,
+  // so the flags do too. Wiring the engine's reset here instead would rename its net in the
+  // synthesized netlist. The engine's outputs and their copies here are arbitrary until one edge
+  // after its first reset, so the check is armed from then on, later resets included.
+  logic engine_rst_n = 1'b1;
+  logic reset_seen = 1'b0;
+  logic check_armed = 1'b0;
+
   always_ff @(posedge clk) begin
-    if (bist_en != bist_en_last) begin
+    engine_rst_n <= bist_rst_n;
+    if (!engine_rst_n) begin
+      reset_seen <= 1'b1;
+    end
+    if (engine_rst_n && reset_seen) begin
+      check_armed <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (check_armed && bist_en != bist_en_last) begin
       assert (!(men | bist_men) && !access_last)
         else $error("access next to a change of bist_en");
     end

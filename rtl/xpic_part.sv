@@ -370,6 +370,7 @@ module xpic_part (
 
   sram_256x48 u_hest0 (
     .clk(clk),
+    .bist_rst_n(wsp_rst_n),
     .men(hest_men),
     .wen(hest_wen),
     .ren(!hest_write),
@@ -386,6 +387,7 @@ module xpic_part (
 
   sram_256x48 u_hest1 (
     .clk(clk),
+    .bist_rst_n(wsp_rst_n),
     .men(hest_men),
     .wen(hest_wen),
     .ren(!hest_write),
@@ -412,6 +414,7 @@ module xpic_part (
 
   sram_256x48 u_wt0 (
     .clk(clk),
+    .bist_rst_n(wsp_rst_n),
     .men(wt_men),
     .wen(wt_wen),
     .ren(wt_read),
@@ -428,6 +431,7 @@ module xpic_part (
 
   sram_256x48 u_wt1 (
     .clk(clk),
+    .bist_rst_n(wsp_rst_n),
     .men(wt_men),
     .wen(wt_wen),
     .ren(wt_read),
@@ -445,6 +449,7 @@ module xpic_part (
   // receive buffer
   sram_512x64 u_rxbuf (
     .clk(clk),
+    .bist_rst_n(wsp_rst_n),
     .men(rxbuf_men & !func_hold),
     .wen(rxbuf_wen),
     .ren(rxbuf_ren),
