@@ -61,7 +61,7 @@ top_func_results = $(TOP_WORK)/results/ihp-sg13g2/xpic_top/eco_func
 top_hold_results = $(TOP_WORK)/results/ihp-sg13g2/xpic_top/eco
 top_setup_results = $(TOP_WORK)/results/ihp-sg13g2/xpic_top/eco_setup
 top_shift_results = $(TOP_WORK)/results/ihp-sg13g2/xpic_top/eco_shift
-top_eco_results = $(TOP_WORK)/results/ihp-sg13g2/xpic_top/eco_cap_shift
+top_eco_results = $(TOP_WORK)/results/ihp-sg13g2/xpic_top/eco_iso_shift
 top_eco_spef = $(TOP_WORK)/eco_parasitics/xpic_top/parasitics
 top_hold_spef = $(TOP_WORK)/eco_parasitics/xpic_top_eco/parasitics
 top_shift_spef = $(TOP_WORK)/eco_parasitics/xpic_top_eco_shift/parasitics
@@ -270,8 +270,8 @@ $(top_rep_shift_round): $(top_rep_func_round)
 # clock through a chain of buffers from its net's driver, and the round times the root net
 # without its old wire. The slow round also cuts the nets whose drivers are over their capacitance
 # limit (the spine's long nets to the partitions) and gives each signal driver over the fanout
-# limit of 8 a buffer for each far group of loads. Run T14b (make top-eco-iso) takes the same
-# rounds without those two edits.
+# limit of 8 a buffer for each far group of loads. Run T14b takes the same rounds without those
+# two edits.
 top_rep_done = $(call top_variant,eco_rep_shift)/6_final.gds.filled
 top_rep_spef = $(TOP_WORK)/eco_parasitics/xpic_top_eco_rep_shift/parasitics
 top_isolate_edits = $(top_repeat_edits) ECO_EDIT_CLOCK_REACH=300 ECO_EDIT_CLOCK_BUFFER=sg13g2_buf_16
@@ -293,24 +293,20 @@ $(call top_variant,$(1))/5_route.odb: $(top_rep_spef)/slow_1p08V_125C.spef flow/
 
 $(call top_variant,$(1)_func)/5_route.odb: $(call top_variant,$(1))/5_route.odb
 	$$(call top_round,$(1)_func,$(call top_variant,$(1)),$(top_func_sdc),fast,$(top_rep_spef)/fast_1p32V_m40C.spef,ECO_REPAIRS=hold \
-	  ECO_RELOAD_SDC=1 $(top_isolate_edits) ECO_EDITS=release)
+	  ECO_RELOAD_SDC=1 $(top_isolate_edits) ECO_EDITS="release renew_isolated")
 
 $(call top_variant,$(1)_shift)/5_route.odb: $(call top_variant,$(1)_func)/5_route.odb
 	$$(call top_round,$(1)_shift,$(call top_variant,$(1)_func),$(top_shift_sdc),fast,$(top_rep_spef)/fast_1p32V_m40C.spef,ECO_REPAIRS=hold \
-	  ECO_RELOAD_SDC=1 $(top_isolate_edits) ECO_EDITS=release ECO_DIODE_ROUNDS=3)
+	  ECO_RELOAD_SDC=1 $(top_isolate_edits) ECO_EDITS="release renew_isolated" ECO_DIODE_ROUNDS=3)
 endef
 
 $(eval $(call top_t14,eco_cap,ECO_EDIT_REPEAT_CAP=1 ECO_EDITS="clock_isolate repeat fanout keep"))
 $(eval $(call top_t14,eco_iso,ECO_EDITS="clock_isolate repeat keep"))
 
-top_iso_done = $(call top_variant,eco_iso_shift)/6_final.gds.filled
-.PHONY: top-eco-iso
-top-eco-iso: $(top_iso_done)
-$(top_iso_done): $(call top_variant,eco_iso_shift)/5_route.odb $(part_eco_views)
-	$(call top_eco_orfs,eco_iso_shift) PART_VIEWS=$(PART_VIEWS) do-finish
-	$(call top_eco_orfs,eco_iso_shift) PART_VIEWS=$(PART_VIEWS) do-gds
-	$(call gds_fill,$(call top_variant,eco_iso_shift)/6_final.gds)
-	touch $@
+# T14's slow round did not converge in detailed route, so T14b's rounds give the final top, and
+# make top-eco-cap repeats T14 as its record.
+.PHONY: top-eco-cap
+top-eco-cap: $(call top_variant,eco_cap_shift)/5_route.odb
 
 # the final stages and the GDS, with the partition's last views and GDS
 $(top_eco_done): $(top_eco_rounds) $(part_eco_views)

@@ -343,10 +343,15 @@ proc edit_port_clock {} {
   puts "eco edit: $moved port registers take an earlier clock"
 }
 
-# The timer keeps a net's extracted parasitics when its pins change, so a net that loses a long
-# branch is rebuilt under its own name, and the round times it without wire.
+# The timer keeps a net's extracted parasitics when its pins change, and a later round reads them
+# again by the net's name, so a net that loses a long branch is rebuilt under a name of its own and
+# timed without wire (run T14b's first fast round, with the old name kept: 168 hold repairs on the
+# gated root's old 434 fF).
 proc edit_renew_net {net} {
   set name [$net getName]
+  if {![string match *_isolated $name]} {
+    append name _isolated
+  }
   set type [$net getSigType]
   set iterms [$net getITerms]
   foreach iterm $iterms {
@@ -359,6 +364,30 @@ proc edit_renew_net {net} {
     $iterm connect $fresh
   }
   return $fresh
+}
+
+# The fast rounds rebuild each net that drives the first buffer of a chain, since they read the
+# same parasitics as the slow round.
+proc edit_renew_isolated {} {
+  set count 0
+  foreach inst [$::eco_block getInsts] {
+    if {![string match eco_clock_isolate_* [$inst getName]]} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set net [$iterm getNet]
+      set driver [$net getFirstOutput]
+      if {$driver ne "NULL" && ![string match eco_clock_isolate_* [[$driver getInst] getName]]} {
+        set fresh [edit_renew_net $net]
+        puts "eco edit: [$fresh getName] rebuilt"
+        incr count
+      }
+    }
+  }
+  puts "eco edit: $count clock nets rebuilt"
 }
 
 # clock isolate
