@@ -195,3 +195,30 @@ Every run that decided something, newest last. Timing is at the slow corner in m
      - congestion in the round's global route
      - 0
      - 676,073
+   * - T13
+     - ``xpic_top``
+     - three ECO rounds on T12's extraction with repeaters on the long nets that timing needs, the other long nets held, two port registers' clock moved up their tree, GDS, ``signoff run`` without decks
+     - -0.130
+     - -0.65
+     - -0.245 (typical)
+     - congestion in the round's global route
+     - 0
+     - 676,887
+   * - T14
+     - ``xpic_top``
+     - slow ECO round on T13's extraction with buffered port clocks and repeaters on 77 nets over their capacitance limit, stopped in detailed route (200 to 300 violations after 40 passes)
+     - n/a
+     - n/a
+     - n/a
+     - congestion in the round's global route
+     - not converged
+     - n/a
+   * - T14b
+     - ``xpic_top``
+     - three ECO rounds on T13's extraction with buffered port clocks, repeaters on three nets and the long nets held, GDS, ``signoff run`` without decks, LVS, DRC
+     - -0.275
+     - -0.28
+     - +0.022 (fast)
+     - congestion in the round's global route
+     - 0
+     - 677,355
