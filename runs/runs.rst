@@ -215,7 +215,7 @@ Every run that decided something, newest last. Timing is at the slow corner in m
      - n/a
    * - T14b
      - ``xpic_top``
-     - three ECO rounds on T13's extraction with buffered port clocks, repeaters on three nets and the long nets held, GDS, ``signoff run`` without decks, LVS, DRC
+     - three ECO rounds on T13's extraction with buffered port clocks, repeaters on three nets and the long nets held, GDS, ``signoff run`` without decks, LVS, DRC (stopped, a deck killed for memory)
      - -0.275
      - -0.28
      - +0.022 (fast)
