@@ -4,7 +4,7 @@ Dunlin-XPIC is the cross-polarization interference canceller of a dual-polarizat
 
 ![Routed top level xpic_top, the spine between its four partitions, run T14b](runs/t14b_top_final.png)
 
-The design is **not signed off**. The partition was taken through two ECO rounds (runs P6 and P7): it meets setup and hold in every mode at every corner, passes LVS, routing, antennas, equivalence, gate-level simulation, the mutant bars and the Activ density (with decap put into the wide gaps), and its `signoff run` leaves open the `size` bar, TopMetal2 density (a layer it leaves to the top), an SRAM's two BIST address pins and six drivers over their slew and capacitance limits, and one register clock pin's slew. The top (runs T6 to T14b) was rebuilt at the slow corner alone on the routed partition's views and taken through ECO rounds to a final GDS (T14b): it routes without a violation, meets hold in every mode at every corner, has no antenna violation, passes gate-level simulation from every start, its clock checks and the port registers' clock arrival, and misses setup by 0.275 ns on one endpoint at the slow corner. The rounds since T13 cut the long nets that timing needs with repeaters and hold the others as routed, since every long spine net that a round routed again came back longer through the spine's congested centre (T12: -0.500 ns on seven endpoints). Its `signoff run` leaves open that setup item, the static drop (1.009% and 1.066% against 1.0%, from 1.43% before the grid was widened), 73 drivers over their capacitance limit on the spine's long nets, the control clock root's fanout and the partition's own open items. LVS of the merged GDS passes every item but the partition, which its own run does not show clean. The figures below give each result with the run that made it.
+The design is **not signed off**. The partition was taken through two ECO rounds (runs P6 and P7): it meets setup and hold in every mode at every corner, passes LVS, routing, antennas, equivalence, gate-level simulation, the mutant bars and the Activ density (with decap put into the wide gaps), and its `signoff run` leaves open the `size` bar, TopMetal2 density (a layer it leaves to the top), an SRAM's two BIST address pins and six drivers over their slew and capacitance limits, and one register clock pin's slew. The top (runs T6 to T14b) was rebuilt at the slow corner alone on the routed partition's views and taken through ECO rounds to a final GDS (T14b): it routes without a violation, meets hold in every mode at every corner, has no antenna violation, passes gate-level simulation from every start, its clock checks and the port registers' clock arrival, and misses setup by 0.275 ns on one endpoint at the slow corner. The rounds since T13 cut the long nets that timing needs with repeaters and hold the others as routed, since every long spine net that a round routed again came back longer through the spine's congested centre (T12: -0.500 ns on seven endpoints). Its `signoff run` leaves open that setup item, the static drop (1.009% and 1.066% against 1.0%, from 1.43% before the grid was widened), 73 drivers over their capacitance limit on the spine's long nets, the control clock root's fanout and the partition's own open items. LVS of the merged GDS passes every item but the partition, which its own run does not show clean, and the top's DRC has not run to its end, since the command's four decks together need more than this machine's 47 GB. The figures below give each result with the run that made it.
 
 ## Targets and results
 
