@@ -22,6 +22,7 @@ include mk/timing.mk
 include mk/sim.mk
 include mk/scan.mk
 include mk/layout.mk
+include mk/drc.mk
 
 top-early: top-synth
 	$(SIGNOFF) run signoff/xpic_top.toml --early $(top_results)/1_2_yosys.v
@@ -35,7 +36,7 @@ ci-flow: ci-part top-early
 
 # bad-input tests of the project's own checks
 # The scan flush's tests on a real netlist need a placed partition, so CI runs the small ones.
-check-tests: timing-check-test layout-check-test xsim xsim-test
+check-tests: timing-check-test layout-check-test drc-top-test xsim xsim-test
 	$(PYTHON) -m pytest -q tests/scan -k small
 
 # the benches and the early flow share no files, so they run side by side
@@ -117,7 +118,7 @@ signoff-top: top-eco
 	$(SIGNOFF) run signoff/xpic_top.toml -D part=$(part_eco_results) -D top=$(top_eco_results)
 
 own-checks:
-	$(MAKE) -k layout-check-part layout-check-top scan-sim flat-timing clock-check
+	$(MAKE) -k layout-check-part layout-check-top drc-top scan-sim flat-timing clock-check
 
 clean:
 	rm -rf build/*

@@ -61,7 +61,7 @@ top_func_results = $(TOP_WORK)/results/ihp-sg13g2/xpic_top/eco_func
 top_hold_results = $(TOP_WORK)/results/ihp-sg13g2/xpic_top/eco
 top_setup_results = $(TOP_WORK)/results/ihp-sg13g2/xpic_top/eco_setup
 top_shift_results = $(TOP_WORK)/results/ihp-sg13g2/xpic_top/eco_shift
-top_eco_results = $(TOP_WORK)/results/ihp-sg13g2/xpic_top/eco_iso_shift
+top_eco_results = $(TOP_WORK)/results/ihp-sg13g2/xpic_top/eco_size_shift
 top_eco_spef = $(TOP_WORK)/eco_parasitics/xpic_top/parasitics
 top_hold_spef = $(TOP_WORK)/eco_parasitics/xpic_top_eco/parasitics
 top_shift_spef = $(TOP_WORK)/eco_parasitics/xpic_top_eco_shift/parasitics
@@ -303,10 +303,57 @@ endef
 $(eval $(call top_t14,eco_cap,ECO_EDIT_REPEAT_CAP=1 ECO_EDITS="clock_isolate repeat fanout keep"))
 $(eval $(call top_t14,eco_iso,ECO_EDITS="clock_isolate repeat keep"))
 
-# T14's slow round did not converge in detailed route, so T14b's rounds give the final top, and
+# T14's slow round did not converge in detailed route, so T14b's rounds follow, and
 # make top-eco-cap repeats T14 as its record.
 .PHONY: top-eco-cap
 top-eco-cap: $(call top_variant,eco_cap_shift)/5_route.odb
+
+top_iso_done = $(call top_variant,eco_iso_shift)/6_final.gds.filled
+top_iso_spef = $(TOP_WORK)/eco_parasitics/xpic_top_eco_iso_shift/parasitics
+
+$(top_iso_done): $(call top_variant,eco_iso_shift)/5_route.odb $(part_eco_views)
+	$(call top_eco_orfs,eco_iso_shift) PART_VIEWS=$(PART_VIEWS) do-finish
+	$(call top_eco_orfs,eco_iso_shift) PART_VIEWS=$(PART_VIEWS) do-gds
+	$(call gds_fill,$(call top_variant,eco_iso_shift)/6_final.gds)
+	touch $@
+
+$(top_iso_spef)/slow_1p08V_125C.spef: $(top_iso_done)
+	$(SIGNOFF) run signoff/xpic_top.toml -D part=$(PART_ECO_VIEWS) -D top=$(call top_variant,eco_iso_shift) --only parasitics --out $(dir $(top_iso_spef))
+
+# Run T15: three more rounds on the extracted T14b (flow/xpic_top/eco_close.tcl). The cells that
+# take over 0.4 ns to drive a long net on the worst paths grow, the phase loop's held values that
+# flat timing reads short of hold get a delay cell, and the control clock's root drives four
+# buffers where it drove 32. Run T15b also sizes up the drivers over their capacitance limit: two
+# stayed over it, but the 249 nets routed again came back longer and left 32 partition inputs
+# over their slew limit (5.66 ns), so T15 gives the final top and make top-eco-size-cap keeps T15b
+# as its record.
+top_close_edits = ECO_EDIT_TCL=$(CURDIR)/flow/xpic_top/eco_close.tcl ECO_EDIT_BUFFER=sg13g2_buf_8 \
+  ECO_EDIT_DIODE=sg13g2_antennanp ECO_EDIT_KEEP_CAP=100 ECO_EDIT_SIZE_SLACK=0.1 ECO_EDIT_SIZE_DELAY=0.4 \
+  ECO_EDIT_SIZE_LOAD=50 ECO_EDIT_SIZE_HEADROOM=5 'ECO_EDIT_HOLD_PINS=u_phase_loop.held_*/D' \
+  ECO_EDIT_HOLD_TARGET=0.3 ECO_EDIT_HOLD_ROOM=1.0 ECO_EDIT_HOLD_CELL=sg13g2_dlygate4sd1_1 \
+  ECO_CLOCK_FANOUT=8 ECO_CLOCK_BUFFER=sg13g2_buf_16
+
+# slow round, func and shift rounds of a variant: name, edits
+define top_t15
+$(call top_variant,$(1))/5_route.odb: $(top_iso_spef)/slow_1p08V_125C.spef flow/xpic_top/eco_close.tcl \
+  flow/xpic_top/eco_repeat.tcl flow/xpic_top/eco_edits.tcl
+	$$(call top_round,$(1),$(call top_variant,eco_iso_shift),$(top_func_sdc),slow,$(top_iso_spef)/slow_1p08V_125C.spef,ECO_REPAIRS="setup hold" \
+	  $(top_close_edits) $(2) ECO_SETUP_ARGS="-skip_buffering -skip_pin_swap" ECO_DIODE_ROUNDS=2)
+
+$(call top_variant,$(1)_func)/5_route.odb: $(call top_variant,$(1))/5_route.odb
+	$$(call top_round,$(1)_func,$(call top_variant,$(1)),$(top_func_sdc),fast,$(top_iso_spef)/fast_1p32V_m40C.spef,ECO_REPAIRS=hold \
+	  ECO_RELOAD_SDC=1 $(top_close_edits) ECO_EDITS=release)
+
+$(call top_variant,$(1)_shift)/5_route.odb: $(call top_variant,$(1)_func)/5_route.odb
+	$$(call top_round,$(1)_shift,$(call top_variant,$(1)_func),$(top_shift_sdc),fast,$(top_iso_spef)/fast_1p32V_m40C.spef,ECO_REPAIRS=hold \
+	  ECO_RELOAD_SDC=1 $(top_close_edits) ECO_EDITS=release ECO_DIODE_ROUNDS=3)
+endef
+
+$(eval $(call top_t15,eco_size,ECO_EDITS="path_size hold_delay clock_fanout keep"))
+$(eval $(call top_t15,eco_size_cap,ECO_EDITS="path_size hold_delay clock_fanout electrical keep"))
+
+.PHONY: top-eco-size-cap
+top-eco-size-cap: $(call top_variant,eco_size_cap_shift)/5_route.odb
 
 # the final stages and the GDS, with the partition's last views and GDS
 $(top_eco_done): $(top_eco_rounds) $(part_eco_views)

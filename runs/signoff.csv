@@ -22,10 +22,10 @@ xpic_top,core_area_um2,1.78325e+07
 xpic_top,die_area_um2,1.78902e+07
 xpic_top,excepted_endpoints,0
 xpic_top,exceptions,6
-xpic_top,hold_slack_ns,0.02197
+xpic_top,hold_slack_ns,0.050359
 xpic_top,period_ns,8.333
 xpic_top,power_mw,337.132
-xpic_top,setup_slack_ns,-0.275491
+xpic_top,setup_slack_ns,0.12263
 xpic_top,synth_cells,32872
 xpic_top,timed_endpoints,30783
 xpic_top,wire_length_um,3.5895e+06
