@@ -132,6 +132,15 @@ Every run that decided something, newest last. Timing is at the slow corner in m
      - 0
      - 0
      - n/a
+   * - P7b
+     - ``xpic_part``
+     - P7's database streamed with TopMetal2 stripes under the top's straps (not kept), ``signoff run``
+     - +0.030
+     - 0
+     - +0.007 (fast)
+     - 0
+     - 0
+     - 1,847,760
    * - T6
      - ``xpic_top``
      - clean build at the slow corner alone on P6's round views, routed, ``signoff run`` without decks on P7's views, before any ECO round
@@ -222,3 +231,12 @@ Every run that decided something, newest last. Timing is at the slow corner in m
      - congestion in the round's global route
      - 0
      - 677,355
+   * - T15
+     - ``xpic_top``
+     - three ECO rounds on T14b's extraction: cells sized on the worst paths, delay cells at the phase loop's held values, the control clock's root split, GDS, ``signoff run`` without decks, LVS, the kit's main deck on the thinned top
+     - +0.123
+     - 0
+     - +0.050 (fast)
+     - congestion in the round's global route
+     - 0
+     - 678,479
