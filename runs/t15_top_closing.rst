@@ -50,7 +50,7 @@ The slow round routed 103 nets again (detailed route 7 minutes, 12 minutes for t
      - +2.251 / +0.007 ns
      - +2.251 / +0.050 ns
 
-``--only lvs`` on T15's merged GDS passed 10 of 11 items, with the partition's item in error as before (``nothing shows that this macro is clean``, since the partition's own run ends OPEN on ``TM2.c``). A first try beside three other runs was stopped by the out-of-memory killer. The own checks on P7 and T15: flat timing passes (below), the clock check fails as before (insertion 6.400 / 2.808 ns, 2.83 to 3.76 ns inside a partition, skew 1.747 / 0.763 ns), the layout check passes (spares 88.81 um, channels 26.46 um, TopMetal2 6.50 um apart) and the scan flush passes all 20 chains.
+``--only lvs`` on T15's merged GDS passed 10 of 11 items, with the partition's item in error as before (``nothing shows that this macro is clean``, since the partition's own run ends OPEN on ``TM2.c``). A first try beside three other runs was stopped by the out-of-memory killer. The own checks on P7 and T15: flat timing passes (table above), the clock check fails as before (insertion 6.400 / 2.808 ns, 2.83 to 3.76 ns inside a partition, skew 1.747 / 0.763 ns), the layout check passes (spares 88.81 um, channels 26.46 um, TopMetal2 6.50 um apart) and the scan flush passes all 20 chains.
 
 The worst setup path is the phase loop's accumulator again (``take[0]`` to ``sum_re[26]``), and the output merge's ``return_data[60]`` meets its path. The clocks check passes, with the control clock's port registers within 0.010 ns of each other. The drop is unchanged (1.009% and 1.066%), and 74 drivers are over their capacitance limit at the slow corner. Cell area is 678,479 um2 (42,369 placed).
 
@@ -120,3 +120,13 @@ The top's DRC in place of sign-off's
 ------------------------------------
 
 The command's DRC at the top starts its four decks at once and does not fit this machine's 47 GB (runs T8 to T14b). ``scripts/top_drc.py`` (``make drc-top``) runs the kit's main deck alone, in its own 500 um tiles, on the top's merged GDS with each partition kept only as its TopMetal1, TopVia2 and TopMetal2, where the top's grid lands on it. The partition's inside is its own run's. On T15's GDS it found no marker in 1,114 s at eight threads, at 4.2 GB; on T14b's it found none either, in 67 minutes at two threads. ``tests/drc`` shows it failing on a Metal2 gap of 0.1 um (``M2.b``) and on a partition stripe 1 um from a top strap (``TM2.b``), and passing over a sliver of Activ inside a partition, which the unthinned deck reports (``Act.a``). The kit's density deck over the whole merged die, run alone in its own hierarchical mode, had not ended after 50 minutes and was stopped, so the top's density stays unchecked.
+
+The partition on P7's GDS
+-------------------------
+
+With P7b's stripes taken out, ``signoff run signoff/xpic_part.toml`` ran twice more on P7's GDS. In the first, a command that stopped the density trial above also stopped the partition's density deck (``run`` in error under the ``drc`` pending row), and the top's sign-off run on T15 read that run's OPEN verdict. The second ran alone and ended::
+
+   SIGNOFF OPEN xpic_part (not signed off): 25 passed; open: size, drc, clocks, electrical; not
+   applicable: frozen, rebuilt, levels, goals, faults
+
+with ``TM2.c`` the one DRC item, setup +0.030 ns and hold +0.007 ns, as P7.
