@@ -507,6 +507,26 @@ def held_state():
     return case
 
 
+def reset_scale():
+    case = Case("reset_scale", "core reset at the end of the interpolator's scale steps, pilot offset 30", 26)
+    link = channel.Channel(seed=20, echo=0.4, delay=9.0)
+    case.configure(block.PILOT, (30 << 8) | 2)
+    traffic(case, link, 2, lambda n: 0.2, noise=20.0, period_code=2, offset=30)
+
+    # The reset lands 23 cycles after bin 255, at the end of partition 0's
+    # scale steps for the cut symbol. Whatever count it leaves there, the
+    # first interpolation after it must scale by the whole offset. Offset 30
+    # sets bit 4, so a short count moves the estimates of bins 0 to 61.
+    sent, flags = channel.transmit(case.random, 2, 30)
+    words = channel.receive(link, sent, 0.2, 20.0, case.random)
+    case.symbol(words[:256], flags[:256])
+    case.idle(23)
+    case.reset(CORE, 4)
+    traffic(case, link, 6, lambda n: 0.2, noise=20.0, period_code=2, offset=30)
+    closing_reads(case)
+    return case
+
+
 SCENARIOS = {
     "workload": workload,
     "phase_step": phase_step,
@@ -525,6 +545,7 @@ SCENARIOS = {
     "pilot_pattern": pilot_pattern,
     "short_bands": short_bands,
     "held_state": held_state,
+    "reset_scale": reset_scale,
 }
 
 

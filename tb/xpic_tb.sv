@@ -1488,6 +1488,7 @@ module xpic_tb;
         run_resets();
         play_case("reset_core");
         play_case("reset_ctrl");
+        play_case("reset_scale");
       end
       "axi": begin
         play_case("axi");
