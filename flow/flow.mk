@@ -121,6 +121,33 @@ part-eco2:
 part-eco: part-eco1
 	$(MAKE) part-eco2
 
+# The third round (P9) only edits: SRAM pins over their limits get a buffer beside the pin,
+# drivers over their capacitance limit grow or get a buffer, and a register on a mid-level clock
+# net moves to a leaf net (flow/xpic_part/eco_electrical.tcl).
+part_eco3_results = $(FLOW_WORK)/results/ihp-sg13g2/xpic_part/eco3
+part_eco3_views = $(addprefix $(part_eco3_results)/,$(part_view_files))
+part_eco3_args = ECO_EDIT_TCL=$(CURDIR)/flow/xpic_part/eco_electrical.tcl ECO_REPAIRS=none \
+  ECO_EDIT_BUFFER=sg13g2_buf_4 ECO_EDIT_MACRO_REACH=150 ECO_EDIT_CLOCK_SLEW=0.2 ECO_EDIT_CLOCK_REACH=50
+
+.PHONY: part-eco3
+part-eco3: $(part_eco3_views)
+
+$(part_eco3_views) &: $(part_eco_views) flow/xpic_part/eco_electrical.tcl flow/xpic_top/eco_edits.tcl
+	$(call part_eco_round,$(part_eco_results),eco3,$(part_eco3_args))
+
+# The fourth round (P10) runs the same edits on P9, whose buffer beside one SRAM output moved its
+# neighbour's wire over the 64 fF limit, and also buffers every SRAM output over 90% of that limit
+# whose paths keep 0.15 ns of setup (P9: such a buffer cost 0.04 to 0.07 ns).
+part_eco4_results = $(FLOW_WORK)/results/ihp-sg13g2/xpic_part/eco4
+part_eco4_views = $(addprefix $(part_eco4_results)/,$(part_view_files))
+part_eco4_args = $(part_eco3_args) ECO_EDIT_PREFIX=eco4 ECO_EDIT_MACRO_CAP=0.0576 ECO_EDIT_MACRO_SLACK=0.15
+
+.PHONY: part-eco4
+part-eco4: $(part_eco4_views)
+
+$(part_eco4_views) &: $(part_eco3_views) flow/xpic_part/eco_electrical.tcl flow/xpic_top/eco_edits.tcl
+	$(call part_eco_round,$(part_eco3_results),eco4,$(part_eco4_args))
+
 # run them where their views are missing
 $(part_eco1_views) &: | part-final
 	$(call part_eco_round,$(part_results),eco)
