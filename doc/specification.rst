@@ -1022,7 +1022,7 @@ A case is played after all three resets at their minimum lengths (see Resets). R
      - cases ``backpressure_random`` and ``backpressure_holds``, then random ``out_ready``, a hold of 3,000 cycles, alternating and long holds
      - every beat as the cases give it, at most 2,048 bins accepted during the hold with ``in_ready`` low at its end, every bin leaves once and in order
    * - ``resets``
-     - start without reset under random inputs, all resets together at minimum length with an AXI read, an IDCODE read and bin 0 in the first allowed cycle, each reset alone in mid-traffic with a first access, all together in mid-traffic, ``ctrl_rst_n`` and ``rst_n`` at each of 8 cycles of an AXI write, cases ``reset_core`` and ``reset_ctrl``
+     - start without reset under random inputs, all resets together at minimum length with an AXI read, an IDCODE read and bin 0 in the first allowed cycle, each reset alone in mid-traffic with a first access, all together in mid-traffic, ``ctrl_rst_n`` and ``rst_n`` at each of 8 cycles of an AXI write, cases ``reset_core``, ``reset_ctrl`` and ``reset_scale``
      - reset values and IDCODE, the new stream leaves complete, traffic continues at full rate through ``ctrl_rst_n`` and ``wsp_rst_n``, NOISE survives ``rst_n`` and returns to 256 after ``ctrl_rst_n``, no write response after ``ctrl_rst_n``, a write around ``rst_n`` completes and reads back, SYMBOLS counts from the last core reset
    * - ``axi``
      - cases ``axi`` and ``config``, then AW before W and W before AW, held B and R, random channel delays, write and read of one register at one edge, access in core reset, W1C with and without strobes and during continuing bin errors
@@ -1034,7 +1034,7 @@ A case is played after all three resets at their minimum lengths (see Resets). R
      - case ``pilot_pattern``
      - every beat and the final PILOT read
    * - ``short_bands``
-     - case ``short_bands``
+     - cases ``short_bands`` and ``held_state``
      - every beat, STATUS before and after its clear
 
 Gate-level runs repeat these runs on the netlists from random start states.
@@ -1223,15 +1223,21 @@ Each case runs at full rate unless stated. Symbols are 1,024 bins, the channel i
    * - ``short_bands``
      - 12
      - Symbols of 200, 120, 250 and 60 bins at offset 6, each followed by a whole symbol at offset 0 whose state writes wait behind the interpolation of the short one. The channel is more frequency-selective than the static one (echo 0.4 at a delay of 9 bins), its gain alternates between 1 and 1/2 from symbol to symbol, and ``smooth_shift`` is 0.
+   * - ``held_state``
+     - 20
+     - Five times, after the receive buffers have drained, a symbol of 1 to 3 bins at period 32 is followed by a symbol at period 16 that ends 8 bins after a pilot pair. The write of that pair waits for the interpolator of the short symbol, and the close arrives while it waits. The channel has the echo of ``short_bands`` without its gain changes.
+   * - ``reset_scale``
+     - 9
+     - Pilot period 32 at offset 30. The third symbol stops after bin 255, and a core reset follows 23 cycles later, at the end of partition 0's interpolator scale steps for that part. Six whole symbols follow. Offset 30 sets bit 4, so an interpolation that scales by less than the whole offset moves the estimates of bins 0 to 61.
 
 The reset commands in these cases are 4 cycles long.
 
 Mutants
 ~~~~~~~
 
-Sign-off draws 30 mutants over every module of the partition and 20 more in its control logic, with a fixed seed, and runs every bench run on each mutant of ``dut.u_part0``. A mutant is caught when a run fails or hangs. The counts below are those of ``signoff run signoff/xpic_part.toml --only bench,mutants`` with the two runs added.
+Sign-off draws 30 mutants over every module of the partition and 20 more in its control logic, with a fixed seed, and runs every bench run on each mutant of ``dut.u_part0``. A mutant is caught when a run fails or hangs. The counts below are those of ``signoff run signoff/xpic_part.toml --only bench,mutants``.
 
-Two runs aim at behaviour that the other cases leave unchecked. ``pilot_pattern`` sets the pilot period to 32 and changes the pattern before odd and even symbols, so each receive-buffer half must carry its own period and offset to the interpolator. ``short_bands`` ends symbols inside band 0 at pilot offset 6 and starts the next symbol at offset 0, so the next symbol's state writes wait behind the running interpolation. Its pilots are not smoothed (``smooth_shift`` = 0) and the channel gain alternates between 1 and 1/2 from symbol to symbol, so a state read out of turn gives wrong weights.
+Four cases aim at behaviour that the other cases leave unchecked. ``pilot_pattern`` sets the pilot period to 32 and changes the pattern before odd and even symbols, so each receive-buffer half must carry its own period and offset to the interpolator. ``short_bands`` ends symbols inside band 0 at pilot offset 6 and starts the next symbol at offset 0, so the next symbol's state writes wait behind the running interpolation. Its pilots are not smoothed (``smooth_shift`` = 0) and the channel gain alternates between 1 and 1/2 from symbol to symbol, so a state read out of turn gives wrong weights. ``held_state``, played in the ``short_bands`` run, closes a symbol while a pilot state write waits for the interpolator, which catches a smoother whose ``write_index`` is loaded outside the second beat. ``reset_scale``, played in the ``resets`` run, asserts a core reset at the end of partition 0's interpolator scale steps with pilot offset 30. A design that does not load ``scale_step`` in ``STATE_LOAD_HIGH`` then skips the upper offset bits after the reset and extrapolates bins 0 to 61 wrongly.
 
 .. list-table::
    :header-rows: 1
@@ -1242,11 +1248,11 @@ Two runs aim at behaviour that the other cases leave unchecked. ``pilot_pattern`
      - Bar
    * - all modules
      - 30, one more proved equivalent
-     - 28
+     - 29
      - 26
    * - control logic
      - 20
-     - 17
+     - 18
      - 14
 
 The survivors cannot be seen at the ports:
@@ -1257,13 +1263,11 @@ The survivors cannot be seen at the ports:
 
    * - Mutant
      - Reason
-   * - ``A_BIST_ADDR[4]`` of the receive buffer inverted
-     - The march test writes and reads through the same inverted bit, which only permutes the addresses.
-   * - ``scale_step`` not loaded in ``STATE_LOAD_HIGH``
-     - It keeps 7 from the previous interpolation. The three extra scale steps take offset bits above bit 4, which read as zero while the product is still zero, so the same estimates are written 3 cycles later.
-   * - ``write_index`` loaded outside the second beat
-     - It then follows ``pe_index``, which changes without an estimate for partition 0 only at another partition's estimate or a close. A write is held only while the next symbol's band 0 arrives, and that symbol's close reaches the estimator after partition 0 has freed a half, when no write is held.
-   * - ``A_REN`` of ``u_hest0`` stuck at 1
-     - The write-through changes ``A_DOUT`` at the edge that registers the previous read, so the inverse engine never takes it.
-   * - ``half_smooth_shift`` loaded in every cycle but the first event
-     - The ``cfg_`` ports change only when bin 0 reaches partition 0, after every close of the previous symbol, so each half holds its own symbol's value whenever the smoother reads it.
+   * - 14, ``A_BIST_ADDR[4]`` of the receive buffer inverted
+     - The march test writes and reads through the same inverted bit, which only permutes the addresses. Only a faulty memory would show it, and the kit's SRAM model holds every word written. With a stuck word the BIST would report an address 16 words away from the stuck one, because it reports the word address of the first mismatch.
+   * - 98, ``A_REN`` of ``u_hest0`` stuck at 1
+     - During an interpolator write the kit's SRAM model copies the written word to ``A_DOUT``, at the same edge that registers the previous read's data. The inverse engine takes that register only in the cycle after a read and never after a write, so no output changes.
+   * - 99, ``half_smooth_shift`` of ``rx_write`` loaded in every cycle but the first event
+     - The copy then follows ``cfg_smooth_shift`` until the symbol's close. The spine changes the ``cfg_`` ports only when the next symbol's bin 0 reaches partition 0, one cycle after any close of the previous symbol. A part whose first event is also its close has at most one bin, so no pilot estimate reads the copy.
+
+The testbench cannot plant a memory fault, because it may not reach inside the design and the mutant check simulates the design flattened. The BIST mismatch mutants of the top's own draw (92 and 103) survive for the same reason, and 92 needs two faulty words within three accesses. The unit testbench ``tests/unit/mbist_tb.sv`` corrupts read data and catches 103 but not 92.
