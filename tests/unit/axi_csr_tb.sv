@@ -516,7 +516,7 @@ module axi_csr_tb;
     if (errors == 0) begin
       $display("PASS axi_csr_tb");
     end else begin
-      $display("FAIL axi_csr_tb: %0d errors", errors);
+      $fatal(1, "FAIL axi_csr_tb: %0d errors", errors);
     end
     $finish;
   end

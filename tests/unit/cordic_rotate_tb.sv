@@ -66,7 +66,7 @@ module cordic_rotate_tb;
     if (errors == 0) begin
       $display("PASS");
     end else begin
-      $display("FAIL");
+      $fatal(1, "FAIL");
     end
     $finish;
   end

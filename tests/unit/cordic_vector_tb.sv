@@ -69,7 +69,7 @@ module cordic_vector_tb;
     if (errors == 0 && count > 20000) begin
       $display("PASS");
     end else begin
-      $display("FAIL");
+      $fatal(1, "FAIL");
     end
     $finish;
   end

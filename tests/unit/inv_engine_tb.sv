@@ -200,7 +200,7 @@ module inv_engine_tb;
     if (errors == 0) begin
       $display("PASS inv_engine INV_MULTS %0d", INV_MULTS);
     end else begin
-      $display("FAIL inv_engine INV_MULTS %0d, %0d errors", INV_MULTS, errors);
+      $fatal(1, "FAIL inv_engine INV_MULTS %0d, %0d errors", INV_MULTS, errors);
     end
     $finish;
   end

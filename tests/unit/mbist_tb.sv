@@ -334,7 +334,7 @@ module mbist_tb;
     if (errors == 0) begin
       $display("PASS mbist_tb");
     end else begin
-      $display("FAIL mbist_tb: %0d errors", errors);
+      $fatal(1, "FAIL mbist_tb: %0d errors", errors);
     end
     $finish;
   end

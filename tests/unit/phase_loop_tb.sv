@@ -184,7 +184,7 @@ module phase_loop_tb;
     if (errors == 0 && updates == SYMBOLS && worst_latency == LATENCY && best_latency == LATENCY) begin
       $display("PASS");
     end else begin
-      $display("FAIL");
+      $fatal(1, "FAIL");
     end
     $finish;
   end

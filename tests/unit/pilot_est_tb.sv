@@ -125,7 +125,7 @@ module pilot_est_tb;
     if (errors == 0 && seen == total && deepest == 2 && merges > 0) begin
       $display("PASS");
     end else begin
-      $display("FAIL");
+      $fatal(1, "FAIL");
     end
     $finish;
   end

@@ -194,7 +194,7 @@ module wsp_wrapper_tb;
     if (errors == 0) begin
       $display("PASS wsp_wrapper_tb");
     end else begin
-      $display("FAIL wsp_wrapper_tb: %0d errors", errors);
+      $fatal(1, "FAIL wsp_wrapper_tb: %0d errors", errors);
     end
     $finish;
   end

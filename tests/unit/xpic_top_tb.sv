@@ -631,6 +631,9 @@ module xpic_top_tb;
     report("bist_mid_traffic", ok & span_ok);
 
     $display("%0d passed, %0d failed", passes, failures);
+    if (failures != 0) begin
+      $fatal(1, "FAIL xpic_top_tb: %0d runs failed", failures);
+    end
     $finish;
   end
 
