@@ -521,4 +521,9 @@ module axi_csr_tb;
     $finish;
   end
 
+  initial begin
+    #1ms;
+    $fatal(1, "axi_csr_tb timed out");
+  end
+
 endmodule

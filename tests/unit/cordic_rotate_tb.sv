@@ -71,4 +71,9 @@ module cordic_rotate_tb;
     $finish;
   end
 
+  initial begin
+    #20ms;
+    $fatal(1, "cordic_rotate_tb timed out");
+  end
+
 endmodule

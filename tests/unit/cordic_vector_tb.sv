@@ -74,4 +74,9 @@ module cordic_vector_tb;
     $finish;
   end
 
+  initial begin
+    #20ms;
+    $fatal(1, "cordic_vector_tb timed out");
+  end
+
 endmodule

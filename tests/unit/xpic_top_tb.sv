@@ -637,4 +637,9 @@ module xpic_top_tb;
     $finish;
   end
 
+  initial begin
+    #10ms;
+    $fatal(1, "xpic_top_tb timed out");
+  end
+
 endmodule
