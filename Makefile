@@ -41,7 +41,7 @@ check-tests: timing-check-test layout-check-test drc-top-test xsim xsim-test
 
 # the benches and the early flow share no files, so they run side by side
 test:
-	$(MAKE) -j4 --output-sync=target model-check bench check-tests ci-flow
+	$(MAKE) -j4 --output-sync=target model-check bench check-tests unit ci-flow
 
 # unit benches
 sram_models = $(addprefix $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/, \

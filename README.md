@@ -45,7 +45,7 @@ Bench figures come from the testbench at `HEAD`. Layout figures come from runs P
 | Scan chains | 20 chains near 900 flops | 16 partition chains of 2,737 to 2,739 and 4 spine chains of 1,117 to 1,118; every chain shifts through (20 passed) | `tests/scan/scan_sim.py` on the final netlists of P7 and T15 (P6, T5, T9, T12 and T14b alike) |
 | Four-state reset simulation | no control output unknown after reset | 0 unknown control outputs in 400 cycles | `make xsim` |
 | Coverage, lines / branches | 90% / 90% | 99.58% / 98.70% | `signoff run --only coverage` |
-| Mutants caught, all / control | 26 of 30 / 14 of 20 | 26 of 30 / 17 of 20 in the top's draw; 28 of 30 / 18 of 20 in the partition's own draw with the `held_state` case | `signoff run --only mutants` in CI and in runs T9 to T15; the partition's with `--only lock,design,mutants` |
+| Mutants caught, all / control | 26 of 30 / 14 of 20 | 26 of 30 / 17 of 20 in the top's draw; 29 of 30 / 18 of 20 in the partition's own draw with the `held_state` and `reset_scale` cases | `signoff run --only mutants` in CI and in runs T9 to T15; the partition's with `--only lock,design,mutants` |
 
 `signoff run` on P7 (every check, the kit's extra rules left out as `[decks] extra_rules = false` states) ended `SIGNOFF OPEN xpic_part (not signed off): 24 passed; open: size, drc, clocks, electrical` and wrote the partition's rows of `runs/signoff.csv`. Run again with the RTL of `4624eb2` (see RTL freeze) on the same netlist, views and GDS, before T15's sign-off run, it ended `SIGNOFF OPEN xpic_part (not signed off): 25 passed; open: size, drc, clocks, electrical; not applicable: frozen, rebuilt, levels, goals, faults`: every miss is on the pending list. On T15, with the groups function, logic, timing, layout and project, it ended `SIGNOFF FAIL xpic_top (not signed off): 25 passed; failed: record; open: ir, electrical, levels; not applicable: frozen, rebuilt, faults; not run: drc, lvs`: `record` failed because setup had moved since T14b's recorded figure, which a run of `parasitics,slack` with `--record` then renewed in `runs/signoff.csv`, and every other open item is on the pending list. `slack` passes on T15, and its pending row is gone, as is the fanout item of `electrical`. `--only lvs` on T15's merged GDS ended `SIGNOFF PARTIAL xpic_top (not signed off): 0 passed; open: lvs` (10 of 11 items).
 
@@ -63,7 +63,7 @@ The test command, which CI runs through `.ci/run`, is:
 
     make test
 
-It runs the reference model's own checks, `signoff run` on the top with `lock,design,bench,coverage,mutants` and on the partition with `lock,design`, the bad-input tests of the project's own checks (`make check-tests`: flat timing, layout, the top DRC stand-in, the four-state simulation and the small scan cases), the partition's flow through placement with `scripts/check_floorplan.py` and `signoff run --early`, and the top's synthesis with `signoff run --early` on its netlist. It runs the benches and the early flow side by side (`make -j4`), and the flow's own makefile one job at a time. `.ci/run` on a clean clone with an empty `HOME` passed at `ea2f1eb` (with the top DRC stand-in's tests) in 29 min 48 s beside the partition's sign-off run, at `d68bab4` (with the new unit benches) in 24 min 40 s, part of it beside the top's DRC run, at `d01d639` in 24 min 16 s beside the top's LVS and DRC runs, at `a831dd4` in 24 min 5 s beside the top's DRC run, at `0b5ead9` in 22 min 16 s while the top's ECO rounds shared the machine, at `62fc7f4` in 31 min 16 s beside a sign-off run, at `1a1b106` in 27 min 39 s beside sign-off runs and the flat checks, and in 19 min 33 s on an idle machine at `81ba452`, against an aim of 20 (44 minutes before the benches and the early flow ran side by side).
+It runs the reference model's own checks, `signoff run` on the top with `lock,design,bench,coverage,mutants` and on the partition with `lock,design`, the bad-input tests of the project's own checks (`make check-tests`: flat timing, layout, the top DRC stand-in, the four-state simulation and the small scan cases), the unit testbenches (`make unit`), the partition's flow through placement with `scripts/check_floorplan.py` and `signoff run --early`, and the top's synthesis with `signoff run --early` on its netlist. It runs the benches and the early flow side by side (`make -j4`), and the flow's own makefile one job at a time. `.ci/run` on a clean clone with an empty `HOME` passed at `ea2f1eb` (with the top DRC stand-in's tests) in 29 min 48 s beside the partition's sign-off run, at `d68bab4` (with the new unit benches) in 24 min 40 s, part of it beside the top's DRC run, at `d01d639` in 24 min 16 s beside the top's LVS and DRC runs, at `a831dd4` in 24 min 5 s beside the top's DRC run, at `0b5ead9` in 22 min 16 s while the top's ECO rounds shared the machine, at `62fc7f4` in 31 min 16 s beside a sign-off run, at `1a1b106` in 27 min 39 s beside sign-off runs and the flat checks, and in 19 min 33 s on an idle machine at `81ba452`, against an aim of 20 (44 minutes before the benches and the early flow ran side by side).
 
 Other targets:
 
@@ -93,7 +93,7 @@ Other targets:
 
 ## Status
 
-Closed: the specification (`doc/specification.rst`), the interface (`doc/interface.rst`), the integration notes (`doc/integration.rst`), the review table (`doc/design_review.rst`), the reference model with its generated cases, the frozen RTL, the testbench (eleven runs, coverage above 98%, 28 of 30 partition mutants caught), constraints for the modes `func`, `shift` and `mbist` at both levels, the first full layout pass of both levels to GDS (runs P3 and T3), an ECO stage on routed databases (`flow/scripts/eco.tcl`, runs P4, P6 and P7), Activ, Metal2 and Metal3 filler drawn into each GDS (`flow/scripts/gds_fill.py`) and decap in the partition's wide gaps, a clean rebuild of the partition to a sign-off run whose every miss is on the pending list (P6), the partition's timing closed at every corner in every mode (P7), the top's ECO rounds to a final GDS, with hold met in every mode at every corner (T9, T14b), the top's antennas, with diodes placed by the ECO rounds (T11 to T14b), the top's gate-level simulation from every start (the RTL of `4624eb2`, T14b and T15), the top's clock checks and port registers' clock arrival (T14b and T15), the top's timing at every corner in every mode and the control clock root's fanout (T15), and flat timing across the hierarchy (P7 and T15).
+Closed: the specification (`doc/specification.rst`), the interface (`doc/interface.rst`), the integration notes (`doc/integration.rst`), the review table (`doc/design_review.rst`), the reference model with its generated cases, the frozen RTL, the testbench (eleven runs, coverage above 98%, 29 of 30 partition mutants caught), constraints for the modes `func`, `shift` and `mbist` at both levels, the first full layout pass of both levels to GDS (runs P3 and T3), an ECO stage on routed databases (`flow/scripts/eco.tcl`, runs P4, P6 and P7), Activ, Metal2 and Metal3 filler drawn into each GDS (`flow/scripts/gds_fill.py`) and decap in the partition's wide gaps, a clean rebuild of the partition to a sign-off run whose every miss is on the pending list (P6), the partition's timing closed at every corner in every mode (P7), the top's ECO rounds to a final GDS, with hold met in every mode at every corner (T9, T14b), the top's antennas, with diodes placed by the ECO rounds (T11 to T14b), the top's gate-level simulation from every start (the RTL of `4624eb2`, T14b and T15), the top's clock checks and port registers' clock arrival (T14b and T15), the top's timing at every corner in every mode and the control clock root's fanout (T15), and flat timing across the hierarchy (P7 and T15).
 
 The project's own checks, each seen to fail on bad inputs in `make check-tests`:
 
@@ -117,4 +117,4 @@ Open, each listed in `signoff/pending` with its figure:
 - The top's static drop is 1.009% (VDD) and 1.066% (VSS) against 1.0% with the partitions' power in its grid (T15), worst at the spine's centre, after the grid was widened in T11's last round. The analysis joins a partition only through the cuts to its pins and carries no current along the partition's straps (widening every TopMetal1 strap of the abstract to 16 um left the figure unchanged), so all four partitions' current runs on the top's TopMetal2 into the spine and along the spine's straps to the north and south taps. It also meshes each widened strap with several full-width resistors across one cross-section, which a study with its own resistor network put at about 0.2 points of the figure (real drop near 1.18%). The figure also follows the taps' size, which neither the statement of work nor the integration notes fix: with each tap drawn 150 um along its strap instead of 20 um the same grid reads 0.96% on VSS, and with 80 um 1.00%; the taps stay at 20 um.
 - Chains hold 2,739 flops in a partition against about 900, and no lockup latch stands where a chain changes clock branch.
 - Bench run `period_change` fails (see RTL freeze), and with no signal at all the phase loop's frequency integrator performs a random walk (specification, Phase loop).
-- Mutants survive in both draws. In the top's draw: 6 (the smoother's shift on an estimate's second beat, which differs only if the parity or shift changes between the two beats, and no sequence in the bench or the specification makes that happen), 8 (the input port's bin count wrapping to 2, read only inside a symbol, whose start sets it to 1), 12 (one output slot's clock gate on the falling edge, seen only with `scan_en` high during traffic), 28 (the receive buffer's read enable held high: reads and writes never share a cycle, so only the SRAM's output register after a write changes), 90 (the pilot estimator's bin flag, which needs a pilot offset of 31, outside the interface's range), and 92 and 103 (the BIST mismatch, which needs a faulty memory, while the kit's SRAM model holds every word written). In the partition's draw: 14 (the BIST address into the receive buffer, for the same reason as 92), 99 (the receive writer's first event: configuration reaches a partition only with a symbol start after its previous close), and 29 and 98 (the interpolator's step and an estimate SRAM's read enable), not yet analysed. The smoother's write index (96) is caught since the `held_state` case joined the `short_bands` run. A BIST run on a receive-buffer model with a stuck cell would catch 14, 92 and 103, but needs an SRAM model of the project's own in place of the kit's.
+- Mutants survive in both draws. In the top's draw: 6 (the smoother's shift on an estimate's second beat, which differs only if the parity or shift changes between the two beats, and no sequence in the bench or the specification makes that happen), 8 (the input port's bin count wrapping to 2, read only inside a symbol, whose start sets it to 1), 12 (one output slot's clock gate on the falling edge, seen only with `scan_en` high during traffic), 28 (the receive buffer's read enable held high: reads and writes never share a cycle, so only the SRAM's output register after a write changes), 90 (the pilot estimator's bin flag, which needs a pilot offset of 31, outside the interface's range), and 92 and 103 (the BIST mismatch, which needs a faulty memory, while the kit's SRAM model holds every word written). In the partition's draw: 14 (the BIST address into the receive buffer, for the same reason as 92), 98 (an estimate SRAM's read enable held high: during a write the kit's model copies the written word to `A_DOUT` at the same edge that registers the previous read, and the inverse engine takes that register only in the cycle after a read) and 99 (the receive writer's first event: the spine changes the `cfg_` ports only one cycle after any close of the previous symbol, and a part whose first event is also its close has at most one bin, so no pilot estimate reads the copy). The smoother's write index (96) is caught since the `held_state` case joined the `short_bands` run, and the interpolator's scale step (29) since the `reset_scale` case joined the `resets` run (a core reset in the last scale steps leaves the count short, and the next symbol's first segment is then extrapolated from the wrong offset bits). The sign-off bench cannot plant a memory fault for 14, 92 and 103, since it may not reach inside the design and the mutant check simulates the design flattened. A stuck word would make 14 report the address 16 words away, and 92 needs two faulty words within three accesses; the unit bench `tests/unit/mbist_tb.sv`, which corrupts read data, catches 103 but not 92.
