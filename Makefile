@@ -111,11 +111,11 @@ unit:
 signoff:
 	$(MAKE) -k -j3 signoff-part signoff-top; status=$$?; $(MAKE) -k own-checks && exit $$status
 
-signoff-part: $(part_eco_views)
-	$(SIGNOFF) run signoff/xpic_part.toml -D part=$(part_eco_results)
+signoff-part: $(part_final_views)
+	$(SIGNOFF) run signoff/xpic_part.toml -D part=$(part_final_results)
 
 signoff-top: top-eco
-	$(SIGNOFF) run signoff/xpic_top.toml -D part=$(part_eco_results) -D top=$(top_eco_results)
+	$(SIGNOFF) run signoff/xpic_top.toml -D part=$(part_final_results) -D top=$(top_eco_results)
 
 own-checks:
 	$(MAKE) -k layout-check-part layout-check-top drc-top scan-sim flat-timing clock-check

@@ -69,7 +69,7 @@ Plan review
      - A divider flop, test multiplexer and own tree put the control registers about 1.45 ns after the spine's tree, over the 0.7 ns skew limit on timed paths between the clocks.
      - serious
      - ``clk_ctrl`` comes from a clock gate on ``clk`` enabled every other cycle, an ordinary gated branch that the tree balances.
-     - ``scripts/flat_timing.py clocks`` on the routed runs P3 and T3, on P7 and T6 (skew 1.510 ns at the slow corner, 0.708 ns at the fast), on P7 and T9 after the top's ECO rounds (1.524 ns and 0.718 ns; the control registers at 5.56 to 5.67 ns), on P7 and T12 (1.710 ns and 0.753 ns, the accumulator's delayed registers the latest; the control registers at 5.57 to 5.68 ns), on P7 and T14b (1.751 ns and 0.767 ns; the control registers at 5.57 to 5.69 ns), and on P7 and T15 (1.747 ns and 0.763 ns). In T15, whose control clock root drives four buffers where it drove 32, the control registers arrive at 5.55 to 5.57 ns at the slow corner, within the spine's spread of 4.79 to 6.40 ns, but the flat skew is 1.75 ns against 0.7 ns (gated branches and the partition's depth), so the finding's limit is still missed.
+     - ``scripts/flat_timing.py clocks`` on the routed runs P3 and T3, on P7 and T6 (skew 1.510 ns at the slow corner, 0.708 ns at the fast), on P7 and T9 after the top's ECO rounds (1.524 ns and 0.718 ns; the control registers at 5.56 to 5.67 ns), on P7 and T12 (1.710 ns and 0.753 ns, the accumulator's delayed registers the latest; the control registers at 5.57 to 5.68 ns), on P7 and T14b (1.751 ns and 0.767 ns; the control registers at 5.57 to 5.69 ns), on P7 and T15 (1.747 ns and 0.763 ns), and on P10 and T15 (1.748 ns and 0.763 ns). In T15, whose control clock root drives four buffers where it drove 32, the control registers arrive at 5.55 to 5.57 ns at the slow corner, within the spine's spread of 4.79 to 6.40 ns, but the flat skew is 1.75 ns against 0.7 ns (gated branches and the partition's depth), so the finding's limit is still missed.
    * - 12
      - ``A_DIN`` and ``A_ADDR`` need 0.9 to 1.1 ns of hold at the slow corner against 0.35 ns clock-to-output, so clock skew alone cannot cover it.
      - minor

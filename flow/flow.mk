@@ -145,6 +145,10 @@ part_eco4_args = $(part_eco3_args) ECO_EDIT_PREFIX=eco4 ECO_EDIT_MACRO_CAP=0.057
 .PHONY: part-eco4
 part-eco4: $(part_eco4_views)
 
+# the partition that the top streams and both sign-off runs judge
+part_final_results = $(part_eco4_results)
+part_final_views = $(part_eco4_views)
+
 $(part_eco4_views) &: $(part_eco3_views) flow/xpic_part/eco_electrical.tcl flow/xpic_top/eco_edits.tcl
 	$(call part_eco_round,$(part_eco3_results),eco4,$(part_eco4_args))
 

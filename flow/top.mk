@@ -1,13 +1,15 @@
 TOP_WORK ?= $(CURDIR)/build/flow
 TOP_CORES ?= 7
 # The top is placed and routed on the partition's views after its first ECO round (PART_ROUTE_VIEWS),
-# beside the partition's second round, and repaired in its own ECO rounds, streamed and signed off
-# with the second round's (PART_ECO_VIEWS, PART_VIEWS). Run T5 was routed on views
-# taken after the partition's clock tree, whose clock latency differed from the routed partition's by
+# beside the partition's second round, and repaired in its own ECO rounds on the second round's
+# (PART_ECO_VIEWS, PART_VIEWS). It is streamed and signed off with the last round's
+# (PART_FINAL_VIEWS), whose edits kept every pin and moved no data arc by over 6 ps. Run T5 was
+# routed on views taken after the partition's clock tree, whose clock latency differed from the routed partition's by
 # up to 0.9 ns, and missed setup by 1.98 ns.
 PART_VIEWS ?= $(part_eco_results)
 PART_ROUTE_VIEWS ?= $(part_eco1_results)
 PART_ECO_VIEWS ?= $(part_eco_results)
+PART_FINAL_VIEWS ?= $(part_final_results)
 TOP_ORFS = $(MAKE) -j1 --no-print-directory -C $(FLOW_HOME) WORK_HOME=$(TOP_WORK) FLOW_VARIANT=base \
   NUM_CORES=$(TOP_CORES) DESIGN_CONFIG=$(CURDIR)/flow/xpic_top/config.mk
 
@@ -355,10 +357,10 @@ $(eval $(call top_t15,eco_size_cap,ECO_EDITS="path_size hold_delay clock_fanout 
 .PHONY: top-eco-size-cap
 top-eco-size-cap: $(call top_variant,eco_size_cap_shift)/5_route.odb
 
-# the final stages and the GDS, with the partition's last views and GDS
-$(top_eco_done): $(top_eco_rounds) $(part_eco_views)
-	$(call top_eco_orfs,$(notdir $(top_eco_results))) PART_VIEWS=$(PART_VIEWS) do-finish
-	$(call top_eco_orfs,$(notdir $(top_eco_results))) PART_VIEWS=$(PART_VIEWS) do-gds
+# The final stages and the GDS take the partition's last round (PART_FINAL_VIEWS).
+$(top_eco_done): $(top_eco_rounds) $(part_final_views)
+	$(call top_eco_orfs,$(notdir $(top_eco_results))) PART_VIEWS=$(PART_FINAL_VIEWS) do-finish
+	$(call top_eco_orfs,$(notdir $(top_eco_results))) PART_VIEWS=$(PART_FINAL_VIEWS) do-gds
 	$(call gds_fill,$(top_eco_results)/6_final.gds)
 	touch $@
 
@@ -372,7 +374,7 @@ $(top_base_gds): $(part_eco_views) | top-final
 	touch $@
 
 # the picture of the final top for the run records
-top_lefs = $(part_lefs),$(PART_VIEWS)/xpic_part.lef
+top_lefs = $(part_lefs),$(PART_FINAL_VIEWS)/xpic_part.lef
 top-image:
 	LAYOUT_ODB=$(top_eco_results)/6_final.odb LAYOUT_DEF=$(TOP_WORK)/xpic_top_final.def openroad -no_init -exit flow/scripts/write_def.tcl
 	klayout -zz -r flow/scripts/layout_image.py -rd layout=$(TOP_WORK)/xpic_top_final.def -rd lefs=$(top_lefs) \

@@ -1,6 +1,6 @@
 PYTHON ?= python3
 OPENROAD ?= openroad
-LAYOUT_PART_ODB ?= $(part_eco_results)/6_final.odb
+LAYOUT_PART_ODB ?= $(part_final_results)/6_final.odb
 LAYOUT_TOP_ODB ?= $(top_eco_results)/6_final.odb
 layout_check = $(OPENROAD) -no_splash -python -exit scripts/check_layout.py
 

@@ -1,5 +1,5 @@
 PYTHON ?= python3
-SCAN_PART_ODB ?= $(part_eco_results)/6_final.odb
+SCAN_PART_ODB ?= $(part_final_results)/6_final.odb
 SCAN_TOP_ODB ?= $(top_eco_results)/6_final.odb
 SCAN_DIR ?= build/scansim
 

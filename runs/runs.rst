@@ -141,6 +141,24 @@ Every run that decided something, newest last. Timing is at the slow corner in m
      - 0
      - 0
      - 1,847,760
+   * - P9
+     - ``xpic_part``
+     - edit-only ECO round on P7: buffers beside SRAM pins, drivers sized, one clock pin moved to a leaf; ``signoff run`` stopped after gate-level simulation
+     - +0.033
+     - 0
+     - +0.006 (fast)
+     - 0
+     - 0
+     - n/a
+   * - P10
+     - ``xpic_part``
+     - the same edits on P9 and buffers beside the SRAM outputs within 10% of their limit, ``signoff run`` (the partition's final round)
+     - +0.034
+     - 0
+     - +0.006 (fast)
+     - 0
+     - 0
+     - 1,848,093
    * - T6
      - ``xpic_top``
      - clean build at the slow corner alone on P6's round views, routed, ``signoff run`` without decks on P7's views, before any ECO round
@@ -234,6 +252,15 @@ Every run that decided something, newest last. Timing is at the slow corner in m
    * - T15
      - ``xpic_top``
      - three ECO rounds on T14b's extraction: cells sized on the worst paths, delay cells at the phase loop's held values, the control clock's root split, GDS, ``signoff run`` without decks, LVS, the kit's main deck on the thinned top
+     - +0.123
+     - 0
+     - +0.050 (fast)
+     - congestion in the round's global route
+     - 0
+     - 678,479
+   * - T15 with P10
+     - ``xpic_top``
+     - T15's final stages and GDS again with P10's partition, ``signoff run`` without decks, LVS, the kit's main deck on the thinned top, flat timing and the clock check on P10 and T15
      - +0.123
      - 0
      - +0.050 (fast)
