@@ -4,8 +4,8 @@ TOP_CORES ?= 7
 # beside the partition's second round, and repaired in its own ECO rounds on the second round's
 # (PART_ECO_VIEWS, PART_VIEWS). It is streamed and signed off with the last round's
 # (PART_FINAL_VIEWS), whose edits kept every pin and moved no data arc by over 6 ps. Run T5 was
-# routed on views taken after the partition's clock tree, whose clock latency differed from the routed partition's by
-# up to 0.9 ns, and missed setup by 1.98 ns.
+# routed on views taken after the partition's clock tree, whose clock latency differed from the
+# routed partition's by up to 0.9 ns, and missed setup by 1.98 ns.
 PART_VIEWS ?= $(part_eco_results)
 PART_ROUTE_VIEWS ?= $(part_eco1_results)
 PART_ECO_VIEWS ?= $(part_eco_results)

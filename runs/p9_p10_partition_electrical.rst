@@ -72,6 +72,8 @@ P10's ``signoff run`` (every check, on ``eco4``) passed every electrical and clo
    OPEN  drc          rule/TM2.c (TopMetal2 at 0% against 25%)
    SIGNOFF FAIL xpic_part (not signed off): 25 passed; failed: clocks, electrical; open: size, drc
 
+Run again with those rows gone, it ended ``SIGNOFF OPEN xpic_part (not signed off): 27 passed; open: size, drc; not applicable: frozen, rebuilt, levels, goals, faults``.
+
 The worst setup path is now an SRAM read into the BIST (``u_hest0.u_macro/A_DOUT[4]`` to ``u_mbist.read_data[4]``, +0.034 ns), and the worst hold the output port ``out_done`` at the fast corner (+0.006 ns), as in P7. The worst register clock pin reads 145.4 ps at the typical corner, static drop is 0.152% on VDD and 0.109% on VSS at 74.28 mW, cell area is 1,848,093 um2 with 117,594 placed cells (P7: 1,847,760 and 117,570), and utilization by the project's definition 51.42%.
 
 
