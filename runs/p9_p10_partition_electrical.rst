@@ -103,6 +103,9 @@ The worst setup path is now an SRAM read into the BIST (``u_hest0.u_macro/A_DOUT
 
 P10 is the partition's final round.
 
+.. image:: p10_partition_final.png
+   :alt: Routed partition after run P10
+
 The top with P10
 ----------------
 
