@@ -121,4 +121,19 @@ T15's routed database stays as it is. Its final stages, GDS and filler ran again
 
 ``levels`` names the partition's run, which is OPEN on its size and TopMetal2 density items. Static drop, the 74 drivers over their capacitance limit and the port skew are T15's, since the top's nets did not change.
 
-Not checked: P9's decks, LVS and drop (its run was stopped), and the command's DRC on the merged GDS with P10, which does not fit this machine (see ``signoff/pending``).
+The command's DRC on the top
+----------------------------
+
+``signoff run --only drc -j 2`` on T15's merged GDS with P7's partition ran its decks one after another and reached its end for the first time, in 5 h 26 min (its back-end deck held for an hour while P10's sign-off needed the memory)::
+
+   density    4,797 s, 2.2 GB, no marker
+   wells      3,260 s, 4.8 GB, no marker
+   front      about 2 h, up to 30 GB, no marker
+   back       9,016 s, 17 GB
+   OPEN  drc          3 of 9 items passed, 19550 s
+         rule/M1.b: 808           rule/M2Fil.a2: 1027      rule/M3Fil.c: 509
+         rule/M2Fil.c: 3          rule/M3Fil.a2: 1         rule/metal1_pin_Offgrid: 16384
+
+Each rule's markers fall in the same places of all four partitions (M1.b 202 and the off-grid pins 4,096 in each, the latter the report's cap), about 40 um inside a partition's southern edge in its own frame for M1.b, and along the partitions' edges, where the top's filler meets theirs, for the filler rules. The partition's own run passes every one of these rules on the same GDS, so they come from the merge or from the top's filler. They are not yet traced. The quick DRC (``make drc-top``) thins each partition to its top metals and cannot see them.
+
+Not checked: P9's decks, LVS and drop (its run was stopped), and the command's DRC on the merged GDS with P10's partition.

@@ -4,7 +4,7 @@ Dunlin-XPIC is the cross-polarization interference canceller of a dual-polarizat
 
 ![Routed top level xpic_top, the spine between its four partitions, run T15](runs/t15_top_final.png)
 
-The design is **not signed off**. The partition was taken through four ECO rounds (runs P6, P7, P9 and P10): it meets setup and hold in every mode at every corner, passes LVS, routing, antennas, equivalence, gate-level simulation, the mutant bars, every slew, capacitance and clock-pin limit and the Activ density (with decap put into the wide gaps), and its `signoff run` leaves open only the `size` bar and TopMetal2 density (a layer it leaves to the top). The top (runs T6 to T15) was rebuilt at the slow corner alone on the routed partition's views and taken through ECO rounds to a final GDS (T15, streamed with P10's partition): it meets setup and hold in every mode at every corner, routes without a violation, has no antenna violation, passes gate-level simulation from every start, its clock checks and the port registers' clock arrival, and flat timing across the hierarchy meets setup and hold at the slow and fast corners. The rounds since T13 cut or size only what timing needs and hold the other long nets as routed, since every long spine net that a round routed again came back longer through the spine's congested centre (T12: -0.500 ns on seven endpoints). Its `signoff run` leaves open the static drop (1.009% and 1.066% against 1.0%, from 1.43% before the grid was widened), 74 drivers over their capacitance limit on the spine's long nets, and the partition's own open items. LVS of the merged GDS passes every item but the partition, which its own run does not show clean. The command's DRC has not run to its end at the top. Its four decks together need more than this machine's 47 GB, and with `-j 2` they run one after another, which takes longer than a working session: on T15 the density, well and front-end decks ended without a marker, and the back-end deck was still running when these results were recorded. The kit's main deck on the top with the partitions thinned to their top metals stands in for it (`make drc-top`). The figures below give each result with the run that made it.
+The design is **not signed off**. The partition was taken through four ECO rounds (runs P6, P7, P9 and P10): it meets setup and hold in every mode at every corner, passes LVS, routing, antennas, equivalence, gate-level simulation, the mutant bars, every slew, capacitance and clock-pin limit and the Activ density (with decap put into the wide gaps), and its `signoff run` leaves open only the `size` bar and TopMetal2 density (a layer it leaves to the top). The top (runs T6 to T15) was rebuilt at the slow corner alone on the routed partition's views and taken through ECO rounds to a final GDS (T15, streamed with P10's partition): it meets setup and hold in every mode at every corner, routes without a violation, has no antenna violation, passes gate-level simulation from every start, its clock checks and the port registers' clock arrival, and flat timing across the hierarchy meets setup and hold at the slow and fast corners. The rounds since T13 cut or size only what timing needs and hold the other long nets as routed, since every long spine net that a round routed again came back longer through the spine's congested centre (T12: -0.500 ns on seven endpoints). Its `signoff run` leaves open the static drop (1.009% and 1.066% against 1.0%, from 1.43% before the grid was widened), 74 drivers over their capacitance limit on the spine's long nets, and the partition's own open items. LVS of the merged GDS passes every item but the partition, which its own run does not show clean. The command's DRC ran to its end at the top for the first time, with `-j 2` so that its decks run one after another (5 h 26 min on T15 with P7's partition, since together they need more than this machine's 47 GB): the density, well and front-end decks pass, and the back-end deck finds six rules broken in the same places of all four partitions (`M1.b`, `metal1_pin_Offgrid`, and the filler rules `M2Fil.a2`, `M3Fil.c` along their edges), which the partition's own run on the same GDS does not find and which are not yet traced. The own stand-in (`make drc-top`), which thins each partition to its top metals, cannot see them. The figures below give each result with the run that made it.
 
 ## Targets and results
 
@@ -42,7 +42,7 @@ Bench figures come from the testbench at `HEAD`. Layout figures come from runs P
 | Static IR drop, both levels | 1.6% at the workload's power (2% at 1.25 times it), shared out between the levels | VDD 1.161%, VSS 1.175% as the two levels' figures add (about 1.33% with the top's drawn grid); within the total, but the top misses its own 1.0% share while a partition uses 0.15% of its 0.6% | runs P10 and T15, `signoff run` |
 | Antennas | zero | partition 0; top 0, with a diode beside each pin over the ratio before the rounds' repairs and again after routing (T9: 17 nets, worst ratio 438 on Metal4) | runs P10 and T15, `signoff run` |
 | Routing | no violation | partition 0; top 0 | runs P10 and T15, `signoff run` |
-| DRC, LVS and density after fill | clean, in window | partition: LVS clean, main deck clean but TopMetal2 at 0% (`TM2.c`, a layer the partition leaves to the top; stripes under the top's straps passed it in run P7b but broke the top's LVS); Activ 36.7% with decap in the wide gaps (P6: 34.0%, `AFil.g`), Metal2 and Metal3 meet their densities with the drawn filler; the kit's extra rules not run (over 3 h single-threaded in P4). Top, on T15's merged GDS with P10's partition: LVS 10 of 11 items, one error because the partition's own run ends OPEN (its TopMetal2 item), so nothing shows the partition clean (T9 to T15 with P7 alike). The command's DRC has not run to its end at the top: by default `signoff run` starts its four decks at once, and on this 47 GB machine the back-end deck (20.3 GB) was killed by the out-of-memory killer beside the front-end deck (19 to 24 GB) on T14b's GDS. With `-j 2` on T15's GDS with P7's partition the decks ran one after another: density in 80 minutes (2.2 GB), the well rules in 54, the front end in about 2 hours (up to 30 GB), each without a marker, and the back end was still running when these results were recorded, so the item stays open as a `tool:` row. In its place the kit's main deck on the merged GDS with each partition thinned to its top metals found no marker (971 s on T15 with P10, 1,114 s with P7) | runs P10 and T15, `signoff run`; `scripts/top_drc.py` on T15 |
+| DRC, LVS and density after fill | clean, in window | partition: LVS clean, main deck clean but TopMetal2 at 0% (`TM2.c`, a layer the partition leaves to the top; stripes under the top's straps passed it in run P7b but broke the top's LVS); Activ 36.7% with decap in the wide gaps (P6: 34.0%, `AFil.g`), Metal2 and Metal3 meet their densities with the drawn filler; the kit's extra rules not run (over 3 h single-threaded in P4). Top, on T15's merged GDS with P10's partition: LVS 10 of 11 items, one error because the partition's own run ends OPEN (its TopMetal2 item), so nothing shows the partition clean (T9 to T15 with P7 alike). The command's DRC on the top: by default `signoff run` starts its four decks at once, and on this 47 GB machine the back-end deck (20.3 GB) was killed by the out-of-memory killer beside the front-end deck (19 to 24 GB) on T14b's GDS. With `-j 2` on T15's GDS with P7's partition the decks ran one after another in 5 h 26 min: density in 80 minutes (2.2 GB), the well rules in 54, the front end in about 2 hours (up to 30 GB), each without a marker, and the back end in 2.5 hours (17 GB) with six rules broken in all four partitions' places: `M1.b` 808, `metal1_pin_Offgrid` 16,384 (the report's cap), `M2Fil.a2` 1,027, `M3Fil.c` 509, `M2Fil.c` 3, `M3Fil.a2` 1, not yet traced (the partition's own run passes them on the same GDS). The kit's main deck on the merged GDS with each partition thinned to its top metals found no marker (971 s on T15 with P10, 1,114 s with P7), since it cannot see inside or at the edge of a partition | runs P10 and T15, `signoff run`; `scripts/top_drc.py` on T15 |
 | Scan chains | 20 chains near 900 flops | 16 partition chains of 2,737 to 2,739 and 4 spine chains of 1,117 to 1,118; every chain shifts through (20 passed) | `tests/scan/scan_sim.py` on the final netlists of P10 and T15 (P6, P7, T5, T9, T12 and T14b alike) |
 | Four-state reset simulation | no control output unknown after reset | 0 unknown control outputs in 400 cycles | `make xsim` |
 | Coverage, lines / branches | 90% / 90% | 99.58% / 98.70% | `signoff run --only coverage` |
@@ -106,14 +106,14 @@ The project's own checks, each seen to fail on bad inputs in `make check-tests`:
 | Clock tree | `scripts/flat_timing.py clocks`, `slew` | insertion from the corner pin and inside a partition, skew over every register and SRAM clock pin, clock-pin slew where the SDC limits it |
 | Scan flush | `tests/scan` | every chain's length and data through a gate-level model |
 | Four-state reset | `tests/xsim` | no control output unknown after the minimum resets, in Icarus |
-| Top DRC in place of sign-off's | `scripts/top_drc.py` | the kit's main deck (front and back end, in 500 um tiles) on the top's merged GDS, each partition kept only as its TopMetal1, TopVia2 and TopMetal2 |
+| Quick top DRC | `scripts/top_drc.py` | the kit's main deck (front and back end, in 500 um tiles) on the top's merged GDS, each partition kept only as its TopMetal1, TopVia2 and TopMetal2, in 20 minutes where sign-off's DRC takes over five hours; it cannot see markers inside or at the edge of a partition |
 
 Open, each listed in `signoff/pending` with its figure:
 
 - Both levels are far above the planned cell counts, and the partition misses the `size` bar. The equalizer's 24 products a bin at one bin per cycle and the 5,120-bit smoothed pilot state cost more than the plan allowed.
 - The clock trees miss their budgets. The partition's register tree is 15 to 16 levels deep and its gated branches eight, and the tree builder pads its SRAM branches with a chain of ten or more `buf_16` delay cells to match, so its insertion is 2.83 to 3.77 ns at the slow corner against 2.7 ns; the top's spine is then padded to the partitions' 5.93 ns. The insertion from the corner pin is over 5.1 ns and the skew over 0.7 ns (see the clock rows above).
 - The partition's DRC finds TopMetal2 at 0% against the chip-level 25%, a layer it leaves to the top. Stripes of TopMetal2 under the top's straps of the same supply (run P7b, 34.3%) passed the partition's DRC, but the top's LVS then found its straps touching the macro's inner metal in 364 places, and as supply pins with their own cuts they need the top's cuts over the partitions removed, which the top's drop analysis does not accept (it joins a macro only through cuts to its pins), so they were not kept. The kit's extra rules are not run (over 3 h single-threaded in P4).
-- The top (T15) meets timing, but 74 drivers miss their capacitance limit at the slow corner (the spine's long nets to the partitions). Every ECO round that routes a long spine net again gets it back longer through the spine's congested centre (T12: a net at 965 fF and 5.2 ns of slew after a pin swap, setup -0.50 ns), so the rounds since T13 hold the long nets as routed and cut or size only what timing needs. Run T14, which cut the 77 nets over their capacitance limit with 287 repeaters, did not converge in its slow round's detailed route (200 to 300 violations after 40 passes) and was stopped; run T15b, which sized their drivers up instead, took 76 minutes to route its slow round clean and left two drivers over the limit, but its rerouted nets came back longer and 32 partition inputs over their slew limit (5.66 ns against 2.51 ns), so it was not kept (`runs/t15_top_closing.rst`). The top's remaining items want a change before its route: room for repeaters along the spine and at its centre. The top's LVS stands on the partition's open DRC item (`xpic_top:lvs`), and the command's DRC does not fit this machine with its decks side by side and outlasts a working session with them one at a time (`xpic_top:drc`).
+- The top (T15) meets timing, but 74 drivers miss their capacitance limit at the slow corner (the spine's long nets to the partitions). Every ECO round that routes a long spine net again gets it back longer through the spine's congested centre (T12: a net at 965 fF and 5.2 ns of slew after a pin swap, setup -0.50 ns), so the rounds since T13 hold the long nets as routed and cut or size only what timing needs. Run T14, which cut the 77 nets over their capacitance limit with 287 repeaters, did not converge in its slow round's detailed route (200 to 300 violations after 40 passes) and was stopped; run T15b, which sized their drivers up instead, took 76 minutes to route its slow round clean and left two drivers over the limit, but its rerouted nets came back longer and 32 partition inputs over their slew limit (5.66 ns against 2.51 ns), so it was not kept (`runs/t15_top_closing.rst`). The top's remaining items want a change before its route: room for repeaters along the spine and at its centre. The top's LVS stands on the partition's open DRC item (`xpic_top:lvs`), and the command's DRC, run with its decks one at a time, finds six back-end rules broken in the same places of all four partitions, which the partition's own run does not find (`xpic_top:drc`).
 - The top's static drop is 1.009% (VDD) and 1.066% (VSS) against 1.0% with the partitions' power in its grid (T15), worst at the spine's centre, after the grid was widened in T11's last round. The analysis joins a partition only through the cuts to its pins and carries no current along the partition's straps (widening every TopMetal1 strap of the abstract to 16 um left the figure unchanged), so all four partitions' current runs on the top's TopMetal2 into the spine and along the spine's straps to the north and south taps. It also meshes each widened strap with several full-width resistors across one cross-section, which a study with its own resistor network put at about 0.2 points of the figure (real drop near 1.18%). The figure also follows the taps' size, which neither the statement of work nor the integration notes fix: with each tap drawn 150 um along its strap instead of 20 um the same grid reads 0.96% on VSS, and with 80 um 1.00%; the taps stay at 20 um.
 - Chains hold 2,739 flops in a partition against about 900, and no lockup latch stands where a chain changes clock branch.
 - Bench run `period_change` fails (see RTL freeze), and with no signal at all the phase loop's frequency integrator performs a random walk (specification, Phase loop).
