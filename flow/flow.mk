@@ -28,7 +28,13 @@ $(part_fill): $(FLOW_HOME)/platforms/ihp-sg13g2/fill.json flow/scripts/fill_rule
 
 # Activ, Metal2 and Metal3 filler, which the flow's fill doesn't reach, drawn into the streamed GDS
 gds_fill = klayout -b -r $(CURDIR)/flow/scripts/gds_fill.py -rd input=$(1) -rd output=$(1).fill.gds \
-  -rd threads=$(FLOW_CORES) && mv $(1).fill.gds $(1)
+  -rd threads=$(FLOW_CORES) $(2) && mv $(1).fill.gds $(1)
+
+# The partition's abstract obstructs every layer from 3.15 um inside its southern and northern
+# edges and 0.815 um inside its western one, and the top routes in the strips outside that (run T15:
+# Metal3 wires up to 2.6 um inside a partition's edge). The partition's Metal2 and Metal3 filler
+# keeps 3.7 um from its edges, which leaves the filler rules' 0.42 um to any such wire.
+part_gds_fill_args = -rd metal_edge=3.7
 
 # partition
 part-synth: $(sram_libs)
@@ -103,7 +109,7 @@ $(call orfs_eco,$(2)) CORNERS="$(ECO_CORNERS)" $(3) \
 test -f $(FLOW_WORK)/results/ihp-sg13g2/xpic_part/$(2)/5_route.odb
 $(call orfs_eco,$(2)) FILL_CONFIG=$(part_fill) do-finish
 $(call orfs_eco,$(2)) do-gds
-$(call gds_fill,$(FLOW_WORK)/results/ihp-sg13g2/xpic_part/$(2)/6_final.gds)
+$(call gds_fill,$(FLOW_WORK)/results/ihp-sg13g2/xpic_part/$(2)/6_final.gds,$(part_gds_fill_args))
 $(MAKE) part-abstract PART_VARIANT=$(2)
 endef
 
@@ -145,12 +151,37 @@ part_eco4_args = $(part_eco3_args) ECO_EDIT_PREFIX=eco4 ECO_EDIT_MACRO_CAP=0.057
 .PHONY: part-eco4
 part-eco4: $(part_eco4_views)
 
-# the partition that the top streams and both sign-off runs judge
-part_final_results = $(part_eco4_results)
-part_final_views = $(part_eco4_views)
-
 $(part_eco4_views) &: $(part_eco3_views) flow/xpic_part/eco_electrical.tcl flow/xpic_top/eco_edits.tcl
 	$(call part_eco_round,$(part_eco3_results),eco4,$(part_eco4_args))
+
+# The fifth round (P11) moves the eastern SRAM of each abutting pair 1.92 um east, with its macro
+# grid, and routes its nets again (flow/xpic_part/eco_sram_gap.tcl); its GDS keeps the Metal2 and
+# Metal3 filler out of the strips where the top routes (part_gds_fill_args).
+part_eco5_results = $(FLOW_WORK)/results/ihp-sg13g2/xpic_part/eco5
+part_eco5_views = $(addprefix $(part_eco5_results)/,$(part_view_files))
+part_eco5_args = ECO_EDIT_TCL=$(CURDIR)/flow/xpic_part/eco_sram_gap.tcl ECO_REPAIRS=none ECO_EDIT_SRAM_GAP=1.92
+
+.PHONY: part-eco5
+part-eco5: $(part_eco5_views)
+
+$(part_eco5_views) &: $(part_eco4_views) flow/xpic_part/eco_sram_gap.tcl flow/scripts/gds_fill.py
+	$(call part_eco_round,$(part_eco4_results),eco5,$(part_eco5_args))
+
+# The sixth round (P12) runs the electrical edits again on P11, whose new routes took two SRAM
+# outputs over their 64 fF limit (u_hest1's A_DOUT[44] 87.2 fF, u_wt0's A_DOUT[35] 69.7 fF).
+part_eco6_results = $(FLOW_WORK)/results/ihp-sg13g2/xpic_part/eco6
+part_eco6_views = $(addprefix $(part_eco6_results)/,$(part_view_files))
+part_eco6_args = $(part_eco3_args) ECO_EDIT_PREFIX=eco6 ECO_EDIT_MACRO_CAP=0.0576 ECO_EDIT_MACRO_SLACK=0.15
+
+.PHONY: part-eco6
+part-eco6: $(part_eco6_views)
+
+$(part_eco6_views) &: $(part_eco5_views) flow/xpic_part/eco_electrical.tcl flow/xpic_top/eco_edits.tcl
+	$(call part_eco_round,$(part_eco5_results),eco6,$(part_eco6_args))
+
+# the partition that the top streams and both sign-off runs judge
+part_final_results = $(part_eco6_results)
+part_final_views = $(part_eco6_views)
 
 # run them where their views are missing
 $(part_eco1_views) &: | part-final

@@ -1,5 +1,9 @@
 # Activ, Metal2 and Metal3 filler in a finished GDS, drawn in its top cell only
 # klayout -b -r gds_fill.py -rd input=IN.gds -rd output=OUT.gds [-rd layers=activ,metal2,metal3]
+#   [-rd edge=UM] [-rd metal_edge=UM]
+# edge keeps all filler that far inside the die's outline, metal_edge (if larger) keeps the Metal2
+# and Metal3 filler further in: a partition's abstract leaves a strip along its edges free, where
+# the top routes, and the top's wires must keep the filler rules' 0.42 um from the partition's filler.
 import fnmatch
 import sys
 import time
@@ -79,6 +83,7 @@ for name in layer_names:
 threads = int(option("threads", "4"))
 tile_um = float(option("tile", "200"))
 edge_um = float(option("edge", "1.0"))
+metal_edge_um = max(edge_um, float(option("metal_edge", str(edge_um))))
 blackbox_patterns = [p.strip() for p in option("blackbox", "RM_IHPSG13_1P_*").split(",") if p.strip()]
 
 # read
@@ -245,7 +250,7 @@ for name in layer_names:
     begin = time.time()
     fill_layer = layer_index(*rule["fill"])
 
-    room = die.sized(-to_dbu(edge_um))
+    room = die.sized(-to_dbu(metal_edge_um if name.startswith("metal") else edge_um))
     blocked = blackboxes.sized(to_dbu(rule["blackbox"]))
 
     processor = pya.TilingProcessor()

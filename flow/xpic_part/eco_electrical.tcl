@@ -18,6 +18,9 @@ proc edit_pin_name {iterm} {
   return "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
 }
 
+# SRAM pins buffered in this round, which the later edits leave alone
+set ::edit_done_pins [dict create]
+
 # new cells' names, one prefix a round
 set ::edit_prefix [expr {[env_var_exists_and_non_empty ECO_EDIT_PREFIX] ? $::env(ECO_EDIT_PREFIX) : "eco"}]
 
@@ -35,6 +38,7 @@ proc edit_buffer_at_macro_pin {iterm loads name} {
   }
   set x [expr {$x - [$master getWidth] / 2}]
   set pins [lmap load $loads { sta::find_pin [edit_pin_name $load] }]
+  dict set ::edit_done_pins [edit_pin_name $iterm] $name
   insert_buffer -buffer_cell $::env(ECO_EDIT_BUFFER) -load_pins $pins \
     -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
     -buffer_name $name -net_name ${name}_net
@@ -99,6 +103,11 @@ proc edit_macro_margin {} {
     }
     foreach iterm [$inst getITerms] {
       if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} {
+        continue
+      }
+      # a pin that this round has buffered already: its old net keeps the extracted load of the
+      # wire it no longer drives (P10 and the first try of P12 buffered such a pin twice)
+      if {[dict exists $::edit_done_pins [edit_pin_name $iterm]]} {
         continue
       }
       set pin [sta::find_pin [edit_pin_name $iterm]]
@@ -184,6 +193,20 @@ edit_macro_pins
 if {[env_var_exists_and_non_empty ECO_EDIT_MACRO_CAP]} {
   edit_macro_margin
 }
+# edit_electrical reads the violators again, from the old nets' extracted loads: pins that this
+# round has buffered already are left out of that list while it runs
+rename eco_violators eco_violators_all
+proc eco_violators {} {
+  set names {}
+  foreach name [eco_violators_all] {
+    if {![dict exists $::edit_done_pins $name]} {
+      lappend names $name
+    }
+  }
+  return $names
+}
 edit_electrical
+rename eco_violators {}
+rename eco_violators_all eco_violators
 edit_register_clocks
 global_connect
