@@ -69,7 +69,7 @@ Plan review
      - A divider flop, test multiplexer and own tree put the control registers about 1.45 ns after the spine's tree, over the 0.7 ns skew limit on timed paths between the clocks.
      - serious
      - ``clk_ctrl`` comes from a clock gate on ``clk`` enabled every other cycle, an ordinary gated branch that the tree balances.
-     - ``scripts/flat_timing.py clocks`` on the routed runs P3 and T3, on P7 and T6 (skew 1.510 ns at the slow corner, 0.708 ns at the fast), on P7 and T9 after the top's ECO rounds (1.524 ns and 0.718 ns; the control registers at 5.56 to 5.67 ns), on P7 and T12 (1.710 ns and 0.753 ns, the accumulator's delayed registers the latest; the control registers at 5.57 to 5.68 ns), on P7 and T14b (1.751 ns and 0.767 ns; the control registers at 5.57 to 5.69 ns), on P7 and T15 (1.747 ns and 0.763 ns), and on P10 and T15 (1.748 ns and 0.763 ns). In T15, whose control clock root drives four buffers where it drove 32, the control registers arrive at 5.55 to 5.57 ns at the slow corner, within the spine's spread of 4.79 to 6.40 ns, but the flat skew is 1.75 ns against 0.7 ns (gated branches and the partition's depth), so the finding's limit is still missed.
+     - ``scripts/flat_timing.py clocks`` on the routed runs P3 and T3, on P7 and T6 (skew 1.510 ns at the slow corner, 0.708 ns at the fast), on P7 and T9 after the top's ECO rounds (1.524 ns and 0.718 ns; the control registers at 5.56 to 5.67 ns), on P7 and T12 (1.710 ns and 0.753 ns, the accumulator's delayed registers the latest; the control registers at 5.57 to 5.68 ns), on P7 and T14b (1.751 ns and 0.767 ns; the control registers at 5.57 to 5.69 ns), on P7 and T15 (1.747 ns and 0.763 ns), and on P10 and on P12 with T15 (1.748 ns and 0.763 ns). In T15, whose control clock root drives four buffers where it drove 32, the control registers arrive at 5.55 to 5.57 ns at the slow corner, within the spine's spread of 4.79 to 6.40 ns, but the flat skew is 1.75 ns against 0.7 ns (gated branches and the partition's depth), so the finding's limit is still missed.
    * - 12
      - ``A_DIN`` and ``A_ADDR`` need 0.9 to 1.1 ns of hold at the slow corner against 0.35 ns clock-to-output, so clock skew alone cannot cover it.
      - minor
@@ -140,3 +140,28 @@ Three changes to the plan were made while the RTL was written. Each was reviewed
      - serious
      - ``INV_MULTS`` is set to 4, the value nearest the plan, and the inverse engine's registers were cut by half. The remaining excess is listed against the cell limits with its cause. Moving the derotation into the spine, where one derotator serves the four partitions in turn, and narrowing the pilot state are the next reductions.
      - Synthesis records in ``runs/`` and the pending list in ``signoff/pending``.
+
+Faults found in the layout
+--------------------------
+
+The first run of the command's DRC over the whole merged top (run T15 with P7's partition) found two faults of the floorplan that neither level's own checks had shown.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 20
+     - The floorplan sets the two 256x48 SRAMs of each row side by side. In the kit's layout their Metal1 ends 0.06 um inside the outline, so across the shared edge it stands 0.12 um apart against 0.18 um (``M1.b``, 202 markers a partition), and their Metal3 and NWell meet there. The partition's own run holds the kit's SRAMs as black boxes and does not see it.
+     - serious
+     - Run P11 moves the eastern SRAM of each pair 1.92 um east, with the Via4 arrays of its macro grid, and routes its nets again (``flow/xpic_part/eco_sram_gap.tcl``); run P12 buffers the two SRAM outputs that the new routes took over their capacitance limit. 1.92 um is four Metal2 tracks and wider than the 1.8 um that ``NW.b1`` asks between NWells.
+     - The command's DRC on the top's merged GDS with the final partition, not yet run (about 5.5 hours).
+   * - 21
+     - The partition's abstract obstructs every layer only from 3.15 um inside its southern and northern edges, and the top routes and fills in the strips outside that. The partition's drawn Metal2 and Metal3 filler reached 1 um from its edges, so the top's wires came within 0.42 um of it (``M2Fil.c``, ``M3Fil.c``) and the top's filler merged with it into shapes wider than 5 um (``M2Fil.a2``, ``M3Fil.a2``).
+     - serious
+     - The partition's Metal2 and Metal3 filler keeps 3.7 um from its edges (``flow/scripts/gds_fill.py``, ``metal_edge``, from run P11).
+     - The command's DRC on the top, not yet run on the final GDS. A layout query outside the repository's checks counted, on the top's GDS, 2,348 Metal2 filler shapes of the top touching the partitions' and 504 Metal3 filler shapes of the partitions within 0.42 um of the top's wires with P10's partition, and none of either with P11's.

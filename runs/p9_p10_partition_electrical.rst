@@ -101,7 +101,7 @@ The worst setup path is now an SRAM read into the BIST (``u_hest0.u_macro/A_DOUT
      - none
      - 0
 
-P10 is the partition's final round.
+P10 was the partition's final round until P11 and P12 (``runs/p11_p12_partition_sram_gap.rst``).
 
 .. image:: p10_partition_final.png
    :alt: Routed partition after run P10

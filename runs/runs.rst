@@ -152,13 +152,31 @@ Every run that decided something, newest last. Timing is at the slow corner in m
      - n/a
    * - P10
      - ``xpic_part``
-     - the same edits on P9 and buffers beside the SRAM outputs within 10% of their limit, ``signoff run`` (the partition's final round)
+     - the same edits on P9 and buffers beside the SRAM outputs within 10% of their limit, ``signoff run``
      - +0.034
      - 0
      - +0.006 (fast)
      - 0
      - 0
      - 1,848,093
+   * - P11
+     - ``xpic_part``
+     - the eastern SRAM of each abutting pair 1.92 um east with its macro grid, 448 nets routed again, Metal2 and Metal3 filler 3.7 um from the edges, ``signoff run`` (two SRAM outputs over 64 fF)
+     - +0.033
+     - 0
+     - +0.006 (fast)
+     - 0
+     - 0
+     - 1,848,093
+   * - P12
+     - ``xpic_part``
+     - the electrical edits on P11: buffers beside the two SRAM outputs, ``signoff run`` (the partition's final round)
+     - +0.033
+     - 0
+     - +0.006 (fast)
+     - 0
+     - 0
+     - 1,848,122
    * - T6
      - ``xpic_top``
      - clean build at the slow corner alone on P6's round views, routed, ``signoff run`` without decks on P7's views, before any ECO round
@@ -261,6 +279,15 @@ Every run that decided something, newest last. Timing is at the slow corner in m
    * - T15 with P10
      - ``xpic_top``
      - T15's final stages and GDS again with P10's partition, ``signoff run`` without decks, LVS, the kit's main deck on the thinned top, flat timing and the clock check on P10 and T15
+     - +0.123
+     - 0
+     - +0.050 (fast)
+     - congestion in the round's global route
+     - 0
+     - 678,479
+   * - T15 with P12
+     - ``xpic_top``
+     - T15's final stages and GDS again with P12's partition, ``signoff run`` without decks, LVS, the kit's main deck on the thinned top, flat timing and the clock check on P12 and T15
      - +0.123
      - 0
      - +0.050 (fast)
