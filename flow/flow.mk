@@ -205,13 +205,21 @@ part-image:
 	klayout -zz -r flow/scripts/layout_image.py -rd layout=$(FLOW_WORK)/xpic_part_place.def -rd lefs=$(part_lefs) -rd image=$(FLOW_WORK)/xpic_part_place.png
 
 # One corner per session, because with several loaded every view gets the slow clock-to-output.
-PART_ABSTRACT_SOURCE ?= 6_final
+# The views come from the final database under the stem 6_views, whose constraints are the final
+# ones without set_driving_cell: the timing model would count the clock port's driving cell into
+# every arc, and the top then reads hold at the partition's inputs better than flat timing does.
+PART_ABSTRACT_SOURCE ?= 6_views
 
 PART_VARIANT ?= base
 ORFS_VIEWS = $(MAKE) -j1 --no-print-directory -C $(FLOW_HOME) WORK_HOME=$(FLOW_WORK) FLOW_VARIANT=$(PART_VARIANT) \
   NUM_CORES=$(FLOW_CORES) DESIGN_CONFIG=$(part_config) ABSTRACT_SOURCE=$(PART_ABSTRACT_SOURCE)
 
+part_views_results = $(FLOW_WORK)/results/ihp-sg13g2/xpic_part/$(PART_VARIANT)
 part-abstract:
+	ln -sf 6_final.odb $(part_views_results)/6_views.odb
+	ln -sf 6_final.spef $(part_views_results)/6_views.spef
+	sed '/^set_driving_cell /d' $(part_views_results)/6_final.sdc > $(part_views_results)/6_views.sdc
+	! grep -q set_driving_cell $(part_views_results)/6_views.sdc
 	$(ORFS_VIEWS) CORNERS=slow do-generate_abstract
 	$(ORFS_VIEWS) CORNERS=fast do-generate_abstract
 	$(ORFS_VIEWS) CORNERS=typ do-generate_abstract
