@@ -63,7 +63,7 @@ top_func_results = $(TOP_WORK)/results/ihp-sg13g2/xpic_top/eco_func
 top_hold_results = $(TOP_WORK)/results/ihp-sg13g2/xpic_top/eco
 top_setup_results = $(TOP_WORK)/results/ihp-sg13g2/xpic_top/eco_setup
 top_shift_results = $(TOP_WORK)/results/ihp-sg13g2/xpic_top/eco_shift
-top_eco_results = $(TOP_WORK)/results/ihp-sg13g2/xpic_top/eco_size_shift
+top_eco_results = $(TOP_WORK)/results/ihp-sg13g2/xpic_top/eco_lock_shift
 top_eco_spef = $(TOP_WORK)/eco_parasitics/xpic_top/parasitics
 top_hold_spef = $(TOP_WORK)/eco_parasitics/xpic_top_eco/parasitics
 top_shift_spef = $(TOP_WORK)/eco_parasitics/xpic_top_eco_shift/parasitics
@@ -356,6 +356,41 @@ $(eval $(call top_t15,eco_size_cap,ECO_EDITS="path_size hold_delay clock_fanout 
 
 .PHONY: top-eco-size-cap
 top-eco-size-cap: $(call top_variant,eco_size_cap_shift)/5_route.odb
+
+# Run T16: three more rounds on the extracted T15, with the partition's last views. The spine's
+# first chain changes between the control clock's branch and clk's own tree 45 times, and each
+# change gets a lockup latch (flow/xpic_top/eco_lockup.tcl); the rounds then repair as T15's did,
+# but for hold at the slow corner: with the partition's last views the phase loop's held values
+# from the partitions have 0.036 ns there, inside the flow's 0.05 ns margin, and their nets are
+# held, so repair found no load to buffer (RSZ-3009 in T16's first try).
+top_size_results = $(call top_variant,eco_size_shift)
+top_size_done = $(top_size_results)/6_final.gds.filled
+top_size_spef = $(TOP_WORK)/eco_parasitics/xpic_top_eco_size_shift/parasitics
+top_lockup_edits = $(filter-out ECO_EDIT_TCL=%,$(top_close_edits)) ECO_EDIT_TCL=$(CURDIR)/flow/xpic_top/eco_lockup.tcl \
+  ECO_EDIT_LOCKUP_CELL=sg13g2_dllrq_1 ECO_EDIT_LOCKUP_TIE=sg13g2_tiehi 'ECO_EDIT_LOCKUP_GATE=*u_ctrl_clock*' \
+  ECO_EDIT_LOCKUP_FANOUT=8 PART_VIEWS=$(PART_FINAL_VIEWS)
+
+$(top_size_done): $(top_size_results)/5_route.odb $(part_final_views)
+	$(call top_eco_orfs,eco_size_shift) PART_VIEWS=$(PART_FINAL_VIEWS) do-finish
+	$(call top_eco_orfs,eco_size_shift) PART_VIEWS=$(PART_FINAL_VIEWS) do-gds
+	$(call gds_fill,$(top_size_results)/6_final.gds)
+	touch $@
+
+$(top_size_spef)/slow_1p08V_125C.spef: $(top_size_done)
+	$(SIGNOFF) run signoff/xpic_top.toml -D part=$(PART_FINAL_VIEWS) -D top=$(top_size_results) --only parasitics --out $(dir $(top_size_spef))
+
+$(call top_variant,eco_lock)/5_route.odb: $(top_size_spef)/slow_1p08V_125C.spef flow/xpic_top/eco_lockup.tcl \
+  flow/xpic_top/eco_close.tcl flow/xpic_top/eco_repeat.tcl flow/xpic_top/eco_edits.tcl
+	$(call top_round,eco_lock,$(top_size_results),$(top_func_sdc),slow,$(top_size_spef)/slow_1p08V_125C.spef,ECO_REPAIRS=setup \
+	  $(top_lockup_edits) ECO_EDITS="lockup keep" ECO_SETUP_ARGS="-skip_buffering -skip_pin_swap" ECO_DIODE_ROUNDS=2)
+
+$(call top_variant,eco_lock_func)/5_route.odb: $(call top_variant,eco_lock)/5_route.odb
+	$(call top_round,eco_lock_func,$(call top_variant,eco_lock),$(top_func_sdc),fast,$(top_size_spef)/fast_1p32V_m40C.spef,ECO_REPAIRS=hold \
+	  ECO_RELOAD_SDC=1 $(top_lockup_edits) ECO_EDITS=release)
+
+$(call top_variant,eco_lock_shift)/5_route.odb: $(call top_variant,eco_lock_func)/5_route.odb
+	$(call top_round,eco_lock_shift,$(call top_variant,eco_lock_func),$(top_shift_sdc),fast,$(top_size_spef)/fast_1p32V_m40C.spef,ECO_REPAIRS=hold \
+	  ECO_RELOAD_SDC=1 $(top_lockup_edits) ECO_EDITS=release ECO_DIODE_ROUNDS=3)
 
 # The final stages and the GDS take the partition's last round (PART_FINAL_VIEWS).
 $(top_eco_done): $(top_eco_rounds) $(part_final_views)

@@ -7,7 +7,7 @@ patience = 4
 # result folders of the two layout runs, after their ECO rounds
 [vars]
 part = "build/flow/results/ihp-sg13g2/xpic_part/eco6"
-top = "build/flow/results/ihp-sg13g2/xpic_top/eco_size_shift"
+top = "build/flow/results/ihp-sg13g2/xpic_top/eco_lock_shift"
 
 [[mode]]
 name = "func"
@@ -58,6 +58,11 @@ reason = "only a power-up value outside the nine state codes reaches the default
 module = "mbist"
 text = ["if (mismatch) begin"]
 reason = "a mismatch needs a faulty memory, and the SRAM models of the kit hold every word written"
+
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "lockup latches where the spine's first scan chain changes between the control clock's branch and clk's own tree (integration notes, Test access), open only while the clock of the register before each is low; scan_en holds them out of every functional path"
 
 [[allow]]
 what = "constant_output"
