@@ -122,7 +122,7 @@ Test access
 
 The ``wsp_`` ports are driven by the chip TAP bridge synchronously to ``clk``, with ``wsp_en`` high for one cycle per TCK step and steps at least 3 cycles apart, which a TAP at 25 MHz or less always meets. The wrapper's instructions (BYPASS, IDCODE 0x1D5A_0C01 and BIST) and its BIST register are given in the interface specification (Test wrapper). A BIST run tests the SRAMs of the four partitions at once and holds the datapath while it runs (specification, Memory BIST and test access).
 
-The block has 20 muxed-D scan chains, ``scan_in[4k+3:4k]`` and ``scan_out[4k+3:4k]`` for partition k and bits 19 to 16 for the spine. In runs P3 and T3 each partition chain holds 2,739 flops (2,737 in the last) and each spine chain 1,118 (1,117 in the last). No chain has a lockup latch where it moves from one clock branch to another, so shift relies on the hold repair of the flow, which times every scan path.
+The block has 20 muxed-D scan chains, ``scan_in[4k+3:4k]`` and ``scan_out[4k+3:4k]`` for partition k and bits 19 to 16 for the spine. In runs P3 and T3 each partition chain holds 2,739 flops (2,737 in the last) and each spine chain 1,118 (1,117 in the last). From run T16 the spine's first chain has a lockup latch (``scan_lockup_*``, an ``sg13g2_dllrq_1`` with its reset tied high) in front of each of the 45 registers where it changes between the control clock's branch and clk's own tree; each latch is open while the clock of the register before it is low, so its output changes only at that clock's falling edge, and the next register, on the other branch, takes at each rising edge the bit that the register before it held, with half a shift period of room for the skew between the two branches. A latch adds no stage: a chain's length is its count of flops. The other changes of branch, between the gated branches of one clock tree (6,349 in a partition's chains in run P12, 1,336 in the spine's in T15), have no latch, and shift there relies on the hold repair of the flow, which times every scan path.
 
 .. list-table::
    :header-rows: 1

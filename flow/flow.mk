@@ -223,3 +223,12 @@ part-abstract:
 	$(ORFS_VIEWS) CORNERS=slow do-generate_abstract
 	$(ORFS_VIEWS) CORNERS=fast do-generate_abstract
 	$(ORFS_VIEWS) CORNERS=typ do-generate_abstract
+	CDL_ODB=$(part_views_results)/6_final.odb CDL_MASTERS="$(part_cdl_masters)" CDL_OUT=$(part_views_results)/xpic_part.cdl \
+	  openroad -no_init -exit flow/scripts/write_cdl.tcl
+	$(PYTHON) flow/scripts/cdl_black_boxes.py $(part_views_results)/sram_black_boxes.cdl $(part_sram_cdl)
+
+# The partition's SPICE netlist, from the kit's CDL of its cells and SRAMs, for the top's LVS; the
+# SRAMs go with it as black boxes (flow/scripts/cdl_black_boxes.py).
+part_sram_cdl = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/cdl/RM_IHPSG13_1P_256x48_c2_bm_bist.cdl \
+  $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/cdl/RM_IHPSG13_1P_512x64_c2_bm_bist.cdl
+part_cdl_masters = $(FLOW_HOME)/platforms/ihp-sg13g2/cdl/sg13g2_stdcell.cdl $(part_sram_cdl)

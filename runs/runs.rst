@@ -294,3 +294,30 @@ Every run that decided something, newest last. Timing is at the slow corner in m
      - congestion in the round's global route
      - 0
      - 678,479
+   * - P12 views
+     - ``xpic_part``
+     - P12's timing views written again, one corner a session, from its final constraints without ``set_driving_cell`` (``make part-abstract``); ``signoff run --only timing`` on T15 with them
+     - +0.123 (top)
+     - 0
+     - +0.036 (top)
+     - n/a
+     - n/a
+     - 1,848,122
+   * - T15 with P12, DRC
+     - ``xpic_top``
+     - ``signoff run --only drc -j 2`` on T15's GDS with P12's partition (3 h 6 min): density, wells and front end clean, the back end ``metal1_pin_Offgrid`` alone (16,384 markers, all inside the kit's SRAMs)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 16,384 deck markers, ``metal1_pin_Offgrid``
+     - 678,479
+   * - T16
+     - ``xpic_top``
+     - three ECO rounds on T15's extraction with P12's new views: 45 lockup latches where the spine's first chain changes between the control clock's branch and clk's own tree, GDS, ``signoff run`` without decks, flat timing, the clock check, the scan flush, the kit's main deck on the thinned top
+     - +0.123
+     - 0
+     - +0.037
+     - none in the slow round's incremental global route
+     - 0
+     - 680,112
