@@ -144,7 +144,7 @@ Three changes to the plan were made while the RTL was written. Each was reviewed
 Faults found in the layout
 --------------------------
 
-The first run of the command's DRC over the whole merged top (run T15 with P7's partition) found two faults of the floorplan that neither level's own checks had shown.
+The first run of the command's DRC over the whole merged top (run T15 with P7's partition) found two faults of the floorplan that neither level's own checks had shown (20, 21). The third (22) lay in how the partition's timing views were written, which the command's guide on closing names ('signoff help levels', 'closing').
 
 .. list-table::
    :header-rows: 1
@@ -159,9 +159,14 @@ The first run of the command's DRC over the whole merged top (run T15 with P7's 
      - The floorplan sets the two 256x48 SRAMs of each row side by side. In the kit's layout their Metal1 ends 0.06 um inside the outline, so across the shared edge it stands 0.12 um apart against 0.18 um (``M1.b``, 202 markers a partition), and their Metal3 and NWell meet there. The partition's own run holds the kit's SRAMs as black boxes and does not see it.
      - serious
      - Run P11 moves the eastern SRAM of each pair 1.92 um east, with the Via4 arrays of its macro grid, and routes its nets again (``flow/xpic_part/eco_sram_gap.tcl``); run P12 buffers the two SRAM outputs that the new routes took over their capacitance limit. 1.92 um is four Metal2 tracks and wider than the 1.8 um that ``NW.b1`` asks between NWells.
-     - The command's DRC on the top's merged GDS with the final partition, not yet run (about 5.5 hours).
+     - The command's DRC on the top's merged GDS with P12's partition (run T15 with P12, 3 h 6 min): no ``M1.b`` marker.
    * - 21
      - The partition's abstract obstructs every layer only from 3.15 um inside its southern and northern edges, and the top routes and fills in the strips outside that. The partition's drawn Metal2 and Metal3 filler reached 1 um from its edges, so the top's wires came within 0.42 um of it (``M2Fil.c``, ``M3Fil.c``) and the top's filler merged with it into shapes wider than 5 um (``M2Fil.a2``, ``M3Fil.a2``).
      - serious
      - The partition's Metal2 and Metal3 filler keeps 3.7 um from its edges (``flow/scripts/gds_fill.py``, ``metal_edge``, from run P11).
-     - The command's DRC on the top, not yet run on the final GDS. A layout query outside the repository's checks counted, on the top's GDS, 2,348 Metal2 filler shapes of the top touching the partitions' and 504 Metal3 filler shapes of the partitions within 0.42 um of the top's wires with P10's partition, and none of either with P11's.
+     - The command's DRC on the top's merged GDS with P12's partition (run T15 with P12): no ``M2Fil`` or ``M3Fil`` marker. A layout query outside the repository's checks counted, on the top's GDS, 2,348 Metal2 filler shapes of the top touching the partitions' and 504 Metal3 filler shapes of the partitions within 0.42 um of the top's wires with P10's partition, and none of either with P11's.
+   * - 22
+     - The partition's timing views were written from its final constraints, which set an ``sg13g2_buf_4`` to drive every input, the clock included, and the timing model counted that cell into every arc: clock to output 0.282 ns late at the slow corner (0.093 ns at the fast), hold at the inputs 0.252 ns too strict and setup 0.248 ns too easy. The top then read setup into the partitions as easier than it is.
+     - moderate
+     - The views come from the final database under the stem ``6_views``, whose constraints are the final ones without ``set_driving_cell`` (``make part-abstract``, from P12's views on).
+     - ``signoff run --only timing`` on T15 with P12's new views: setup unchanged (+0.123 ns), hold at the slow corner +0.036 ns on the partitions' outputs against +0.159 ns with the old views; flat timing across the hierarchy, which reads no view, passes with +0.146 ns there.

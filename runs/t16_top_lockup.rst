@@ -124,5 +124,21 @@ The top's LVS on T16
 
 ``signoff run --only lvs`` on T16's merged GDS (``build/signoff/xpic_top_lvs18``, 765 s): 10 of 11 items, ``inside/xpic_part`` in error as before (``nothing shows that this macro is clean: give its SPICE as netlist, or give its gds and sign that off first``).
 
+The message names a second way: the partition's SPICE netlist under its ``[[macro]]``. ``make part-abstract`` now writes it from the final database and the kit's CDL (``xpic_part.cdl``, 117,601 instances, ``flow/scripts/write_cdl.tcl``). Three trials of ``--only lvs`` with it, each with the configuration changed in the working tree only:
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``netlist`` of ``[[macro]] xpic_part``
+     - Result
+   * - ``xpic_part.cdl`` alone (831 s)
+     - ``inside/xpic_part`` fails: the SRAM instances use ``rm_ihpsg13_1p_256x48_c2_bm_bist`` and ``rm_ihpsg13_1p_512x64_c2_bm_bist``, which are neither a defined subcircuit nor a device of the kit
+   * - with the kit's CDL of both SRAMs (862 s)
+     - fails: the kit's bit cells hold ideal resistors (``XCELL<31>/R0`` to ``R2``), which no layout can match
+   * - with the SRAMs as black boxes, ports alone in the kit's order (``sram_black_boxes.cdl``, ``flow/scripts/cdl_black_boxes.py``)
+     - the command flattened the partition into a 4.5 GB layout for Magic, which was still reading it after 49 minutes (a partition's own LVS reads a 290 MB hierarchical one in 21 minutes); stopped
+
+The configuration keeps no ``netlist``, so the top's LVS item stays on the partition's own run. The netlist and the SRAM black boxes stay among the partition's hand-off views.
+
 .. image:: t16_top_final.png
    :alt: Routed top level after the lockup latch rounds, run T16

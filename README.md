@@ -42,7 +42,7 @@ Bench figures come from the testbench at `HEAD`. Layout figures come from runs P
 | Static IR drop, both levels | 1.6% at the workload's power (2% at 1.25 times it), shared out between the levels | VDD 1.161%, VSS 1.175% as the two levels' figures add (about 1.33% with the top's drawn grid); within the total, but the top misses its own 1.0% share while a partition uses 0.15% of its 0.6% | runs P12 and T16, `signoff run` |
 | Antennas | zero | partition 0; top 0, with a diode beside each pin over the ratio before the rounds' repairs and again after routing (T9: 17 nets, worst ratio 438 on Metal4) | runs P12 and T16, `signoff run` |
 | Routing | no violation | partition 0; top 0 | runs P12 and T16, `signoff run` |
-| DRC, LVS and density after fill | clean, in window | partition: LVS clean, main deck clean but TopMetal2 at 0% (`TM2.c`, a layer the partition leaves to the top; stripes under the top's straps passed it in run P7b but broke the top's LVS); Activ, Metal2 and Metal3 meet their densities with decap in the wide gaps and the drawn filler (Activ 36.7% in P7; P6: 34.0%, `AFil.g`), also with the Metal2 and Metal3 filler kept 3.7 um from the edges from P11; the deck's own output on P12 has no `M1.b` or `NW.b1` marker at the SRAMs, where P10's had 202 and 4 at their shared edges, which the run drops inside the kit's SRAMs; the kit's extra rules not run (over 3 h single-threaded in P4). Top, on T16's merged GDS with P12's partition: LVS 10 of 11 items (765 s), one error because the partition's own run ends OPEN (its TopMetal2 item), so nothing shows the partition clean (T9 to T15 with P7, P10 and P12 alike). The command's DRC on the top: by default `signoff run` starts its four decks at once, and on this 47 GB machine the back-end deck (20.3 GB) was killed by the out-of-memory killer beside the front-end deck (19 to 24 GB) on T14b's GDS; with `-j 2` the decks run two at a time. On T15's GDS with P7's partition (5 h 26 min) density, wells and front end passed, and the back end broke six rules in all four partitions' places: `M1.b` 808 at the SRAMs' shared edges, `metal1_pin_Offgrid` 16,384 inside the kit's SRAMs, and `M2Fil.a2` 1,027, `M3Fil.c` 509, `M2Fil.c` 3, `M3Fil.a2` 1 in the strips along the partitions' edges (causes and fixes in `runs/p11_p12_partition_sram_gap.rst`). On T15's GDS with P12's partition (3 h 6 min: wells 36 minutes, density 53, front end 76 at up to 32 GB, back end 67 at 17 GB) density, wells and front end pass again, and the back end breaks `metal1_pin_Offgrid` alone: 768 markers in each 256x48 SRAM and 1,024 in each 512x64, 16,384 in all, every one inside the kit's SRAMs (a `tool:` row). The command's DRC has not run on T16's GDS. The kit's main deck on the merged GDS with each partition thinned to its top metals found no marker (619 s on T16, 731 s on T15 with P12, 971 s with P10, 1,114 s with P7), since it cannot see inside or at the edge of a partition | runs P12, T15 and T16, `signoff run`; `scripts/top_drc.py` on T16 |
+| DRC, LVS and density after fill | clean, in window | partition: LVS clean, main deck clean but TopMetal2 at 0% (`TM2.c`, a layer the partition leaves to the top; stripes under the top's straps passed it in run P7b but broke the top's LVS); Activ, Metal2 and Metal3 meet their densities with decap in the wide gaps and the drawn filler (Activ 36.7% in P7; P6: 34.0%, `AFil.g`), also with the Metal2 and Metal3 filler kept 3.7 um from the edges from P11; the deck's own output on P12 has no `M1.b` or `NW.b1` marker at the SRAMs, where P10's had 202 and 4 at their shared edges, which the run drops inside the kit's SRAMs; the kit's extra rules not run (over 3 h single-threaded in P4). Top, on T16's merged GDS with P12's partition: LVS 10 of 11 items (765 s), one error because the partition's own run ends OPEN (its TopMetal2 item), so nothing shows the partition clean (T9 to T15 with P7, P10 and P12 alike); with the partition's SPICE netlist under its macro instead, the command wanted the kit's SRAMs defined, failed on the ideal resistors of the kit's own SRAM netlist, and with the SRAMs as black boxes flattened the partition into a 4.5 GB layout that Magic had not read after 49 minutes (`runs/t16_top_lockup.rst`). The command's DRC on the top: by default `signoff run` starts its four decks at once, and on this 47 GB machine the back-end deck (20.3 GB) was killed by the out-of-memory killer beside the front-end deck (19 to 24 GB) on T14b's GDS; with `-j 2` the decks run two at a time. On T15's GDS with P7's partition (5 h 26 min) density, wells and front end passed, and the back end broke six rules in all four partitions' places: `M1.b` 808 at the SRAMs' shared edges, `metal1_pin_Offgrid` 16,384 inside the kit's SRAMs, and `M2Fil.a2` 1,027, `M3Fil.c` 509, `M2Fil.c` 3, `M3Fil.a2` 1 in the strips along the partitions' edges (causes and fixes in `runs/p11_p12_partition_sram_gap.rst`). On T15's GDS with P12's partition (3 h 6 min: wells 36 minutes, density 53, front end 76 at up to 32 GB, back end 67 at 17 GB) density, wells and front end pass again, and the back end breaks `metal1_pin_Offgrid` alone: 768 markers in each 256x48 SRAM and 1,024 in each 512x64, 16,384 in all, every one inside the kit's SRAMs (a `tool:` row). The command's DRC has not run on T16's GDS. The kit's main deck on the merged GDS with each partition thinned to its top metals found no marker (619 s on T16, 731 s on T15 with P12, 971 s with P10, 1,114 s with P7), since it cannot see inside or at the edge of a partition | runs P12, T15 and T16, `signoff run`; `scripts/top_drc.py` on T16 |
 | Scan chains | 20 chains near 900 flops | 16 partition chains of 2,737 to 2,739 and 4 spine chains of 1,117 to 1,118; every chain shifts through (20 passed); 45 lockup latches where the spine's first chain changes between the control clock's branch and clk's own tree (T16), none between the gated branches of one tree (6,349 such changes in a partition's chains, 1,336 in the spine's) | `tests/scan/scan_sim.py` on the final netlists of P12 and T16 (P6, P7, P10, T5, T9, T12, T14b and T15 alike); `flow/xpic_top/eco_lockup.tcl` |
 | Four-state reset simulation | no control output unknown after reset | 0 unknown control outputs in 400 cycles | `make xsim` |
 | Coverage, lines / branches | 90% / 90% | 99.58% / 98.70% | `signoff run --only coverage` |
@@ -64,7 +64,7 @@ The test command, which CI runs through `.ci/run`, is:
 
     make test
 
-It runs the reference model's own checks, `signoff run` on the top with `lock,design,bench,coverage,mutants` and on the partition with `lock,design`, the bad-input tests of the project's own checks (`make check-tests`: flat timing, layout, the top DRC stand-in, the four-state simulation and the small scan cases), the unit testbenches (`make unit`), the partition's flow through placement with `scripts/check_floorplan.py` and `signoff run --early`, and the top's synthesis with `signoff run --early` on its netlist. It runs the benches and the early flow side by side (`make -j4`), and the flow's own makefile one job at a time. `.ci/run` on a clean clone with an empty `HOME` passed at `ea2f1eb` (with the top DRC stand-in's tests) in 29 min 48 s beside the partition's sign-off run, at `d68bab4` (with the new unit benches) in 24 min 40 s, part of it beside the top's DRC run, at `d01d639` in 24 min 16 s beside the top's LVS and DRC runs, at `a831dd4` in 24 min 5 s beside the top's DRC run, at `0b5ead9` in 22 min 16 s while the top's ECO rounds shared the machine, at `62fc7f4` in 31 min 16 s beside a sign-off run, at `1a1b106` in 27 min 39 s beside sign-off runs and the flat checks, and in 19 min 33 s on an idle machine at `81ba452`, against an aim of 20 (44 minutes before the benches and the early flow ran side by side).
+It runs the reference model's own checks, `signoff run` on the top with `lock,design,bench,coverage,mutants` and on the partition with `lock,design`, the bad-input tests of the project's own checks (`make check-tests`: flat timing, layout, the top DRC stand-in, the four-state simulation and the small scan cases), the unit testbenches (`make unit`), the partition's flow through placement with `scripts/check_floorplan.py` and `signoff run --early`, and the top's synthesis with `signoff run --early` on its netlist. It runs the benches and the early flow side by side (`make -j4`), and the flow's own makefile one job at a time. `.ci/run` on a clean clone with an empty `HOME` passed at `0af6bd9` in 17 min 47 s beside the top's LVS run, at `ea2f1eb` (with the top DRC stand-in's tests) in 29 min 48 s beside the partition's sign-off run, at `d68bab4` (with the new unit benches) in 24 min 40 s, part of it beside the top's DRC run, at `d01d639` in 24 min 16 s beside the top's LVS and DRC runs, at `a831dd4` in 24 min 5 s beside the top's DRC run, at `0b5ead9` in 22 min 16 s while the top's ECO rounds shared the machine, at `62fc7f4` in 31 min 16 s beside a sign-off run, at `1a1b106` in 27 min 39 s beside sign-off runs and the flat checks, and in 19 min 33 s on an idle machine at `81ba452`, against an aim of 20 (44 minutes before the benches and the early flow ran side by side).
 
 Other targets:
 
@@ -74,7 +74,7 @@ Other targets:
 | `make unit` | builds and runs the unit testbenches under `tests/unit/` |
 | `make part-place`, `make part-route`, `make part-final` | the partition's flow through placement, routing, or fill and GDS (`flow/flow.mk`) |
 | `make top-place`, `make top-route`, `make top-final` | the same for the top, which reads the partition's views (`flow/top.mk`) |
-| `make part-eco` (`part-eco1`, `part-eco2`), `make part-eco3` to `make part-eco6` | the partition's ECO rounds on its routed database (`flow/scripts/eco.tcl`) with sign-off's parasitics of the round before, in the flow variants `eco` and `eco2` (repairs, decap), then `eco3` and `eco4` (the edits of `flow/xpic_part/eco_electrical.tcl` alone), `eco5` (the SRAM gap of `flow/xpic_part/eco_sram_gap.tcl`) and `eco6` (the electrical edits again), each with its fill, GDS and views; the top streams and both sign-off runs judge `eco6` |
+| `make part-eco` (`part-eco1`, `part-eco2`), `make part-eco3` to `make part-eco6` | the partition's ECO rounds on its routed database (`flow/scripts/eco.tcl`) with sign-off's parasitics of the round before, in the flow variants `eco` and `eco2` (repairs, decap), then `eco3` and `eco4` (the edits of `flow/xpic_part/eco_electrical.tcl` alone), `eco5` (the SRAM gap of `flow/xpic_part/eco_sram_gap.tcl`) and `eco6` (the electrical edits again), each with its fill, GDS and views (LEF, Liberty a corner a session without a driving cell on the clock port, and the SPICE netlist `xpic_part.cdl` with the kit's SRAMs as black boxes in `sram_black_boxes.cdl`); the top streams and both sign-off runs judge `eco6` |
 | `make top-eco` | the top's ECO rounds: four plain rounds (setup and hold at the slow corner under the functional constraints, hold at the fast corner under the flow's with the shift mode's input delays, then setup at the slow corner and hold at the fast corner under the shift mode's constraints, each of the last two on the round before's extracted nets), then two sets of three rounds with the hand edits of `flow/xpic_top/eco_edits.tcl` (useful skew, diodes and the grid widened by `flow/xpic_top/pdn_eco.tcl`, then setup sizing and a buffer at the clock-gate enable, each at the slow corner followed by hold at the fast corner in `func` and in `shift`), then two more sets with the edits of `flow/xpic_top/eco_repeat.tcl` (repeaters on the long nets that timing needs, the other long nets held through repair, the port registers' clock taken from higher up their tree, then through buffer chains), then a set with the edits of `flow/xpic_top/eco_close.tcl` (cells on the worst paths sized up, delay cells at the phase loop's held values, the control clock's root split), then a set with the lockup latches of `flow/xpic_top/eco_lockup.tcl` on the partition's last views, each set on the extraction of the one before, then fill and GDS with the partition's last views |
 | `make top-base-gds` | the routed top before its ECO rounds, streamed for an early look at the decks |
 | `make top-eco-edit` | run T10's three rounds, kept as the record of edits that routed long nets again |
