@@ -4,7 +4,7 @@ Dunlin-XPIC is the cross-polarization interference canceller of a dual-polarizat
 
 ![Routed top level xpic_top, the spine between its four partitions, run T16](runs/t16_top_final.png)
 
-The design is **not signed off**. The partition was taken through six ECO rounds (runs P6, P7, P9 to P12): it meets setup and hold in every mode at every corner, passes LVS, routing, antennas, equivalence, gate-level simulation, the mutant bars, every slew, capacitance and clock-pin limit and the Activ density (with decap put into the wide gaps), and its `signoff run` leaves open only the `size` bar and TopMetal2 density (a layer it leaves to the top). The top (runs T6 to T16) was rebuilt at the slow corner alone on the routed partition's views and taken through ECO rounds to a final GDS (T16, streamed with P12's partition, whose last rounds put a lockup latch wherever the spine's first scan chain changes between the control clock's branch and clk's own tree): it meets setup and hold in every mode at every corner, routes without a violation, has no antenna violation, passes gate-level simulation from every start, its clock checks and the port registers' clock arrival, and flat timing across the hierarchy meets setup and hold at the slow and fast corners. The rounds since T13 cut or size only what timing needs and hold the other long nets as routed, since every long spine net that a round routed again came back longer through the spine's congested centre (T12: -0.500 ns on seven endpoints). Its `signoff run` leaves open the static drop (1.009% and 1.066% against 1.0%, from 1.43% before the grid was widened), 74 drivers over their capacitance limit on the spine's long nets, and the partition's own open items. LVS of the merged GDS passes every item but the partition, which its own run does not show clean. The command's DRC ran to its end at the top for the first time, with `-j 2` so that its decks run one after another (5 h 26 min on T15 with P7's partition, since together they need more than this machine's 47 GB): the density, well and front-end decks pass, and the back-end deck finds six rules broken in the same places of all four partitions, which the partition's own run does not find. Traced, they are two faults of the layout and one of the kit: the floorplan set two SRAMs side by side, where the kit's Metal1 stands 0.12 um apart across their shared edge (`M1.b`); the partition's drawn filler reached into the strips along its edges where the top routes and fills outside the partition's abstract (`M2Fil.a2`, `M2Fil.c`, `M3Fil.a2`, `M3Fil.c`); and the kit's own SRAM layout draws Metal1 pins off the 5 nm grid (`metal1_pin_Offgrid`), which the top's run reads while the partition's holds the kit's SRAMs as black boxes (a `tool:` row). Rounds P11 and P12 open a 1.92 um gap between the SRAMs, keep the partition's filler out of those strips and buffer two SRAM outputs that the new routes took over their limit, and the command's DRC on T15 with P12's partition (3 h 6 min at `-j 2`) then broke only `metal1_pin_Offgrid`, 768 markers in each 256x48 SRAM and 1,024 in each 512x64, all inside the kit's SRAMs. T16 changed only the spine's cells and wires after that run; its GDS had the quick stand-in alone. The own stand-in (`make drc-top`), which thins each partition to its top metals, cannot see inside a partition. The figures below give each result with the run that made it.
+The design is **not signed off**. The partition was taken through six ECO rounds (runs P6, P7, P9 to P12): it meets setup and hold in every mode at every corner, passes LVS, routing, antennas, equivalence, gate-level simulation, the mutant bars, every slew, capacitance and clock-pin limit and the Activ density (with decap put into the wide gaps), and its `signoff run` leaves open only the `size` bar and TopMetal2 density (a layer it leaves to the top). The top (runs T6 to T16) was rebuilt at the slow corner alone on the routed partition's views and taken through ECO rounds to a final GDS (T16, streamed with P12's partition; T16's rounds put a lockup latch wherever the spine's first scan chain changes between the control clock's branch and clk's own tree): it meets setup and hold in every mode at every corner, routes without a violation, has no antenna violation, passes gate-level simulation from every start, its clock checks and the port registers' clock arrival, and flat timing across the hierarchy meets setup and hold at the slow and fast corners. The rounds since T13 cut or size only what timing needs and hold the other long nets as routed, since every long spine net that a round routed again came back longer through the spine's congested centre (T12: -0.500 ns on seven endpoints). Its `signoff run` leaves open the static drop (1.009% and 1.066% against 1.0%, from 1.43% before the grid was widened), 74 drivers over their capacitance limit on the spine's long nets, and the partition's own open items. LVS of the merged GDS passes every item but the partition, which its own run does not show clean. The command's DRC ran to its end at the top for the first time, with `-j 2` so that its decks run two at a time (5 h 26 min on T15 with P7's partition, since all four together need more than this machine's 47 GB): the density, well and front-end decks pass, and the back-end deck finds six rules broken in the same places of all four partitions, which the partition's own run does not find. Traced, they are two faults of the layout and one of the kit: the floorplan set two SRAMs side by side, where the kit's Metal1 stands 0.12 um apart across their shared edge (`M1.b`); the partition's drawn filler reached into the strips along its edges where the top routes and fills outside the partition's abstract (`M2Fil.a2`, `M2Fil.c`, `M3Fil.a2`, `M3Fil.c`); and the kit's own SRAM layout draws Metal1 pins off the 5 nm grid (`metal1_pin_Offgrid`), which the top's run reads while the partition's holds the kit's SRAMs as black boxes (a `tool:` row). Rounds P11 and P12 open a 1.92 um gap between the SRAMs, keep the partition's filler out of those strips and buffer two SRAM outputs that the new routes took over their limit, and the command's DRC on T15 with P12's partition (3 h 6 min at `-j 2`) then broke only `metal1_pin_Offgrid`, 768 markers in each 256x48 SRAM and 1,024 in each 512x64, all inside the kit's SRAMs. T16 changed only the spine's cells and wires after that run; its GDS had the quick stand-in alone. The own stand-in (`make drc-top`), which thins each partition to its top metals, cannot see inside a partition. The figures below give each result with the run that made it.
 
 ## Targets and results
 
