@@ -63,7 +63,7 @@ top_func_results = $(TOP_WORK)/results/ihp-sg13g2/xpic_top/eco_func
 top_hold_results = $(TOP_WORK)/results/ihp-sg13g2/xpic_top/eco
 top_setup_results = $(TOP_WORK)/results/ihp-sg13g2/xpic_top/eco_setup
 top_shift_results = $(TOP_WORK)/results/ihp-sg13g2/xpic_top/eco_shift
-top_eco_results = $(TOP_WORK)/results/ihp-sg13g2/xpic_top/eco_lock_shift
+top_eco_results = $(TOP_WORK)/results/ihp-sg13g2/xpic_top/eco_open_shift
 top_eco_spef = $(TOP_WORK)/eco_parasitics/xpic_top/parasitics
 top_hold_spef = $(TOP_WORK)/eco_parasitics/xpic_top_eco/parasitics
 top_shift_spef = $(TOP_WORK)/eco_parasitics/xpic_top_eco_shift/parasitics
@@ -391,6 +391,99 @@ $(call top_variant,eco_lock_func)/5_route.odb: $(call top_variant,eco_lock)/5_ro
 $(call top_variant,eco_lock_shift)/5_route.odb: $(call top_variant,eco_lock_func)/5_route.odb
 	$(call top_round,eco_lock_shift,$(call top_variant,eco_lock_func),$(top_shift_sdc),fast,$(top_size_spef)/fast_1p32V_m40C.spef,ECO_REPAIRS=hold \
 	  ECO_RELOAD_SDC=1 $(top_lockup_edits) ECO_EDITS=release ECO_DIODE_ROUNDS=3)
+
+# Run T17: three more rounds on the extracted T16. The 74 drivers over their capacitance limit at
+# the slow corner (42 buf_1 and 31 buf_2 on the spine's long nets to the partitions, and one
+# register) grow in place,
+# and their nets are routed again along the global routes that they had
+# (flow/xpic_top/eco_drive.tcl); the slow round repairs nothing else, and the fast rounds repair
+# hold in the functional and the shift mode as T16's did.
+top_lock_results = $(call top_variant,eco_lock_shift)
+top_lock_done = $(top_lock_results)/6_final.gds.filled
+top_lock_spef = $(TOP_WORK)/eco_parasitics/xpic_top_eco_lock_shift/parasitics
+top_drive_edits = $(filter-out ECO_EDIT_TCL=%,$(top_lockup_edits)) ECO_EDIT_TCL=$(CURDIR)/flow/xpic_top/eco_drive.tcl \
+  ECO_EDIT_CAP_ROOM=1.5
+
+$(top_lock_done): $(top_lock_results)/5_route.odb $(part_final_views)
+	$(call top_eco_orfs,eco_lock_shift) PART_VIEWS=$(PART_FINAL_VIEWS) do-finish
+	$(call top_eco_orfs,eco_lock_shift) PART_VIEWS=$(PART_FINAL_VIEWS) do-gds
+	$(call gds_fill,$(top_lock_results)/6_final.gds)
+	touch $@
+
+$(top_lock_spef)/slow_1p08V_125C.spef: $(top_lock_done)
+	$(SIGNOFF) run signoff/xpic_top.toml -D part=$(PART_FINAL_VIEWS) -D top=$(top_lock_results) --only parasitics --out $(dir $(top_lock_spef))
+
+$(call top_variant,eco_drive)/5_route.odb: $(top_lock_spef)/slow_1p08V_125C.spef flow/xpic_top/eco_drive.tcl \
+  flow/xpic_top/eco_lockup.tcl flow/xpic_top/eco_close.tcl flow/xpic_top/eco_repeat.tcl flow/xpic_top/eco_edits.tcl
+	$(call top_round,eco_drive,$(top_lock_results),$(top_func_sdc),slow,$(top_lock_spef)/slow_1p08V_125C.spef,ECO_REPAIRS=none \
+	  $(top_drive_edits) ECO_GUIDED_EDITS=guided_drive ECO_DIODE_ROUNDS=2)
+
+$(call top_variant,eco_drive_func)/5_route.odb: $(call top_variant,eco_drive)/5_route.odb
+	$(call top_round,eco_drive_func,$(call top_variant,eco_drive),$(top_func_sdc),fast,$(top_lock_spef)/fast_1p32V_m40C.spef,ECO_REPAIRS=hold \
+	  ECO_RELOAD_SDC=1 $(top_drive_edits) ECO_EDITS=release)
+
+$(call top_variant,eco_drive_shift)/5_route.odb: $(call top_variant,eco_drive_func)/5_route.odb
+	$(call top_round,eco_drive_shift,$(call top_variant,eco_drive_func),$(top_shift_sdc),fast,$(top_lock_spef)/fast_1p32V_m40C.spef,ECO_REPAIRS=hold \
+	  ECO_RELOAD_SDC=1 $(top_drive_edits) ECO_EDITS=release ECO_DIODE_ROUNDS=3)
+
+# Run T17b: three more rounds on the extracted T17, which left three drivers 0.5 to 2% over their
+# capacitance limit and one partition input net 1.6% over its slew limit, all four near the resized
+# nets: the same edit, also on every driver within 10% of its limit.
+top_drive_results = $(call top_variant,eco_drive_shift)
+top_drive_done = $(top_drive_results)/6_final.gds.filled
+top_drive_spef = $(TOP_WORK)/eco_parasitics/xpic_top_eco_drive_shift/parasitics
+
+$(top_drive_done): $(top_drive_results)/5_route.odb $(part_final_views)
+	$(call top_eco_orfs,eco_drive_shift) PART_VIEWS=$(PART_FINAL_VIEWS) do-finish
+	$(call top_eco_orfs,eco_drive_shift) PART_VIEWS=$(PART_FINAL_VIEWS) do-gds
+	$(call gds_fill,$(top_drive_results)/6_final.gds)
+	touch $@
+
+$(top_drive_spef)/slow_1p08V_125C.spef: $(top_drive_done)
+	$(SIGNOFF) run signoff/xpic_top.toml -D part=$(PART_FINAL_VIEWS) -D top=$(top_drive_results) --only parasitics --out $(dir $(top_drive_spef))
+
+$(call top_variant,eco_drive2)/5_route.odb: $(top_drive_spef)/slow_1p08V_125C.spef flow/xpic_top/eco_drive.tcl \
+  flow/xpic_top/eco_lockup.tcl flow/xpic_top/eco_close.tcl flow/xpic_top/eco_repeat.tcl flow/xpic_top/eco_edits.tcl
+	$(call top_round,eco_drive2,$(top_drive_results),$(top_func_sdc),slow,$(top_drive_spef)/slow_1p08V_125C.spef,ECO_REPAIRS=none \
+	  $(top_drive_edits) ECO_EDIT_CAP_NEAR=0.9 ECO_GUIDED_EDITS=guided_drive ECO_DIODE_ROUNDS=2)
+
+$(call top_variant,eco_drive2_func)/5_route.odb: $(call top_variant,eco_drive2)/5_route.odb
+	$(call top_round,eco_drive2_func,$(call top_variant,eco_drive2),$(top_func_sdc),fast,$(top_drive_spef)/fast_1p32V_m40C.spef,ECO_REPAIRS=hold \
+	  ECO_RELOAD_SDC=1 $(top_drive_edits) ECO_EDITS=release)
+
+$(call top_variant,eco_drive2_shift)/5_route.odb: $(call top_variant,eco_drive2_func)/5_route.odb
+	$(call top_round,eco_drive2_shift,$(call top_variant,eco_drive2_func),$(top_shift_sdc),fast,$(top_drive_spef)/fast_1p32V_m40C.spef,ECO_REPAIRS=hold \
+	  ECO_RELOAD_SDC=1 $(top_drive_edits) ECO_EDITS=release ECO_DIODE_ROUNDS=3)
+
+# Run T17c: three more rounds on the extracted T17b, whose clock leaves of two of the three resized
+# registers came back from the router open at the register's clock pin (sign-off's routing item):
+# the two nets are routed again from new guides, and the fast rounds repair hold as before.
+top_drive2_results = $(call top_variant,eco_drive2_shift)
+top_drive2_done = $(top_drive2_results)/6_final.gds.filled
+top_drive2_spef = $(TOP_WORK)/eco_parasitics/xpic_top_eco_drive2_shift/parasitics
+top_open_nets = clknet_leaf_213_clk_spine_0_net_regs clknet_leaf_27_clk_spine_0_net_regs
+
+$(top_drive2_done): $(top_drive2_results)/5_route.odb $(part_final_views)
+	$(call top_eco_orfs,eco_drive2_shift) PART_VIEWS=$(PART_FINAL_VIEWS) do-finish
+	$(call top_eco_orfs,eco_drive2_shift) PART_VIEWS=$(PART_FINAL_VIEWS) do-gds
+	$(call gds_fill,$(top_drive2_results)/6_final.gds)
+	touch $@
+
+$(top_drive2_spef)/slow_1p08V_125C.spef: $(top_drive2_done)
+	$(SIGNOFF) run signoff/xpic_top.toml -D part=$(PART_FINAL_VIEWS) -D top=$(top_drive2_results) --only parasitics --out $(dir $(top_drive2_spef))
+
+$(call top_variant,eco_open)/5_route.odb: $(top_drive2_spef)/slow_1p08V_125C.spef flow/xpic_top/eco_drive.tcl \
+  flow/xpic_top/eco_lockup.tcl flow/xpic_top/eco_close.tcl flow/xpic_top/eco_repeat.tcl flow/xpic_top/eco_edits.tcl
+	$(call top_round,eco_open,$(top_drive2_results),$(top_func_sdc),slow,$(top_drive2_spef)/slow_1p08V_125C.spef,ECO_REPAIRS=none \
+	  $(top_drive_edits) ECO_EDITS=reroute 'ECO_EDIT_REROUTE_NETS=$(top_open_nets)' ECO_DIODE_ROUNDS=2)
+
+$(call top_variant,eco_open_func)/5_route.odb: $(call top_variant,eco_open)/5_route.odb
+	$(call top_round,eco_open_func,$(call top_variant,eco_open),$(top_func_sdc),fast,$(top_drive2_spef)/fast_1p32V_m40C.spef,ECO_REPAIRS=hold \
+	  ECO_RELOAD_SDC=1 $(top_drive_edits) ECO_EDITS=release)
+
+$(call top_variant,eco_open_shift)/5_route.odb: $(call top_variant,eco_open_func)/5_route.odb
+	$(call top_round,eco_open_shift,$(call top_variant,eco_open_func),$(top_shift_sdc),fast,$(top_drive2_spef)/fast_1p32V_m40C.spef,ECO_REPAIRS=hold \
+	  ECO_RELOAD_SDC=1 $(top_drive_edits) ECO_EDITS=release ECO_DIODE_ROUNDS=3)
 
 # The final stages and the GDS take the partition's last round (PART_FINAL_VIEWS).
 $(top_eco_done): $(top_eco_rounds) $(part_final_views)

@@ -368,6 +368,22 @@ foreach inst [$::eco_block getInsts] {
 }
 puts "eco: $fillers filler cells removed"
 
+# Edits that keep their nets' global routes (ECO_GUIDED_EDITS, procedures of ECO_EDIT_TCL) come
+# before the incremental route starts, so that it does not route their nets anew: each legalises
+# its own cells and destroys the wires of the nets that it touched, and the router takes those nets
+# along the guides that they had. Run T15b's drivers, sized through the incremental route, came
+# back from it with longer wires.
+if {[env_var_exists_and_non_empty ECO_GUIDED_EDITS]} {
+  set edits [expr {[info exists ::env(ECO_EDITS)] ? $::env(ECO_EDITS) : ""}]
+  set ::env(ECO_EDITS) ""
+  source $::env(ECO_EDIT_TCL)
+  set ::env(ECO_EDITS) $edits
+  foreach edit $::env(ECO_GUIDED_EDITS) {
+    edit_$edit
+  }
+  eco_report "after the guided edits"
+}
+
 set before_nets [eco_net_signatures]
 set before_cells [dict create]
 foreach inst [$::eco_block getInsts] {
