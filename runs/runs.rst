@@ -321,3 +321,30 @@ Every run that decided something, newest last. Timing is at the slow corner in m
      - none in the slow round's incremental global route
      - 0
      - 680,112
+   * - T17
+     - ``xpic_top``
+     - three ECO rounds on T16's extraction: the 74 drivers over their capacitance limit sized in place and their 151 nets routed again along their old global routes, GDS, ``signoff run`` without decks (3 capacitance pins and one slew net left, all near the changed nets), flat timing, LVS 10 of 11
+     - +0.116
+     - 0
+     - +0.036
+     - none: the edited nets kept their global routes
+     - 0
+     - 680,424
+   * - T17b
+     - ``xpic_top``
+     - three ECO rounds on T17's extraction: the same edit on T17's leftovers and on every driver within 10% of its limit (67 cells, 143 nets); ``signoff run`` without decks: no electrical pin over, but two clock leaves open at resized registers (routing, parasitics)
+     - +0.113
+     - 0
+     - +0.030
+     - none: the edited nets kept their global routes
+     - 0 (2 nets open)
+     - 680,748
+   * - T17c
+     - ``xpic_top``
+     - three ECO rounds on T17b's extraction: the two open clock leaves routed again from new guides, 2 hold buffers; GDS, ``signoff run`` without decks PARTIAL (open ir, levels), flat timing, the clock check, the scan flush, the layout check
+     - +0.113
+     - 0
+     - +0.030
+     - none in the round's incremental global route
+     - 0
+     - 680,781

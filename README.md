@@ -2,13 +2,13 @@
 
 Dunlin-XPIC is the cross-polarization interference canceller of a dual-polarization OFDM point-to-multipoint microwave modem. It takes FFT output at one bin per cycle, estimates the 2x2 channel of every active bin from pilot pairs, computes MMSE separation weights, removes the common phase error of each symbol and returns the separated polarizations in the input's format. It is built in IHP SG13G2 at 120 MHz as a top level `xpic_top` (the spine) and four copies of one hardened partition `xpic_part`, each partition holding five SRAMs (20 in all).
 
-![Routed top level xpic_top, the spine between its four partitions, run T16](runs/t16_top_final.png)
+![Routed top level xpic_top, the spine between its four partitions, run T17c](runs/t17_top_final.png)
 
-The design is **not signed off**. The partition was taken through six ECO rounds (runs P6, P7, P9 to P12): it meets setup and hold in every mode at every corner, passes LVS, routing, antennas, equivalence, gate-level simulation, the mutant bars, every slew, capacitance and clock-pin limit and the Activ density (with decap put into the wide gaps), and its `signoff run` leaves open only the `size` bar and TopMetal2 density (a layer it leaves to the top). The top (runs T6 to T16) was rebuilt at the slow corner alone on the routed partition's views and taken through ECO rounds to a final GDS (T16, streamed with P12's partition; T16's rounds put a lockup latch wherever the spine's first scan chain changes between the control clock's branch and clk's own tree): it meets setup and hold in every mode at every corner, routes without a violation, has no antenna violation, passes gate-level simulation from every start, its clock checks and the port registers' clock arrival, and flat timing across the hierarchy meets setup and hold at the slow and fast corners. The rounds since T13 cut or size only what timing needs and hold the other long nets as routed, since every long spine net that a round routed again came back longer through the spine's congested centre (T12: -0.500 ns on seven endpoints). Its `signoff run` leaves open the static drop (1.009% and 1.066% against 1.0%, from 1.43% before the grid was widened), 74 drivers over their capacitance limit on the spine's long nets, and the partition's own open items. LVS of the merged GDS passes every item but the partition, which its own run does not show clean. The command's DRC ran to its end at the top for the first time, with `-j 2` so that its decks run two at a time (5 h 26 min on T15 with P7's partition, since all four together need more than this machine's 47 GB): the density, well and front-end decks pass, and the back-end deck finds six rules broken in the same places of all four partitions, which the partition's own run does not find. Traced, they are two faults of the layout and one of the kit: the floorplan set two SRAMs side by side, where the kit's Metal1 stands 0.12 um apart across their shared edge (`M1.b`); the partition's drawn filler reached into the strips along its edges where the top routes and fills outside the partition's abstract (`M2Fil.a2`, `M2Fil.c`, `M3Fil.a2`, `M3Fil.c`); and the kit's own SRAM layout draws Metal1 pins off the 5 nm grid (`metal1_pin_Offgrid`), which the top's run reads while the partition's holds the kit's SRAMs as black boxes (a `tool:` row). Rounds P11 and P12 open a 1.92 um gap between the SRAMs, keep the partition's filler out of those strips and buffer two SRAM outputs that the new routes took over their limit, and the command's DRC on T15 with P12's partition (3 h 6 min at `-j 2`) then broke only `metal1_pin_Offgrid`, 768 markers in each 256x48 SRAM and 1,024 in each 512x64, all inside the kit's SRAMs. T16 changed only the spine's cells and wires after that run; its GDS had the quick stand-in alone. The own stand-in (`make drc-top`), which thins each partition to its top metals, cannot see inside a partition. The figures below give each result with the run that made it.
+The design is **not signed off**. The partition was taken through six ECO rounds (runs P6, P7, P9 to P12): it meets setup and hold in every mode at every corner, passes LVS, routing, antennas, equivalence, gate-level simulation, the mutant bars, every slew, capacitance and clock-pin limit and the Activ density (with decap put into the wide gaps), and its `signoff run` leaves open only the `size` bar and TopMetal2 density (a layer it leaves to the top). The top (runs T6 to T17c) was rebuilt at the slow corner alone on the routed partition's views and taken through ECO rounds to a final GDS (T17c, streamed with P12's partition; T16's rounds put a lockup latch wherever the spine's first scan chain changes between the control clock's branch and clk's own tree, and T17's sized the spine's drivers over their capacitance limit in place, their nets routed again along the global routes they had): it meets setup and hold in every mode at every corner, every slew, capacitance and fanout limit, routes without a violation, has no antenna violation, passes gate-level simulation from every start, its clock checks and the port registers' clock arrival, and flat timing across the hierarchy meets setup and hold at the slow and fast corners. The rounds since T13 cut or size only what timing needs and hold the other long nets as routed, since every long spine net that a round routed again came back longer through the spine's congested centre (T12: -0.500 ns on seven endpoints). Its `signoff run` leaves open the static drop (1.0088% and 1.0665% against 1.0%, from 1.43% before the grid was widened) and the partition's own open items (T16 also left 74 drivers over their capacitance limit on the spine's long nets, which T17 to T17c cleared). LVS of the merged GDS passes every item but the partition, which its own run does not show clean. The command's DRC ran to its end at the top for the first time, with `-j 2` so that its decks run two at a time (5 h 26 min on T15 with P7's partition, since all four together need more than this machine's 47 GB): the density, well and front-end decks pass, and the back-end deck finds six rules broken in the same places of all four partitions, which the partition's own run does not find. Traced, they are two faults of the layout and one of the kit: the floorplan set two SRAMs side by side, where the kit's Metal1 stands 0.12 um apart across their shared edge (`M1.b`); the partition's drawn filler reached into the strips along its edges where the top routes and fills outside the partition's abstract (`M2Fil.a2`, `M2Fil.c`, `M3Fil.a2`, `M3Fil.c`); and the kit's own SRAM layout draws Metal1 pins off the 5 nm grid (`metal1_pin_Offgrid`), which the top's run reads while the partition's holds the kit's SRAMs as black boxes (a `tool:` row). Rounds P11 and P12 open a 1.92 um gap between the SRAMs, keep the partition's filler out of those strips and buffer two SRAM outputs that the new routes took over their limit, and the command's DRC on T15 with P12's partition (3 h 6 min at `-j 2`) then broke only `metal1_pin_Offgrid`, 768 markers in each 256x48 SRAM and 1,024 in each 512x64, all inside the kit's SRAMs. T16 changed only the spine's cells and wires after that run; its GDS had the quick stand-in alone. The own stand-in (`make drc-top`), which thins each partition to its top metals, cannot see inside a partition. The figures below give each result with the run that made it.
 
 ## Targets and results
 
-Bench figures come from the testbench at `HEAD`. Layout figures come from runs P12 (the partition's sixth ECO round, on P6's clean build and the rounds P7 and P9 to P11, with its timing views written again without a driving cell on the clock port) and T16 (the top's ECO rounds on T6, which was routed at one corner on the routed partition's views: four rounds to T9, hand edits in T10 to T12, repeaters and held nets in T13 and T14b, sizes, delay cells and the control clock's root in T15, lockup latches in T16, its final stages and GDS with P12's partition), and where stated from P6, P7, P10, T5 to T15 and the runs before them, recorded in `runs/`.
+Bench figures come from the testbench at `HEAD`. Layout figures come from runs P12 (the partition's sixth ECO round, on P6's clean build and the rounds P7 and P9 to P11, with its timing views written again without a driving cell on the clock port) and T17c (the top's ECO rounds on T6, which was routed at one corner on the routed partition's views: four rounds to T9, hand edits in T10 to T12, repeaters and held nets in T13 and T14b, sizes, delay cells and the control clock's root in T15, lockup latches in T16, the drivers over their capacitance limit sized along their global routes in T17 and T17b, two clock leaves routed again in T17c, its final stages and GDS with P12's partition), and where stated from P6, P7, P10, T5 to T17b and the runs before them, recorded in `runs/`.
 
 | Target (statement of work) | Limit | Result | Source |
 |---|---|---|---|
@@ -20,35 +20,35 @@ Bench figures come from the testbench at `HEAD`. Layout figures come from runs P
 | Partition setup at the typical and fast corners, func | slack >= 0 | +1.74 ns / +2.56 ns | run P12, `signoff run` |
 | Partition hold, every mode, slow / typical / fast | slack >= 0 | +0.147 / +0.070 / +0.006 ns, the output port `out_done` the worst (P10 alike; P7: +0.149 / +0.071 / +0.007; P6: +0.017 / -0.013 / -0.015) | run P12, `signoff run` |
 | Partition slew, capacitance and clock-pin slew | within the library's and the constraints' limits | no pin over its limit at any corner; worst register clock pin 145.4 ps at the typical corner against 150 ps (P7: the receive buffer's `A_BIST_ADDR[5]` at 0.906 ns against the SRAM's 0.595 ns, 5 slew pins and 6 drivers over their capacitance limit at slow, one clock pin at 335.2 ps; P6: 14 slew, 11 capacitance; P11: two SRAM outputs over 64 fF on their new routes, buffered in P12) | run P12, `signoff run` |
-| Top setup, func and mbist, slow / typical / fast | slack >= 0 | +0.123 / +1.75 / +2.50 ns, the phase loop's accumulator (`take[0]` to `sum_re[26]`) the worst; partitions timed by P12's views written without a driving cell on the clock port (T15 with the views written with the driving cell: +0.123 / +1.80 / +2.41 ns; T14b: -0.275 ns on 1 endpoint, the output merge's `return_data[60]` behind a `buf_1` at 186 fF; T12: -0.500 ns on 7; T6 before the ECO rounds: -1.273 ns on 197) | run T16, `signoff run` without the decks |
-| Top hold, func / shift, slow / typical / fast | slack >= 0 | +0.037 / +0.050 / +0.044 ns in func and in shift, the slow figure on the partitions' `res_data` into the phase loop, which the new views read 0.11 ns under flat timing, and the fast one on the control clock, whose leaves took the lockup latches (T15 with the views written with the driving cell: +0.159 / +0.111 / +0.050 ns; T14b: +0.087 / +0.082 / +0.022 ns; T13: -0.233 / -0.245 / -0.237 ns after a port register's clock move loaded the phase loop's gated root; T6 before its ECO rounds: -0.093 / -0.464 ns) | run T16, `signoff run` without the decks |
-| Top slew, capacitance, fanout and clock pins | within the library's and the constraints' limits, port registers within 0.5 ns of the mean clock arrival | no pin over its slew or fanout limit (T14b: `clkbuf_0_clk_ctrl` at a fanout of 32); 74 drivers over their capacitance limit at the slow corner (worst `place16902/X` 701.2 fF against 600 fF), 21 at the typical corner, none at the fast; port skew 0.479 / 0.364 / 0.278 ns for `clk` and 0.012 ns for `clk_ctrl` (slow / typical / fast), clock-pin slew 81.0 ps at the typical corner, at a lockup latch's `GATE_N` (T15: 79 ps) | run T16, `signoff run` |
-| Flat timing across the hierarchy, func and mbist, slow / fast | slack >= 0 | setup +0.042 / +2.251 ns, hold +0.147 / +0.029 ns, the fast hold a weight register into `u_wt1`'s `A_DIN[24]`, whose SRAM moved in P11; shift setup +14.61 / +17.55 ns, hold +0.147 / +0.029 ns (P12 with T15: setup +0.043 / +2.252 ns, hold +0.146 / +0.029 ns; P10 with T15: hold +0.146 / +0.050 ns; P7 with T15: +0.042 / +2.251 ns and the same hold; T14b: setup -0.056 ns on the output merge's `return_data[60]`, hold -0.069 ns at slow on 7 endpoints, the partitions' `res_data` into the phase loop's held values, which the partition's view times 0.156 ns better) | `scripts/flat_timing.py slack`, routed P12 and T16 with sign-off's parasitics |
-| Clock insertion from the corner pin, slow / fast | 5.1 ns, 2.4 ns to a partition pin | 6.403 / 2.809 ns, the latest the seven accumulator registers that take their clock through a delay cell for setup (T15: 6.400 / 2.808 ns; T14b: 6.401 / 2.811 ns); partition pins driven at 1.82 to 1.85 ns (slow), 0.82 to 0.84 ns (fast) | `scripts/flat_timing.py clocks`, routed P12 and T16 |
-| Clock insertion inside a partition, slow | 2.7 ns | 2.83 to 3.76 ns in the flat layout of P12 and T16 (P7, P10 and P12 with T6 to T15 alike) | `scripts/flat_timing.py clocks`, routed P12 and T16 |
-| Clock skew over every register and SRAM, slow / fast | 0.7 ns | 1.748 / 0.763 ns over 48,372 pins, raised by the accumulator's delayed clocks (P10 and P12 with T15 alike; P7 with T15: 1.747 / 0.763 ns; T14b: 1.751 / 0.767 ns); mean arrival 5.30 ns at the slow corner, partitions' registers 5.28 to 5.31 ns, control registers 5.55 to 5.57 ns | `scripts/flat_timing.py clocks`, routed P12 and T16 |
+| Top setup, func and mbist, slow / typical / fast | slack >= 0 | +0.113 / +1.65 / +2.47 ns, the phase loop's accumulator (`take[0]` to `sum_re[26]`) the worst; partitions timed by P12's views written without a driving cell on the clock port (T16: +0.123 / +1.75 / +2.50 ns; T15 with the views written with the driving cell: +0.123 / +1.80 / +2.41 ns; T14b: -0.275 ns on 1 endpoint, the output merge's `return_data[60]` behind a `buf_1` at 186 fF; T12: -0.500 ns on 7; T6 before the ECO rounds: -1.273 ns on 197) | run T17c, `signoff run` without the decks |
+| Top hold, func / shift, slow / typical / fast | slack >= 0 | +0.030 / +0.046 / +0.051 ns in func and in shift, the slow figure on the partitions' `res_data` into the phase loop, which the views read 0.11 ns under flat timing, and the fast one the pilot estimator's `symbol_sin[0][12]` into the phase loop (T16: +0.037 / +0.050 / +0.044 ns; T15 with the views written with the driving cell: +0.159 / +0.111 / +0.050 ns; T14b: +0.087 / +0.082 / +0.022 ns; T13: -0.233 / -0.245 / -0.237 ns after a port register's clock move loaded the phase loop's gated root; T6 before its ECO rounds: -0.093 / -0.464 ns) | run T17c, `signoff run` without the decks |
+| Top slew, capacitance, fanout and clock pins | within the library's and the constraints' limits, port registers within 0.5 ns of the mean clock arrival | no pin over its slew, capacitance or fanout limit at any corner (T16: 74 drivers over their capacitance limit at the slow corner, worst `place16902/X` 701.2 fF against 600 fF, 21 at the typical corner; T17: 3 drivers and one net's slew; T14b: `clkbuf_0_clk_ctrl` at a fanout of 32); port skew 0.481 / 0.363 / 0.277 ns for `clk` and 0.012 ns for `clk_ctrl` (slow / typical / fast), clock-pin slew 80.8 ps at the typical corner, at a lockup latch's `GATE_N` | run T17c, `signoff run` |
+| Flat timing across the hierarchy, func and mbist, slow / fast | slack >= 0 | setup +0.044 / +2.252 ns, hold +0.139 / +0.029 ns, the fast hold a weight register into `u_wt1`'s `A_DIN[24]`, whose SRAM moved in P11; shift setup +14.62 / +17.54 ns, hold +0.139 / +0.029 ns (P12 with T17: setup +0.046 / +2.253 ns, hold +0.145 / +0.029 ns; with T16: +0.042 / +2.251 ns, +0.147 / +0.029 ns; P10 with T15: hold +0.146 / +0.050 ns; T14b: setup -0.056 ns on the output merge's `return_data[60]`, hold -0.069 ns at slow on 7 endpoints, the partitions' `res_data` into the phase loop's held values, which the partition's view times 0.156 ns better) | `scripts/flat_timing.py slack`, routed P12 and T17c with sign-off's parasitics |
+| Clock insertion from the corner pin, slow / fast | 5.1 ns, 2.4 ns to a partition pin | 6.415 / 2.816 ns, the latest the seven accumulator registers that take their clock through a delay cell for setup (T16: 6.403 / 2.809 ns; T15: 6.400 / 2.808 ns; T14b: 6.401 / 2.811 ns); partition pins driven at 1.82 to 1.85 ns (slow), 0.82 to 0.84 ns (fast) | `scripts/flat_timing.py clocks`, routed P12 and T17c |
+| Clock insertion inside a partition, slow | 2.7 ns | 2.83 to 3.76 ns in the flat layout of P12 and T17c (P7, P10 and P12 with T6 to T16 alike) | `scripts/flat_timing.py clocks`, routed P12 and T17c |
+| Clock skew over every register and SRAM, slow / fast | 0.7 ns | 1.758 / 0.770 ns over 48,372 pins, raised by the accumulator's delayed clocks (P12 with T16: 1.748 / 0.763 ns; P10 and P12 with T15 alike; P7 with T15: 1.747 / 0.763 ns; T14b: 1.751 / 0.767 ns); mean arrival 5.30 ns at the slow corner, partitions' registers 5.28 to 5.31 ns, control registers 5.55 to 5.57 ns | `scripts/flat_timing.py clocks`, routed P12 and T17c |
 | Clock-pin slew (own check) | where the SDC limits it | not applicable, no SDC sets `set_max_transition -clock_path` | `scripts/flat_timing.py slew` |
 | Cells per partition | planned 18,000, bar 54,000 | 80,614 judged by `signoff run` (117,596 placed in P12, with tree, repair, hold, spares and diodes) | runs P3, P6 and P12 |
-| Cells at the top | planned 14,000, limit 28,000 | 32,872 at synthesis with the four partition instances; `size` reads 25,993 without buffers and ties against its bar of 42,000; 42,459 placed, cell area 680,112 um2 (T15: 42,369, 678,479 um2) | runs T6 and T16 |
+| Cells at the top | planned 14,000, limit 28,000 | 32,872 at synthesis with the four partition instances; `size` reads 25,993 without buffers and ties against its bar of 42,000; 42,475 placed, cell area 680,781 um2 (T16: 42,459, 680,112 um2) | runs T6 and T17c |
 | Partition utilization | 52% | 51.42% (held to 52% within 2 points; fill and decap aside) | `scripts/check_layout.py`, P12 |
-| Channels between partitions | at most 30 um | 26.46 um, both channels | `scripts/check_layout.py`, T16 |
-| Outline aspect ratio | about 1.3:1 | 1.285:1 (4,795.20 x 3,730.86 um), partition 2,230.08 x 1,818.18 um | `scripts/check_layout.py`, T16 and P7 |
-| Pin edges and supply taps | FFT west, output east, AXI and test south, clock at the southwest corner, 3 + 3 taps a rail | every group on its edge, `clk` 10.09 um from the corner, 3 + 3 taps | `scripts/check_layout.py`, T16 and P7 |
+| Channels between partitions | at most 30 um | 26.46 um, both channels | `scripts/check_layout.py`, T17c |
+| Outline aspect ratio | about 1.3:1 | 1.285:1 (4,795.20 x 3,730.86 um), partition 2,230.08 x 1,818.18 um | `scripts/check_layout.py`, T17c and P7 |
+| Pin edges and supply taps | FFT west, output east, AXI and test south, clock at the southwest corner, 3 + 3 taps a rail | every group on its edge, `clk` 10.09 um from the corner, 3 + 3 taps | `scripts/check_layout.py`, T17c and P7 |
 | Decap | at least 5% of a partition's cell area | 26.68% (P6: 6.61%; the second ECO round adds decap in wide gaps for Activ density) | `scripts/check_layout.py`, P12 |
-| Spare-cell distance | at most 100 um | 99.81 um in the partition (438 clusters), 88.81 um at the top (253) | `scripts/check_layout.py`, P12 and T16 |
-| TopMetal2 spacing (TM2.bR) | 5 um beside lines over 5 um wide for over 50 um, straps and rings included | closest such pair 6.50 um, with the straps widened to 13.5 um in T11 (T9: 10.00 um) | `scripts/check_layout.py`, T16 |
+| Spare-cell distance | at most 100 um | 99.81 um in the partition (438 clusters), 88.81 um at the top (253) | `scripts/check_layout.py`, P12 and T17c |
+| TopMetal2 spacing (TM2.bR) | 5 um beside lines over 5 um wide for over 50 um, straps and rings included | closest such pair 6.50 um, with the straps widened to 13.5 um in T11 (T9: 10.00 um) | `scripts/check_layout.py`, T17c |
 | Static IR drop, partition | 0.6% at the workload's power | VDD 0.152%, VSS 0.109% at 74.28 mW (P10 alike; P7: 0.153%, 0.110%) | run P12, `signoff run` |
-| Static IR drop, top | 1.0% at the workload's power | VDD 1.009%, VSS 1.066% at 337.9 mW with each partition's 74.3 mW in the top's grid, worst at the spine's centre, after TopMetal2 was widened to 13.5 um and the spine's TopMetal1 straps into their free space in T11 (T9: 1.43%, 1.39%); the analysis over-credits the widened straps, whose real drop is near 1.18% | run T16, `signoff run` |
-| Static IR drop, both levels | 1.6% at the workload's power (2% at 1.25 times it), shared out between the levels | VDD 1.161%, VSS 1.175% as the two levels' figures add (about 1.33% with the top's drawn grid); within the total, but the top misses its own 1.0% share while a partition uses 0.15% of its 0.6% | runs P12 and T16, `signoff run` |
-| Antennas | zero | partition 0; top 0, with a diode beside each pin over the ratio before the rounds' repairs and again after routing (T9: 17 nets, worst ratio 438 on Metal4) | runs P12 and T16, `signoff run` |
-| Routing | no violation | partition 0; top 0 | runs P12 and T16, `signoff run` |
+| Static IR drop, top | 1.0% at the workload's power | VDD 1.0088%, VSS 1.0665% at 337.9 mW with each partition's 74.3 mW in the top's grid, worst at the spine's centre, after TopMetal2 was widened to 13.5 um and the spine's TopMetal1 straps into their free space in T11 (T9: 1.43%, 1.39%); the analysis over-credits the widened straps, whose real drop is near 1.18% | run T17c, `signoff run` (T16: 1.0087%, 1.0663%) |
+| Static IR drop, both levels | 1.6% at the workload's power (2% at 1.25 times it), shared out between the levels | VDD 1.161%, VSS 1.1755% as the two levels' figures add (about 1.33% with the top's drawn grid); within the total, but the top misses its own 1.0% share while a partition uses 0.15% of its 0.6% | runs P12 and T17c, `signoff run` |
+| Antennas | zero | partition 0; top 0, with a diode beside each pin over the ratio before the rounds' repairs and again after routing (T9: 17 nets, worst ratio 438 on Metal4) | runs P12 and T17c, `signoff run` |
+| Routing | no violation | partition 0; top 0 | runs P12 and T17c, `signoff run` |
 | DRC, LVS and density after fill | clean, in window | partition: LVS clean, main deck clean but TopMetal2 at 0% (`TM2.c`, a layer the partition leaves to the top; stripes under the top's straps passed it in run P7b but broke the top's LVS); Activ, Metal2 and Metal3 meet their densities with decap in the wide gaps and the drawn filler (Activ 36.7% in P7; P6: 34.0%, `AFil.g`), also with the Metal2 and Metal3 filler kept 3.7 um from the edges from P11; the deck's own output on P12 has no `M1.b` or `NW.b1` marker at the SRAMs, where P10's had 202 and 4 at their shared edges, which the run drops inside the kit's SRAMs; the kit's extra rules not run (over 3 h single-threaded in P4). Top, on T16's merged GDS with P12's partition: LVS 10 of 11 items (765 s), one error because the partition's own run ends OPEN (its TopMetal2 item), so nothing shows the partition clean (T9 to T15 with P7, P10 and P12 alike); with the partition's SPICE netlist under its macro instead, the command wanted the kit's SRAMs defined, failed on the ideal resistors of the kit's own SRAM netlist, and with the SRAMs as black boxes flattened the partition into a 4.5 GB layout that Magic had not read after 49 minutes (`runs/t16_top_lockup.rst`). The command's DRC on the top: by default `signoff run` starts its four decks at once, and on this 47 GB machine the back-end deck (20.3 GB) was killed by the out-of-memory killer beside the front-end deck (19 to 24 GB) on T14b's GDS; with `-j 2` the decks run two at a time. On T15's GDS with P7's partition (5 h 26 min) density, wells and front end passed, and the back end broke six rules in all four partitions' places: `M1.b` 808 at the SRAMs' shared edges, `metal1_pin_Offgrid` 16,384 inside the kit's SRAMs, and `M2Fil.a2` 1,027, `M3Fil.c` 509, `M2Fil.c` 3, `M3Fil.a2` 1 in the strips along the partitions' edges (causes and fixes in `runs/p11_p12_partition_sram_gap.rst`). On T15's GDS with P12's partition (3 h 6 min: wells 36 minutes, density 53, front end 76 at up to 32 GB, back end 67 at 17 GB) density, wells and front end pass again, and the back end breaks `metal1_pin_Offgrid` alone: 768 markers in each 256x48 SRAM and 1,024 in each 512x64, 16,384 in all, every one inside the kit's SRAMs (a `tool:` row). The command's DRC has not run on T16's GDS. The kit's main deck on the merged GDS with each partition thinned to its top metals found no marker (619 s on T16, 731 s on T15 with P12, 971 s with P10, 1,114 s with P7), since it cannot see inside or at the edge of a partition | runs P12, T15 and T16, `signoff run`; `scripts/top_drc.py` on T16 |
-| Scan chains | 20 chains near 900 flops | 16 partition chains of 2,737 to 2,739 and 4 spine chains of 1,117 to 1,118; every chain shifts through (20 passed); 45 lockup latches where the spine's first chain changes between the control clock's branch and clk's own tree (T16), none between the gated branches of one tree (6,349 such changes in a partition's chains, 1,336 in the spine's) | `tests/scan/scan_sim.py` on the final netlists of P12 and T16 (P6, P7, P10, T5, T9, T12, T14b and T15 alike); `flow/xpic_top/eco_lockup.tcl` |
+| Scan chains | 20 chains near 900 flops | 16 partition chains of 2,737 to 2,739 and 4 spine chains of 1,117 to 1,118; every chain shifts through (20 passed); 45 lockup latches where the spine's first chain changes between the control clock's branch and clk's own tree (T16), none between the gated branches of one tree (6,349 such changes in a partition's chains, 1,336 in the spine's) | `tests/scan/scan_sim.py` on the final netlists of P12 and T17c (P6, P7, P10, T5, T9, T12, T14b, T15, T16, T17 and T17b alike); `flow/xpic_top/eco_lockup.tcl` |
 | Four-state reset simulation | no control output unknown after reset | 0 unknown control outputs in 400 cycles | `make xsim` |
 | Coverage, lines / branches | 90% / 90% | 99.58% / 98.70% | `signoff run --only coverage` |
 | Mutants caught, all / control | 26 of 30 / 14 of 20 | 26 of 30 / 17 of 20 in the top's draw; 29 of 30 / 18 of 20 in the partition's own draw with the `held_state` and `reset_scale` cases | `signoff run --only mutants` in CI and in runs T9 to T15; the partition's with `--only lock,design,mutants` |
 
-`signoff run` on P12 (every check, the kit's extra rules left out as `[decks] extra_rules = false` states) ended `SIGNOFF OPEN xpic_part (not signed off): 27 passed; open: size, drc; not applicable: frozen, rebuilt, levels, goals, faults`, as on P10. On P11 it had ended `SIGNOFF FAIL xpic_part (not signed off): 26 passed; failed: electrical; open: size, drc` on two SRAM outputs over 64 fF. On P7 it had ended `SIGNOFF OPEN xpic_part (not signed off): 25 passed; open: size, drc, clocks, electrical` and written the partition's rows of `runs/signoff.csv`, which P12's run matches within the record check's bounds. On T16 with P12's partition, with the groups function, logic, timing, layout and project, it ended `SIGNOFF PARTIAL xpic_top (not signed off): 26 passed; open: ir, electrical, levels; not applicable: frozen, rebuilt, faults; not run: drc, lvs`, with the 45 lockup latches listed, and every open item is on the pending list, as on T15 with P12's and P10's. A first such run with P11's partition ran while the partition's own run was rewriting its report, found no power for the partitions (40.6 mW in place of 337.7) and so passed the drop and failed `record`; it was not kept. `--only lvs` on the merged GDS ended `SIGNOFF PARTIAL xpic_top (not signed off): 0 passed; open: lvs` (10 of 11 items).
+`signoff run` on P12 (every check, the kit's extra rules left out as `[decks] extra_rules = false` states) ended `SIGNOFF OPEN xpic_part (not signed off): 27 passed; open: size, drc; not applicable: frozen, rebuilt, levels, goals, faults`, as on P10. On P11 it had ended `SIGNOFF FAIL xpic_part (not signed off): 26 passed; failed: electrical; open: size, drc` on two SRAM outputs over 64 fF. On P7 it had ended `SIGNOFF OPEN xpic_part (not signed off): 25 passed; open: size, drc, clocks, electrical` and written the partition's rows of `runs/signoff.csv`, which P12's run matches within the record check's bounds. On T17c with P12's partition, with the groups function, logic, timing, layout and project, it ended `SIGNOFF PARTIAL xpic_top (not signed off): 27 passed; open: ir, levels; not applicable: frozen, rebuilt, faults; not run: drc, lvs`, with the 45 lockup latches listed and every open item on the pending list; the same run with the `xpic_top:electrical` row still pending had ended `SIGNOFF FAIL xpic_top (not signed off): 26 passed; failed: electrical; open: ir, levels` on that row alone, nothing failing under it. On T16 it had ended `SIGNOFF PARTIAL xpic_top (not signed off): 26 passed; open: ir, electrical, levels`, as on T15 with P12's and P10's partitions; on T17b `SIGNOFF FAIL xpic_top (not signed off): 24 passed; failed: routing, parasitics, electrical; open: ir, levels` on two clock leaves open at resized registers, which T17c routed again. A first such run with P11's partition ran while the partition's own run was rewriting its report, found no power for the partitions (40.6 mW in place of 337.7) and so passed the drop and failed `record`; it was not kept. `--only lvs` on the merged GDS ended `SIGNOFF PARTIAL xpic_top (not signed off): 0 passed; open: lvs` (10 of 11 items).
 
 ## RTL freeze
 
@@ -75,7 +75,7 @@ Other targets:
 | `make part-place`, `make part-route`, `make part-final` | the partition's flow through placement, routing, or fill and GDS (`flow/flow.mk`) |
 | `make top-place`, `make top-route`, `make top-final` | the same for the top, which reads the partition's views (`flow/top.mk`) |
 | `make part-eco` (`part-eco1`, `part-eco2`), `make part-eco3` to `make part-eco6` | the partition's ECO rounds on its routed database (`flow/scripts/eco.tcl`) with sign-off's parasitics of the round before, in the flow variants `eco` and `eco2` (repairs, decap), then `eco3` and `eco4` (the edits of `flow/xpic_part/eco_electrical.tcl` alone), `eco5` (the SRAM gap of `flow/xpic_part/eco_sram_gap.tcl`) and `eco6` (the electrical edits again), each with its fill, GDS and views (LEF, Liberty a corner a session without a driving cell on the clock port, and the SPICE netlist `xpic_part.cdl` with the kit's SRAMs as black boxes in `sram_black_boxes.cdl`); the top streams and both sign-off runs judge `eco6` |
-| `make top-eco` | the top's ECO rounds: four plain rounds (setup and hold at the slow corner under the functional constraints, hold at the fast corner under the flow's with the shift mode's input delays, then setup at the slow corner and hold at the fast corner under the shift mode's constraints, each of the last two on the round before's extracted nets), then two sets of three rounds with the hand edits of `flow/xpic_top/eco_edits.tcl` (useful skew, diodes and the grid widened by `flow/xpic_top/pdn_eco.tcl`, then setup sizing and a buffer at the clock-gate enable, each at the slow corner followed by hold at the fast corner in `func` and in `shift`), then two more sets with the edits of `flow/xpic_top/eco_repeat.tcl` (repeaters on the long nets that timing needs, the other long nets held through repair, the port registers' clock taken from higher up their tree, then through buffer chains), then a set with the edits of `flow/xpic_top/eco_close.tcl` (cells on the worst paths sized up, delay cells at the phase loop's held values, the control clock's root split), then a set with the lockup latches of `flow/xpic_top/eco_lockup.tcl` on the partition's last views, each set on the extraction of the one before, then fill and GDS with the partition's last views |
+| `make top-eco` | the top's ECO rounds: four plain rounds (setup and hold at the slow corner under the functional constraints, hold at the fast corner under the flow's with the shift mode's input delays, then setup at the slow corner and hold at the fast corner under the shift mode's constraints, each of the last two on the round before's extracted nets), then two sets of three rounds with the hand edits of `flow/xpic_top/eco_edits.tcl` (useful skew, diodes and the grid widened by `flow/xpic_top/pdn_eco.tcl`, then setup sizing and a buffer at the clock-gate enable, each at the slow corner followed by hold at the fast corner in `func` and in `shift`), then two more sets with the edits of `flow/xpic_top/eco_repeat.tcl` (repeaters on the long nets that timing needs, the other long nets held through repair, the port registers' clock taken from higher up their tree, then through buffer chains), then a set with the edits of `flow/xpic_top/eco_close.tcl` (cells on the worst paths sized up, delay cells at the phase loop's held values, the control clock's root split), then a set with the lockup latches of `flow/xpic_top/eco_lockup.tcl` on the partition's last views, then two sets that size the drivers over or near their capacitance limit in place and route their nets again along their old global routes (`flow/xpic_top/eco_drive.tcl`), then a set that routes two clock leaves again from new guides, each set on the extraction of the one before, then fill and GDS with the partition's last views |
 | `make top-base-gds` | the routed top before its ECO rounds, streamed for an early look at the decks |
 | `make top-eco-edit` | run T10's three rounds, kept as the record of edits that routed long nets again |
 | `make top-eco-cap` | run T14's slow round, which also cut the nets over their capacitance limit and did not converge in detailed route, kept as its record |
@@ -88,13 +88,13 @@ Other targets:
 | `make drc-top` | the kit's main DRC deck on the top's merged GDS with the partitions thinned to their top metals (`scripts/top_drc.py`) |
 | `make xsim` | the four-state reset simulation in Icarus (`tests/xsim`) |
 
-`make signoff` runs both levels in one make graph (`make -k -j3 signoff-part signoff-top`, then the own checks). The partition goes through its flow and six ECO rounds, the second (variant `eco2`) seeing the first's nets extracted and adding decap in the wide gaps, the third and fourth (`eco3`, `eco4`) only editing the nets over their electrical limits, the fifth (`eco5`) moving two SRAMs off their neighbours and the sixth (`eco6`) buffering the two SRAM outputs that the fifth's routes took over their limit. The top is synthesized at once, and placed and routed at the slow corner alone on the views of the partition's first round (variant `eco`), beside the partition's second round; its ECO rounds take the second round's views, and its final stages, its GDS and both sign-off runs the sixth's, whose abstract is the second's. Each round's views are written one corner a session from the round's final constraints without `set_driving_cell`, since the timing model counts the clock port's driving cell into every arc (0.28 ns at the slow corner on P12); the views of the sixth round were written so again after the round (P12 views), and the earlier rounds' views, which the top's rounds up to T15 read, still carry the driving cell. Runs P7, P9 to P12 and T6 to T15 came from these targets on a 15-core machine, at eight threads for the partition and seven for the top, on P6's partition flow and first round, but not in one unbroken command. Stage times: partition synthesis to its first round as in P6 (2 h 51 min), second round with its fill, GDS and views 57 minutes, third and fourth about an hour each (25 minutes of it to the routed database), fifth 50 minutes with its parasitics (22 to the routed database) and sixth 42, sign-off run 30 to 45 (P11 and P12: 41 and 27 minutes, every check); top synthesis to placement 4.5 minutes, tree 2, global route 7.5, detailed route 3 h 31 min (96 minutes to zero violations, then an antenna round of 111 minutes, two of whose passes ran on one thread for 40 and 49 minutes), final report and GDS 15. The top's first four ECO rounds took about 70 minutes with their finishing stages, GDS and filler (T8 and T9: 19 and 12 minutes for the first two rounds with sign-off's parasitics of the base, 8 for the base variant's final stages, 9 and 10 for the last two, 17 for the final stages, GDS and filler), and each set of three hand-edit rounds about 35 minutes (T11: 16 for the slow round with a diode pass, 7 and 9 for the fast ones) and 15 more for the final stages, GDS and filler. The repeater sets took longer in their slow rounds, which route more nets again: T13 44 minutes (with two diode passes), 10 and 9 for the fast rounds, 11 for the final stages, GDS and filler; T14b 16, 12 and 17, and 17 for the final stages beside other runs. T15's sizes and delay cells took 12, 17 and 2 minutes, and 25 for the final stages, GDS and filler (again 25 with P10's partition, and 12 with P12's); T16's lockup latches 11, 5 and 8, and 11 for the final stages, GDS and filler; T15b, which routed 249 nets again in its slow round, took 76 minutes for that round's detailed route and 48 more for its diode rounds. The top's sign-off run without the decks takes 10 to 15 minutes and its LVS 17 to 20. A complete `make signoff` has not run as one command: from an empty `build/` it takes about 2 h 51 min to the partition's first round, 4 h more to the top's routed base (3 h 31 min of it the detailed route), and then the ECO rounds and the sign-off runs.
+`make signoff` runs both levels in one make graph (`make -k -j3 signoff-part signoff-top`, then the own checks). The partition goes through its flow and six ECO rounds, the second (variant `eco2`) seeing the first's nets extracted and adding decap in the wide gaps, the third and fourth (`eco3`, `eco4`) only editing the nets over their electrical limits, the fifth (`eco5`) moving two SRAMs off their neighbours and the sixth (`eco6`) buffering the two SRAM outputs that the fifth's routes took over their limit. The top is synthesized at once, and placed and routed at the slow corner alone on the views of the partition's first round (variant `eco`), beside the partition's second round; its ECO rounds take the second round's views, and its final stages, its GDS and both sign-off runs the sixth's, whose abstract is the second's. Each round's views are written one corner a session from the round's final constraints without `set_driving_cell`, since the timing model counts the clock port's driving cell into every arc (0.28 ns at the slow corner on P12); the views of the sixth round were written so again after the round (P12 views), and the earlier rounds' views, which the top's rounds up to T15 read, still carry the driving cell. Runs P7, P9 to P12 and T6 to T15 came from these targets on a 15-core machine, at eight threads for the partition and seven for the top, on P6's partition flow and first round, but not in one unbroken command. Stage times: partition synthesis to its first round as in P6 (2 h 51 min), second round with its fill, GDS and views 57 minutes, third and fourth about an hour each (25 minutes of it to the routed database), fifth 50 minutes with its parasitics (22 to the routed database) and sixth 42, sign-off run 30 to 45 (P11 and P12: 41 and 27 minutes, every check); top synthesis to placement 4.5 minutes, tree 2, global route 7.5, detailed route 3 h 31 min (96 minutes to zero violations, then an antenna round of 111 minutes, two of whose passes ran on one thread for 40 and 49 minutes), final report and GDS 15. The top's first four ECO rounds took about 70 minutes with their finishing stages, GDS and filler (T8 and T9: 19 and 12 minutes for the first two rounds with sign-off's parasitics of the base, 8 for the base variant's final stages, 9 and 10 for the last two, 17 for the final stages, GDS and filler), and each set of three hand-edit rounds about 35 minutes (T11: 16 for the slow round with a diode pass, 7 and 9 for the fast ones) and 15 more for the final stages, GDS and filler. The repeater sets took longer in their slow rounds, which route more nets again: T13 44 minutes (with two diode passes), 10 and 9 for the fast rounds, 11 for the final stages, GDS and filler; T14b 16, 12 and 17, and 17 for the final stages beside other runs. T15's sizes and delay cells took 12, 17 and 2 minutes, and 25 for the final stages, GDS and filler (again 25 with P10's partition, and 12 with P12's); T16's lockup latches 11, 5 and 8, and 11 for the final stages, GDS and filler; T17's sized drivers 20, 9 and 1, T17b's 36, 1 and 2, T17c's two clock leaves 11, 10 and 1, and 10 a set for the final stages, GDS and filler; T15b, which routed 249 nets again in its slow round, took 76 minutes for that round's detailed route and 48 more for its diode rounds. The top's sign-off run without the decks takes 10 to 15 minutes and its LVS 17 to 20. A complete `make signoff` has not run as one command: from an empty `build/` it takes about 2 h 51 min to the partition's first round, 4 h more to the top's routed base (3 h 31 min of it the detailed route), and then the ECO rounds and the sign-off runs.
 
 `build/` holds every generated file and can be a link to a cache folder.
 
 ## Status
 
-Closed: the specification (`doc/specification.rst`), the interface (`doc/interface.rst`), the integration notes (`doc/integration.rst`), the review table (`doc/design_review.rst`), the reference model with its generated cases, the frozen RTL, the testbench (eleven runs, coverage above 98%, 29 of 30 partition mutants caught), constraints for the modes `func`, `shift` and `mbist` at both levels, the first full layout pass of both levels to GDS (runs P3 and T3), an ECO stage on routed databases (`flow/scripts/eco.tcl`, runs P4, P6 and P7), Activ, Metal2 and Metal3 filler drawn into each GDS (`flow/scripts/gds_fill.py`) and decap in the partition's wide gaps, a clean rebuild of the partition to a sign-off run whose every miss is on the pending list (P6), the partition's timing closed at every corner in every mode (P7) and its slew, capacitance and clock-pin items after it (P10, and again in P12), the two SRAMs of each partition row set apart and the partition's filler kept out of the strips where the top routes (P11, P12), the top's ECO rounds to a final GDS, with hold met in every mode at every corner (T9, T14b), the top's antennas, with diodes placed by the ECO rounds (T11 to T14b), the top's gate-level simulation from every start (the RTL of `4624eb2`, T14b and T15), the top's clock checks and port registers' clock arrival (T14b and T15), the top's timing at every corner in every mode and the control clock root's fanout (T15), flat timing across the hierarchy (P7 and T15, again on P12 and T16), the partition's timing views written without a driving cell on its clock port (P12 views), and a lockup latch wherever the spine's first chain changes between the control clock's branch and clk's own tree (T16).
+Closed: the specification (`doc/specification.rst`), the interface (`doc/interface.rst`), the integration notes (`doc/integration.rst`), the review table (`doc/design_review.rst`), the reference model with its generated cases, the frozen RTL, the testbench (eleven runs, coverage above 98%, 29 of 30 partition mutants caught), constraints for the modes `func`, `shift` and `mbist` at both levels, the first full layout pass of both levels to GDS (runs P3 and T3), an ECO stage on routed databases (`flow/scripts/eco.tcl`, runs P4, P6 and P7), Activ, Metal2 and Metal3 filler drawn into each GDS (`flow/scripts/gds_fill.py`) and decap in the partition's wide gaps, a clean rebuild of the partition to a sign-off run whose every miss is on the pending list (P6), the partition's timing closed at every corner in every mode (P7) and its slew, capacitance and clock-pin items after it (P10, and again in P12), the two SRAMs of each partition row set apart and the partition's filler kept out of the strips where the top routes (P11, P12), the top's ECO rounds to a final GDS, with hold met in every mode at every corner (T9, T14b), the top's antennas, with diodes placed by the ECO rounds (T11 to T14b), the top's gate-level simulation from every start (the RTL of `4624eb2`, T14b and T15), the top's clock checks and port registers' clock arrival (T14b and T15), the top's timing at every corner in every mode and the control clock root's fanout (T15), flat timing across the hierarchy (P7 and T15, again on P12 and T16, T17 and T17c), the partition's timing views written without a driving cell on its clock port (P12 views), a lockup latch wherever the spine's first chain changes between the control clock's branch and clk's own tree (T16), and the top's slew, capacitance and fanout limits at every corner (T17 to T17c).
 
 The project's own checks, each seen to fail on bad inputs in `make check-tests`:
 
@@ -114,8 +114,8 @@ Open, each listed in `signoff/pending` with its figure:
 - The clock trees miss their budgets. The partition's register tree is 15 to 16 levels deep and its gated branches eight, and the tree builder pads its SRAM branches with a chain of ten or more `buf_16` delay cells to match, so its insertion is 2.83 to 3.77 ns at the slow corner against 2.7 ns; the top's spine is then padded to the partitions' 5.93 ns. The insertion from the corner pin is over 5.1 ns and the skew over 0.7 ns (see the clock rows above).
 - The partition's DRC finds TopMetal2 at 0% against the chip-level 25%, a layer it leaves to the top. Stripes of TopMetal2 under the top's straps of the same supply (run P7b, 34.3%) passed the partition's DRC, but the top's LVS then found its straps touching the macro's inner metal in 364 places, and as supply pins with their own cuts they need the top's cuts over the partitions removed, which the top's drop analysis does not accept (it joins a macro only through cuts to its pins), so they were not kept. The kit's extra rules are not run (over 3 h single-threaded in P4).
 - The command's DRC on the top (T15 with P7's partition) broke six back-end rules in all four partitions' places. Two SRAMs set side by side (`M1.b`) and the partition's filler in the strips where the top routes (`M2Fil.a2`, `M2Fil.c`, `M3Fil.a2`, `M3Fil.c`) are mended in P11 and P12, and the command's DRC on T15 with P12's partition no longer finds them. `metal1_pin_Offgrid` (16,384 markers, every one inside the kit's 20 SRAMs) lies in the kit's own SRAM layout, which the top's run reads and the partition's holds as a black box, and stands as a `tool:` row. The command's DRC has not run on T16's GDS (about 3 hours), whose changes are the spine's 90 new cells and 160 rerouted nets; the quick stand-in found no marker on it.
-- The top (T15, T16) meets timing, but 74 drivers miss their capacitance limit at the slow corner (the spine's long nets to the partitions). Every ECO round that routes a long spine net again gets it back longer through the spine's congested centre (T12: a net at 965 fF and 5.2 ns of slew after a pin swap, setup -0.50 ns), so the rounds since T13 hold the long nets as routed and cut or size only what timing needs. Run T14, which cut the 77 nets over their capacitance limit with 287 repeaters, did not converge in its slow round's detailed route (200 to 300 violations after 40 passes) and was stopped; run T15b, which sized their drivers up instead, took 76 minutes to route its slow round clean and left two drivers over the limit, but its rerouted nets came back longer and 32 partition inputs over their slew limit (5.66 ns against 2.51 ns), so it was not kept (`runs/t15_top_closing.rst`). The top's remaining items want a change before its route: room for repeaters along the spine and at its centre. The top's LVS stands on the partition's open DRC item (`xpic_top:lvs`), and the command's DRC, run with its decks one at a time, finds six back-end rules broken in the same places of all four partitions, which the partition's own run does not find (`xpic_top:drc`).
-- The top's static drop is 1.009% (VDD) and 1.066% (VSS) against 1.0% with the partitions' power in its grid (T15, T16), worst at the spine's centre, after the grid was widened in T11's last round. The analysis joins a partition only through the cuts to its pins and carries no current along the partition's straps (widening every TopMetal1 strap of the abstract to 16 um left the figure unchanged), so all four partitions' current runs on the top's TopMetal2 into the spine and along the spine's straps to the north and south taps. It also meshes each widened strap with several full-width resistors across one cross-section, which a study with its own resistor network put at about 0.2 points of the figure (real drop near 1.18%). The figure also follows the taps' size, which neither the statement of work nor the integration notes fix: with each tap drawn 150 um along its strap instead of 20 um the same grid reads 0.96% on VSS, and with 80 um 1.00%; the taps stay at 20 um.
+- The top's long spine nets: every ECO round that routed a long spine net again through the incremental global route got it back longer through the spine's congested centre (T12: a net at 965 fF and 5.2 ns of slew after a pin swap, setup -0.50 ns), so the rounds from T13 hold the long nets as routed and cut or size only what timing needs. Run T14, which cut the 77 nets over their capacitance limit with 287 repeaters, did not converge in its slow round's detailed route, and run T15b, which sized their drivers up through the incremental route, left 32 partition inputs over their slew limit (`runs/t15_top_closing.rst`). T17 to T17c size such drivers in place and route their nets again along the global routes they had (`runs/t17_top_drive.rst`), and the top now meets every slew, capacitance and fanout limit. The way has a known weakness: a register resized that way can lose its clock pin's connection, since its pin moves out of the old route (T17b: two clock leaves open, which sign-off's routing item found and the router did not report), so T17c routed those two from new guides. The top's LVS stands on the partition's own run (`xpic_top:lvs`).
+- The top's static drop is 1.009% (VDD) and 1.067% (VSS) against 1.0% with the partitions' power in its grid (T15 to T17c), worst at the spine's centre, after the grid was widened in T11's last round. The analysis joins a partition only through the cuts to its pins and carries no current along the partition's straps (widening every TopMetal1 strap of the abstract to 16 um left the figure unchanged), so all four partitions' current runs on the top's TopMetal2 into the spine and along the spine's straps to the north and south taps. It also meshes each widened strap with several full-width resistors across one cross-section, which a study with its own resistor network put at about 0.2 points of the figure (real drop near 1.18%). The figure also follows the taps' size, which neither the statement of work nor the integration notes fix: with each tap drawn 150 um along its strap instead of 20 um the same grid reads 0.96% on VSS, and with 80 um 1.00%; the taps stay at 20 um.
 - Chains hold 2,739 flops in a partition against about 900. The lockup latches of T16 stand only where the spine's first chain changes between the control clock's branch and clk's own tree: where a chain changes between the gated branches of one tree (6,349 times in a partition, 1,336 in the spine) it has none, and shift rests on the flow's hold repair there.
 - Bench run `period_change` fails (see RTL freeze), and with no signal at all the phase loop's frequency integrator performs a random walk (specification, Phase loop).
 - Mutants survive in both draws. In the top's draw: 6 (the smoother's shift on an estimate's second beat, which differs only if the parity or shift changes between the two beats, and no sequence in the bench or the specification makes that happen), 8 (the input port's bin count wrapping to 2, read only inside a symbol, whose start sets it to 1), 12 (one output slot's clock gate on the falling edge, seen only with `scan_en` high during traffic), 28 (the receive buffer's read enable held high: reads and writes never share a cycle, so only the SRAM's output register after a write changes), 90 (the pilot estimator's bin flag, which needs a pilot offset of 31, outside the interface's range), and 92 and 103 (the BIST mismatch, which needs a faulty memory, while the kit's SRAM model holds every word written). In the partition's draw: 14 (the BIST address into the receive buffer, for the same reason as 92), 98 (an estimate SRAM's read enable held high: during a write the kit's model copies the written word to `A_DOUT` at the same edge that registers the previous read, and the inverse engine takes that register only in the cycle after a read) and 99 (the receive writer's first event: the spine changes the `cfg_` ports only one cycle after any close of the previous symbol, and a part whose first event is also its close has at most one bin, so no pilot estimate reads the copy). The smoother's write index (96) is caught since the `held_state` case joined the `short_bands` run, and the interpolator's scale step (29) since the `reset_scale` case joined the `resets` run (a core reset in the last scale steps leaves the count short, and the next symbol's first segment is then extrapolated from the wrong offset bits). The sign-off bench cannot plant a memory fault for 14, 92 and 103, since it may not reach inside the design and the mutant check simulates the design flattened. A stuck word would make 14 report the address 16 words away, and 92 needs two faulty words within three accesses; the unit bench `tests/unit/mbist_tb.sv`, which corrupts read data, catches 103 but not 92.
