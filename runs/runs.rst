@@ -348,3 +348,12 @@ Every run that decided something, newest last. Timing is at the slow corner in m
      - none in the round's incremental global route
      - 0
      - 680,781
+   * - T17, DRC
+     - ``xpic_top``
+     - ``signoff run --only drc -j 2`` on T17's GDS with P12's partition (4 h 24 min beside other runs): density, wells and front end clean, the back end ``metal1_pin_Offgrid`` alone (16,384 markers, all inside the kit's SRAMs), OPEN on its ``tool:`` row
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 16,384 deck markers, ``metal1_pin_Offgrid``
+     - 680,424

@@ -32,9 +32,11 @@ Rounds
      - 87 to 0 in four passes; no antenna; the fast func round put 2 hold buffers (``u_output_merge.return_data[26]`` at +0.048 ns), 61 violations to 0
      - 11 + 10 + 1 min
 
-Final stages, GDS and filler took 10 minutes a run. The wires came back as they were: over the 146 nets of T17's drivers, the flow's extraction reads 42.6 pF against 42.3 pF in T16 (+0.7%); 12 nets gained over 5%, the most ``part_data[15]`` from 329 to 436 fF, a neighbour that the router's passes around the changed nets moved. Such neighbours left three drivers that had been under their limit 0.5 to 2% over it in T17 (``place16841/X`` 612.1 fF against 600), and one partition input net (``cfg_noise[14]`` to ``u_part1`` and ``u_part3``, driven by a ``buf_4`` at 535 fF) 1.6% over its slew limit (2.547 ns against 2.507 at the partition antennas' pins), so T17b took every driver within 10% of its limit as well.
+Final stages, GDS and filler took 10 minutes a run. The wires came back as they were: over the 146 nets of T17's drivers, the flow's extraction reads 42.6 pF against 42.3 pF in T16 (+0.7%); 12 nets gained over 5%, the most ``part_data[15]`` from 329 to 436 fF. Nets beside the changed ones, which the router's passes also move, left three drivers that had been under their limit 0.5 to 2% over it in T17 (``place16841/X`` 612.1 fF against 600, its net 470 fF to 517 fF in the flow's extraction), and one partition input net (``cfg_noise[14]`` to ``u_part1`` and ``u_part3``, driven by a ``buf_4`` at 535 fF) 1.6% over its slew limit (2.547 ns against 2.507 at the partition antennas' pins), so T17b took every driver within 10% of its limit as well.
 
-T17b's registers are the reason for T17c. Of the three resized registers, two had their clock leaf come back from the router along the old guides without reaching the clock pin, which had moved with the larger cell (``signoff run``'s ``routing`` item: ``clknet_leaf_213_clk_spine_0_net_regs`` at ``u_pilot_est.pe_valid[2]`` and ``clknet_leaf_27_clk_spine_0_net_regs`` at ``u_splitter.deal_valid[2]``, and ``parasitics`` for the same two nets); the router had reported no violation. T17's one resized register had come back connected. The guided edit is sound for the buffers' signal nets, whose pins stay in their guides' cells; a clock leaf is short and its new global route costs nothing, so T17c routes those two from new guides.
+T17b's registers are the reason for T17c. Of the three resized registers, two had their clock leaf come back from the router along the old guides without reaching the clock pin, which had moved with the larger cell (``signoff run``'s ``routing`` item: ``clknet_leaf_213_clk_spine_0_net_regs`` at ``u_pilot_est.pe_valid[2]`` and ``clknet_leaf_27_clk_spine_0_net_regs`` at ``u_splitter.deal_valid[2]``, and ``parasitics`` for the same two nets); the router had reported no violation. T17's one resized register had come back connected. Sign-off found no open on the buffers' nets in T17, T17b or T17c. A clock leaf is short and its new global route costs nothing, so T17c routes those two from new guides; a later use of the edit should route a resized register's clock net that way from the start.
+
+T17b's slow round read setup -0.158 ns in its own session, on the input port ``out_ready`` into ``_56616_``, timed from a reference register 0.99 ns later in the clock tree than the capturing one. The constraints pick that register by clock arrival when they are read, which the round does before it reads the parasitics (the shift mode's note in ``flow/scripts/eco.tcl``); sign-off's run on the same layout (T17) read +0.116 ns at worst. The round repairs nothing, so the reading changed no cell.
 
 Sign-off
 --------
@@ -117,3 +119,20 @@ Own checks
 - Scan flush (``make scan-sim``): 20 of 20 chains on T17, T17b and T17c.
 - Layout check (``make layout-check-top``): PASS on T17, T17b and T17c, spares 88.81 um, TopMetal2 6.50 um apart.
 - Clock check (``make clock-check`` on T17c): FAIL as before, insertion 6.415 ns slow and 2.816 ns fast (the accumulator's delayed registers, ``sum_re[33]`` the latest), inside a partition 2.826 to 3.761 ns, skew 1.758 ns slow and 0.770 ns fast (T16: 6.403 / 2.809 ns, skew 1.748 / 0.763 ns).
+- Quick DRC (``scripts/top_drc.py``, the kit's main deck with the partitions thinned, four threads): 0 markers on T17c in 931 s.
+
+LVS and the command's DRC
+-------------------------
+
+``signoff run --only lvs`` on the merged GDS: 10 of 11 items on T17 (1,092 s) and on T17c (1,215 s, beside the command's DRC), ``inside/xpic_part`` in error as before, since the partition's own run ends OPEN (``nothing shows that this macro is clean``).
+
+``signoff run --only drc -j 2`` on T17's merged GDS with P12's partition (``build/signoff/xpic_top_drc17``, started with the sign-off run and beside every run above, 15,814 s, about 4 h 24 min where T15's took 3 h 6 min)::
+
+   OPEN  drc          3 of 4 items passed, 15814 s
+         fail rule/metal1_pin_Offgrid: 16384 of '3.1 metal1_pin_Offgrid: metal1_pin layer is Offgrid (All features are on a drawing grid of 5 nm)' ... [open: tool: ...]
+   SIGNOFF PARTIAL xpic_top (not signed off): 0 passed; open: drc; not run: ...
+
+Density, wells and front end pass; the back end breaks ``metal1_pin_Offgrid`` alone, the same 16,384 markers inside the kit's SRAMs as on T15, which the ``tool:`` row holds, so the item is open on that row alone. The command's DRC did not run on T17b's or T17c's GDS, which change only the spine's resized cells, two hold buffers and the rerouted nets after T17; T17c's GDS had the quick stand-in alone.
+
+.. image:: t17_top_final.png
+   :alt: Routed top level after the driver rounds, run T17c

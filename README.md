@@ -4,7 +4,7 @@ Dunlin-XPIC is the cross-polarization interference canceller of a dual-polarizat
 
 ![Routed top level xpic_top, the spine between its four partitions, run T17c](runs/t17_top_final.png)
 
-The design is **not signed off**. The partition was taken through six ECO rounds (runs P6, P7, P9 to P12): it meets setup and hold in every mode at every corner, passes LVS, routing, antennas, equivalence, gate-level simulation, the mutant bars, every slew, capacitance and clock-pin limit and the Activ density (with decap put into the wide gaps), and its `signoff run` leaves open only the `size` bar and TopMetal2 density (a layer it leaves to the top). The top (runs T6 to T17c) was rebuilt at the slow corner alone on the routed partition's views and taken through ECO rounds to a final GDS (T17c, streamed with P12's partition; T16's rounds put a lockup latch wherever the spine's first scan chain changes between the control clock's branch and clk's own tree, and T17's sized the spine's drivers over their capacitance limit in place, their nets routed again along the global routes they had): it meets setup and hold in every mode at every corner, every slew, capacitance and fanout limit, routes without a violation, has no antenna violation, passes gate-level simulation from every start, its clock checks and the port registers' clock arrival, and flat timing across the hierarchy meets setup and hold at the slow and fast corners. The rounds since T13 cut or size only what timing needs and hold the other long nets as routed, since every long spine net that a round routed again came back longer through the spine's congested centre (T12: -0.500 ns on seven endpoints). Its `signoff run` leaves open the static drop (1.0088% and 1.0665% against 1.0%, from 1.43% before the grid was widened) and the partition's own open items (T16 also left 74 drivers over their capacitance limit on the spine's long nets, which T17 to T17c cleared). LVS of the merged GDS passes every item but the partition, which its own run does not show clean. The command's DRC ran to its end at the top for the first time, with `-j 2` so that its decks run two at a time (5 h 26 min on T15 with P7's partition, since all four together need more than this machine's 47 GB): the density, well and front-end decks pass, and the back-end deck finds six rules broken in the same places of all four partitions, which the partition's own run does not find. Traced, they are two faults of the layout and one of the kit: the floorplan set two SRAMs side by side, where the kit's Metal1 stands 0.12 um apart across their shared edge (`M1.b`); the partition's drawn filler reached into the strips along its edges where the top routes and fills outside the partition's abstract (`M2Fil.a2`, `M2Fil.c`, `M3Fil.a2`, `M3Fil.c`); and the kit's own SRAM layout draws Metal1 pins off the 5 nm grid (`metal1_pin_Offgrid`), which the top's run reads while the partition's holds the kit's SRAMs as black boxes (a `tool:` row). Rounds P11 and P12 open a 1.92 um gap between the SRAMs, keep the partition's filler out of those strips and buffer two SRAM outputs that the new routes took over their limit, and the command's DRC on T15 with P12's partition (3 h 6 min at `-j 2`) then broke only `metal1_pin_Offgrid`, 768 markers in each 256x48 SRAM and 1,024 in each 512x64, all inside the kit's SRAMs. T16 changed only the spine's cells and wires after that run; its GDS had the quick stand-in alone. The own stand-in (`make drc-top`), which thins each partition to its top metals, cannot see inside a partition. The figures below give each result with the run that made it.
+The design is **not signed off**. The partition was taken through six ECO rounds (runs P6, P7, P9 to P12): it meets setup and hold in every mode at every corner, passes LVS, routing, antennas, equivalence, gate-level simulation, the mutant bars, every slew, capacitance and clock-pin limit and the Activ density (with decap put into the wide gaps), and its `signoff run` leaves open only the `size` bar and TopMetal2 density (a layer it leaves to the top). The top (runs T6 to T17c) was rebuilt at the slow corner alone on the routed partition's views and taken through ECO rounds to a final GDS (T17c, streamed with P12's partition; T16's rounds put a lockup latch wherever the spine's first scan chain changes between the control clock's branch and clk's own tree, and T17's sized the spine's drivers over their capacitance limit in place, their nets routed again along the global routes they had): it meets setup and hold in every mode at every corner, every slew, capacitance and fanout limit, routes without a violation, has no antenna violation, passes gate-level simulation from every start, its clock checks and the port registers' clock arrival, and flat timing across the hierarchy meets setup and hold at the slow and fast corners. The rounds since T13 cut or size only what timing needs and hold the other long nets as routed, since every long spine net that a round routed again came back longer through the spine's congested centre (T12: -0.500 ns on seven endpoints). Its `signoff run` leaves open the static drop (1.0088% and 1.0665% against 1.0%, from 1.43% before the grid was widened) and the partition's own open items (T16 also left 74 drivers over their capacitance limit on the spine's long nets, which T17 to T17c cleared). LVS of the merged GDS passes every item but the partition, which its own run does not show clean. The command's DRC ran to its end at the top for the first time, with `-j 2` so that its decks run two at a time (5 h 26 min on T15 with P7's partition, since all four together need more than this machine's 47 GB): the density, well and front-end decks pass, and the back-end deck finds six rules broken in the same places of all four partitions, which the partition's own run does not find. Traced, they are two faults of the layout and one of the kit: the floorplan set two SRAMs side by side, where the kit's Metal1 stands 0.12 um apart across their shared edge (`M1.b`); the partition's drawn filler reached into the strips along its edges where the top routes and fills outside the partition's abstract (`M2Fil.a2`, `M2Fil.c`, `M3Fil.a2`, `M3Fil.c`); and the kit's own SRAM layout draws Metal1 pins off the 5 nm grid (`metal1_pin_Offgrid`), which the top's run reads while the partition's holds the kit's SRAMs as black boxes (a `tool:` row). Rounds P11 and P12 open a 1.92 um gap between the SRAMs, keep the partition's filler out of those strips and buffer two SRAM outputs that the new routes took over their limit, and the command's DRC on T15 with P12's partition (3 h 6 min at `-j 2`) then broke only `metal1_pin_Offgrid`, 768 markers in each 256x48 SRAM and 1,024 in each 512x64, all inside the kit's SRAMs. On T17's GDS it ended OPEN on that `tool:` row alone (4 h 24 min beside the other runs), the same 16,384 markers; T17b and T17c changed only the spine's cells and wires after it, and T17c's GDS had the quick stand-in alone (no marker). The own stand-in (`make drc-top`), which thins each partition to its top metals, cannot see inside a partition. The figures below give each result with the run that made it.
 
 ## Targets and results
 
@@ -42,7 +42,7 @@ Bench figures come from the testbench at `HEAD`. Layout figures come from runs P
 | Static IR drop, both levels | 1.6% at the workload's power (2% at 1.25 times it), shared out between the levels | VDD 1.161%, VSS 1.1755% as the two levels' figures add (about 1.33% with the top's drawn grid); within the total, but the top misses its own 1.0% share while a partition uses 0.15% of its 0.6% | runs P12 and T17c, `signoff run` |
 | Antennas | zero | partition 0; top 0, with a diode beside each pin over the ratio before the rounds' repairs and again after routing (T9: 17 nets, worst ratio 438 on Metal4) | runs P12 and T17c, `signoff run` |
 | Routing | no violation | partition 0; top 0 | runs P12 and T17c, `signoff run` |
-| DRC, LVS and density after fill | clean, in window | partition: LVS clean, main deck clean but TopMetal2 at 0% (`TM2.c`, a layer the partition leaves to the top; stripes under the top's straps passed it in run P7b but broke the top's LVS); Activ, Metal2 and Metal3 meet their densities with decap in the wide gaps and the drawn filler (Activ 36.7% in P7; P6: 34.0%, `AFil.g`), also with the Metal2 and Metal3 filler kept 3.7 um from the edges from P11; the deck's own output on P12 has no `M1.b` or `NW.b1` marker at the SRAMs, where P10's had 202 and 4 at their shared edges, which the run drops inside the kit's SRAMs; the kit's extra rules not run (over 3 h single-threaded in P4). Top, on T16's merged GDS with P12's partition: LVS 10 of 11 items (765 s), one error because the partition's own run ends OPEN (its TopMetal2 item), so nothing shows the partition clean (T9 to T15 with P7, P10 and P12 alike); with the partition's SPICE netlist under its macro instead, the command wanted the kit's SRAMs defined, failed on the ideal resistors of the kit's own SRAM netlist, and with the SRAMs as black boxes flattened the partition into a 4.5 GB layout that Magic had not read after 49 minutes (`runs/t16_top_lockup.rst`). The command's DRC on the top: by default `signoff run` starts its four decks at once, and on this 47 GB machine the back-end deck (20.3 GB) was killed by the out-of-memory killer beside the front-end deck (19 to 24 GB) on T14b's GDS; with `-j 2` the decks run two at a time. On T15's GDS with P7's partition (5 h 26 min) density, wells and front end passed, and the back end broke six rules in all four partitions' places: `M1.b` 808 at the SRAMs' shared edges, `metal1_pin_Offgrid` 16,384 inside the kit's SRAMs, and `M2Fil.a2` 1,027, `M3Fil.c` 509, `M2Fil.c` 3, `M3Fil.a2` 1 in the strips along the partitions' edges (causes and fixes in `runs/p11_p12_partition_sram_gap.rst`). On T15's GDS with P12's partition (3 h 6 min: wells 36 minutes, density 53, front end 76 at up to 32 GB, back end 67 at 17 GB) density, wells and front end pass again, and the back end breaks `metal1_pin_Offgrid` alone: 768 markers in each 256x48 SRAM and 1,024 in each 512x64, 16,384 in all, every one inside the kit's SRAMs (a `tool:` row). The command's DRC has not run on T16's GDS. The kit's main deck on the merged GDS with each partition thinned to its top metals found no marker (619 s on T16, 731 s on T15 with P12, 971 s with P10, 1,114 s with P7), since it cannot see inside or at the edge of a partition | runs P12, T15 and T16, `signoff run`; `scripts/top_drc.py` on T16 |
+| DRC, LVS and density after fill | clean, in window | partition: LVS clean, main deck clean but TopMetal2 at 0% (`TM2.c`, a layer the partition leaves to the top; stripes under the top's straps passed it in run P7b but broke the top's LVS); Activ, Metal2 and Metal3 meet their densities with decap in the wide gaps and the drawn filler (Activ 36.7% in P7; P6: 34.0%, `AFil.g`), also with the Metal2 and Metal3 filler kept 3.7 um from the edges from P11; the deck's own output on P12 has no `M1.b` or `NW.b1` marker at the SRAMs, where P10's had 202 and 4 at their shared edges, which the run drops inside the kit's SRAMs; the kit's extra rules not run (over 3 h single-threaded in P4). Top, on T17c's merged GDS with P12's partition: LVS 10 of 11 items (1,215 s beside the command's DRC; T17 1,092 s, T16 765 s), one error because the partition's own run ends OPEN (its size and TopMetal2 items), so nothing shows the partition clean (T9 to T17 with P7, P10 and P12 alike); with the partition's SPICE netlist under its macro instead, the command wanted the kit's SRAMs defined, failed on the ideal resistors of the kit's own SRAM netlist, and with the SRAMs as black boxes flattened the partition into a 4.5 GB layout that Magic had not read after 49 minutes (`runs/t16_top_lockup.rst`). The command's DRC on the top: by default `signoff run` starts its four decks at once, and on this 47 GB machine the back-end deck (20.3 GB) was killed by the out-of-memory killer beside the front-end deck (19 to 24 GB) on T14b's GDS; with `-j 2` the decks run two at a time. On T15's GDS with P7's partition (5 h 26 min) density, wells and front end passed, and the back end broke six rules in all four partitions' places: `M1.b` 808 at the SRAMs' shared edges, `metal1_pin_Offgrid` 16,384 inside the kit's SRAMs, and `M2Fil.a2` 1,027, `M3Fil.c` 509, `M2Fil.c` 3, `M3Fil.a2` 1 in the strips along the partitions' edges (causes and fixes in `runs/p11_p12_partition_sram_gap.rst`). On T15's GDS with P12's partition (3 h 6 min: wells 36 minutes, density 53, front end 76 at up to 32 GB, back end 67 at 17 GB) density, wells and front end pass again, and the back end breaks `metal1_pin_Offgrid` alone: 768 markers in each 256x48 SRAM and 1,024 in each 512x64, 16,384 in all, every one inside the kit's SRAMs (a `tool:` row). On T17's GDS (4 h 24 min beside the top's LVS and own checks) density, wells and front end pass and the back end again breaks `metal1_pin_Offgrid` alone, 16,384 markers, so the item ends OPEN on its `tool:` row (`SIGNOFF PARTIAL xpic_top (not signed off): 0 passed; open: drc`); the command's DRC has not run on T17b's or T17c's GDS. The kit's main deck on the merged GDS with each partition thinned to its top metals found no marker (931 s on T17c at four threads, 619 s on T16, 731 s on T15 with P12, 971 s with P10, 1,114 s with P7), since it cannot see inside or at the edge of a partition | runs P12, T15, T17 and T17c, `signoff run`; `scripts/top_drc.py` on T17c |
 | Scan chains | 20 chains near 900 flops | 16 partition chains of 2,737 to 2,739 and 4 spine chains of 1,117 to 1,118; every chain shifts through (20 passed); 45 lockup latches where the spine's first chain changes between the control clock's branch and clk's own tree (T16), none between the gated branches of one tree (6,349 such changes in a partition's chains, 1,336 in the spine's) | `tests/scan/scan_sim.py` on the final netlists of P12 and T17c (P6, P7, P10, T5, T9, T12, T14b, T15, T16, T17 and T17b alike); `flow/xpic_top/eco_lockup.tcl` |
 | Four-state reset simulation | no control output unknown after reset | 0 unknown control outputs in 400 cycles | `make xsim` |
 | Coverage, lines / branches | 90% / 90% | 99.58% / 98.70% | `signoff run --only coverage` |
@@ -64,7 +64,7 @@ The test command, which CI runs through `.ci/run`, is:
 
     make test
 
-It runs the reference model's own checks, `signoff run` on the top with `lock,design,bench,coverage,mutants` and on the partition with `lock,design`, the bad-input tests of the project's own checks (`make check-tests`: flat timing, layout, the top DRC stand-in, the four-state simulation and the small scan cases), the unit testbenches (`make unit`), the partition's flow through placement with `scripts/check_floorplan.py` and `signoff run --early`, and the top's synthesis with `signoff run --early` on its netlist. It runs the benches and the early flow side by side (`make -j4`), and the flow's own makefile one job at a time. `.ci/run` on a clean clone with an empty `HOME` passed at `0af6bd9` in 17 min 47 s beside the top's LVS run, at `ea2f1eb` (with the top DRC stand-in's tests) in 29 min 48 s beside the partition's sign-off run, at `d68bab4` (with the new unit benches) in 24 min 40 s, part of it beside the top's DRC run, at `d01d639` in 24 min 16 s beside the top's LVS and DRC runs, at `a831dd4` in 24 min 5 s beside the top's DRC run, at `0b5ead9` in 22 min 16 s while the top's ECO rounds shared the machine, at `62fc7f4` in 31 min 16 s beside a sign-off run, at `1a1b106` in 27 min 39 s beside sign-off runs and the flat checks, and in 19 min 33 s on an idle machine at `81ba452`, against an aim of 20 (44 minutes before the benches and the early flow ran side by side).
+It runs the reference model's own checks, `signoff run` on the top with `lock,design,bench,coverage,mutants` and on the partition with `lock,design`, the bad-input tests of the project's own checks (`make check-tests`: flat timing, layout, the top DRC stand-in, the four-state simulation and the small scan cases), the unit testbenches (`make unit`), the partition's flow through placement with `scripts/check_floorplan.py` and `signoff run --early`, and the top's synthesis with `signoff run --early` on its netlist. It runs the benches and the early flow side by side (`make -j4`), and the flow's own makefile one job at a time. `.ci/run` on a clean clone with an empty `HOME` passed at `703a7bf` in 22 min 37 s beside the top's LVS and DRC runs, at `0af6bd9` in 17 min 47 s beside the top's LVS run, at `ea2f1eb` (with the top DRC stand-in's tests) in 29 min 48 s beside the partition's sign-off run, at `d68bab4` (with the new unit benches) in 24 min 40 s, part of it beside the top's DRC run, at `d01d639` in 24 min 16 s beside the top's LVS and DRC runs, at `a831dd4` in 24 min 5 s beside the top's DRC run, at `0b5ead9` in 22 min 16 s while the top's ECO rounds shared the machine, at `62fc7f4` in 31 min 16 s beside a sign-off run, at `1a1b106` in 27 min 39 s beside sign-off runs and the flat checks, and in 19 min 33 s on an idle machine at `81ba452`, against an aim of 20 (44 minutes before the benches and the early flow ran side by side).
 
 Other targets:
 
@@ -113,7 +113,7 @@ Open, each listed in `signoff/pending` with its figure:
 - Both levels are far above the planned cell counts, and the partition misses the `size` bar. The equalizer's 24 products a bin at one bin per cycle and the 5,120-bit smoothed pilot state cost more than the plan allowed.
 - The clock trees miss their budgets. The partition's register tree is 15 to 16 levels deep and its gated branches eight, and the tree builder pads its SRAM branches with a chain of ten or more `buf_16` delay cells to match, so its insertion is 2.83 to 3.77 ns at the slow corner against 2.7 ns; the top's spine is then padded to the partitions' 5.93 ns. The insertion from the corner pin is over 5.1 ns and the skew over 0.7 ns (see the clock rows above).
 - The partition's DRC finds TopMetal2 at 0% against the chip-level 25%, a layer it leaves to the top. Stripes of TopMetal2 under the top's straps of the same supply (run P7b, 34.3%) passed the partition's DRC, but the top's LVS then found its straps touching the macro's inner metal in 364 places, and as supply pins with their own cuts they need the top's cuts over the partitions removed, which the top's drop analysis does not accept (it joins a macro only through cuts to its pins), so they were not kept. The kit's extra rules are not run (over 3 h single-threaded in P4).
-- The command's DRC on the top (T15 with P7's partition) broke six back-end rules in all four partitions' places. Two SRAMs set side by side (`M1.b`) and the partition's filler in the strips where the top routes (`M2Fil.a2`, `M2Fil.c`, `M3Fil.a2`, `M3Fil.c`) are mended in P11 and P12, and the command's DRC on T15 with P12's partition no longer finds them. `metal1_pin_Offgrid` (16,384 markers, every one inside the kit's 20 SRAMs) lies in the kit's own SRAM layout, which the top's run reads and the partition's holds as a black box, and stands as a `tool:` row. The command's DRC has not run on T16's GDS (about 3 hours), whose changes are the spine's 90 new cells and 160 rerouted nets; the quick stand-in found no marker on it.
+- The command's DRC on the top (T15 with P7's partition) broke six back-end rules in all four partitions' places. Two SRAMs set side by side (`M1.b`) and the partition's filler in the strips where the top routes (`M2Fil.a2`, `M2Fil.c`, `M3Fil.a2`, `M3Fil.c`) are mended in P11 and P12, and the command's DRC on T15 with P12's partition no longer finds them. `metal1_pin_Offgrid` (16,384 markers, every one inside the kit's 20 SRAMs) lies in the kit's own SRAM layout, which the top's run reads and the partition's holds as a black box, and stands as a `tool:` row. On T17's GDS the command's DRC found `metal1_pin_Offgrid` alone again; it has not run on T17b's or T17c's GDS (4 h 24 min on T17 beside other runs), whose changes are the spine's resized cells and rerouted nets; the quick stand-in found no marker on T17c.
 - The top's long spine nets: every ECO round that routed a long spine net again through the incremental global route got it back longer through the spine's congested centre (T12: a net at 965 fF and 5.2 ns of slew after a pin swap, setup -0.50 ns), so the rounds from T13 hold the long nets as routed and cut or size only what timing needs. Run T14, which cut the 77 nets over their capacitance limit with 287 repeaters, did not converge in its slow round's detailed route, and run T15b, which sized their drivers up through the incremental route, left 32 partition inputs over their slew limit (`runs/t15_top_closing.rst`). T17 to T17c size such drivers in place and route their nets again along the global routes they had (`runs/t17_top_drive.rst`), and the top now meets every slew, capacitance and fanout limit. The way has a known weakness: a register resized that way can lose its clock pin's connection, since its pin moves out of the old route (T17b: two clock leaves open, which sign-off's routing item found and the router did not report), so T17c routed those two from new guides. The top's LVS stands on the partition's own run (`xpic_top:lvs`).
 - The top's static drop is 1.009% (VDD) and 1.067% (VSS) against 1.0% with the partitions' power in its grid (T15 to T17c), worst at the spine's centre, after the grid was widened in T11's last round. The analysis joins a partition only through the cuts to its pins and carries no current along the partition's straps (widening every TopMetal1 strap of the abstract to 16 um left the figure unchanged), so all four partitions' current runs on the top's TopMetal2 into the spine and along the spine's straps to the north and south taps. It also meshes each widened strap with several full-width resistors across one cross-section, which a study with its own resistor network put at about 0.2 points of the figure (real drop near 1.18%). The figure also follows the taps' size, which neither the statement of work nor the integration notes fix: with each tap drawn 150 um along its strap instead of 20 um the same grid reads 0.96% on VSS, and with 80 um 1.00%; the taps stay at 20 um.
 - Chains hold 2,739 flops in a partition against about 900. The lockup latches of T16 stand only where the spine's first chain changes between the control clock's branch and clk's own tree: where a chain changes between the gated branches of one tree (6,349 times in a partition, 1,336 in the spine) it has none, and shift rests on the flow's hold repair there.
