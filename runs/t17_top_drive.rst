@@ -1,5 +1,5 @@
 T17: the spine's drivers over their capacitance limit, sized along their global routes
-====================================================================================
+======================================================================================
 
 T16 left 74 drivers over their capacitance limit at the slow corner (21 at the typical corner), all buffers placed by the flow on the spine's long nets to the partitions (42 ``buf_1`` and 31 ``buf_2``, worst ``place16902/X`` at 701.2 fF against 600 fF) and one register. Three earlier tries had cut or sized them: T10 sized them through the round's incremental global route and the nets came back longer through the spine's centre (setup -0.927 ns); T14 cut 77 of those nets with 287 repeaters, and its slow round's detailed route did not converge (200 to 300 violations after 40 passes); T15b sized them up again through the incremental route, two stayed over, and the 249 nets routed again left 32 partition inputs over their slew limit (5.66 ns).
 
