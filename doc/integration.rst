@@ -100,11 +100,11 @@ Budgets count from the mean clock arrival at the block's own port registers, not
 Resets
 ------
 
-``rst_n``, ``ctrl_rst_n`` and ``wsp_rst_n`` are active low and are sampled by synchronizers on ``clk`` inside the block. Their minimum lengths, for a pulse driven synchronously to ``clk``, and the effect of each reset on the other domains are given in the specification (Resets), and the cycles at the ports in the interface specification (Resets). A pulse from an asynchronous source must be one cycle longer than the minimum. The rules for the chip are:
+``rst_n``, ``ctrl_rst_n`` and ``wsp_rst_n`` are active low and are sampled by synchronizers on ``clk`` inside the block. Their minimum lengths, for a pulse driven synchronously to ``clk``, and the effect of each reset on the other domains are given in the specification (Resets), and the cycles at the ports in the interface specification (Resets). ``ctrl_rst_n`` must be driven synchronously to ``clk``, because it reaches the control clock gate's enable and ``ctrl_phase`` directly, ahead of its synchronizer. A pulse of ``rst_n`` or ``wsp_rst_n`` from an asynchronous source must be one cycle longer than the minimum. The rules for the chip are:
 
 * the AXI master must be reset with ``ctrl_rst_n``, because a transfer in flight is dropped without a response,
 * after ``rst_n`` the FFT stream must start again with ``in_sos``,
-* ``wsp_rst_n`` comes from the chip TAP's reset and aborts a running BIST,
+* ``wsp_rst_n`` comes from the chip TAP's reset, must be asserted at power-up and aborts a running BIST,
 * any combination of the three may be asserted together.
 
 Supply

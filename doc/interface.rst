@@ -173,7 +173,7 @@ Timing budgets at the ports are 40% of the ``clk`` period for the input group (`
 Input stream
 ~~~~~~~~~~~~
 
-A bin is accepted at an edge at which ``in_valid`` and ``in_ready`` are both high. ``in_valid`` may rise at any time and need not wait for ``in_ready``. ``in_ready`` is a register. It is high whenever the input is not stalled, so with ``out_ready`` held high it stays high and one bin is accepted in every cycle. It falls only for the reasons listed in the specification (Symbol handling), and it is low while the core is in reset and while a BIST run or its handover holds the datapath.
+A bin is accepted at an edge at which ``in_valid`` and ``in_ready`` are both high. ``in_valid`` may rise at any time and need not wait for ``in_ready``. Before a bin is accepted, ``in_valid`` may also fall and the bin may change. ``in_ready`` is a register. It is high whenever the input is not stalled, so with ``out_ready`` held high it stays high and one bin is accepted in every cycle. It falls only for the reasons listed in the specification (Symbol handling), and it is low while the core is in reset and while a BIST run or its handover holds the datapath.
 
 The stream carries symbols of 1,024 bins in ascending order with ``in_sos`` on bin 0. Gaps are allowed anywhere. Deviations are handled as follows, each setting a STATUS bit:
 
@@ -184,7 +184,7 @@ The stream carries symbols of 1,024 bins in ascending order with ``in_sos`` on b
    * - Input
      - Outcome
    * - bins before the first ``in_sos`` after a core reset or BIST, or after bin 1,023 without ``in_sos``
-     - accepted and discarded, no output, ``sos_err``
+     - accepted and discarded, no output, ``sos_err`` only (not ``bin_err`` or ``pilot_err``)
    * - ``in_sos`` before bin 1,023
      - the open symbol closes short and leaves in full, ``short_err``, the bin opens the next symbol
    * - ``in_bin`` different from the internal count
@@ -209,13 +209,13 @@ The slave is clocked by ``clk_ctrl``, which is ``clk`` through a clock gate enab
    * - Case
      - Outcome
    * - AW and W
-     - accepted independently and in either order. The write is applied at the first ``clk_ctrl`` edge after both have been accepted at which no write response is pending, and ``axi_bvalid`` rises at that edge
+     - accepted independently and in either order. The write is applied at the first ``clk_ctrl`` edge after both have been accepted at which no write response is pending, and ``axi_bvalid`` rises at that edge. A response taken by ``axi_bready`` at that edge is still pending
    * - outstanding requests
      - one write and one read. ``axi_awready`` or ``axi_wready`` stays low from its handshake until the write is applied, ``axi_arready`` from its handshake until the read is applied
    * - read
-     - applied at the first ``clk_ctrl`` edge after the AR handshake at which no read response is pending. ``axi_rdata`` is sampled at that edge and ``axi_rvalid`` rises
+     - applied at the first ``clk_ctrl`` edge after the AR handshake at which no read response is pending. ``axi_rdata`` is sampled at that edge and ``axi_rvalid`` rises. A response taken by ``axi_rready`` at that edge is still pending
    * - strobes
-     - a field is written only when the strobe of the byte that holds it is set
+     - each byte of a field is written under its own strobe
    * - address bits [1:0], ``axi_awprot``, ``axi_arprot``
      - ignored
    * - unmapped address
@@ -273,7 +273,7 @@ Registers
    * - 0x01C
      - REFRESH
      - RO
-     - [15:0] longest time between the last two pass ends over the four partitions, in ``clk`` cycles, saturating (0), and [31:16] passes completed by partition 0, saturating (0)
+     - [15:0] longest time between the last two pass ends over the four partitions, in ``clk`` cycles, saturating (0), and [31:16] passes completed by partition 0, saturating (0). Until a partition's second pass end, its time counts from the end of the core reset or BIST.
    * - 0x020
      - PHASE
      - RO
@@ -283,7 +283,7 @@ Registers
      - RO
      - [31:0] symbols closed since the core reset or BIST (0)
 
-Unlisted bits read 0. The loop gain settings that must not be used are listed in the specification (Loop delay and stable gains). STATUS bits are set by one-cycle events on ``clk``, and an event in a cycle without a ``clk_ctrl`` edge is held for one more cycle, so no event is lost. REFRESH, PHASE and SYMBOLS are registers on ``clk``, cleared by the core reset, and are read directly.
+Unlisted bits read 0. The loop gain settings that must not be used are listed in the specification (Loop delay and stable gains). STATUS bits are set by one-cycle events on ``clk``, and an event in a cycle without a ``clk_ctrl`` edge is held for one more cycle, so no event is lost. REFRESH, PHASE and SYMBOLS are registers on ``clk``, cleared by the core reset and by a BIST run, during which they read 0, and are read directly.
 
 Configuration during traffic
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -312,7 +312,7 @@ A master that wants a change to apply from a given symbol completes the write (r
 Test wrapper
 ~~~~~~~~~~~~
 
-The chip TAP bridge drives the ``wsp_`` inputs synchronously to ``clk``. A cycle with ``wsp_en`` high makes one step on the register that ``wsp_select_wir`` selects (the WIR when high, else the data register of the current instruction). A step with ``wsp_capture`` high captures, else with ``wsp_shift`` high shifts, else with ``wsp_update`` high updates. Registers shift towards bit 0, which leaves first on ``wsp_so``. For a step in cycle s, ``wsp_so`` shows the result from cycle s+3 until the next step's result, so steps must be at least 3 cycles apart.
+The chip TAP bridge drives the ``wsp_`` inputs synchronously to ``clk``. A cycle with ``wsp_en`` high makes one step on the register that ``wsp_select_wir`` selects (the WIR when high, else the data register of the current instruction). A step with ``wsp_capture`` high captures, else with ``wsp_shift`` high shifts, else with ``wsp_update`` high updates. Registers shift towards bit 0, which leaves first on ``wsp_so``. ``wsp_so`` shows bit 0 of the register that ``wsp_select_wir`` selected two cycles earlier, whether or not ``wsp_en`` was high, so the result of a step in cycle s shows from cycle s+3 while ``wsp_select_wir`` keeps the step's value. Steps must be at least 3 cycles apart.
 
 .. list-table::
    :header-rows: 1
@@ -358,7 +358,7 @@ The WIR captures the current instruction, and an update loads the shifted value.
    * - 15k+15 to 15k+7
      - fail_addr, word address of the first mismatch
 
-The outcome is valid while busy is 0 and done is 1. A start and the fields are described in the specification (Memory BIST and test access).
+The outcome is valid while busy is 0 and done is 1, and fail_mem and fail_addr read 0 while fail is 0. A start and the fields are described in the specification (Memory BIST and test access).
 
 Resets
 ~~~~~~
@@ -372,11 +372,11 @@ The minimum lengths, what each reset clears and its effect on the other domains 
    * - Reset
      - Ports while in reset and after release
    * - ``rst_n``
-     - The datapath is in reset from cycle a+3, and ``in_ready`` and ``out_valid`` are low from cycle a+3 to cycle c+3. Bins accepted at the edges that end cycles a to a+2, while ``in_ready`` is still high, are discarded with the rest of the datapath. At the minimum length ``in_ready`` is already low in cycle c, so a bin presented in the first cycle after the release waits, and the first bin is accepted at the edge that ends cycle c+4. After the reset the stream must start again with ``in_sos``.
+     - The datapath is in reset from cycle a+3, and ``in_ready`` and ``out_valid`` are low from cycle a+3 to cycle c+3. Bins accepted at the edges that end cycles a to a+2, while ``in_ready`` is still high, are discarded with the rest of the datapath. At the minimum length ``in_ready`` is already low in cycle c, so a bin presented in the first cycle after the release waits, and the first bin is accepted at the edge that ends cycle c+4, or cycle a'+12 if that is later, for a ``wsp_rst_n`` asserted in cycle a'. After the reset the stream must start again with ``in_sos``.
    * - ``ctrl_rst_n``
      - See the table below.
    * - ``wsp_rst_n``
-     - The wrapper is in reset from cycle a+2 and ``wsp_so`` is low from cycle a+3. A step with ``wsp_en`` high in cycle c+2 or later is performed.
+     - The wrapper is in reset from cycle a+2 and ``wsp_so`` is low from cycle a+3. A step with ``wsp_en`` high in cycle c+2 or later is performed. ``wsp_rst_n`` must be asserted at power-up, because the BIST engines have no other reset. An engine that is running, or has powered up in a running state, walks its exit sequence and holds the datapath, and ``in_ready`` is high again by cycle a+12.
 
 .. list-table:: Control reset
    :header-rows: 1
@@ -399,7 +399,7 @@ The minimum lengths, what each reset clears and its effect on the other domains 
 
 A transfer at the edges that end cycles a and a+1 is dropped without a response.
 
-In test mode ``rst_n`` and ``wsp_rst_n`` act at the next edge, because their synchronizers are bypassed. ``ctrl_rst_n`` clears the handshake outputs at the next ``clk_ctrl`` edge and resets the control registers one edge later, because only the first stage of its synchronizer is bypassed.
+In test mode ``rst_n`` and ``wsp_rst_n`` act and are released at the next edge, because their synchronizers are bypassed, so ``in_ready`` is low from cycle a+1 to cycle c for a ``rst_n`` pulse. ``ctrl_rst_n`` clears the handshake outputs at the next ``clk_ctrl`` edge and resets the control registers one edge later, because only the first stage of its synchronizer is bypassed.
 
 Shared resources
 ----------------
@@ -442,7 +442,7 @@ Where two requests can meet on one address or resource the outcome is fixed as f
      - See Configuration during traffic.
    * - datapath
      - BIST started during traffic
-     - ``in_ready`` and ``out_valid`` fall in the cycle after the start pulse and stay low for the run. ``in_ready`` rises 3 cycles after the last partition's busy falls. Bins in flight and buffered bins are discarded. Registers keep their values and AXI transfers continue. After the run the datapath restarts as after ``rst_n``.
+     - ``in_ready`` and ``out_valid`` fall in the cycle after the start pulse and stay low for the run. For a run that passes, started by a pulse in cycle s (the update step in cycle s-2), busy falls in the BIST register in cycle s+15,369 and ``in_ready`` rises in cycle s+15,374. Bins in flight and buffered bins are discarded. Registers keep their values and AXI transfers continue. After the run the datapath restarts as after ``rst_n``.
    * - BIST engine
      - start while busy, or in the cycle of a wsp reset
      - The start is ignored.

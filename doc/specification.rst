@@ -239,7 +239,7 @@ Each element is then derotated by the prediction theta_n of its symbol, with cos
 
 ``pe_data`` carries E'_00, E'_10, E'_01 and E'_11 in bits [31:0] to [127:96], each as {im, re}.
 
-The estimator samples the pattern and the prediction with bin 0 of each symbol, holds sample a until bin b and puts the complete pair into a queue of two entries. Two 16 x 17 multipliers derotate a pair in 6 cycles, E00 and E10 first, then E01 and E11. Each element takes three products, cos (E_re + E_im), E_re (-sin - cos) and E_im (cos - sin), which give both sums exactly, and passes a sum and saturation stage, an operand stage, a product stage and a final sum, shift and saturation stage. From bin b at the estimator to ``pe_valid`` takes 11 cycles, or up to 15 for a pair that waits behind another. Pairs of one symbol are at least 8 bins apart, so two pairs come close only across the start of a short symbol, and one waiting entry is enough. A band closes after its bin 255, or at the next bin 0 while it is still open. Its close follows every pair before it, and ``pe_close`` is asserted at least one cycle after the band's last ``pe_valid``, also for a band without pilots.
+The estimator samples the pattern and the prediction with bin 0 of each symbol, holds sample a until bin b and puts the complete pair into a queue of two entries. A pair whose bin b never arrives, because the symbol ends after bin a, gives no estimate. Two 16 x 17 multipliers derotate a pair in 6 cycles, E00 and E10 first, then E01 and E11. Each element takes three products, cos (E_re + E_im), E_re (-sin - cos) and E_im (cos - sin), which give both sums exactly, and passes a sum and saturation stage, an operand stage, a product stage and a final sum, shift and saturation stage. From bin b at the estimator to ``pe_valid`` takes 11 cycles, or up to 15 for a pair that waits behind another. Pairs of one symbol are at least 8 bins apart, so two pairs come close only across the start of a short symbol, and one waiting entry is enough. A band closes after its bin 255, or at the next bin 0 while it is still open. Its close follows every pair before it, and ``pe_close`` is asserted at least one cycle after the band's last ``pe_valid``, also for a band without pilots.
 
 Smoother and residual
 ~~~~~~~~~~~~~~~~~~~~~
@@ -371,7 +371,7 @@ Phase loop
 
 Phases are 24 bits with 2^24 equal to a full turn. The correction and the prediction use the top 16 bits. Both CORDICs use 14 micro-rotations with 18-bit x and y, one per cycle, angles in 16-bit units and the table A = 8192, 4836, 2555, 1297, 651, 326, 163, 81, 41, 20, 10, 5, 3, 1, which is round(atan(2^-i) 2^16 / 2 pi). Each takes 15 cycles from its start to its result.
 
-Each partition sends exactly one residual per symbol, in symbol order, into a capture register of its own with a one-bit count that gives the symbol's parity. A residual of the symbol being summed is added in the cycle after its capture, and a residual of the next symbol waits in its capture register until the current sum is complete. The sum R of the four residuals is 34 bits. If R is zero in both parts, e_n = 0. Otherwise R is shifted right by the smallest s for which both parts lie in [-2^14, 2^14), found from the highest bit that differs from the bit above it, and the vectoring CORDIC gives e_n. A vector in the left half plane is first turned by a quarter turn. With normalised inputs the angle error is at most 5.4 units (0.03 degree).
+Each partition sends exactly one residual per symbol, in symbol order, into a capture register of its own with a one-bit count that gives the symbol's parity. A residual of the symbol being summed is added in the cycle after its capture, and a residual of the next symbol waits in its capture register until the current sum is complete. The sum R of the four residuals is 34 bits. If R is zero in both parts, e_n = 0. Otherwise R is shifted right by the smallest s for which both parts lie in [-2^14, 2^14), found from the highest bit that differs from the bit above it, and the vectoring CORDIC gives e_n. The normalised parts enter x and y unshifted, with no guard bits. A vector in the left half plane is first turned by a quarter turn, and a micro-rotation with y >= 0 turns towards negative y and adds its angle. With normalised inputs the angle error is at most 7.5 units (0.04 degree).
 
 .. code-block:: text
 
@@ -759,7 +759,7 @@ The SRAM forbids any access in the cycle before and after ``A_BIST_EN`` changes.
      - 0
      - 0
 
-``func_hold`` keeps the partition's functional units in reset and their SRAM enables low. The spine drops ``in_ready`` in the cycle after the start pulse, covers the first cycles with a timer until every ``busy`` is seen, and holds its own datapath in reset while any ``busy`` is high. After a run the SRAMs hold test patterns, so the datapath restarts as after ``rst_n``. A ``wsp_rst_n`` in cycle a stops the accesses from cycle a+1, drops ``A_BIST_EN`` in cycle a+3 and ``func_hold`` in cycle a+5. ``rst_n`` and ``ctrl_rst_n`` do not disturb a run.
+``func_hold`` keeps the partition's functional units in reset and their SRAM enables low. The spine drops ``in_ready`` in the cycle after the start pulse, covers the first cycles with a timer until every ``busy`` is seen, and holds its own datapath in reset while any ``busy`` is high. After a run the SRAMs hold test patterns, so the datapath restarts as after ``rst_n``. A ``wsp_rst_n`` falling at the port in cycle a stops the accesses from cycle a+4, drops ``A_BIST_EN`` in cycle a+6 and ``func_hold`` in cycle a+8. ``rst_n`` and ``ctrl_rst_n`` do not disturb a run.
 
 The test wrapper is driven by the chip TAP bridge through the ``wsp_`` ports, synchronously to ``clk``. Its instructions and registers are given in the interface specification.
 
