@@ -691,7 +691,7 @@ Each reset port is sampled on ``clk``, so every reset is asserted and released o
    * - ``ctrl_rst_n``
      - AXI slave, configuration and status registers, control clock enable
      - 2 cycles
-     - The first synchronizer stage opens the clock gate and clears the AXI handshake outputs at the next ``clk_ctrl`` edge, which takes no handshake. The second stage then resets the control registers. Two cycles at the port cover both stages.
+     - The port itself opens the clock gate at the next edge, ahead of its synchronizer, and the first synchronizer stage clears the AXI handshake outputs at the next ``clk_ctrl`` edge, which takes no handshake. The second stage then resets the control registers. Two cycles at the port cover both stages.
    * - ``wsp_rst_n``
      - test wrapper, BIST engines
      - 1 cycle
