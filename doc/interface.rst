@@ -444,14 +444,46 @@ Where two requests can meet on one address or resource the outcome is fixed as f
      - BIST started during traffic
      - ``in_ready`` and ``out_valid`` fall in the cycle after the start pulse and stay low for the run. ``in_ready`` rises 3 cycles after the last partition's busy falls. Bins in flight and buffered bins are discarded. Registers keep their values and AXI transfers continue. After the run the datapath restarts as after ``rst_n``.
    * - BIST engine
-     - start while busy, or in the cycle of a wsp reset
+     - start while busy
      - The start is ignored.
+   * - BIST engine
+     - start near a ``wsp_rst_n`` pulse
+     - The start is ignored or the run is aborted, as the table below gives.
    * - BIST run
      - ``rst_n`` or ``ctrl_rst_n`` during a run
      - The run continues and reports its result.
    * - BIST run
      - ``wsp_rst_n`` during a run
      - The run is aborted through its exit sequence, reports no result (busy, done and fail 0), and the datapath restarts as after ``rst_n``.
+
+A start that meets a wsp reset is either ignored or taken and aborted, by the spine and every engine alike (specification, Memory BIST and test access). The table gives the outcome for the update step in cycle u and ``wsp_rst_n`` low from cycle a, at full rate with ``out_ready`` high. It is the same for a reset of one cycle and for a reset held low.
+
+.. list-table:: BIST start and wsp reset
+   :header-rows: 1
+   :widths: 14 18 22 46
+
+   * - a
+     - Start
+     - ``in_ready``
+     - Bins
+   * - u-3 to u-1
+     - no start pulse
+     - stays high
+     - Every bin leaves once, in order.
+   * - u
+     - ignored
+     - stays high
+     - Every bin leaves once, in order.
+   * - u+1, u+2
+     - run aborted
+     - low from u+3 to u+11
+     - Bins that have not left by cycle u+2 are discarded, ``out_valid`` is low from u+3, and the input discards bins until the next ``in_sos``.
+   * - u+3, u+4
+     - run aborted
+     - low from u+3 to a+11
+     - As for u+1.
+
+An aborted start reports no result (busy, done and fail 0). A wsp reset later than u+4 has the outcome of one during a run.
 
 Partition ports
 ---------------

@@ -759,7 +759,7 @@ The SRAM forbids any access in the cycle before and after ``A_BIST_EN`` changes.
      - 0
      - 0
 
-``func_hold`` keeps the partition's functional units in reset and their SRAM enables low. The spine drops ``in_ready`` in the cycle after the start pulse, covers the first cycles with a timer until every ``busy`` is seen, and holds its own datapath in reset while any ``busy`` is high. After a run the SRAMs hold test patterns, so the datapath restarts as after ``rst_n``. A ``wsp_rst_n`` in cycle a stops the accesses from cycle a+1, drops ``A_BIST_EN`` in cycle a+3 and ``func_hold`` in cycle a+5. ``rst_n`` and ``ctrl_rst_n`` do not disturb a run.
+``func_hold`` keeps the partition's functional units in reset and their SRAM enables low. An engine takes a start pulse only if the synchronized ``wsp_rst_n`` is high in the same cycle, and the spine decides from the same cycle, so the spine and every engine take or ignore each start together. For a start it takes, the spine drops ``in_ready`` in the cycle after the pulse, covers the next 7 cycles until every ``busy`` is seen, and holds its own datapath in reset while any ``busy`` is high. No reset shortens that cover, because an engine that has taken a start walks its handover even if a wsp reset follows at once. After a run the SRAMs hold test patterns, so the datapath restarts as after ``rst_n``. A ``wsp_rst_n`` in cycle a stops the accesses from cycle a+1, drops ``A_BIST_EN`` in cycle a+3 and ``func_hold`` in cycle a+5. ``rst_n`` and ``ctrl_rst_n`` do not disturb a run.
 
 The test wrapper is driven by the chip TAP bridge through the ``wsp_`` ports, synchronously to ``clk``. Its instructions and registers are given in the interface specification.
 
