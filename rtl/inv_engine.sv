@@ -294,13 +294,15 @@ module inv_engine #(
   localparam int OFF_PUSH = OFF_LAST + 1;
   localparam int VALID_COPIES = copy_of(-1, OFF_LAST + 1);
 
-  // queue depths per lane count, derived for full-rate blocking
+  // queue depths per lane count
+  // No depth holds eight lanes to two symbols when the estimate and weight
+  // windows fall apart, so they take the most that the 5-bit counts allow.
   function automatic int queue_depth(int lanes);
     case (lanes)
-      4: return 4;
-      5: return 2;
-      8: return 12;
-      default: return 1;
+      4: return 16;
+      5: return 10;
+      8: return 31;
+      default: return 18;
     endcase
   endfunction
 
