@@ -74,6 +74,8 @@ endef
 
 unit:
 	$(call unit_bench,inv_engine_tb,tests/unit/inv_engine_tb.sv rtl/inv_engine.sv rtl/inv_mult.sv rtl/inv_hold.sv rtl/inv_queue.sv rtl/clock_gate.sv $(gate_model))
+	$(VERILATOR) $(unit_flags) -GINV_MULTS=6 -Mdir $(unit_dir)/inv_engine_tb_6 -o sim --top-module inv_engine_tb tests/unit/inv_engine_tb.sv rtl/inv_engine.sv rtl/inv_mult.sv rtl/inv_hold.sv rtl/inv_queue.sv rtl/clock_gate.sv $(gate_model)
+	$(unit_dir)/inv_engine_tb_6/sim
 	$(call unit_bench,cordic_rotate_tb,tests/unit/cordic_rotate_tb.sv rtl/cordic_rotate.sv)
 	$(call unit_bench,cordic_vector_tb,tests/unit/cordic_vector_tb.sv rtl/cordic_vector.sv)
 	$(call unit_bench,pilot_est_tb,tests/unit/pilot_est_tb.sv rtl/pilot_est.sv rtl/pilot_pattern.sv rtl/clock_gate.sv $(gate_model))

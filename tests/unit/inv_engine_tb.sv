@@ -2,19 +2,17 @@
 
 module inv_engine_tb;
 
-  parameter int INV_MULTS = 6;
+  parameter int INV_MULTS = 4;
 
   localparam int BINS = 256;
   localparam int PASS_WORDS = 1 + 2 * BINS;
   localparam int MAX_WORDS = 16 * PASS_WORDS;
   localparam int SYMBOL = 1024;
   localparam int WINDOW = 256;
-  localparam int WINDOW_SKEW = 8;
   localparam int LIMIT = (INV_MULTS >= 8) ? 2 * SYMBOL : (INV_MULTS >= 6) ? 3 * SYMBOL : 4 * SYMBOL;
 
   localparam int MODE_RANDOM = 0;
-  localparam int MODE_ALIGNED = 1;
-  localparam int MODE_PHASE = 2;
+  localparam int MODE_WINDOWS = 1;
 
   logic clk = 1'b0;
   logic rst_n = 1'b0;
@@ -66,11 +64,13 @@ module inv_engine_tb;
     hest_rdata <= estimates[read_address];
   end
 
-  // blocking: random, or one window per symbol on each port
+  // blocking: random, or one window per symbol on each port at its own offset
   int mode = MODE_RANDOM;
   int cycle = 0;
   int random_hest = 1;
   int random_wt = 1;
+  int hest_offset = 0;
+  int wt_offset = 8;
 
   always_ff @(posedge clk) begin
     cycle <= cycle + 1;
@@ -83,8 +83,8 @@ module inv_engine_tb;
       hest_gnt = random_hest != 0;
       wt_gnt = random_wt != 0;
     end else begin
-      hest_gnt = (cycle % SYMBOL) >= WINDOW;
-      wt_gnt = ((cycle + SYMBOL - WINDOW_SKEW) % SYMBOL) >= WINDOW;
+      hest_gnt = (cycle + SYMBOL - hest_offset) % SYMBOL >= WINDOW;
+      wt_gnt = (cycle + SYMBOL - wt_offset) % SYMBOL >= WINDOW;
     end
   end
 
@@ -108,12 +108,17 @@ module inv_engine_tb;
 
   // one pass: load, announce, wait, check
   int worst = 0;
+  int group_worst = 0;
+  string group_worst_name;
 
-  task automatic run_pass(input int first, input int pass_mode, input int start_phase, input string name);
+  task automatic run_pass(input int first, input int pass_mode, input int start_phase,
+                          input int estimate_window, input int weight_window, input string name);
     int started;
     int elapsed;
     int first_write;
     mode = pass_mode;
+    hest_offset = estimate_window;
+    wt_offset = weight_window;
     cfg_noise = cases[first][23:8];
     cfg_wt_shift = cases[first][4:0];
     for (int bin = 0; bin < BINS; bin++) begin
@@ -144,12 +149,12 @@ module inv_engine_tb;
       errors = errors + 1;
     end
     if (pass_mode != MODE_RANDOM) begin
-      $display("%s: INV_MULTS %0d pass time %0d cycles, limit %0d", name, INV_MULTS, elapsed, LIMIT);
-      if (elapsed > worst) begin
-        worst = elapsed;
+      if (elapsed > group_worst) begin
+        group_worst = elapsed;
+        group_worst_name = name;
       end
       if (elapsed > LIMIT) begin
-        $display("error: %s pass time over the limit", name);
+        $display("error: %s pass time %0d cycles, over the limit", name, elapsed);
         errors = errors + 1;
       end
     end
@@ -159,21 +164,45 @@ module inv_engine_tb;
     end
   endtask
 
+  task automatic report_group(input string group);
+    $display("%s: longest pass %0d cycles (%s), limit %0d", group, group_worst, group_worst_name, LIMIT);
+    if (group_worst > worst) begin
+      worst = group_worst;
+    end
+    group_worst = 0;
+  endtask
+
+  function automatic string windows(input int start, input int estimate_window, input int weight_window);
+    return $sformatf("start %0d, estimate window %0d, weight window %0d", start, estimate_window, weight_window);
+  endfunction
+
+  // every pass of a file with random grants, with the two windows together as
+  // at nominal latency, and with the two windows and the start at random
   task automatic run_file(input string path, input int passes);
     for (int i = 0; i < MAX_WORDS; i++) begin
       cases[i] = 'x;
     end
     $readmemh(path, cases);
     for (int pass = 0; pass < passes; pass++) begin
-      run_pass(pass * PASS_WORDS, MODE_RANDOM, 0, $sformatf("%s %0d random", path, pass));
-      run_pass(pass * PASS_WORDS, MODE_ALIGNED, WINDOW, $sformatf("%s %0d aligned", path, pass));
-      run_pass(pass * PASS_WORDS, MODE_PHASE, $urandom_range(0, SYMBOL - 1), $sformatf("%s %0d phase", path, pass));
+      int start;
+      int estimate_window;
+      int weight_window;
+      run_pass(pass * PASS_WORDS, MODE_RANDOM, 0, 0, 0, $sformatf("%s %0d random", path, pass));
+      run_pass(pass * PASS_WORDS, MODE_WINDOWS, WINDOW, 0, 8, $sformatf("%s %0d together", path, pass));
+      start = $urandom_range(0, SYMBOL - 1);
+      estimate_window = $urandom_range(0, SYMBOL - 1);
+      weight_window = $urandom_range(0, SYMBOL - 1);
+      run_pass(pass * PASS_WORDS, MODE_WINDOWS, start, estimate_window, weight_window,
+               $sformatf("%s %0d, %s", path, pass, windows(start, estimate_window, weight_window)));
     end
   endtask
 
   string case_dir;
 
   initial begin
+    int estimate_window;
+    int weight_window;
+    int start;
     if (!$value$plusargs("cases=%s", case_dir)) begin
       case_dir = "tests/cases";
     end
@@ -190,11 +219,39 @@ module inv_engine_tb;
     end
     run_file({case_dir, "/inv_engine_corner.hex"}, 6);
     run_file({case_dir, "/inv_engine_random.hex"}, 8);
+    report_group("case files");
 
-    // start phase sweep over one symbol at full-rate blocking
-    for (int start = 0; start < SYMBOL; start += 32) begin
-      run_pass(0, MODE_PHASE, start, $sformatf("sweep %0d", start));
+    // weight window swept against the estimate window, each pass starting
+    // with the estimate window, where nothing can be fetched
+    for (int offset = 0; offset < SYMBOL; offset += 4) begin
+      estimate_window = $urandom_range(0, SYMBOL - 1);
+      weight_window = (estimate_window + offset) % SYMBOL;
+      run_pass(0, MODE_WINDOWS, estimate_window, estimate_window, weight_window,
+               windows(estimate_window, estimate_window, weight_window));
     end
+    report_group("offset sweep");
+
+    // start swept over the symbol, finely around the estimate window
+    for (int offset = 8; offset < SYMBOL; offset += 256) begin
+      for (int phase = -4; phase < SYMBOL - 4; phase += (phase < 4) ? 1 : 32) begin
+        estimate_window = $urandom_range(0, SYMBOL - 1);
+        weight_window = (estimate_window + offset) % SYMBOL;
+        start = (estimate_window + phase + SYMBOL) % SYMBOL;
+        run_pass(0, MODE_WINDOWS, start, estimate_window, weight_window, windows(start, estimate_window, weight_window));
+      end
+    end
+    report_group("start sweep");
+
+    // windows and start at random
+    for (int pass = 0; pass < 64; pass++) begin
+      start = $urandom_range(0, SYMBOL - 1);
+      estimate_window = $urandom_range(0, SYMBOL - 1);
+      weight_window = $urandom_range(0, SYMBOL - 1);
+      run_pass(PASS_WORDS * (pass % 8), MODE_WINDOWS, start, estimate_window, weight_window,
+               windows(start, estimate_window, weight_window));
+    end
+    report_group("random windows");
+
     $display("INV_MULTS %0d longest pass %0d cycles, limit %0d", INV_MULTS, worst, LIMIT);
     errors = errors + write_errors;
     if (errors == 0) begin
