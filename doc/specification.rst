@@ -568,68 +568,75 @@ A copy is overwritten only by the first event of the symbol two later, which can
 
 At full rate partition k receives its band of a symbol in cycles 256k to 256k+255 of the symbol. The interpolator starts a few cycles after the band's last pilot and reads every state it needs within 264 cycles. The next estimate for the same partition comes from the next symbol's band, which starts 768 cycles after the end of this one, so the interpolator is done about 470 cycles before the states change. After short symbols an estimate can arrive while the interpolator still runs. The smoother then holds the write-back of an entry until the interpolator has read it or has finished, and holds writes of the next symbol between the close and the interpolator's start, so the interpolation always uses the states of the closed symbol. The interpolator reads one state every P cycles, the rate at which a symbol's estimates arrive, so a held write is released before the next estimate needs the write register. Only a symbol with a smaller pilot period right after a short symbol can break this. The held write is then forced into the state, which stays whole, and at most that one estimate sees a newer pilot. The reference model does not follow this case, and no case combines a short symbol with a change of the pilot period.
 
-The equalizer reads partition k's part of symbol n after the correction c_n exists and partition k-1's part has been granted, and never while the partition receives its own band. At full rate it reads in cycles 256(k+1) to 256(k+1)+255 of symbol n+1, which is the window in which the interpolator writes the estimates of symbol n+1. The inverse engine therefore loses one window of 256 cycles per symbol, not two.
+The equalizer reads partition k's part of symbol n after the correction c_n exists and partition k-1's part has been granted, and never while the partition receives its own band. At full rate and nominal latency it reads in cycles 256(k+1) to 256(k+1)+255 of symbol n+1, which is the window in which the interpolator writes the estimates of symbol n+1. The two windows stay together only while the output follows the input at that latency. An output stall, a short symbol or a core reset under backpressure leaves the output lagging for good, and the weight window then stands at any offset from the estimate window. The inverse engine is therefore sized for two separate windows of 256 cycles per symbol (see Weight refresh).
 
 Weight refresh
 ~~~~~~~~~~~~~~
 
 The engine starts one bin every II cycles (see MMSE weights), 12 at 4 multipliers, so a pass computes for 256 II cycles. Its datapath has no stall logic. It runs on a gated clock that stops in a cycle where the schedule would take a bin while the prefetch queue is empty, or write a result while the result queue is full, so blocking changes the timing and never the arithmetic.
 
-At full rate the equalizer holds the weight SRAMs for 256 of every 1,024 cycles, and the interpolator holds the estimate SRAMs for 256 cycles at nearly the same time (taken as 8 cycles earlier). In such a window the engine keeps computing from a prefetch queue of Q estimates into a result queue of Q weights, one bin per frame, so it runs Q II cycles into the window and then stops until the window ends. Each window costs 264 - Q II cycles. In the worst case the pass starts at the beginning of a window with nothing buffered and loses the whole first window, so a pass of length T meets ceil(T / 1,024) windows and
+Once per symbol the interpolator holds the estimate SRAMs for 256 cycles, and once per symbol the equalizer holds the weight SRAMs for 256 cycles. The derivation takes the two windows as separate and at any offset (see Memory schedules). Through an estimate window the engine computes from a prefetch queue of Q estimates, and through a weight window it computes into a result queue of Q weights, one bin per frame. An estimate window then costs 260 - Q II cycles, because a read takes 4 cycles from its grant to the bank. A weight window costs 256 + h - Q II cycles, because a result takes its queue entry h cycles before its last weight is done. In the worst case the pass starts at the first cycle of an estimate window with nothing buffered and loses that window whole, and it ends in a weight window, which no queue can shorten. A pass of length T meets n = ceil(T / 1,024) windows of each kind, and
 
 .. code-block:: text
 
-   T = 256 + 256 II + latency + (windows - 1) (264 - Q II)
+   T = 256 + 256 II + latency + (n - 1) (260 - Q II) + (n - 1) (256 + h - Q II) + 256
 
-Q is the smallest depth that meets the limit at every start phase. In operation a pass starts at ``est_written``, at the end of the interpolator's window, and the first window is not lost, which gives about 3,770 cycles at 4 multipliers.
+where a window that the queue covers costs nothing. Both queues take the smallest common depth Q whose T is within the limit. At 4 multipliers Q = 16 gives 4,063 cycles, 33 below the limit, where Q = 15 would give 4,135. With the two windows together, as at nominal latency, a pass that starts at ``est_written`` takes about 3,330 cycles.
 
-.. list-table:: Queue depth and pass time at full rate
+.. list-table:: Queue depth and worst pass
    :header-rows: 1
 
    * - INV_MULTS
      - II
+     - h
      - Q
      - Latency
-     - Windows
+     - n
      - Worst T from the formula
      - Worst pass in the unit bench
      - Limit
    * - 4
      - 12
-     - 4
+     - 10
+     - 16
      - 53
      - 4
-     - 4,029
-     - 4,018
+     - 4,063
+     - 4,036
      - 4,096 (four symbols)
    * - 5
      - 10
-     - 2
+     - 8
+     - 10
      - 45
      - 4
-     - 3,593
-     - not measured
-     - not stated
+     - 4,089
+     - 4,052
+     - not stated, 4,096 taken
    * - 6
      - 8
-     - 1
+     - 6
+     - 18
      - 37
      - 3
-     - 2,853
-     - 2,841
+     - 3,065
+     - 3,056
      - 3,072 (three symbols)
    * - 8
      - 6
-     - 12
+     - 4
+     - 31
      - 38
-     - 2
-     - 2,022
-     - 2,015
-     - 2,048 (two symbols)
+     - 3
+     - 2,382
+     - 2,152
+     - 2,048 (two symbols), missed
 
-Latency is counted from the bank load of a bin to its weight write request. The unit bench runs every pass with random grants and the full-rate windows, at a random start phase and then at 32 start phases, and its worst pass is given. The placement of the groups does not fit 7 multipliers, so ``INV_MULTS`` = 7 does not elaborate. The two queues hold 2 x Q x 96 bits, 768 flops at 4 multipliers.
+Latency is counted from the bank load of a bin to its weight write request. At 8 multipliers no depth meets the limit, because the first and the last window alone bring the pass to 2,086 cycles, so the RTL takes the largest depth that its 5-bit counts hold. The placement of the groups does not fit 7 multipliers, so ``INV_MULTS`` = 7 does not elaborate. The two queues hold 2 x Q x 96 bits, 3,072 flops at 4 multipliers.
 
-``INV_MULTS`` is 4, for the reason given in Cell counts. The refresh limit is therefore four symbols (4,096 cycles). The top-level bench reads the pass time from the REFRESH register after the workload run and checks it against that limit. The run on the RTL measured 3,964 cycles (3.9 symbols) with 4 passes completed in partition 0. The bench also holds the pass time above 3,773 cycles, the compute time of 256 bins at 12 cycles plus the pipeline and the blocked windows that the queues cannot absorb, and in the ``axi`` run predicts REFRESH within 64 cycles from the timing of five widely spaced symbols.
+The unit bench ``inv_engine_tb`` runs every pass of its case files with random grants, with the two windows together and with both windows and the start at random. It then sweeps the weight window against the estimate window in steps of 4 cycles, each pass starting at the first cycle of the estimate window, sweeps the start over the symbol at four offsets, and runs 64 passes with both windows and the start at random. It fails on any pass over the limit, and its worst pass is given above.
+
+``INV_MULTS`` is 4, for the reason given in Cell counts. The refresh limit is therefore four symbols (4,096 cycles). The top-level bench reads the pass time from the REFRESH register after the workload run and checks it against that limit. The run on the RTL measured 3,270 cycles (3.2 symbols) with 4 passes completed in partition 0. At full rate no pass is shorter than 3,217 cycles, which are 255 frames and the latency (3,113 cycles) and two whole estimate windows, of which the engine covers at most Q + 1 frames each (2 x 52). This floor is the lower bound for REFRESH after the workload run. In the ``axi`` run the bench predicts REFRESH within 64 cycles from the timing of five widely spaced symbols.
 
 Output queue
 ~~~~~~~~~~~~
