@@ -103,6 +103,11 @@ unit:
 	$(call failing_run,equalizer_check_tb,grant_with_write,dut: read grant delayed by a buffer write,+test=grant_with_write)
 	$(call failing_run,equalizer_check_tb,grant_after_reset,dut: read grant delayed by a buffer write,+test=grant_after_reset)
 	$(call failing_run,equalizer_check_tb,grant_before_release,dut: read grant before the previous part was released,+test=grant_before_release +verilator+error+limit+3)
+	$(call unit_bench,smoother_tb,--assert --x-initial unique tests/unit/smoother_tb.sv rtl/smoother.sv rtl/interp.sv rtl/clock_gate.sv $(gate_model))
+	$(unit_dir)/smoother_tb/sim +test=random
+	$(unit_dir)/smoother_tb/sim +test=stress
+	$(call random_starts,smoother_tb)
+	$(call failing_run,smoother_tb,repeat_index,dut: pilot state entry forced twice before the interpolator read it,+test=repeat_index)
 
 # full build to GDS and sign-off, outside CI
 # The top is placed and routed on the partition's views after its clock tree, beside the partition's

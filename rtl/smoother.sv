@@ -170,8 +170,8 @@ module smoother (
     end
   end
 
-  // a held write leaves when the next estimate needs the register, so the
-  // state stays whole and at worst one estimate sees a newer pilot
+  // A held write leaves at once when the next estimate's first beat takes the write register,
+  // so the entry stays whole. An interpolator that has not read it yet sees that one newer estimate.
   assign write_now = write_pending & (!write_blocked | (beat_valid & !beat_pair));
 
   always_ff @(posedge clk) begin
@@ -255,13 +255,34 @@ module smoother (
   assign interp_period = start_period;
   assign interp_offset = start_offset;
 
-  // pilot estimates are at least two cycles apart, closes never overlap
+  // Entries written while the interpolator still needed them, cleared by each close. Before the
+  // first reset the flags are arbitrary, so the checks wait for one. Both flags feed only the
+  // assertions.
+  logic [31:0] forced;
+  logic        reset_seen = 1'b0;
+
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || beat_close) begin
+      forced <= '0;
+    end else if (write_now && write_blocked) begin
+      forced[write_index] <= 1'b1;
+    end
+  end
+
+  // pilot estimates are at least two cycles apart, a held entry takes one newer estimate at
+  // most, closes never overlap
+  always_ff @(posedge clk) begin
+    if (rst_n && reset_seen) begin
       assert (!(pe_valid && second_pending))
         else $error("pilot estimates in consecutive cycles");
-      assert (!(beat_valid && !beat_pair && write_pending && write_blocked))
-        else $error("pilot state write held too long");
+      assert (!(write_now && write_blocked && !beat_close && forced[write_index]))
+        else $error("pilot state entry forced twice before the interpolator read it");
       assert (!(beat_close && start_pending && !start_fire))
         else $error("symbol closed before the previous interpolation started");
     end
