@@ -427,7 +427,7 @@ Where two requests can meet on one address or resource the outcome is fixed as f
      - The read wins. The write stays in the engine's result queue. A bin is read with the weights of one complete pass result for that bin.
    * - smoother state (partition)
      - interpolator read of the closed symbol and update by a new estimate
-     - The update's write-back waits until the interpolator has read the entry.
+     - The update's write-back waits until the interpolator has read the entry. If the next estimate needs the write register first, the entry is written whole at once and the interpolator reads it with that one newer estimate (specification, Memory schedules).
    * - correction of a buffer half (partition)
      - new correction for a half while that half is read
      - Cannot occur. The correction of symbol n+2 exists only after symbol n+2 has been written, which needs symbol n's half to be released first.

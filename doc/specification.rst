@@ -566,7 +566,9 @@ A bin and a grant both take 2 cycles from the partition port to the receive buff
 
 A copy is overwritten only by the first event of the symbol two later, which cannot arrive before the half is released. The partition pulses ``in_free`` when it has processed ``out_done`` of the symbol in the older half, 3 cycles after ``out_done`` at the port.
 
-At full rate partition k receives its band of a symbol in cycles 256k to 256k+255 of the symbol. The interpolator starts a few cycles after the band's last pilot and reads every state it needs within 264 cycles. The next estimate for the same partition comes from the next symbol's band, which starts 768 cycles after the end of this one, so the interpolator is done about 470 cycles before the states change. After short symbols an estimate can arrive while the interpolator still runs. The smoother then holds the write-back of an entry until the interpolator has read it or has finished, and holds writes of the next symbol between the close and the interpolator's start, so the interpolation always uses the states of the closed symbol. The interpolator reads one state every P cycles, the rate at which a symbol's estimates arrive, so a held write is released before the next estimate needs the write register. Only a symbol with a smaller pilot period right after a short symbol can break this. The held write is then forced into the state, which stays whole, and at most that one estimate sees a newer pilot. The reference model does not follow this case, and no case combines a short symbol with a change of the pilot period.
+At full rate partition k receives its band of a symbol in cycles 256k to 256k+255 of the symbol. The interpolator starts a few cycles after the band's last pilot and reads every state it needs within 264 cycles. The next estimate for the same partition comes from the next symbol's band, which starts 768 cycles after the end of this one, so the interpolator is done about 470 cycles before the states change. After short symbols an estimate can arrive while the interpolator still runs. The smoother then holds the write-back of an entry until the interpolator has read it or has stopped, and holds writes of the next symbol between the close and the interpolator's start, so the interpolation uses the states of the closed symbol. The interpolator reads one state every P cycles, the rate at which a symbol's estimates arrive, so a held write is normally released before the next estimate needs the write register. A symbol with a smaller pilot period right after a short symbol can bring that estimate first. The held write then goes into the state whole, in the same cycle in which the next estimate's first beat takes the write register. S_j therefore always holds every estimate in arrival order, but the interpolation of the closed symbol can read an entry with one estimate of the next symbol already applied.
+
+Which entries are read so follows from the cycles alone. Let the next symbol's estimate of pilot m be followed by an estimate that reaches the port in cycle u. The held write of pilot m is in the state from cycle u+3, so the interpolator reads the newer S_m exactly when it reads entry m in cycle u+3 or later. With the closed symbol's P and O, the interpolator reads entry 0 in the cycle after its start (see Interpolation), entry 1 in the next cycle, entry 2 at 5 + O + P cycles after entry 1, and every later entry P cycles after the one before it. A read is one cycle later when an estimate reaches the port in the cycle before it. An entry takes at most one newer estimate, since a symbol has one estimate per pilot and its close stops the interpolation, and an assertion checks this. Only the bins whose j (see Interpolation) is m-1 or m use the newer S_m. Their estimates differ from those of the closed symbol's states until the next interpolation rewrites them, and weights computed from them keep the difference until a later pass reads the rewritten estimates. The reference model does not follow this case, and no case combines a short symbol with a change of the pilot period.
 
 The equalizer reads partition k's part of symbol n after the correction c_n exists and partition k-1's part has been granted, and never while the partition receives its own band. At full rate it reads in cycles 256(k+1) to 256(k+1)+255 of symbol n+1, which is the window in which the interpolator writes the estimates of symbol n+1. The inverse engine therefore loses one window of 256 cycles per symbol, not two.
 
