@@ -9,9 +9,10 @@ set_timing_derate -late -cell_delay 1.05
 set_timing_derate -early -net_delay 0.95
 set_timing_derate -late -net_delay 1.05
 
-# scan shift holds both test controls high, so every flop takes its scan input and every clock gate is open
+# Shift runs with both test controls high. The partition does not read test_mode, and scan_en is left
+# free, since no other mode times it. The functional paths that its low value selects are then timed
+# at the shift period too.
 set_case_analysis 1 [get_ports test_mode]
-set_case_analysis 1 [get_ports scan_en]
 
 # drivers and loads
 set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]

@@ -4,7 +4,13 @@ source $::env(XPIC_ROOT)/constraints/xpic_top.func.sdc
 unset_case_analysis [get_ports test_mode]
 unset_case_analysis [get_ports scan_en]
 
-# Sign-off holds scan_en and test_mode constant in every mode, so no path from these ports is ever
-# timed there. Left free here, their own hold checks against the spine's late clock drew 908 delay
-# buffers into the control block in run T3 without closing; the scan inputs' hold stays timed.
-set_false_path -hold -from [get_ports {scan_en test_mode}]
+# Sign-off times the test controls in the shift mode alone, where the block keeps half of the 40 ns
+# period after their input delay. These bounds give the flow the same 20 ns after the functional
+# input delay, in place of setup at this period.
+set shift_period 40.0
+set shift_bound [expr {0.50 * $period + 0.50 * $shift_period}]
+set_max_delay $shift_bound -from [get_ports scan_en]
+set_max_delay $shift_bound -ignore_clock_latency -from [get_ports test_mode]
+
+# test_mode is static during a test, and sign-off cuts its hold
+set_false_path -hold -from [get_ports test_mode]
