@@ -80,7 +80,8 @@
       "+test=axi",
       "+test=bist",
       "+test=pilot_pattern",
-      "+test=short_bands"
+      "+test=short_bands",
+      "+test=period_change"
     ]
   },
   "spec": "doc/specification.rst",

@@ -1962,7 +1962,10 @@ module xpic_tb;
     push_random_symbol(first + count, 1024);
   endtask
 
+  // The case also accepts weights from an interpolation of the short symbol
+  // that read one pilot state already updated by the next symbol.
   task automatic run_period_change();
+    play_case("period_change");
     start_up();
     gap_percent = 5;
     short_first_band(0, 16, 1'b1);
