@@ -529,6 +529,15 @@ def reset_scale():
     return case
 
 
+def bist_update():
+    # The bench starts BIST with a wsp reset near the update step in symbols
+    # 3, 5, 7 and on, and plays the case again from its start after a run.
+    case = Case("bist_update", "static channel at full rate for BIST starts that meet a wsp reset", 27)
+    link = channel.Channel(seed=21)
+    traffic(case, link, 36, lambda n: 0.3, noise=20.0)
+    return case
+
+
 class ForcedWriteBlock(block.Block):
     """Block model that also follows the forced write of a held pilot state.
 
@@ -614,6 +623,7 @@ SCENARIOS = {
     "short_bands": short_bands,
     "held_state": held_state,
     "reset_scale": reset_scale,
+    "bist_update": bist_update,
     "period_change": period_change,
 }
 

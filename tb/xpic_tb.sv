@@ -13,6 +13,12 @@ module xpic_tb;
   localparam int REFRESH_PERIOD = 7600;
   localparam int REFRESH_TOLERANCE = 64;
   localparam int WATCHDOG_IDLE = 60000;
+  localparam int SWEEP_FIRST_BEAT = 3 * 1024 + 300;
+  localparam int SWEEP_SPACING = 2048;
+  localparam int SWEEP_PREPARE = 400;
+  localparam int SWEEP_SETTLE = 1600;
+  localparam int SWEEP_WINDOW = 40;
+  localparam int SWEEP_HELD = 4;
   localparam logic [31:0] ID_VALUE = 32'h5850_4943;
   localparam logic [31:0] IDCODE_VALUE = 32'h1D5A_0C01;
 
@@ -1456,7 +1462,7 @@ module xpic_tb;
     $display("test %s, seed %0d, clk period %0.3f ns", test_name, seed, period_ns);
     case (test_name)
       "freq_offset", "noise_only": run_limit_cycles = 100000;
-      "irregular", "backpressure", "resets", "axi", "bist": run_limit_cycles = 250000;
+      "irregular", "backpressure", "resets", "axi", "bist", "bist_update": run_limit_cycles = 250000;
       default: run_limit_cycles = 50000;
     endcase
 
@@ -1499,6 +1505,11 @@ module xpic_tb;
       "bist": begin
         play_case("bist");
         run_bist();
+        run_bist_update();
+      end
+      "bist_update": begin
+        start_up();
+        run_bist_update();
       end
       default: fail($sformatf("unknown test %s", test_name));
     endcase
@@ -2454,6 +2465,222 @@ module xpic_tb;
     wait_drained();
     check_status("after BIST with rst_n");
     check_idcode("after BIST");
+  endtask
+
+  // BIST start whose update step meets a wsp reset
+  typedef enum {RESTART_NONE, RESTART_PLAIN, RESTART_RESET} restart_t;
+
+  task automatic start_sweep_case(input logic reset_first);
+    input_item_t items[$];
+    input_item_t item;
+    int symbol;
+    if (reset_first) begin
+      all_resets(0);
+      wait_cycles(8);
+      datapath_disturbed = 1'b0;
+    end
+    symbol = -1;
+    for (int i = 0; i < CASE_IN_LINES && case_in[i] != IN_MISSING && !case_in[i][79]; i++) begin
+      item.data = case_in[i][63:0];
+      item.bin = case_in[i][73:64];
+      item.pilot = case_in[i][75];
+      item.sos = case_in[i][76];
+      item.gap = 16'd0;
+      symbol += int'(item.sos);
+      item.symbol = 16'(symbol);
+      items.push_back(item);
+    end
+    out_index = 0;
+    case_errors = 0;
+    case_symbol = -1;
+    in_count = 0;
+    restart_source(items);
+  endtask
+
+  task automatic sweep_input(input longint count, output logic reached);
+    longint limit;
+    longint started;
+    limit = count - in_count + 2000;
+    started = cycle;
+    while (in_count < count && cycle - started < limit) begin
+      wait_drive();
+    end
+    reached = (in_count >= count);
+    if (!reached) begin
+      fail($sformatf("bist_update: input stopped at beat %0d before beat %0d", in_count, count));
+    end
+  endtask
+
+  // Cycle u holds the update step, and wsp_rst_n is low from cycle u + delay
+  // for length cycles. The input is stopped at the first cycle with in_ready
+  // low, since a run discards everything that the datapath holds.
+  task automatic update_meets_reset(input int delay, input int length, output int first_low, output int low_cycles);
+    input_item_t none[$];
+    first_low = -1;
+    low_cycles = 0;
+    for (int t = -3; t < SWEEP_WINDOW; t++) begin
+      if (t >= 0 && !in_ready && first_low < 0) begin
+        first_low = t;
+        restart_source(none);
+      end
+      if (t >= 0 && !in_ready) begin
+        low_cycles++;
+      end
+      wsp_rst_n = !(t >= delay && t < delay + length);
+      wsp_select_wir = 1'b0;
+      wsp_capture = 1'b0;
+      wsp_shift = 1'b0;
+      wsp_update = (t == 0);
+      wsp_en = (t == 0);
+      wait_drive();
+    end
+    wsp_rst_n = 1'b1;
+    wsp_en = 1'b0;
+    wsp_update = 1'b0;
+  endtask
+
+  // first expected line of a symbol, or -1 for the end of the case
+  function automatic int symbol_line(input int symbol);
+    int count;
+    count = -1;
+    for (int i = 0; i < CASE_OUT_LINES && case_out[i] != OUT_MISSING; i++) begin
+      if (case_out[i][95:92] <= LINE_ONE_OF_OR_ZERO && case_out[i][76]) begin
+        count++;
+        if (count == symbol) begin
+          return i;
+        end
+      end
+    end
+    return -1;
+  endfunction
+
+  function automatic string relative_cycle(input int offset);
+    if (offset < 0) begin
+      return $sformatf("u-%0d", -offset);
+    end
+    return $sformatf("u+%0d", offset);
+  endfunction
+
+  task automatic run_bist_update();
+    int held[2] = '{1, SWEEP_HELD};
+    int delays[$];
+    int lengths[$];
+    logic reached;
+    int first_low;
+    int low_cycles;
+    int errors;
+    longint event_beat;
+    longint started;
+    int last_symbol;
+    restart_t restart;
+    string what;
+    bist_state_t state;
+    load_case("bist_update");
+    case_active = 1'b1;
+    track_enabled = 1'b0;
+
+    // the reset in the cycle of the step first, then every other delay, with one cycle and held
+    delays.push_back(0);
+    lengths.push_back(1);
+    foreach (held[k]) begin
+      for (int delay = -3; delay <= 4; delay++) begin
+        if (delay != 0 || held[k] != 1) begin
+          delays.push_back(delay);
+          lengths.push_back(held[k]);
+        end
+      end
+    end
+
+    restart = RESTART_RESET;
+    event_beat = SWEEP_FIRST_BEAT;
+    foreach (delays[i]) begin
+      what = {"wsp_rst_n low in ", relative_cycle(delays[i])};
+      if (lengths[i] > 1) begin
+        what = {what, " to ", relative_cycle(delays[i] + lengths[i] - 1)};
+      end
+      if (restart != RESTART_NONE) begin
+        start_sweep_case(restart == RESTART_RESET);
+        event_beat = SWEEP_FIRST_BEAT;
+      end
+      errors = error_count;
+      restart = RESTART_RESET;
+
+      // BIST selected and start shifted in without its update
+      sweep_input(event_beat - SWEEP_PREPARE, reached);
+      if (!reached) begin
+        continue;
+      end
+      wir_write(WIR_BIST);
+      dr_scan(BIST_BITS, 64'd1, 1'b0, 1'b0, bist_dummy);
+      sweep_input(event_beat, reached);
+      if (!reached) begin
+        continue;
+      end
+      update_meets_reset(delays[i], lengths[i], first_low, low_cycles);
+
+      // ignored: no stall, no run, and the traffic goes on
+      if (first_low < 0) begin
+        wir_write(WIR_BIST);
+        bist_state_expect({"start ignored with ", what}, 4'd0, 4'd0);
+        sweep_input(event_beat + SWEEP_SETTLE, reached);
+        if (reached && error_count == errors) begin
+          restart = RESTART_NONE;
+        end
+        $display("bist_update: %s: start ignored", what);
+        event_beat += SWEEP_SPACING;
+        continue;
+      end
+
+      // A run, aborted or complete, holds the input until its exit sequence
+      // ends, and the datapath then restarts as after rst_n. Only a step two
+      // or more cycles after the release of wsp_rst_n can start a whole run.
+      started = cycle;
+      while (!in_ready && cycle - started < 20000) begin
+        wait_drive();
+        low_cycles++;
+      end
+      if (!in_ready) begin
+        fail($sformatf("bist_update: %s: in_ready low for 20,000 cycles from u+%0d", what, first_low));
+        continue;
+      end
+      wir_write(WIR_BIST);
+      bist_read(state);
+      if (state.busy == 4'd0 && state.done == 4'd0 && state.failed == 4'd0) begin
+        $display("bist_update: %s: run aborted, in_ready low for %0d cycles from u+%0d", what, low_cycles, first_low);
+      end else if (state.busy == 4'd0 && state.done == 4'hF && state.failed == 4'd0
+                   && delays[i] + lengths[i] + 2 <= 0) begin
+        $display("bist_update: %s: run completed, in_ready low for %0d cycles from u+%0d", what, low_cycles, first_low);
+      end else begin
+        fail($sformatf("bist_update: %s: after in_ready fell at u+%0d, BIST busy %04b done %04b fail %04b",
+                       what, first_low, state.busy, state.done, state.failed));
+      end
+      if (error_count == errors) begin
+        restart = RESTART_PLAIN;
+      end
+    end
+
+    // The last playback stops two symbols after the last start, and not
+    // before symbol 5, so that a restart is seen to give weighted bins.
+    if (restart != RESTART_NONE) begin
+      start_sweep_case(restart == RESTART_RESET);
+    end
+    last_symbol = int'(current_item.symbol) + 2 < 5 ? 5 : int'(current_item.symbol) + 2;
+    while (source_queue.size() > 0 && int'(source_queue[$].symbol) > last_symbol) begin
+      void'(source_queue.pop_back());
+    end
+    wait_input_drained(20000);
+    case_wait("end", 20000, symbol_line(last_symbol + 1));
+    started = cycle;
+    while (cycle - started < 2000) begin
+      wait_drive();
+      if (out_valid) begin
+        fail("case bist_update: out_valid after the last expected beat");
+        break;
+      end
+    end
+    $display("case bist_update: %0d output lines checked in the last playback, %0d beats wrong", out_index, case_errors);
+    case_active = 1'b0;
+    track_enabled = 1'b1;
   endtask
 
   // sustained workload
