@@ -538,6 +538,70 @@ def bist_update():
     return case
 
 
+# gain step per symbol, so that every estimate snapshot gives other weights
+GAIN_STEP = 0.02
+
+
+def drifting_traffic(case, link, lengths, ready_at=None):
+    """Full-rate symbols of the given lengths, with out_ready commands before the given beats."""
+    ready_at = ready_at or {}
+    beat = 0
+    for number, length in enumerate(lengths):
+        sent, flags = channel.transmit(case.random, 0, 2, length)
+        words = channel.receive(Faded(link, 1.0 - GAIN_STEP * number), sent, 0.2, 20.0, case.random)
+        for index, (word, flag) in enumerate(zip(words, flags)):
+            if beat in ready_at:
+                case.ready(*ready_at[beat])
+            case.beat(int(index == 0), flag, index, word)
+            beat += 1
+        case.symbol_count += 1
+
+
+def output_stall(name, stall_cycles, symbols):
+    case = Case(name, f"out_ready low for {stall_cycles} cycles after 5,000 beats at full rate", 28)
+    link = channel.Channel(seed=22)
+    case.configure(block.SMOOTH, 0)
+
+    # The hold pattern times the stall in cycles, because the input can
+    # stall before it ends, and is switched off well before its next low.
+    lead = 1000
+    ready_at = {
+        5000 - lead: (READY_HOLDS, (lead << 16) | stall_cycles),
+        5000 + stall_cycles + lead // 4: (READY_ALWAYS, 0),
+    }
+    drifting_traffic(case, link, [1024] * symbols, ready_at)
+    case.ready_text = f"high, low for {stall_cycles} cycles from about beat 5,000"
+    return case
+
+
+def stall_refresh():
+    return output_stall("stall_refresh", 700, 25)
+
+
+def stall_snapshot():
+    return output_stall("stall_snapshot", 300, 10)
+
+
+def short_refresh():
+    case = Case("short_refresh", "one symbol of 257 bins among full ones", 29)
+    link = channel.Channel(seed=23)
+    case.configure(block.SMOOTH, 0)
+    drifting_traffic(case, link, [1024] * 8 + [257] + [1024] * 3)
+    return case
+
+
+def reset_throttle():
+    case = Case("reset_throttle", "core reset while out_ready is high 40% of the time, full rate later", 30)
+    link = channel.Channel(seed=24)
+    case.configure(block.SMOOTH, 0)
+    case.ready(READY_RANDOM, (0x3C71 << 16) | 102)
+    drifting_traffic(case, link, [1024] * 3 + [600])
+    case.reset(CORE, 4)
+    drifting_traffic(case, link, [1024] * 8, {1800: (READY_ALWAYS, 0)})
+    case.ready_text = "random, high with probability 0.4, until 1,800 beats after the core reset"
+    return case
+
+
 class ForcedWriteBlock(block.Block):
     """Block model that also follows the forced write of a held pilot state.
 
@@ -624,6 +688,10 @@ SCENARIOS = {
     "held_state": held_state,
     "reset_scale": reset_scale,
     "bist_update": bist_update,
+    "stall_refresh": stall_refresh,
+    "stall_snapshot": stall_snapshot,
+    "short_refresh": short_refresh,
+    "reset_throttle": reset_throttle,
     "period_change": period_change,
 }
 

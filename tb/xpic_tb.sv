@@ -12,6 +12,7 @@ module xpic_tb;
   // puts partition 1's longest time near 7,900 cycles, which has bit 9 set
   localparam int REFRESH_PERIOD = 7600;
   localparam int REFRESH_TOLERANCE = 64;
+  localparam int REFRESH_WATCH = 500;
   localparam int WATCHDOG_IDLE = 60000;
   localparam int SWEEP_FIRST_BEAT = 3 * 1024 + 300;
   localparam int SWEEP_SPACING = 2048;
@@ -1462,7 +1463,7 @@ module xpic_tb;
     $display("test %s, seed %0d, clk period %0.3f ns", test_name, seed, period_ns);
     case (test_name)
       "freq_offset", "noise_only": run_limit_cycles = 100000;
-      "irregular", "backpressure", "resets", "axi", "bist", "bist_update": run_limit_cycles = 250000;
+      "irregular", "backpressure", "resets", "axi", "bist", "bist_update", "refresh_stalls": run_limit_cycles = 250000;
       default: run_limit_cycles = 50000;
     endcase
 
@@ -1488,7 +1489,9 @@ module xpic_tb;
         play_case("backpressure_random");
         play_case("backpressure_holds");
         run_backpressure();
+        run_refresh_stalls();
       end
+      "refresh_stalls": run_refresh_stalls();
       "period_change": run_period_change();
       "resets": begin
         run_resets();
@@ -2016,6 +2019,53 @@ module xpic_tb;
     set_ready(READY_ALWAYS, 32'd0);
     check_status("after backpressure");
     expect_register(ADDR_SYMBOLS, 32'(symbols_closed), "symbols closed");
+  endtask
+
+  // REFRESH read every REFRESH_WATCH cycles while a case plays. A
+  // partition's first pass end is timed from the reset, so reads count once
+  // partition 0 has completed three passes and every partition two.
+  task automatic play_case_refresh(input string name);
+    logic [31:0] refresh;
+    int longest;
+    int reads;
+    int over;
+    longest = 0;
+    reads = 0;
+    over = 0;
+    fork
+      play_case(name);
+      begin
+        wait (case_active);
+        while (case_active) begin
+          for (int i = 0; i < REFRESH_WATCH && case_active; i++) begin
+            wait_drive();
+          end
+          if (!case_active) begin
+            break;
+          end
+          axi_read(ADDR_REFRESH, refresh);
+          if (refresh[31:16] >= 16'd3) begin
+            reads++;
+            longest = int'(refresh[15:0]) > longest ? int'(refresh[15:0]) : longest;
+            if (int'(refresh[15:0]) > REFRESH_LIMIT) begin
+              if (over == 0) begin
+                fail($sformatf("case %s: weight refresh takes %0d cycles, limit %0d", name, refresh[15:0], REFRESH_LIMIT));
+              end
+              over++;
+            end
+          end
+        end
+      end
+    join
+    $display("case %s: REFRESH[15:0] up to %0d cycles, %0d of %0d reads over %0d", name, longest, over, reads, REFRESH_LIMIT);
+  endtask
+
+  // weight refresh and snapshots after the output lags the input
+  task automatic run_refresh_stalls();
+    play_case_refresh("stall_refresh");
+    play_case_refresh("stall_snapshot");
+    play_case_refresh("short_refresh");
+    play_case("reset_throttle");
   endtask
 
   // resets
