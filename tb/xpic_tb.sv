@@ -6,7 +6,8 @@ module xpic_tb;
   localparam int WSP_STEP_CYCLES = 4;
   localparam int BIST_BITS = 61;
   localparam int REFRESH_LIMIT = 4096;
-  localparam int REFRESH_FULL_RATE_MIN = 256 * 12 + 53 + 3 * (264 - 4 * 12);
+  // 255 frames and the latency, and two estimate windows that queues of 16 cover only 17 frames of
+  localparam int REFRESH_FULL_RATE_MIN = 255 * 12 + 53 + 2 * (256 - 17 * 12);
   localparam int REFRESH_GAP = 300;
   localparam int REFRESH_READ = 6400;
   // puts partition 1's longest time near 7,900 cycles, which has bit 9 set
