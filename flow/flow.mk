@@ -10,17 +10,18 @@ part_results = $(FLOW_WORK)/results/ihp-sg13g2/xpic_part/base
 .PHONY: part-synth part-floorplan part-place part-cts part-route part-final part-eco part-check part-early part-image part-abstract
 
 # The SRAM views give A_DOUT a max capacitance of 6.4e-14 pF, a unit slip for 64 fF that stops
-# repair_design, so the flow reads copies with 0.064 pF.
-sram_views = $(FLOW_WORK)/views
+# repair_design. The flow reads copies with 0.0576 pF, 90% of the limit, which leaves room for the
+# load that detailed routing and the ECO round's wires add after the last repair.
+sram_views = $(FLOW_WORK)/sram_views
 sram_libs = $(foreach macro,RM_IHPSG13_1P_256x48_c2_bm_bist RM_IHPSG13_1P_512x64_c2_bm_bist, \
   $(foreach corner,slow_1p08V_125C typ_1p20V_25C fast_1p32V_m55C,$(sram_views)/$(macro)_$(corner).lib))
 
 $(sram_views)/%.lib: $(FLOW_HOME)/platforms/ihp-sg13g2/lib/%.lib
 	mkdir -p $(@D)
-	sed 's/max_capacitance  : "6.4e-14"/max_capacitance : 0.064/' $< > $@
+	sed 's/max_capacitance  : "6.4e-14"/max_capacitance : 0.0576/' $< > $@
 
 # The partition's metal fill rules (flow/scripts/fill_rules.py)
-part_fill = $(sram_views)/fill.json
+part_fill = $(FLOW_WORK)/views/fill.json
 
 $(part_fill): $(FLOW_HOME)/platforms/ihp-sg13g2/fill.json flow/scripts/fill_rules.py
 	mkdir -p $(@D)

@@ -30,7 +30,7 @@ export ABC_AREA = 1
 
 # memories and corners, with the run-time copies of the SRAM timing views
 sram_macros = RM_IHPSG13_1P_256x48_c2_bm_bist RM_IHPSG13_1P_512x64_c2_bm_bist
-sram_views = $(WORK_HOME)/views
+sram_views = $(WORK_HOME)/sram_views
 export ADDITIONAL_LEFS = $(foreach macro,$(sram_macros),$(PLATFORM_DIR)/lef/$(macro).lef)
 export ADDITIONAL_GDS = $(foreach macro,$(sram_macros),$(PLATFORM_DIR)/gds/$(macro).gds)
 export ADDITIONAL_SLOW_LIBS = $(foreach macro,$(sram_macros),$(sram_views)/$(macro)_slow_1p08V_125C.lib)
@@ -49,9 +49,16 @@ export CORE_AREA = 2.88 3.78 2227.20 1814.40
 export REMOVE_ABC_BUFFERS = 1
 export MAKE_TRACKS = $(XPIC_ROOT)/flow/scripts/make_tracks.tcl
 export FASTROUTE_TCL = $(XPIC_ROOT)/flow/scripts/fastroute.tcl
+export PRE_FLOORPLAN_TCL = $(XPIC_ROOT)/flow/xpic_part/driver_limits.tcl
 export POST_FLOORPLAN_TCL = $(XPIC_ROOT)/flow/scripts/scan_replace.tcl
 export MACRO_PLACEMENT_TCL = $(XPIC_ROOT)/flow/scripts/place_partition.tcl
 export PDN_TCL = $(XPIC_ROOT)/flow/scripts/pdn_partition.tcl
+
+# repair limits
+# Sign-off holds a driver to 300 fF, and the Liberty limits lie above it, so the flow's repairs work
+# to 270 fF. The SRAM outputs get their margin from the run-time views (flow/flow.mk).
+export DRIVER_MAX_CAP = 0.27
+export SLEW_MARGIN = 10
 
 # placement
 export PLACE_DENSITY = 0.60
@@ -81,10 +88,8 @@ export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2
 export USE_FILL = 1
 
 # ECO round on the routed database (flow/scripts/eco.tcl, make part-eco)
-# Sign-off holds a driver to 300 fF; the Liberty limits lie above it, so the ECO sets 270 fF.
-# Register clock pins may see 150 ps at the typical corner, about 200 ps at the slow one.
 export ECO_GRT_TCL = $(XPIC_ROOT)/flow/scripts/fastroute.tcl $(XPIC_ROOT)/flow/scripts/global_route_layers.tcl
-export ECO_MAX_CAP = 0.27
+export ECO_MAX_CAP = $(DRIVER_MAX_CAP)
 export ECO_SLEW_MARGIN = 10
 export ECO_CAP_MARGIN = 0
 export ECO_CLOCK_SLEW = 0.20
