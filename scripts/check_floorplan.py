@@ -9,6 +9,8 @@ UTILIZATION = 0.52
 UTILIZATION_GROWTH = 1.25
 PIN_SIDE_KEEPOUT = 10.0
 OTHER_KEEPOUT = 4.0
+# least space between two SRAMs, for the kit's M1.b and NW.b1 at their edges
+SRAM_GAP = 1.92
 SCAN_CHAINS = {"xpic_part": 4, "xpic_top": 4}
 TOP_LAYER = {"xpic_part": "Metal5", "xpic_top": "TopMetal1"}
 TOP_SIDES = {"in_": "west", "out_": "east", "axi_": "south", "wsp_": "south", "scan_": "south",
@@ -44,6 +46,10 @@ def overlaps(a, b):
     return a[0] < b[2] and b[0] < a[2] and a[1] < b[3] and b[1] < a[3]
 
 
+def grown(area, margin):
+    return [area[0] - margin, area[1] - margin, area[2] + margin, area[3] + margin]
+
+
 def side(block, bterm):
     die = box(block, block.getDieArea())
     pin = box(block, bterm.getBBox())
@@ -70,8 +76,11 @@ def check_macros(block):
             continue
         area = box(block, inst.getBBox())
         check(inst.getOrient() == orientation and inst.isFixed(), f"{name} fixed in {orientation}, pins towards the logic")
-        outer = core[0] if neighbour is None else box(block, macros[neighbour].getBBox())[2]
-        check(abs(area[0] - outer) < 0.01, f"{name} flush with the outer side of its row")
+        if neighbour is None:
+            check(abs(area[0] - core[0]) < 0.01, f"{name} flush with the outer side of its row")
+        else:
+            gap = area[0] - box(block, macros[neighbour].getBBox())[2]
+            check(abs(gap - SRAM_GAP) < 0.01, f"{name} {gap:.2f} um from {neighbour}, planned {SRAM_GAP}")
         on_edge = {"south": abs(area[1] - core[1]) < 0.01, "north": abs(area[3] - core[3]) < 0.01,
                    "west": abs((area[1] + area[3]) - (core[1] + core[3])) < 2.0}
         check(on_edge[edge], f"{name} on the {edge} row")
@@ -88,6 +97,9 @@ def check_macros(block):
     names = sorted(boxes)
     touching = [f"{a}/{b}" for index, a in enumerate(names) for b in names[index + 1:] if overlaps(boxes[a], boxes[b])]
     check(not touching, f"macros overlap nothing ({' '.join(touching)})")
+    close = [f"{a}/{b}" for index, a in enumerate(names) for b in names[index + 1:]
+             if overlaps(grown(boxes[a], SRAM_GAP - 0.005), boxes[b])]
+    check(not close, f"macros at least {SRAM_GAP} um apart ({' '.join(close)})")
     return sum(inst.getMaster().getWidth() * inst.getMaster().getHeight() for inst in macros.values())
 
 

@@ -6,6 +6,11 @@ import odb
 PIN_SIDE_KEEPOUT = 10.0
 OTHER_KEEPOUT = 4.0
 
+# The kit's SRAM layout draws Metal1 to 0.06 um from its outline and Metal3 and NWell up to it, so
+# two SRAMs side by side break M1.b and join their wells. Four Metal2 tracks between them keep
+# their pins on the track grid and leave more than NW.b1's 1.8 um between the NWells.
+SRAM_GAP = 1.92
+
 # spine-edge pins on Metal3, four tracks apart
 PIN_LAYER = "Metal3"
 PIN_PITCH = 1.68
@@ -61,12 +66,12 @@ def main(odb_path, tcl_path):
     for name in ["u_hest0", "u_hest1"]:
         width, height = size(block, macros[name])
         slots.append((name, x, core_y0, width, height, "MX"))
-        x += width
+        x += width + SRAM_GAP
     x = core_x0
     for name in ["u_wt0", "u_wt1"]:
         width, height = size(block, macros[name])
         slots.append((name, x, core_y1 - height, width, height, "R0"))
-        x += width
+        x += width + SRAM_GAP
     width, height = size(block, macros["u_rxbuf"])
     slots.append(("u_rxbuf", core_x0, snap((core_y0 + core_y1 - height) / 2, 0.01), width, height, "MX"))
 
