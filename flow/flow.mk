@@ -70,29 +70,21 @@ $(part_results)/6_final.gds: $(part_results)/6_final.odb
 	$(ORFS) DESIGN_CONFIG=$(part_config) do-gds
 
 $(part_results)/6_final.gds.filled: $(part_results)/6_final.gds flow/scripts/gds_fill.py
-	$(call gds_fill,$<)
+	$(call gds_fill,$<,$(part_gds_fill_args))
 	touch $@
 
-# ECO rounds on the routed partition (flow/scripts/eco.tcl), each in a variant of its own, then the
-# stock finishing stages and the views. The first round starts from the routed database, each later
-# one from the round before it. A round repairs new and rerouted nets without their wires (run P6's
-# first round read +0.077 ns in its session and -0.101 ns at sign-off), so the next sees them
-# extracted. The top is routed on the first round's views beside the second round, and repaired,
-# streamed and signed off, as the partition is, on the second's.
+# ECO round on the routed partition (flow/scripts/eco.tcl) in the variant eco: sign-off's
+# parasitics of the routed database, setup, hold and electrical repair, then the stock finishing
+# stages, the filled GDS and the views. The round repairs new and rerouted nets without their wires
+# (run P6's round read +0.077 ns in its session and -0.101 ns at sign-off), hence its setup margin.
+# The base flow already spaces the SRAMs, puts decap in the wide gaps, repairs under the
+# capacitance limits with a margin and keeps its filler from the edges, so this is the only round.
 ECO_CORNERS = slow typ fast
 orfs_eco = $(MAKE) -j1 --no-print-directory -C $(FLOW_HOME) WORK_HOME=$(FLOW_WORK) FLOW_VARIANT=$(1) \
   NUM_CORES=$(FLOW_CORES) DESIGN_CONFIG=$(part_config)
 part_eco1_results = $(FLOW_WORK)/results/ihp-sg13g2/xpic_part/eco
-part_eco_results = $(FLOW_WORK)/results/ihp-sg13g2/xpic_part/eco2
 eco_spef_list = slow=$(1)/parasitics/slow_1p08V_125C.spef typ=$(1)/parasitics/typ_1p20V_25C.spef \
   fast=$(1)/parasitics/fast_1p32V_m40C.spef
-
-# The second round puts decap cells into the wide gaps, one every 7.68 um and 0.96 um from any
-# neighbour, for Activ density (run P6: 34.0% against 35%, with the filler drawn by gds_fill.py).
-# A third round that buffered the far loads of nets left over their limits and kept its clock buffer
-# (ECO_SPLIT_BUFFER, run P8) cured most of them but missed setup by 0.34 ns and hold by 0.17 ns on the
-# new nets, which it had repaired without their wires, so the second round stays the last.
-part_decap_args = ECO_DECAP_CELLS=sg13g2_decap_8 ECO_DECAP_MARGIN=0.96 ECO_DECAP_PITCH=7.68
 
 # $(call part_eco_round,input results,variant[,settings]): sign-off's parasitics of the input's
 # final database, the round on its routed database, the finishing stages, the filled GDS and the
@@ -116,80 +108,81 @@ endef
 
 part_view_files = xpic_part.lef xpic_part_slow.lib xpic_part_fast.lib xpic_part_typ.lib 6_final.gds
 part_eco1_views = $(addprefix $(part_eco1_results)/,$(part_view_files))
-part_eco_views = $(addprefix $(part_eco_results)/,$(part_view_files))
 
-.PHONY: part-eco1 part-eco2
+.PHONY: part-eco1
 
-# always run the rounds
+# always run the round
 part-eco1: part-final
 	$(call part_eco_round,$(part_results),eco)
+part-eco: part-eco1
+
+# run it where its views are missing
+$(part_eco1_views) &: | part-final
+	$(call part_eco_round,$(part_results),eco)
+
+# the partition that the top routes on, repairs against and streams, and that both sign-off runs judge
+part_final_results = $(part_eco1_results)
+part_final_views = $(part_eco1_views)
+part_eco_results = $(part_final_results)
+part_eco_views = $(part_final_views)
+
+# Rounds of the previous layout, whose base flow set the SRAM pairs side by side, left the wide
+# gaps to filler, repaired to the bare capacitance limits and drew filler up to the edges. Each
+# round starts from the one before it: decap in the wide gaps (eco2), electrical edits (eco3, eco4
+# and eco6) and the SRAM gap (eco5). They are no part of the default build or of CI.
+part_eco2_results = $(FLOW_WORK)/results/ihp-sg13g2/xpic_part/eco2
+part_eco2_views = $(addprefix $(part_eco2_results)/,$(part_view_files))
+part_decap_args = ECO_DECAP_CELLS=sg13g2_decap_8 ECO_DECAP_MARGIN=0.96 ECO_DECAP_PITCH=7.68
+
+.PHONY: part-eco2 part-eco3 part-eco4 part-eco5 part-eco6
+
+# decap in the wide gaps (run P7)
 part-eco2:
 	$(call part_eco_round,$(part_eco1_results),eco2,$(part_decap_args))
-part-eco: part-eco1
-	$(MAKE) part-eco2
 
-# The third round (P9) only edits: SRAM pins over their limits get a buffer beside the pin,
-# drivers over their capacitance limit grow or get a buffer, and a register on a mid-level clock
-# net moves to a leaf net (flow/xpic_part/eco_electrical.tcl).
+$(part_eco2_views) &: | $(part_eco1_views)
+	$(call part_eco_round,$(part_eco1_results),eco2,$(part_decap_args))
+
+# buffers beside SRAM pins, drivers sized, a register clock moved to a leaf (run P9)
 part_eco3_results = $(FLOW_WORK)/results/ihp-sg13g2/xpic_part/eco3
 part_eco3_views = $(addprefix $(part_eco3_results)/,$(part_view_files))
 part_eco3_args = ECO_EDIT_TCL=$(CURDIR)/flow/xpic_part/eco_electrical.tcl ECO_REPAIRS=none \
   ECO_EDIT_BUFFER=sg13g2_buf_4 ECO_EDIT_MACRO_REACH=150 ECO_EDIT_CLOCK_SLEW=0.2 ECO_EDIT_CLOCK_REACH=50
 
-.PHONY: part-eco3
 part-eco3: $(part_eco3_views)
 
-$(part_eco3_views) &: $(part_eco_views) flow/xpic_part/eco_electrical.tcl flow/xpic_top/eco_edits.tcl
-	$(call part_eco_round,$(part_eco_results),eco3,$(part_eco3_args))
+$(part_eco3_views) &: $(part_eco2_views) flow/xpic_part/eco_electrical.tcl flow/xpic_top/eco_edits.tcl
+	$(call part_eco_round,$(part_eco2_results),eco3,$(part_eco3_args))
 
-# The fourth round (P10) runs the same edits on P9, whose buffer beside one SRAM output moved its
-# neighbour's wire over the 64 fF limit, and also buffers every SRAM output over 90% of that limit
-# whose paths keep 0.15 ns of setup (P9: such a buffer cost 0.04 to 0.07 ns).
+# the same edits, and SRAM outputs over 90% of their limit buffered (run P10)
 part_eco4_results = $(FLOW_WORK)/results/ihp-sg13g2/xpic_part/eco4
 part_eco4_views = $(addprefix $(part_eco4_results)/,$(part_view_files))
 part_eco4_args = $(part_eco3_args) ECO_EDIT_PREFIX=eco4 ECO_EDIT_MACRO_CAP=0.0576 ECO_EDIT_MACRO_SLACK=0.15
 
-.PHONY: part-eco4
 part-eco4: $(part_eco4_views)
 
 $(part_eco4_views) &: $(part_eco3_views) flow/xpic_part/eco_electrical.tcl flow/xpic_top/eco_edits.tcl
 	$(call part_eco_round,$(part_eco3_results),eco4,$(part_eco4_args))
 
-# The fifth round (P11) moves the eastern SRAM of each abutting pair 1.92 um east, with its macro
-# grid, and routes its nets again (flow/xpic_part/eco_sram_gap.tcl); its GDS keeps the Metal2 and
-# Metal3 filler out of the strips where the top routes (part_gds_fill_args).
+# the eastern SRAM of each pair moved 1.92 um east with its macro grid (run P11)
 part_eco5_results = $(FLOW_WORK)/results/ihp-sg13g2/xpic_part/eco5
 part_eco5_views = $(addprefix $(part_eco5_results)/,$(part_view_files))
 part_eco5_args = ECO_EDIT_TCL=$(CURDIR)/flow/xpic_part/eco_sram_gap.tcl ECO_REPAIRS=none ECO_EDIT_SRAM_GAP=1.92
 
-.PHONY: part-eco5
 part-eco5: $(part_eco5_views)
 
 $(part_eco5_views) &: $(part_eco4_views) flow/xpic_part/eco_sram_gap.tcl flow/scripts/gds_fill.py
 	$(call part_eco_round,$(part_eco4_results),eco5,$(part_eco5_args))
 
-# The sixth round (P12) runs the electrical edits again on P11, whose new routes took two SRAM
-# outputs over their 64 fF limit (u_hest1's A_DOUT[44] 87.2 fF, u_wt0's A_DOUT[35] 69.7 fF).
+# the electrical edits again (run P12)
 part_eco6_results = $(FLOW_WORK)/results/ihp-sg13g2/xpic_part/eco6
 part_eco6_views = $(addprefix $(part_eco6_results)/,$(part_view_files))
 part_eco6_args = $(part_eco3_args) ECO_EDIT_PREFIX=eco6 ECO_EDIT_MACRO_CAP=0.0576 ECO_EDIT_MACRO_SLACK=0.15
 
-.PHONY: part-eco6
 part-eco6: $(part_eco6_views)
 
 $(part_eco6_views) &: $(part_eco5_views) flow/xpic_part/eco_electrical.tcl flow/xpic_top/eco_edits.tcl
 	$(call part_eco_round,$(part_eco5_results),eco6,$(part_eco6_args))
-
-# the partition that the top streams and both sign-off runs judge
-part_final_results = $(part_eco6_results)
-part_final_views = $(part_eco6_views)
-
-# run them where their views are missing
-$(part_eco1_views) &: | part-final
-	$(call part_eco_round,$(part_results),eco)
-
-$(part_eco_views) &: | $(part_eco1_views)
-	$(call part_eco_round,$(part_eco1_results),eco2,$(part_decap_args))
 
 part-check:
 	openroad -python -exit scripts/check_floorplan.py $(part_results)/3_place.odb flow/xpic_part/config.mk

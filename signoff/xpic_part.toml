@@ -4,9 +4,9 @@ design = "designs/xpic_part.json"
 # 120,000 cells a partition and 480,000 in the merged top outlast the default time-outs
 patience = 4
 
-# result folders of the layout run, after its ECO rounds
+# result folders of the layout run, after its ECO round
 [vars]
-part = "build/flow/results/ihp-sg13g2/xpic_part/eco6"
+part = "build/flow/results/ihp-sg13g2/xpic_part/eco"
 
 # spine interface: every partition port is registered, so each side takes half the period
 [[timing.port]]
