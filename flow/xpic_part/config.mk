@@ -69,10 +69,17 @@ export POST_DETAIL_PLACE_TCL = $(XPIC_ROOT)/flow/scripts/post_place.tcl
 # clock tree
 export PRE_CTS_TCL = $(XPIC_ROOT)/flow/scripts/spares.tcl
 export CTS_CLUSTER_SIZE = 8
+# the library's fanout limit, which holds clock nets too
+export CLOCK_FANOUT = 8
 export CTS_BUF_DISTANCE = 100
 export SKIP_CTS_REPAIR_TIMING = 1
-export POST_CTS_TCL = $(XPIC_ROOT)/flow/scripts/post_cts.tcl
+export POST_CTS_TCL = $(XPIC_ROOT)/flow/xpic_part/post_cts.tcl
 export HOLD_SLACK_MARGIN = 0.05
+# Register clock pins may see 150 ps at the typical corner, about 200 ps at the slow one. The tree
+# stage puts registers over 150 ps at the slow corner, on the placement's estimate, on a leaf net.
+export CLOCK_PIN_SLEW = 0.15
+export CLOCK_LEAF_REACH = 50
+export CLOCK_BUFFER = sg13g2_buf_16
 
 # routing
 export MIN_ROUTING_LAYER = Metal2
@@ -93,9 +100,8 @@ export ECO_MAX_CAP = $(DRIVER_MAX_CAP)
 export ECO_SLEW_MARGIN = 10
 export ECO_CAP_MARGIN = 0
 export ECO_CLOCK_SLEW = 0.20
-export ECO_CLOCK_BUFFER = sg13g2_buf_16
-# the library's fanout limit, which holds clock nets too
-export ECO_CLOCK_FANOUT = 8
+export ECO_CLOCK_BUFFER = $(CLOCK_BUFFER)
+export ECO_CLOCK_FANOUT = $(CLOCK_FANOUT)
 # new buffers farther than this from a row are taken out again (um)
 export ECO_ROW_REACH = 30
 # Setup is repaired to 150 ps over the target: after P4's round sign-off read its new and rerouted
