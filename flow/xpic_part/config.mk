@@ -88,6 +88,9 @@ export CLOCK_MIN_ROUTING_LAYER = Metal4
 export PRE_GLOBAL_ROUTE_TCL = $(XPIC_ROOT)/flow/scripts/global_route_layers.tcl
 export POST_GLOBAL_ROUTE_TCL = $(XPIC_ROOT)/flow/scripts/post_global_route.tcl
 export PRE_DETAIL_ROUTE_TCL = $(XPIC_ROOT)/flow/scripts/decap.tcl
+export GAP_DECAP_CELL = sg13g2_decap_8
+export GAP_DECAP_MARGIN = 0.96
+export GAP_DECAP_PITCH = 7.68
 
 # finishing
 # Decap cells as filler break the Metal1 rules, so the decap goes in before detailed routing.
@@ -109,3 +112,7 @@ export ECO_ROW_REACH = 30
 export ECO_SETUP_MARGIN = 0.15
 export ECO_HOLD_MARGIN = 0.05
 export ECO_ANTENNA_ROUNDS = 3
+# the round clears the gap decap near its new cells and fills the gaps again
+export ECO_DECAP_CELLS = $(GAP_DECAP_CELL)
+export ECO_DECAP_MARGIN = $(GAP_DECAP_MARGIN)
+export ECO_DECAP_PITCH = $(GAP_DECAP_PITCH)
