@@ -4,7 +4,7 @@ Dunlin-XPIC is the cross-polarization interference canceller of a dual-polarizat
 
 ![Routed top level xpic_top, the spine between its four partitions, run T17c](runs/t17_top_final.png)
 
-The design is **not signed off**. The partition was taken through six ECO rounds (runs P6, P7, P9 to P12): it meets setup and hold in every mode at every corner, passes LVS, routing, antennas, equivalence, gate-level simulation, the mutant bars, every slew, capacitance and clock-pin limit and the Activ density (with decap put into the wide gaps), and its `signoff run` leaves open only the `size` bar and TopMetal2 density (a layer it leaves to the top). The top (runs T6 to T17c) was rebuilt at the slow corner alone on the routed partition's views and taken through ECO rounds to a final GDS (T17c, streamed with P12's partition; T16's rounds put a lockup latch wherever the spine's first scan chain changes between the control clock's branch and clk's own tree, and T17's sized the spine's drivers over their capacitance limit in place, their nets routed again along the global routes they had): it meets setup and hold in every mode at every corner, every slew, capacitance and fanout limit, routes without a violation, has no antenna violation, passes gate-level simulation from every start, its clock checks and the port registers' clock arrival, and flat timing across the hierarchy meets setup and hold at the slow and fast corners. The rounds since T13 cut or size only what timing needs and hold the other long nets as routed, since every long spine net that a round routed again came back longer through the spine's congested centre (T12: -0.500 ns on seven endpoints). Its `signoff run` leaves open the static drop (1.0088% and 1.0665% against 1.0%, from 1.43% before the grid was widened) and the partition's own open items (T16 also left 74 drivers over their capacitance limit on the spine's long nets, which T17 to T17c cleared). LVS of the merged GDS passes every item but the partition, which its own run does not show clean. The command's DRC ran to its end at the top for the first time, with `-j 2` so that its decks run two at a time (5 h 26 min on T15 with P7's partition, since all four together need more than this machine's 47 GB): the density, well and front-end decks pass, and the back-end deck finds six rules broken in the same places of all four partitions, which the partition's own run does not find. Traced, they are two faults of the layout and one of the kit: the floorplan set two SRAMs side by side, where the kit's Metal1 stands 0.12 um apart across their shared edge (`M1.b`); the partition's drawn filler reached into the strips along its edges where the top routes and fills outside the partition's abstract (`M2Fil.a2`, `M2Fil.c`, `M3Fil.a2`, `M3Fil.c`); and the kit's own SRAM layout draws Metal1 pins off the 5 nm grid (`metal1_pin_Offgrid`), which the top's run reads while the partition's holds the kit's SRAMs as black boxes (a `tool:` row). Rounds P11 and P12 open a 1.92 um gap between the SRAMs, keep the partition's filler out of those strips and buffer two SRAM outputs that the new routes took over their limit, and the command's DRC on T15 with P12's partition (3 h 6 min at `-j 2`) then broke only `metal1_pin_Offgrid`, 768 markers in each 256x48 SRAM and 1,024 in each 512x64, all inside the kit's SRAMs. On T17's GDS it ended OPEN on that `tool:` row alone (4 h 24 min beside the other runs), the same 16,384 markers; T17b and T17c changed only the spine's cells and wires after it, and T17c's GDS had the quick stand-in alone (no marker). The own stand-in (`make drc-top`), which thins each partition to its top metals, cannot see inside a partition. The figures below give each result with the run that made it.
+The design is **not signed off**. The RTL and constraints changed after the layouts below were made, for four defects found at the ports (see RTL freeze): the spine decides a BIST start from the same cycles as the partitions' engines, the inverse engine's queues hold 16 so that the weights refresh within four symbols at any timing of the output, the smoother's assertion checks the forced state write that the specification gives, and the shift mode times `scan_en` and `test_mode`. Every layout figure below therefore comes from runs P12 and T17c on the RTL, constraints and flow of commit `6e753be`. Run P13 lays the partition out again on the new RTL with a base flow that makes the earlier rounds' fixes up front (its stage in `runs/runs.rst`), and the top has not been laid out on the new RTL. On the old RTL the partition was taken through six ECO rounds (runs P6, P7, P9 to P12): it meets setup and hold in every mode at every corner, passes LVS, routing, antennas, equivalence, gate-level simulation, the mutant bars, every slew, capacitance and clock-pin limit and the Activ density (with decap put into the wide gaps), and its `signoff run` leaves open only the `size` bar and TopMetal2 density (a layer it leaves to the top). The top (runs T6 to T17c) was rebuilt at the slow corner alone on the routed partition's views and taken through ECO rounds to a final GDS (T17c, streamed with P12's partition; T16's rounds put a lockup latch wherever the spine's first scan chain changes between the control clock's branch and clk's own tree, and T17's sized the spine's drivers over their capacitance limit in place, their nets routed again along the global routes they had): it meets setup and hold in every mode at every corner, every slew, capacitance and fanout limit, routes without a violation, has no antenna violation, passes gate-level simulation from every start, its clock checks and the port registers' clock arrival, and flat timing across the hierarchy meets setup and hold at the slow and fast corners. The rounds since T13 cut or size only what timing needs and hold the other long nets as routed, since every long spine net that a round routed again came back longer through the spine's congested centre (T12: -0.500 ns on seven endpoints). Its `signoff run` leaves open the static drop (1.0088% and 1.0665% against 1.0%, from 1.43% before the grid was widened) and the partition's own open items (T16 also left 74 drivers over their capacitance limit on the spine's long nets, which T17 to T17c cleared). LVS of the merged GDS passes every item but the partition, which its own run does not show clean. The command's DRC ran to its end at the top for the first time, with `-j 2` so that its decks run two at a time (5 h 26 min on T15 with P7's partition, since all four together need more than this machine's 47 GB): the density, well and front-end decks pass, and the back-end deck finds six rules broken in the same places of all four partitions, which the partition's own run does not find. Traced, they are two faults of the layout and one of the kit: the floorplan set two SRAMs side by side, where the kit's Metal1 stands 0.12 um apart across their shared edge (`M1.b`); the partition's drawn filler reached into the strips along its edges where the top routes and fills outside the partition's abstract (`M2Fil.a2`, `M2Fil.c`, `M3Fil.a2`, `M3Fil.c`); and the kit's own SRAM layout draws Metal1 pins off the 5 nm grid (`metal1_pin_Offgrid`), which the top's run reads while the partition's holds the kit's SRAMs as black boxes (a `tool:` row). Rounds P11 and P12 open a 1.92 um gap between the SRAMs, keep the partition's filler out of those strips and buffer two SRAM outputs that the new routes took over their limit, and the command's DRC on T15 with P12's partition (3 h 6 min at `-j 2`) then broke only `metal1_pin_Offgrid`, 768 markers in each 256x48 SRAM and 1,024 in each 512x64, all inside the kit's SRAMs. On T17's GDS it ended OPEN on that `tool:` row alone (4 h 24 min beside the other runs), the same 16,384 markers; T17b and T17c changed only the spine's cells and wires after it, and T17c's GDS had the quick stand-in alone (no marker). The own stand-in (`make drc-top`), which thins each partition to its top metals, cannot see inside a partition. The figures below give each result with the run that made it.
 
 ## Targets and results
 
@@ -13,7 +13,7 @@ Bench figures come from the testbench at `HEAD`. Layout figures come from runs P
 | Target (statement of work) | Limit | Result | Source |
 |---|---|---|---|
 | Sustained throughput, one bin per cycle | 1.0 bins/cycle | 1.0000 | bench run `workload` |
-| Weight refresh at `INV_MULTS` = 4 | 4 symbols (4,096 cycles) | 3,964 cycles | bench run `workload` |
+| Weight refresh at `INV_MULTS` = 4 | 4 symbols (4,096 cycles) | 3,270 cycles at full rate; at most 4,036 with the estimate and weight windows at any offset; no pass over 4,096 after an output stall of 700 cycles, a symbol of 257 bins or a core reset under a throttled output | bench runs `workload` and `backpressure`, unit bench `inv_engine_tb` |
 | Phase loop latency, last residual to every derotator | 40 cycles | 37 cycles to the latch, in use from 38 | unit bench `phase_loop_tb` |
 | Partition setup, func and mbist, slow corner with 5% OCV | slack >= 0 | +0.033 ns, an SRAM read into the BIST (P10: +0.034 ns; P7: +0.030 ns; P6: -0.101 ns on 4 endpoints) | run P12, `signoff run` |
 | Partition setup, shift (25 MHz), slow | slack >= 0 | +16.11 ns | run P12, `signoff run` |
@@ -54,7 +54,16 @@ Bench figures come from the testbench at `HEAD`. Layout figures come from runs P
 
 The RTL is frozen at commit `37c1f6f`. That commit's only change to the RTL named the inverse engine's phase-clock indices as localparams so that the coverage build can read them. Equivalence against P3's netlist passes. A later RTL change needs a reason from a report, a review or a failing test.
 
-One change has been made since, for a failing test. The top's gate-level runs simulate the partition from its RTL, and every one of them stopped at the first clock edges, before reset had acted, on three assertions that judged the state before any reset: the SRAM wrappers' BIST-enable check, its twin in the BIST engine, and the equalizer's read-grant checks. Commit `4624eb2` arms each of them only after a reset (the wrappers from the partition's test reset pin, one register later as the engine takes it), and the unit benches `sram_check_tb`, `mbist_check_tb` and `equalizer_check_tb` pass from random and all-ones starts and fail on an access or grant that breaks each rule after reset. The flags feed only the assertions. The partition's layout (P7, and the rounds P9 to P12 on its netlist) stays on the RTL of `37c1f6f`: `signoff run` on P7, P10 and P12 with the new RTL passes `rtl` and `gatesim`, and a one-off Yosys equivalence check, outside the repository's checks, found the changed BIST engine (186 of 186 points) and equalizer (15,371 of 15,371) equal to the old ones module by module; a proof over the whole flattened partition was stopped at 5.8 GB without a result. Note that a fresh synthesis of the new RTL does not give P7's netlist again: ABC maps the partition to 164,492 cells instead of 164,662 (+0.48% area), with the same 10,954 registers, so a rebuild from an empty `build/` makes a partition layout that differs from P7's. Three such reasons stand now: the partition's size (`signoff/pending`, `xpic_part:size`), the depth of the clock gates' branches (the clock tree rows below), and the bench run `period_change`, which stops on the smoother's write-hold assertion where the specification expects a degraded result.
+One change has been made since, for a failing test. The top's gate-level runs simulate the partition from its RTL, and every one of them stopped at the first clock edges, before reset had acted, on three assertions that judged the state before any reset: the SRAM wrappers' BIST-enable check, its twin in the BIST engine, and the equalizer's read-grant checks. Commit `4624eb2` arms each of them only after a reset (the wrappers from the partition's test reset pin, one register later as the engine takes it), and the unit benches `sram_check_tb`, `mbist_check_tb` and `equalizer_check_tb` pass from random and all-ones starts and fail on an access or grant that breaks each rule after reset. The flags feed only the assertions. The partition's layout (P7, and the rounds P9 to P12 on its netlist) stays on the RTL of `37c1f6f`: `signoff run` on P7, P10 and P12 with the new RTL passes `rtl` and `gatesim`, and a one-off Yosys equivalence check, outside the repository's checks, found the changed BIST engine (186 of 186 points) and equalizer (15,371 of 15,371) equal to the old ones module by module; a proof over the whole flattened partition was stopped at 5.8 GB without a result. Note that a fresh synthesis of the new RTL does not give P7's netlist again: ABC maps the partition to 164,492 cells instead of 164,662 (+0.48% area), with the same 10,954 registers, so a rebuild from an empty `build/` makes a partition layout that differs from P7's. Two such reasons stand: the partition's size (`signoff/pending`, `xpic_part:size`) and the depth of the clock gates' branches (the clock tree rows below).
+
+Four changes followed for defects found at the ports, each with a test that fails on the RTL or constraints before it and passes after:
+
+| Change | Commit | Test |
+|---|---|---|
+| The spine takes a BIST start only where the engines do (start pulse with the synchronized `wsp_rst_n` high), with a 7-cycle cover that no reset shortens. A start in the cycle of a wsp reset had reset the spine's datapath alone, losing bins and stalling the input for good. | `273172c` | bench run `bist`, its sweep of starts against `wsp_rst_n` from u-3 to u+4 (case `bist_update`) |
+| The inverse engine's prefetch and result queues hold 16 entries at 4 multipliers (3,072 flops, from 768), since the estimate and weight windows stand at any offset once the output lags. Passes had taken up to 5,451 cycles for good after one output stall. | `6f76916` | unit bench `inv_engine_tb` (windows swept and at random, worst 5,748 cycles before), bench run `backpressure` (cases `stall_refresh`, `stall_snapshot`, `short_refresh`, `reset_throttle`) |
+| The smoother's assertion checks that an entry the interpolator still needs is forced out at most once, where it had stopped on the forced write itself. The logic is unchanged. | `dfd9e65` | bench run `period_change` on the known input, unit bench `smoother_tb` |
+| The shift mode times `scan_en` from its input delay and bounds `test_mode` by one shift period at both levels, where every mode had held both by case analysis. | `1d04ddf` | `signoff run --early` at both levels times the new paths (on the synthesized netlists); no layout has been timed with them |
 
 ## Using the repository
 
@@ -88,13 +97,13 @@ Other targets:
 | `make drc-top` | the kit's main DRC deck on the top's merged GDS with the partitions thinned to their top metals (`scripts/top_drc.py`) |
 | `make xsim` | the four-state reset simulation in Icarus (`tests/xsim`) |
 
-`make signoff` runs both levels in one make graph (`make -k -j3 signoff-part signoff-top`, then the own checks). The partition goes through its flow and six ECO rounds, the second (variant `eco2`) seeing the first's nets extracted and adding decap in the wide gaps, the third and fourth (`eco3`, `eco4`) only editing the nets over their electrical limits, the fifth (`eco5`) moving two SRAMs off their neighbours and the sixth (`eco6`) buffering the two SRAM outputs that the fifth's routes took over their limit. The top is synthesized at once, and placed and routed at the slow corner alone on the views of the partition's first round (variant `eco`), beside the partition's second round; its ECO rounds take the second round's views, and its final stages, its GDS and both sign-off runs the sixth's, whose abstract is the second's. Each round's views are written one corner a session from the round's final constraints without `set_driving_cell`, since the timing model counts the clock port's driving cell into every arc (0.28 ns at the slow corner on P12); the views of the sixth round were written so again after the round (P12 views), and the earlier rounds' views, which the top's rounds up to T15 read, still carry the driving cell. Runs P7, P9 to P12 and T6 to T15 came from these targets on a 15-core machine, at eight threads for the partition and seven for the top, on P6's partition flow and first round, but not in one unbroken command. Stage times: partition synthesis to its first round as in P6 (2 h 51 min), second round with its fill, GDS and views 57 minutes, third and fourth about an hour each (25 minutes of it to the routed database), fifth 50 minutes with its parasitics (22 to the routed database) and sixth 42, sign-off run 30 to 45 (P11 and P12: 41 and 27 minutes, every check); top synthesis to placement 4.5 minutes, tree 2, global route 7.5, detailed route 3 h 31 min (96 minutes to zero violations, then an antenna round of 111 minutes, two of whose passes ran on one thread for 40 and 49 minutes), final report and GDS 15. The top's first four ECO rounds took about 70 minutes with their finishing stages, GDS and filler (T8 and T9: 19 and 12 minutes for the first two rounds with sign-off's parasitics of the base, 8 for the base variant's final stages, 9 and 10 for the last two, 17 for the final stages, GDS and filler), and each set of three hand-edit rounds about 35 minutes (T11: 16 for the slow round with a diode pass, 7 and 9 for the fast ones) and 15 more for the final stages, GDS and filler. The repeater sets took longer in their slow rounds, which route more nets again: T13 44 minutes (with two diode passes), 10 and 9 for the fast rounds, 11 for the final stages, GDS and filler; T14b 16, 12 and 17, and 17 for the final stages beside other runs. T15's sizes and delay cells took 12, 17 and 2 minutes, and 25 for the final stages, GDS and filler (again 25 with P10's partition, and 12 with P12's); T16's lockup latches 11, 5 and 8, and 11 for the final stages, GDS and filler; T17's sized drivers 20, 9 and 1, T17b's 36, 1 and 2, T17c's two clock leaves 11, 10 and 1, and 10 a set for the final stages, GDS and filler; T15b, which routed 249 nets again in its slow round, took 76 minutes for that round's detailed route and 48 more for its diode rounds. The top's sign-off run without the decks takes 10 to 15 minutes and its LVS 17 to 20. A complete `make signoff` has not run as one command: from an empty `build/` it takes about 2 h 51 min to the partition's first round, 4 h more to the top's routed base (3 h 31 min of it the detailed route), and then the ECO rounds and the sign-off runs.
+`make signoff` runs both levels in one make graph (`make -k -j3 signoff-part signoff-top`, then the own checks). The partition goes through its base flow, which sets the two SRAMs of each row 1.92 um apart, puts decap into the wide row gaps before detailed routing, repairs with margins under the SRAM outputs' and drivers' capacitance limits and moves registers off mid-level clock nets at the tree stage, and then one ECO round (variant `eco`) on sign-off's parasitics of the routed nets. The top is synthesized at once, and placed, routed, repaired, streamed and signed off on that round's views. The layouts P7 to P12 came instead from the flow of commit `6e753be`, with six ECO rounds: the second (`eco2`) seeing the first's nets extracted and adding the decap, the third and fourth (`eco3`, `eco4`) editing the nets over their electrical limits, the fifth (`eco5`) moving two SRAMs off their neighbours and the sixth (`eco6`) buffering the two SRAM outputs that the fifth's routes took over their limit. Those rounds stay as `make part-eco2` to `part-eco6`, outside the default graph and CI, and at that commit the top's ECO rounds took the second round's views and its final stages the sixth's. Each round's views are written one corner a session from the round's final constraints without `set_driving_cell`, since the timing model counts the clock port's driving cell into every arc (0.28 ns at the slow corner on P12); the views of the sixth round were written so again after the round (P12 views), and the earlier rounds' views, which the top's rounds up to T15 read, still carry the driving cell. Runs P7, P9 to P12 and T6 to T15 came from these targets on a 15-core machine, at eight threads for the partition and seven for the top, on P6's partition flow and first round, but not in one unbroken command. Stage times: partition synthesis to its first round as in P6 (2 h 51 min), second round with its fill, GDS and views 57 minutes, third and fourth about an hour each (25 minutes of it to the routed database), fifth 50 minutes with its parasitics (22 to the routed database) and sixth 42, sign-off run 30 to 45 (P11 and P12: 41 and 27 minutes, every check); top synthesis to placement 4.5 minutes, tree 2, global route 7.5, detailed route 3 h 31 min (96 minutes to zero violations, then an antenna round of 111 minutes, two of whose passes ran on one thread for 40 and 49 minutes), final report and GDS 15. The top's first four ECO rounds took about 70 minutes with their finishing stages, GDS and filler (T8 and T9: 19 and 12 minutes for the first two rounds with sign-off's parasitics of the base, 8 for the base variant's final stages, 9 and 10 for the last two, 17 for the final stages, GDS and filler), and each set of three hand-edit rounds about 35 minutes (T11: 16 for the slow round with a diode pass, 7 and 9 for the fast ones) and 15 more for the final stages, GDS and filler. The repeater sets took longer in their slow rounds, which route more nets again: T13 44 minutes (with two diode passes), 10 and 9 for the fast rounds, 11 for the final stages, GDS and filler; T14b 16, 12 and 17, and 17 for the final stages beside other runs. T15's sizes and delay cells took 12, 17 and 2 minutes, and 25 for the final stages, GDS and filler (again 25 with P10's partition, and 12 with P12's); T16's lockup latches 11, 5 and 8, and 11 for the final stages, GDS and filler; T17's sized drivers 20, 9 and 1, T17b's 36, 1 and 2, T17c's two clock leaves 11, 10 and 1, and 10 a set for the final stages, GDS and filler; T15b, which routed 249 nets again in its slow round, took 76 minutes for that round's detailed route and 48 more for its diode rounds. The top's sign-off run without the decks takes 10 to 15 minutes and its LVS 17 to 20. A complete `make signoff` has not run as one command: from an empty `build/` it takes about 2 h 51 min to the partition's first round, 4 h more to the top's routed base (3 h 31 min of it the detailed route), and then the ECO rounds and the sign-off runs.
 
 `build/` holds every generated file and can be a link to a cache folder.
 
 ## Status
 
-Closed: the specification (`doc/specification.rst`), the interface (`doc/interface.rst`), the integration notes (`doc/integration.rst`), the review table (`doc/design_review.rst`), the reference model with its generated cases, the frozen RTL, the testbench (eleven runs, coverage above 98%, 29 of 30 partition mutants caught), constraints for the modes `func`, `shift` and `mbist` at both levels, the first full layout pass of both levels to GDS (runs P3 and T3), an ECO stage on routed databases (`flow/scripts/eco.tcl`, runs P4, P6 and P7), Activ, Metal2 and Metal3 filler drawn into each GDS (`flow/scripts/gds_fill.py`) and decap in the partition's wide gaps, a clean rebuild of the partition to a sign-off run whose every miss is on the pending list (P6), the partition's timing closed at every corner in every mode (P7) and its slew, capacitance and clock-pin items after it (P10, and again in P12), the two SRAMs of each partition row set apart and the partition's filler kept out of the strips where the top routes (P11, P12), the top's ECO rounds to a final GDS, with hold met in every mode at every corner (T9, T14b), the top's antennas, with diodes placed by the ECO rounds (T11 to T14b), the top's gate-level simulation from every start (the RTL of `4624eb2`, T14b and T15), the top's clock checks and port registers' clock arrival (T14b and T15), the top's timing at every corner in every mode and the control clock root's fanout (T15), flat timing across the hierarchy (P7 and T15, again on P12 and T16, T17 and T17c), the partition's timing views written without a driving cell on its clock port (P12 views), a lockup latch wherever the spine's first chain changes between the control clock's branch and clk's own tree (T16), and the top's slew, capacitance and fanout limits at every corner (T17 to T17c).
+Closed: the specification (`doc/specification.rst`), the interface (`doc/interface.rst`), the integration notes (`doc/integration.rst`), the review table (`doc/design_review.rst`), the reference model with its generated cases, the frozen RTL, the testbench (twelve runs, coverage above 98%, 29 of 30 partition mutants caught), constraints for the modes `func`, `shift` and `mbist` at both levels, the first full layout pass of both levels to GDS (runs P3 and T3), an ECO stage on routed databases (`flow/scripts/eco.tcl`, runs P4, P6 and P7), Activ, Metal2 and Metal3 filler drawn into each GDS (`flow/scripts/gds_fill.py`) and decap in the partition's wide gaps, a clean rebuild of the partition to a sign-off run whose every miss is on the pending list (P6), the partition's timing closed at every corner in every mode (P7) and its slew, capacitance and clock-pin items after it (P10, and again in P12), the two SRAMs of each partition row set apart and the partition's filler kept out of the strips where the top routes (P11, P12), the top's ECO rounds to a final GDS, with hold met in every mode at every corner (T9, T14b), the top's antennas, with diodes placed by the ECO rounds (T11 to T14b), the top's gate-level simulation from every start (the RTL of `4624eb2`, T14b and T15), the top's clock checks and port registers' clock arrival (T14b and T15), the top's timing at every corner in every mode and the control clock root's fanout (T15), flat timing across the hierarchy (P7 and T15, again on P12 and T16, T17 and T17c), the partition's timing views written without a driving cell on its clock port (P12 views), a lockup latch wherever the spine's first chain changes between the control clock's branch and clk's own tree (T16), and the top's slew, capacitance and fanout limits at every corner (T17 to T17c).
 
 The project's own checks, each seen to fail on bad inputs in `make check-tests`:
 
@@ -117,5 +126,5 @@ Open, each listed in `signoff/pending` with its figure:
 - The top's long spine nets: every ECO round that routed a long spine net again through the incremental global route got it back longer through the spine's congested centre (T12: a net at 965 fF and 5.2 ns of slew after a pin swap, setup -0.50 ns), so the rounds from T13 hold the long nets as routed and cut or size only what timing needs. Run T14, which cut the 77 nets over their capacitance limit with 287 repeaters, did not converge in its slow round's detailed route, and run T15b, which sized their drivers up through the incremental route, left 32 partition inputs over their slew limit (`runs/t15_top_closing.rst`). T17 to T17c size such drivers in place and route their nets again along the global routes they had (`runs/t17_top_drive.rst`), and the top now meets every slew, capacitance and fanout limit. The way has a known weakness: a register resized that way can lose its clock pin's connection, since its pin moves out of the old route (T17b: two clock leaves open, which sign-off's routing item found and the router did not report), so T17c routed those two from new guides. The top's LVS stands on the partition's own run (`xpic_top:lvs`).
 - The top's static drop is 1.009% (VDD) and 1.067% (VSS) against 1.0% with the partitions' power in its grid (T15 to T17c), worst at the spine's centre, after the grid was widened in T11's last round. The analysis joins a partition only through the cuts to its pins and carries no current along the partition's straps (widening every TopMetal1 strap of the abstract to 16 um left the figure unchanged), so all four partitions' current runs on the top's TopMetal2 into the spine and along the spine's straps to the north and south taps. It also meshes each widened strap with several full-width resistors across one cross-section, which a study with its own resistor network put at about 0.2 points of the figure (real drop near 1.18%). The figure also follows the taps' size, which neither the statement of work nor the integration notes fix: with each tap drawn 150 um along its strap instead of 20 um the same grid reads 0.96% on VSS, and with 80 um 1.00%; the taps stay at 20 um.
 - Chains hold 2,739 flops in a partition against about 900. The lockup latches of T16 stand only where the spine's first chain changes between the control clock's branch and clk's own tree: where a chain changes between the gated branches of one tree (6,349 times in a partition, 1,336 in the spine) it has none, and shift rests on the flow's hold repair there.
-- Bench run `period_change` fails (see RTL freeze), and with no signal at all the phase loop's frequency integrator performs a random walk (specification, Phase loop).
+- With no signal at all the phase loop's frequency integrator performs a random walk (specification, Phase loop).
 - Mutants survive in both draws. In the top's draw: 6 (the smoother's shift on an estimate's second beat, which differs only if the parity or shift changes between the two beats, and no sequence in the bench or the specification makes that happen), 8 (the input port's bin count wrapping to 2, read only inside a symbol, whose start sets it to 1), 12 (one output slot's clock gate on the falling edge, seen only with `scan_en` high during traffic), 28 (the receive buffer's read enable held high: reads and writes never share a cycle, so only the SRAM's output register after a write changes), 90 (the pilot estimator's bin flag, which needs a pilot offset of 31, outside the interface's range), and 92 and 103 (the BIST mismatch, which needs a faulty memory, while the kit's SRAM model holds every word written). In the partition's draw: 14 (the BIST address into the receive buffer, for the same reason as 92), 98 (an estimate SRAM's read enable held high: during a write the kit's model copies the written word to `A_DOUT` at the same edge that registers the previous read, and the inverse engine takes that register only in the cycle after a read) and 99 (the receive writer's first event: the spine changes the `cfg_` ports only one cycle after any close of the previous symbol, and a part whose first event is also its close has at most one bin, so no pilot estimate reads the copy). The smoother's write index (96) is caught since the `held_state` case joined the `short_bands` run, and the interpolator's scale step (29) since the `reset_scale` case joined the `resets` run (a core reset in the last scale steps leaves the count short, and the next symbol's first segment is then extrapolated from the wrong offset bits). The sign-off bench cannot plant a memory fault for 14, 92 and 103, since it may not reach inside the design and the mutant check simulates the design flattened. A stuck word would make 14 report the address 16 words away, and 92 needs two faulty words within three accesses; the unit bench `tests/unit/mbist_tb.sv`, which corrupts read data, catches 103 but not 92.
