@@ -999,7 +999,7 @@ The self-checking testbench ``tb/xpic_tb.sv`` drives ``xpic_top`` from generated
 Testbench
 ~~~~~~~~~
 
-The testbench drives ``xpic_top`` (instance ``dut``) from its ports alone. It is built by Verilator with ``--binary --timing`` and runs once per run name given as ``+test=NAME``. A run passes when its last line is ``BENCH PASS``. Every failed check prints a line that starts with ``BENCH FAIL``. Inputs change a quarter period after a rising ``clk`` edge and outputs are sampled at the falling edge. The AXI master acts only at the edges that end a cycle in which ``ctrl_phase`` is 1, and the test wrapper is stepped every 4 cycles. Each run has a cycle limit (50,000 cycles, 100,000 for ``freq_offset`` and 250,000 for the runs that combine several cases), stops when no bin moves for 60,000 cycles, and gives every wait its own time-out.
+The testbench drives ``xpic_top`` (instance ``dut``) from its ports alone. It is built by Verilator with ``--binary --timing`` and runs once per run name given as ``+test=NAME``. A run passes when its last line is ``BENCH PASS``. Every failed check prints a line that starts with ``BENCH FAIL``. Inputs change a quarter period after a rising ``clk`` edge and outputs are sampled at the falling edge. The AXI master acts only at the edges that end a cycle in which ``ctrl_phase`` is 1, and the test wrapper is stepped every 4 cycles. Each run has a cycle limit (50,000 cycles, 100,000 for ``freq_offset`` and ``noise_only`` and 250,000 for ``irregular``, ``backpressure``, ``resets``, ``axi`` and ``bist``), stops when no bin moves for 60,000 cycles, and gives every wait its own time-out. The BIST starts of the ``bist`` run and the last four cases of the ``backpressure`` run can also be run alone as ``bist_update`` and ``refresh_stalls``, with 250,000 cycles.
 
 In every run the bench checks the ports during and after each reset as the interface specification (Resets) gives them, that ``ctrl_phase`` alternates outside a control reset, that the output holds while ``out_ready`` is low, that every AXI response answers a request and is OKAY, and, where the run expects full rate, that ``in_ready`` is never low while ``in_valid`` is high.
 
@@ -1028,8 +1028,8 @@ A case is played after all three resets at their minimum lengths (see Resets). R
      - cases ``irregular`` and ``short_symbols`` (eight short symbols ending 1 to 8 bins after the last pilot pair of band 3), then the bench's own streams with gaps, a stop after a whole symbol, short symbols of 600, 100 and 1 bins, wrong flags and indices, ``in_sos`` on a wrong index and pilot periods 8, 16 and 32
      - every bin of every closed symbol leaves once and in order with the regenerated index, flag and start of symbol, STATUS holds exactly the expected bits after each step, SYMBOLS counts the closed symbols
    * - ``backpressure``
-     - cases ``backpressure_random`` and ``backpressure_holds``, then random ``out_ready``, a hold of 3,000 cycles, alternating and long holds
-     - every beat as the cases give it, at most 2,048 bins accepted during the hold with ``in_ready`` low at its end, every bin leaves once and in order
+     - cases ``backpressure_random`` and ``backpressure_holds``, then random ``out_ready``, a hold of 3,000 cycles, alternating and long holds, then cases ``stall_refresh``, ``stall_snapshot``, ``short_refresh`` and ``reset_throttle``
+     - every beat as the cases give it, at most 2,048 bins accepted during the hold with ``in_ready`` low at its end, every bin leaves once and in order, REFRESH[15:0] at most 4,096 in reads every 500 cycles during ``stall_refresh``, ``stall_snapshot`` and ``short_refresh``, counted once REFRESH[31:16] is at least 3
    * - ``resets``
      - start without reset under random inputs, all resets together at minimum length with an AXI read, an IDCODE read and bin 0 in the first allowed cycle, each reset alone in mid-traffic with a first access, all together in mid-traffic, ``ctrl_rst_n`` and ``rst_n`` at each of 8 cycles of an AXI write, cases ``reset_core``, ``reset_ctrl`` and ``reset_scale``
      - reset values and IDCODE, the new stream leaves complete, traffic continues at full rate through ``ctrl_rst_n`` and ``wsp_rst_n``, NOISE survives ``rst_n`` and returns to 256 after ``ctrl_rst_n``, no write response after ``ctrl_rst_n``, a write around ``rst_n`` completes and reads back, SYMBOLS counts from the last core reset
@@ -1037,14 +1037,17 @@ A case is played after all three resets at their minimum lengths (see Resets). R
      - cases ``axi`` and ``config``, then AW before W and W before AW, held B and R, random channel delays, write and read of one register at one edge, access in core reset, W1C with and without strobes and during continuing bin errors
      - values as the interface specification gives them, the same-edge read returns the old value, REFRESH, PHASE and SYMBOLS read 0 in core reset, a bit that meets a new event stays set
    * - ``bist``
-     - case ``bist``, then IDCODE and BYPASS, BIST idle, during traffic, aborted by ``wsp_rst_n`` and with a ``rst_n`` pulse
-     - done without fail in every partition, ``in_ready`` low during the run, traffic after the run leaves complete, busy, done and fail read 0 after ``wsp_rst_n`` and a new run passes, a run with ``rst_n`` passes and takes at most 400 cycles longer
+     - case ``bist``, then IDCODE and BYPASS, BIST idle, during traffic, aborted by ``wsp_rst_n`` and with a ``rst_n`` pulse, then case ``bist_update`` with 16 BIST starts, one every 2,048 beats from beat 3,372, whose update step in cycle u meets a ``wsp_rst_n`` pulse of one or four cycles that starts in one of cycles u-3 to u+4
+     - done without fail in every partition, ``in_ready`` low during the run, traffic after the run leaves complete, busy, done and fail read 0 after ``wsp_rst_n`` and a new run passes, a run with ``rst_n`` passes and takes at most 400 cycles longer, a start that leaves ``in_ready`` high for 40 cycles from u leaves busy and done at 0 and every beat as the case gives it, a start that drops ``in_ready`` releases it within 20,000 cycles with busy, done and fail at 0, or with done and no fail when u follows the release of ``wsp_rst_n`` by two cycles or more, after which the case played again from its start without a reset gives every beat
    * - ``pilot_pattern``
      - case ``pilot_pattern``
      - every beat and the final PILOT read
    * - ``short_bands``
      - cases ``short_bands`` and ``held_state``
      - every beat, STATUS before and after its clear
+   * - ``period_change``
+     - case ``period_change``, then 16 short symbols of 40 to 250 bins with gaps, at periods 8 and 16 in turn and offsets 2 to 6, and a whole symbol
+     - every beat as the case gives it, every bin of the bench's own symbols leaves once and in order with the regenerated index, flag and start of symbol, STATUS holds exactly the expected bits
 
 Gate-level runs repeat these runs on the netlists from random start states.
 
@@ -1238,6 +1241,24 @@ Each case runs at full rate unless stated. Symbols are 1,024 bins, the channel i
    * - ``reset_scale``
      - 9
      - Pilot period 32 at offset 30. The third symbol stops after bin 255, and a core reset follows 23 cycles later, at the end of partition 0's interpolator scale steps for that part. Six whole symbols follow. Offset 30 sets bit 4, so an interpolation that scales by less than the whole offset moves the estimates of bins 0 to 61.
+   * - ``bist_update``
+     - 36
+     - Static channel at a constant phase. The bench starts BIST during the case and plays it again from its start after every run.
+   * - ``stall_refresh``
+     - 25
+     - ``out_ready`` low for 700 cycles from about beat 5,000, then high. The channel gain falls by 2% every symbol and ``smooth_shift`` is 0, so every estimate snapshot gives other weights and a late snapshot shows at the output.
+   * - ``stall_snapshot``
+     - 10
+     - As ``stall_refresh`` with a stall of 300 cycles.
+   * - ``short_refresh``
+     - 12
+     - Channel and ``smooth_shift`` as in ``stall_refresh``, with a symbol of 257 bins between eight whole symbols and three.
+   * - ``reset_throttle``
+     - 12
+     - Channel and ``smooth_shift`` as in ``stall_refresh``, with ``out_ready`` random at 0.4. Three whole symbols and 600 bins are followed by a core reset and eight whole symbols, and ``out_ready`` returns to high 1,800 beats after the reset.
+   * - ``period_change``
+     - 10
+     - PILOT 0x0701 (period 16, offset 7), three whole symbols and 158 bins of the fourth, about 190 idle cycles in which PILOT is written to 0x0600 (period 8, offset 6), then six whole symbols. A held pilot state write of the next symbol can then go into the state before the short symbol's interpolation reads it (see Memory schedules). A bin that can take the short symbol's snapshot therefore also accepts that snapshot interpolated with any one pilot state of the next symbol, in every partition.
 
 The reset commands in these cases are 4 cycles long.
 
