@@ -676,7 +676,7 @@ After the core reset, and after every BIST run, the datapath starts empty.
 * The predictions of symbols 0 and 1 are phase 0.
 * The inverse engine starts its first pass when the first interpolation has finished. Output data is zero until the first pass has completed in the partition that owns the bin. Flags and bin indices are always present.
 
-At full rate the first interpolation of partition k ends near cycle 256k+520 of symbol 0. The first pass starts at ``est_written`` and takes about 3,770 cycles, so its last weight is written near cycle 256k+4,290. Partition k reads symbol n from cycle 1,024(n+1) + 256(k+1) onwards, symbol 3 from cycle 256k+4,352. Symbols 0 to 2 are therefore output as zero, and from symbol 3 every bin is weighted, which the workload run on the RTL shows. The margin for symbol 3 is only about 60 cycles. A pass at the worst-case time of 4,029 cycles, or at the limit of 4,096, would leave symbol 3 partly zero, so the bench accepts either for symbol 3 (see Check modes).
+At full rate the first interpolation of partition k ends near cycle 256k+520 of symbol 0. The first pass starts at ``est_written`` and takes about 3,330 cycles, as in the unit bench with the two windows together, so its last weight is written near cycle 256k+3,850. Partition k reads symbol n from cycle 1,024(n+1) + 256(k+1) onwards, symbol 3 from cycle 256k+4,352. Symbols 0 to 2 are therefore output as zero, and symbol 3 is fully weighted with a margin of about 500 cycles. A pass at the worst-case time of 4,063 cycles, or at the limit of 4,096, would leave symbol 3 partly zero, so the bench accepts either for symbol 3 (see Check modes).
 
 Resets
 ------
@@ -787,15 +787,15 @@ The statement of work estimates 18,000 cells per partition and 14,000 at the top
      - Flip-flops
      - Source
    * - ``xpic_part``, ``INV_MULTS`` = 6
-     - 65,824
-     - 10,562
-     - generic synthesis, before scan and buffering
+     - about 76,200
+     - about 13,850
+     - generic synthesis with queues of 1 (65,824 cells, 10,562 flip-flops), before scan and buffering, plus the engine's growth to queues of 18
    * - ``xpic_part`` without the inverse engine
      - 52,268
      - 8,813
      - generic synthesis, before scan and buffering
    * - ``xpic_part``, ``INV_MULTS`` = 4
-     - about 64,200
+     - about 71,500
      -
      - by the engine's difference
    * - ``u_equalizer``, 8 product trees
@@ -823,21 +823,21 @@ The statement of work estimates 18,000 cells per partition and 14,000 at the top
      -
      - generic synthesis, hierarchy kept
    * - ``u_inv_engine``, ``INV_MULTS`` = 6
-     - 14,957
+     - about 25,400
      -
-     - engine synthesis with resolved lane accumulators
+     - engine synthesis with resolved lane accumulators and queues of 1 (14,957 cells), plus the growth from 17,885 to 28,304 cells in a Yosys ``synth`` of the engine alone
    * - ``u_inv_engine``, ``INV_MULTS`` = 4
-     - 13,354
+     - about 20,700
      -
-     - engine synthesis with resolved lane accumulators
+     - engine synthesis with resolved lane accumulators and queues of 4 (13,354 cells), plus the growth from 15,477 to 22,797 cells in a Yosys ``synth`` of the engine alone
    * - ``xpic_part`` mapped to the kit, ``INV_MULTS`` = 6
      - 86,746
      - 12,080
-     - flow synthesis of run P1, without the 88,685 buffers that ABC inserts, 1.295 mm2
+     - flow synthesis of run P1 with queues of 1, without the 88,685 buffers that ABC inserts, 1.295 mm2
    * - ``xpic_part`` mapped to the kit, ``INV_MULTS`` = 4
      - 80,682
      - 10,954
-     - flow synthesis of run P2, without the 83,985 buffers that ABC inserts, 1.185 mm2
+     - flow synthesis of run P2 with queues of 4, without the 83,985 buffers that ABC inserts, 1.185 mm2
 
 .. list-table:: Top level without the partitions
    :header-rows: 1
@@ -1012,7 +1012,7 @@ A case is played after all three resets at their minimum lengths (see Resets). R
      - Pass criteria
    * - ``workload``
      - case ``workload``
-     - every beat as the case gives it, ``in_ready`` high throughout, ``FIGURE bins_per_cycle`` (accepted bins over cycles from bin 2,048 to the last bin) at least 1.0, REFRESH[15:0] between 3,773 and 4,096 and REFRESH[31:16] at least 3 after the traffic
+     - every beat as the case gives it, ``in_ready`` high throughout, ``FIGURE bins_per_cycle`` (accepted bins over cycles from bin 2,048 to the last bin) at least 1.0, REFRESH[15:0] between 3,217 and 4,096 and REFRESH[31:16] at least 3 after the traffic
    * - ``phase_step``
      - case ``phase_step``
      - every beat, bins 768 to 1,023 of symbol 6 included
@@ -1065,7 +1065,31 @@ m_low is the newest snapshot whose bin l has surely reached the weights before t
 
    B - C_m >= 96 + 1024 R + 384
 
-where 96 bounds the interpolator's start after the close, 1,024 R the pass time (the limit of R = 4 symbols at 4 multipliers, not the measured time) and 384 the engine's latency from estimate read to weight write (53 cycles from the bank load, the read and queue cycles, and a blocked window of 264). Zero is a candidate while B + l - C_0 is below this bound plus 256, the length of the first interpolation. At full rate B - C_m is 1,024 (n - m) + 768, which gives candidates m = n-4 to n+1, and zero for symbols 0 to 3. Symbols 0 to 2 are zero at full rate, but they are checked as exact or zero like symbol 3, because a bench with gaps or backpressure can read them later.
+where 96 bounds the interpolator's start after the close, 1,024 R the pass time (the limit of R = 4 symbols at 4 multipliers, not the measured time) and 384 the time by which the weight write of an estimate can trail a pass (see below). Zero is a candidate while B + l - C_0 is below this bound plus 256, the length of the first interpolation. At full rate B - C_m is 1,024 (n - m) + 768, which gives candidates m = n-4 to n+1, and zero for symbols 0 to 3. Symbols 0 to 2 are zero at full rate, but they are checked as exact or zero like symbol 3, because a bench with gaps or backpressure can read them later.
+
+The interpolator writes bin l 9 + l cycles after its start, so the bound holds when the first weight write that carries an estimate follows the estimate's write within 1,024 R + 375 - l cycles. An estimate written just after the engine has read its bin waits for the rest of that pass and for the next pass up to the bin's write. Counted as the pass time is in Weight refresh, that span holds 256 + Q frames, two latencies, the next pass's first estimate window and two weight windows whole, and the other windows less what the queues cover. At 4 multipliers this gives about 4,630 cycles, more than the bound allows for any bin, so the term 384 rests on measurement and not on a derivation. The unit bench ``inv_engine_tb`` writes bin l of every estimate window in the window's cycle l, starts the next pass at each ``est_written`` as the partition does, and fails on any weight written later than the bound allows. Its sweeps run in every ``make unit``. A full sweep over every offset of the weight window, with a start every 16 cycles, runs when ``+last_offset`` is given, and ``+first_offset`` splits it between processes. Every sweep keeps each window at a fixed phase of a 1,024-cycle symbol.
+
+.. list-table:: Oldest estimate at its weight write, full sweep
+   :header-rows: 1
+
+   * - INV_MULTS
+     - R
+     - Oldest estimate
+     - Bin
+     - Allowed for the bin
+     - Smallest margin
+   * - 4
+     - 4
+     - 4,207
+     - 68
+     - 4,403
+     - 196
+   * - 6
+     - 3
+     - 3,249
+     - 96
+     - 3,351
+     - 102
 
 Each candidate gives an output word. Equal words are merged, and the line's mode follows from what remains:
 
