@@ -568,7 +568,7 @@ A copy is overwritten only by the first event of the symbol two later, which can
 
 At full rate partition k receives its band of a symbol in cycles 256k to 256k+255 of the symbol. The interpolator starts a few cycles after the band's last pilot and reads every state it needs within 264 cycles. The next estimate for the same partition comes from the next symbol's band, which starts 768 cycles after the end of this one, so the interpolator is done about 470 cycles before the states change. After short symbols an estimate can arrive while the interpolator still runs. The smoother then holds the write-back of an entry until the interpolator has read it or has stopped, and holds writes of the next symbol between the close and the interpolator's start, so the interpolation uses the states of the closed symbol. The interpolator reads one state every P cycles, the rate at which a symbol's estimates arrive, so a held write is normally released before the next estimate needs the write register. A symbol with a smaller pilot period right after a short symbol can bring that estimate first. The held write then goes into the state whole, in the same cycle in which the next estimate's first beat takes the write register. S_j therefore always holds every estimate in arrival order, but the interpolation of the closed symbol can read an entry with one estimate of the next symbol already applied.
 
-Which entries are read so follows from the cycles alone. Let the next symbol's estimate of pilot m be followed by an estimate that reaches the port in cycle u. The held write of pilot m is in the state from cycle u+3, so the interpolator reads the newer S_m exactly when it reads entry m in cycle u+3 or later. With the closed symbol's P and O, the interpolator reads entry 0 in the cycle after its start (see Interpolation), entry 1 in the next cycle, entry 2 at 5 + O + P cycles after entry 1, and every later entry P cycles after the one before it. A read is one cycle later when an estimate reaches the port in the cycle before it. An entry takes at most one newer estimate, since a symbol has one estimate per pilot and its close stops the interpolation, and an assertion checks this. Only the bins whose j (see Interpolation) is m-1 or m use the newer S_m. Their estimates differ from those of the closed symbol's states until the next interpolation rewrites them, and weights computed from them keep the difference until a later pass reads the rewritten estimates. The reference model does not follow this case, and no case combines a short symbol with a change of the pilot period.
+Which entries are read so follows from the cycles alone. Let the next symbol's estimate of pilot m be followed by an estimate that reaches the port in cycle u. The held write of pilot m is in the state from cycle u+3, so the interpolator reads the newer S_m exactly when it reads entry m in cycle u+3 or later. With the closed symbol's P and O, the interpolator reads entry 0 in the cycle after its start (see Interpolation), entry 1 in the next cycle, entry 2 at 5 + O + P cycles after entry 1, and every later entry P cycles after the one before it. A read is one cycle later when an estimate reaches the port in the cycle before it. An entry takes at most one newer estimate, since a symbol has one estimate per pilot and its close stops the interpolation, and an assertion checks this. Only the bins whose j (see Interpolation) is m-1 or m use the newer S_m. Their estimates differ from those of the closed symbol's states until the next interpolation rewrites them, and weights computed from them keep the difference until a later pass reads the rewritten estimates. The case ``period_change`` combines a short symbol with a smaller pilot period, and for the snapshot of that short symbol the model also accepts its interpolation with any one pilot state taken after the next symbol's update.
 
 The equalizer reads partition k's part of symbol n after the correction c_n exists and partition k-1's part has been granted, and never while the partition receives its own band. At full rate and nominal latency it reads in cycles 256(k+1) to 256(k+1)+255 of symbol n+1, which is the window in which the interpolator writes the estimates of symbol n+1. The two windows stay together only while the output follows the input at that latency. An output stall, a short symbol or a core reset under backpressure leaves the output lagging for good, and the weight window then stands at any offset from the estimate window. The inverse engine is therefore sized for two separate windows of 256 cycles per symbol (see Weight refresh).
 
@@ -636,7 +636,7 @@ where a window that the queue covers costs nothing. Both queues take the smalles
 
 Latency is counted from the bank load of a bin to its weight write request. At 8 multipliers no depth meets the limit, because the first and the last window alone bring the pass to 2,086 cycles, so the RTL takes the largest depth that its 5-bit counts hold. The placement of the groups does not fit 7 multipliers, so ``INV_MULTS`` = 7 does not elaborate. The two queues hold 2 x Q x 96 bits, 3,072 flops at 4 multipliers.
 
-The unit bench ``inv_engine_tb`` runs every pass of its case files with random grants, with the two windows together and with both windows and the start at random. It then sweeps the weight window against the estimate window in steps of 4 cycles, each pass starting at the first cycle of the estimate window, sweeps the start over the symbol at four offsets, and runs 64 passes with both windows and the start at random. It fails on any pass over the limit, and its worst pass is given above.
+The unit bench ``inv_engine_tb`` runs every pass of its case files with random grants, with the two windows together and with both windows and the start at random. It then sweeps the weight window against the estimate window in steps of 4 cycles, each point a chain of three passes whose first starts at the first cycle of the estimate window, sweeps the start over the symbol at four offsets, and runs 64 points with both windows and the start at random. It fails on any pass over the limit, and its worst pass is given above. A full sweep of every offset with a start every 16 cycles, outside CI, gave 4,038 cycles at 4 multipliers and 3,059 at 6.
 
 ``INV_MULTS`` is 4, for the reason given in Cell counts. The refresh limit is therefore four symbols (4,096 cycles). The top-level bench reads the pass time from the REFRESH register after the workload run and checks it against that limit. The run on the RTL measured 3,270 cycles (3.2 symbols) with 4 passes completed in partition 0. At full rate no pass is shorter than 3,217 cycles, which are 255 frames and the latency (3,113 cycles) and two whole estimate windows, of which the engine covers at most Q + 1 frames each (2 x 52). This floor is the lower bound for REFRESH after the workload run. In the ``axi`` run the bench predicts REFRESH within 64 cycles from the timing of five widely spaced symbols.
 
@@ -778,7 +778,7 @@ Sizes and margins
 Cell counts
 ~~~~~~~~~~~
 
-The statement of work estimates 18,000 cells per partition and 14,000 at the top. The partition synthesizes far above that at every multiplier count, about 3.5 times the planned 18,000 cells, and the top level comes out near its limit of 28,000 cells, twice its estimate. ``INV_MULTS`` moves the partition by only about 1,600 cells between 6 and 4, so 4, the lowest value allowed, comes nearest the plan. Most of the partition lies in units that do not depend on it: the 5,120 flip-flops of the pilot states, the 20 products of the equalizer and the residual, and the eight interpolation lanes. The kit has no full-adder cell, which inflates every product tree.
+The statement of work estimates 18,000 cells per partition and 14,000 at the top. The partition synthesizes far above that at every multiplier count, about 4 times the planned 18,000 cells, and the top level comes out near its limit of 28,000 cells, twice its estimate. ``INV_MULTS`` moves the partition by only about 4,700 cells between 6 and 4, so 4, the lowest value allowed, comes nearest the plan. Most of the partition lies in units that do not depend on it: the 5,120 flip-flops of the pilot states, the 20 products of the equalizer and the residual, and the eight interpolation lanes. The kit has no full-adder cell, which inflates every product tree.
 
 .. list-table:: Partition
    :header-rows: 1
@@ -988,7 +988,7 @@ Open points
 -----------
 
 * Without any signal the phase loop's frequency integrator performs a random walk (see Loop delay and stable gains).
-* The partition is about 3.5 times the planned cell count and the top level is near its limit (see Cell counts).
+* The partition is about 4 times the planned cell count and the top level is near its limit (see Cell counts).
 * The clock insertion delay and skew miss their budgets (see the README's targets).
 
 Verification
@@ -1054,7 +1054,7 @@ Gate-level runs repeat these runs on the netlists from random start states.
 Check modes
 ~~~~~~~~~~~
 
-Every value at the output is a function of the input and the configuration alone, except the weights that a bin meets. The engine refreshes continuously, a pass takes 3.6 to 4 symbols, and which pass last wrote a bin's weights depends on cycle timing. Even a static channel gives slightly different estimates from symbol to symbol, because the loop's corrections move by a few least significant bits. The model therefore lists, for each output bin, every value that the bin can take, and the bench accepts exactly these.
+Every value at the output is a function of the input and the configuration alone, except the weights that a bin meets. The engine refreshes continuously, a pass takes 3.2 to 4 symbols, and which pass last wrote a bin's weights depends on cycle timing. Even a static channel gives slightly different estimates from symbol to symbol, because the loop's corrections move by a few least significant bits. The model therefore lists, for each output bin, every value that the bin can take, and the bench accepts exactly these.
 
 Each bin's weights are the weights of one estimate snapshot, the interpolator's output after some symbol m, computed with the ``noise`` and ``wt_shift`` of the pass that read it. For bin l of partition k in symbol n the model takes as candidates:
 
