@@ -126,5 +126,8 @@ Open, each listed in `signoff/pending` with its figure:
 - The top's long spine nets: every ECO round that routed a long spine net again through the incremental global route got it back longer through the spine's congested centre (T12: a net at 965 fF and 5.2 ns of slew after a pin swap, setup -0.50 ns), so the rounds from T13 hold the long nets as routed and cut or size only what timing needs. Run T14, which cut the 77 nets over their capacitance limit with 287 repeaters, did not converge in its slow round's detailed route, and run T15b, which sized their drivers up through the incremental route, left 32 partition inputs over their slew limit (`runs/t15_top_closing.rst`). T17 to T17c size such drivers in place and route their nets again along the global routes they had (`runs/t17_top_drive.rst`), and the top now meets every slew, capacitance and fanout limit. The way has a known weakness: a register resized that way can lose its clock pin's connection, since its pin moves out of the old route (T17b: two clock leaves open, which sign-off's routing item found and the router did not report), so T17c routed those two from new guides. The top's LVS stands on the partition's own run (`xpic_top:lvs`).
 - The top's static drop is 1.009% (VDD) and 1.067% (VSS) against 1.0% with the partitions' power in its grid (T15 to T17c), worst at the spine's centre, after the grid was widened in T11's last round. The analysis joins a partition only through the cuts to its pins and carries no current along the partition's straps (widening every TopMetal1 strap of the abstract to 16 um left the figure unchanged), so all four partitions' current runs on the top's TopMetal2 into the spine and along the spine's straps to the north and south taps. It also meshes each widened strap with several full-width resistors across one cross-section, which a study with its own resistor network put at about 0.2 points of the figure (real drop near 1.18%). The figure also follows the taps' size, which neither the statement of work nor the integration notes fix: with each tap drawn 150 um along its strap instead of 20 um the same grid reads 0.96% on VSS, and with 80 um 1.00%; the taps stay at 20 um.
 - Chains hold 2,739 flops in a partition against about 900. The lockup latches of T16 stand only where the spine's first chain changes between the control clock's branch and clk's own tree: where a chain changes between the gated branches of one tree (6,349 times in a partition, 1,336 in the spine) it has none, and shift rests on the flow's hold repair there.
+- The check bound's last term (Check modes, 384 cycles) rests on measurement since the inverse engine's queues hold 16: a count of the worst case gives about 4,630 cycles from an estimate's write to the weight that carries it, against 4,471 allowed, while the unit bench's full sweep of window offsets measures at most 4,207 (4,169 in CI's sweeps) and a top-level probe with stalls, short symbols and throttled restarts 4,251. The unit bench holds each window at a fixed phase of a symbol.
+- The model's allowance for the smoother's forced write accepts one forced entry for the short symbol's snapshot, which is what the `period_change` case produces. The smoother unit bench's own stream forces up to 14 entries of one symbol, and no top-level case does so. The smoother also reads an entry in an estimate's own cycle while the previous write of the same pilot can land up to 3 cycles later, so an estimate within 3 cycles of a close for the closed symbol's last pilot would read a stale entry; the interface allows that spacing and no case has it. The write guard between a close and the interpolator's start never holds a write under the port's rules, so nothing exercises it.
+- The bench's BIST sweep tells an ignored start from an aborted run by `in_ready` alone, and every start in it falls at bin 300 of a symbol.
 - With no signal at all the phase loop's frequency integrator performs a random walk (specification, Phase loop).
 - Mutants survive in both draws. In the top's draw: 6 (the smoother's shift on an estimate's second beat, which differs only if the parity or shift changes between the two beats, and no sequence in the bench or the specification makes that happen), 8 (the input port's bin count wrapping to 2, read only inside a symbol, whose start sets it to 1), 14 (one output slot's clock gate on the falling edge, seen only with `scan_en` high during traffic), 28 (the receive buffer's read enable held high: reads and writes never share a cycle, so only the SRAM's output register after a write changes), 90 (the pilot estimator's bin flag, which needs a pilot offset of 31, outside the interface's range), and 92 and 103 (the BIST mismatch, which needs a faulty memory, while the kit's SRAM model holds every word written). In the partition's draw: 14 (the BIST address into the receive buffer, for the same reason as 92), 98 (an estimate SRAM's read enable held high: during a write the kit's model copies the written word to `A_DOUT` at the same edge that registers the previous read, and the inverse engine takes that register only in the cycle after a read) and 99 (the receive writer's first event: the spine changes the `cfg_` ports only one cycle after any close of the previous symbol, and a part whose first event is also its close has at most one bin, so no pilot estimate reads the copy). The smoother's write index (96) is caught since the `held_state` case joined the `short_bands` run, and the interpolator's scale step (29) since the `reset_scale` case joined the `resets` run (a core reset in the last scale steps leaves the count short, and the next symbol's first segment is then extrapolated from the wrong offset bits). The sign-off bench cannot plant a memory fault for 14, 92 and 103, since it may not reach inside the design and the mutant check simulates the design flattened. A stuck word would make 14 report the address 16 words away, and 92 needs two faulty words within three accesses; the unit bench `tests/unit/mbist_tb.sv`, which corrupts read data, catches 103 but not 92.
