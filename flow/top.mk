@@ -507,3 +507,26 @@ top-image:
 	LAYOUT_ODB=$(top_eco_results)/6_final.odb LAYOUT_DEF=$(TOP_WORK)/xpic_top_final.def openroad -no_init -exit flow/scripts/write_def.tcl
 	klayout -zz -r flow/scripts/layout_image.py -rd layout=$(TOP_WORK)/xpic_top_final.def -rd lefs=$(top_lefs) \
 	  -rd layers=Metal4,Metal5,TopMetal1,TopMetal2,PR_bnd,prBoundary -rd image=$(TOP_WORK)/xpic_top_final.png
+
+# The top's hand-off views, written as the partition's are (part-abstract): one corner a session, from
+# the final database and its constraints without set_driving_cell. The timing model keeps arcs only
+# to clocks on its ports, so every AXI pin, timed against clk_ctrl, which is generated inside, would
+# have none. The views' constraints therefore time the control branch as clk, through its gate.
+# TOP_VIEWS_VARIANT names another variant's folder, whose 6_final.odb, .sdc and .spef must then exist.
+TOP_VIEWS_VARIANT ?= $(notdir $(top_eco_results))
+top_views_results = $(call top_variant,$(TOP_VIEWS_VARIANT))
+top_views_orfs = $(MAKE) -j1 --no-print-directory -C $(FLOW_HOME) WORK_HOME=$(TOP_WORK) FLOW_VARIANT=$(TOP_VIEWS_VARIANT) \
+  NUM_CORES=$(TOP_CORES) DESIGN_CONFIG=$(CURDIR)/flow/xpic_top/config.mk PART_VIEWS=$(PART_FINAL_VIEWS) ABSTRACT_SOURCE=6_views
+
+$(top_eco_results)/6_final.odb: $(top_eco_done) ;
+
+.PHONY: top-abstract
+top-abstract: $(top_views_results)/6_final.odb
+	ln -sf 6_final.odb $(top_views_results)/6_views.odb
+	ln -sf 6_final.spef $(top_views_results)/6_views.spef
+	sed -e '/^set_driving_cell /d' -e '/^create_generated_clock -name clk_ctrl /d' -e '/^set_clock_uncertainty .* clk_ctrl$$/d' \
+	  -e 's/\[get_clocks {clk_ctrl}\]/[get_clocks {clk}]/g' $(top_views_results)/6_final.sdc > $(top_views_results)/6_views.sdc
+	! grep -q 'set_driving_cell\|clk_ctrl' $(top_views_results)/6_views.sdc
+	$(top_views_orfs) CORNERS=slow do-generate_abstract
+	$(top_views_orfs) CORNERS=fast do-generate_abstract
+	$(top_views_orfs) CORNERS=typ do-generate_abstract
