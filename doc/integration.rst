@@ -8,31 +8,31 @@ Hand-off views
 
 .. list-table::
    :header-rows: 1
-   :widths: 24 40 36
+   :widths: 14 46 40
 
    * - View
      - Content
      - Status
    * - GDS
-     - final layout of each level with fill, decap and spare cells
-     - not yet built, no level is routed
+     - final layout of each level with fill, decap and spare cells, the top's with the partition's merged
+     - built by ``make top-eco`` (``xpic_top``) and ``make part-eco6`` (``xpic_part``)
    * - LEF
      - abstract with pins, obstructions and supply pins
-     - ``xpic_part`` from its placed layout (``make part-abstract``), ``xpic_top`` not yet built
+     - built by ``make top-abstract`` (``xpic_top``) and ``make part-eco6`` (``xpic_part``)
    * - Liberty
-     - timing model at the slow (1.08 V, 125 C), typical (1.20 V, 25 C) and fast (1.32 V, -55 C) corners
-     - ``xpic_part`` from its placed layout with ideal clocks, an estimate only, ``xpic_top`` not yet built
+     - timing model at the slow (1.08 V, 125 C), typical (1.20 V, 25 C) and fast (1.32 V, -40 C) corners
+     - built by ``make top-abstract`` (``xpic_top``) and ``make part-eco6`` (``xpic_part``)
    * - netlist
-     - Verilog of each level with scan
-     - synthesized netlists (``make part-synth``, ``top-synth``), final netlists not yet built
+     - Verilog of each level with scan, as laid out
+     - built by ``make top-eco`` (``xpic_top``) and ``make part-eco6`` (``xpic_part``)
    * - SPEF
-     - parasitics of each level
-     - not yet built, no level is routed
+     - parasitics of each level at the slow (maximum RC), typical and fast (minimum RC) corners
+     - built by ``make signoff-top`` (``xpic_top``) and ``make signoff-part`` (``xpic_part``)
    * - SDC
      - ``constraints/xpic_top.func.sdc``, ``.shift.sdc`` and ``.mbist.sdc``, and the same for ``xpic_part``
-     - complete
+     - committed
 
-The Makefile builds the GDS, SPEF and the final LEF, Liberty and netlists from the routed databases once they exist. Until then every timing figure of a view is an estimate.
+Every view is written from the final database of its level. The timing models are written one corner a session, from the final constraints without ``set_driving_cell``, so that no arc counts the driving cell of the clock port. In the model of ``xpic_top`` the AXI arcs refer to ``clk``, because ``clk_ctrl`` is made inside the block, and the chip times them at the ``clk`` edges that the AXI rule under Clocks names. The standard cells are timed at their fast corner of 1.32 V and -40 C. The kit characterises its SRAM views at 1.32 V for -55 C only, so the SRAMs inside the partitions are timed at -55 C in the fast corner.
 
 Clocks
 ------
