@@ -78,7 +78,46 @@ Each port is registered next to its pin. Its budget is the share of the clock pe
      - 50% of the period
      - ``clk``
 
-Budgets count from the mean clock arrival at the block's own port registers, not from the ``clk`` pin, because the constraints reference every port delay with ``at_mean_arrival``. The chip's registers that drive or capture these ports must therefore be clocked at the block's insertion delay and balanced to it. On the routed top (run T4 with the partition of P4) the block's port registers are clocked at a mean of 5.27 ns after the ``clk`` pin at the slow corner, and flat timing of the first routed pass (P3 and T3) gives 6.37 ns at the slow corner and 2.86 ns at the fast corner to the latest register. Inside it, the routed partition's timing views (run P3) give these clock tree paths from a partition's ``clk`` pin, over the partition's 2.7 ns budget at the slow corner. The spine's tree is balanced to the arrival at the partition pins plus the mean of the two (``flow/xpic_top/clock_balance.tcl``).
+Each port delay counts from the mean clock arrival of the port's own clock (``clk``, or ``clk_ctrl`` for the AXI ports) over the spine's registers on that clock at the same corner, not from the ``clk`` pin. The constraints take that mean with ``at_mean_arrival``, which names the register nearest to it as the reference pin of the delay. The chip's registers that drive or capture these ports must therefore be clocked at that mean arrival and balanced to it. The table gives the mean arrival after the ``clk`` pin at the registers of each port group and over every register of each clock, under the functional constraints of the final layout. Its figures are written by ``make top-port-clocks`` (``scripts/port_clock_arrival.tcl``), which measures each corner in a session of its own with sign-off's parasitics. A group whose registers lie on both clocks has a row for each, since a scan chain can start or end on a control register.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 18 18 18
+
+   * - Registers
+     - Clock
+     - Slow (ns)
+     - Fast (ns)
+   * - ``in_*`` ports
+     - ``clk``
+     -
+     -
+   * - ``out_*`` ports
+     - ``clk``
+     -
+     -
+   * - ``axi_*`` ports
+     - ``clk_ctrl``
+     -
+     -
+   * - resets, ``wsp_*``, ``scan_*`` and ``ctrl_phase`` ports
+     - ``clk``
+     -
+     -
+   * - resets, ``wsp_*``, ``scan_*`` and ``ctrl_phase`` ports
+     - ``clk_ctrl``
+     -
+     -
+   * - every register of the clock
+     - ``clk``
+     -
+     -
+   * - every register of the clock
+     - ``clk_ctrl``
+     -
+     -
+
+Flat timing of the first routed pass (P3 and T3) gives 6.37 ns at the slow corner and 2.86 ns at the fast corner to the latest register. Inside a partition, the routed partition's timing views (run P3) give these clock tree paths from a partition's ``clk`` pin, over the partition's 2.7 ns budget at the slow corner. The spine's tree is balanced to the arrival at the partition pins plus the mean of the two (``flow/xpic_top/clock_balance.tcl``).
 
 .. list-table::
    :header-rows: 1
@@ -95,7 +134,8 @@ Budgets count from the mean clock arrival at the block's own port registers, not
    * - fast, 1.32 V, -40 C
      - 1.37
      - 1.88
- The planned limit is 5.1 ns from the corner pin to any register or SRAM clock pin at the slow corner, with a skew of at most 0.7 ns. The constraints assume an ``sg13g2_buf_4`` driving every input and 20 fF on every output.
+
+The planned limit is 5.1 ns from the corner pin to any register or SRAM clock pin at the slow corner, with a skew of at most 0.7 ns. The constraints assume an ``sg13g2_buf_4`` driving every input and 20 fF on every output.
 
 Resets
 ------

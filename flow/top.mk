@@ -530,3 +530,19 @@ top-abstract: $(top_views_results)/6_final.odb
 	$(top_views_orfs) CORNERS=slow do-generate_abstract
 	$(top_views_orfs) CORNERS=fast do-generate_abstract
 	$(top_views_orfs) CORNERS=typ do-generate_abstract
+
+# The mean clock arrival at each port group's registers, as rows of the integration notes' table,
+# from the final database with sign-off's parasitics
+top_final_spef = $(TOP_WORK)/eco_parasitics/xpic_top_final/parasitics
+top_lib_dir = $(FLOW_HOME)/platforms/ihp-sg13g2/lib
+
+$(top_final_spef)/slow_1p08V_125C.spef: $(top_eco_done)
+	$(SIGNOFF) run signoff/xpic_top.toml -D part=$(PART_FINAL_VIEWS) -D top=$(top_eco_results) --only parasitics --out $(dir $(top_final_spef))
+
+.PHONY: top-port-clocks
+top-port-clocks: $(top_final_spef)/slow_1p08V_125C.spef
+	PORT_CLOCK_ODB=$(top_eco_results)/6_final.odb PORT_CLOCK_SDC=constraints/xpic_top.func.sdc \
+	  PORT_CLOCK_SLOW_LIBS="$(top_lib_dir)/sg13g2_stdcell_slow_1p08V_125C.lib $(PART_FINAL_VIEWS)/xpic_part_slow.lib" \
+	  PORT_CLOCK_FAST_LIBS="$(top_lib_dir)/sg13g2_stdcell_fast_1p32V_m40C.lib $(PART_FINAL_VIEWS)/xpic_part_fast.lib" \
+	  PORT_CLOCK_SLOW_SPEF=$(top_final_spef)/slow_1p08V_125C.spef PORT_CLOCK_FAST_SPEF=$(top_final_spef)/fast_1p32V_m40C.spef \
+	  openroad -no_init -no_splash -exit scripts/port_clock_arrival.tcl
