@@ -8,31 +8,31 @@ Hand-off views
 
 .. list-table::
    :header-rows: 1
-   :widths: 24 40 36
+   :widths: 14 46 40
 
    * - View
      - Content
      - Status
    * - GDS
-     - final layout of each level with fill, decap and spare cells
-     - not yet built, no level is routed
+     - final layout of each level with fill, decap and spare cells, the top's with the partition's merged
+     - built by ``make top-eco`` (``xpic_top``) and ``make part-eco6`` (``xpic_part``)
    * - LEF
      - abstract with pins, obstructions and supply pins
-     - ``xpic_part`` from its placed layout (``make part-abstract``), ``xpic_top`` not yet built
+     - built by ``make top-abstract`` (``xpic_top``) and ``make part-eco6`` (``xpic_part``)
    * - Liberty
-     - timing model at the slow (1.08 V, 125 C), typical (1.20 V, 25 C) and fast (1.32 V, -55 C) corners
-     - ``xpic_part`` from its placed layout with ideal clocks, an estimate only, ``xpic_top`` not yet built
+     - timing model at the slow (1.08 V, 125 C), typical (1.20 V, 25 C) and fast (1.32 V, -40 C) corners
+     - built by ``make top-abstract`` (``xpic_top``) and ``make part-eco6`` (``xpic_part``)
    * - netlist
-     - Verilog of each level with scan
-     - synthesized netlists (``make part-synth``, ``top-synth``), final netlists not yet built
+     - Verilog of each level with scan, as laid out
+     - built by ``make top-eco`` (``xpic_top``) and ``make part-eco6`` (``xpic_part``)
    * - SPEF
-     - parasitics of each level
-     - not yet built, no level is routed
+     - parasitics of each level at the slow (maximum RC), typical and fast (minimum RC) corners
+     - built by ``make signoff-top`` (``xpic_top``) and ``make signoff-part`` (``xpic_part``)
    * - SDC
      - ``constraints/xpic_top.func.sdc``, ``.shift.sdc`` and ``.mbist.sdc``, and the same for ``xpic_part``
-     - complete
+     - committed
 
-The Makefile builds the GDS, SPEF and the final LEF, Liberty and netlists from the routed databases once they exist. Until then every timing figure of a view is an estimate.
+Every view is written from the final database of its level. The timing models are written one corner a session, from the final constraints without ``set_driving_cell``, so that no arc counts the driving cell of the clock port. In the model of ``xpic_top`` the AXI arcs refer to ``clk``, because ``clk_ctrl`` is made inside the block, and the chip times them at the ``clk`` edges that the AXI rule under Clocks names. The standard cells are timed at their fast corner of 1.32 V and -40 C. The kit characterises its SRAM views at 1.32 V for -55 C only, so the SRAMs inside the partitions are timed at -55 C in the fast corner.
 
 Clocks
 ------
@@ -78,7 +78,46 @@ Each port is registered next to its pin. Its budget is the share of the clock pe
      - 50% of the period
      - ``clk``
 
-Budgets count from the mean clock arrival at the block's own port registers, not from the ``clk`` pin, because the constraints reference every port delay with ``at_mean_arrival``. The chip's registers that drive or capture these ports must therefore be clocked at the block's insertion delay and balanced to it. On the routed top (run T4 with the partition of P4) the block's port registers are clocked at a mean of 5.27 ns after the ``clk`` pin at the slow corner, and flat timing of the first routed pass (P3 and T3) gives 6.37 ns at the slow corner and 2.86 ns at the fast corner to the latest register. Inside it, the routed partition's timing views (run P3) give these clock tree paths from a partition's ``clk`` pin, over the partition's 2.7 ns budget at the slow corner. The spine's tree is balanced to the arrival at the partition pins plus the mean of the two (``flow/xpic_top/clock_balance.tcl``).
+Each port delay counts from the mean clock arrival of the port's own clock (``clk``, or ``clk_ctrl`` for the AXI ports) over the spine's registers on that clock at the same corner, not from the ``clk`` pin. The constraints take that mean with ``at_mean_arrival``, which names the register nearest to it as the reference pin of the delay. The chip's registers that drive or capture these ports must therefore be clocked at that mean arrival and balanced to it. The table gives the mean arrival after the ``clk`` pin at the registers of each port group and over every register of each clock, under the functional constraints of the final layout. Its figures are written by ``make top-port-clocks`` (``scripts/port_clock_arrival.tcl``), which measures each corner in a session of its own with sign-off's parasitics. A group whose registers lie on both clocks has a row for each, since a scan chain can start or end on a control register.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 18 18 18
+
+   * - Registers
+     - Clock
+     - Slow (ns)
+     - Fast (ns)
+   * - ``in_*`` ports
+     - ``clk``
+     -
+     -
+   * - ``out_*`` ports
+     - ``clk``
+     -
+     -
+   * - ``axi_*`` ports
+     - ``clk_ctrl``
+     -
+     -
+   * - resets, ``wsp_*``, ``scan_*`` and ``ctrl_phase`` ports
+     - ``clk``
+     -
+     -
+   * - resets, ``wsp_*``, ``scan_*`` and ``ctrl_phase`` ports
+     - ``clk_ctrl``
+     -
+     -
+   * - every register of the clock
+     - ``clk``
+     -
+     -
+   * - every register of the clock
+     - ``clk_ctrl``
+     -
+     -
+
+Flat timing of the first routed pass (P3 and T3) gives 6.37 ns at the slow corner and 2.86 ns at the fast corner to the latest register. Inside a partition, the routed partition's timing views (run P3) give these clock tree paths from a partition's ``clk`` pin, over the partition's 2.7 ns budget at the slow corner. The spine's tree is balanced to the arrival at the partition pins plus the mean of the two (``flow/xpic_top/clock_balance.tcl``).
 
 .. list-table::
    :header-rows: 1
@@ -95,7 +134,8 @@ Budgets count from the mean clock arrival at the block's own port registers, not
    * - fast, 1.32 V, -40 C
      - 1.37
      - 1.88
- The planned limit is 5.1 ns from the corner pin to any register or SRAM clock pin at the slow corner, with a skew of at most 0.7 ns. The constraints assume an ``sg13g2_buf_4`` driving every input and 20 fF on every output.
+
+The planned limit is 5.1 ns from the corner pin to any register or SRAM clock pin at the slow corner, with a skew of at most 0.7 ns. The constraints assume an ``sg13g2_buf_4`` driving every input and 20 fF on every output.
 
 Resets
 ------
