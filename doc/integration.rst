@@ -15,16 +15,16 @@ Hand-off views
      - Status
    * - GDS
      - final layout of each level with fill, decap and spare cells, the top's with the partition's merged
-     - built by ``make top-eco`` (``xpic_top``) and ``make part-eco6`` (``xpic_part``)
+     - built by ``make top-eco`` (``xpic_top``) and ``make part-eco`` (``xpic_part``)
    * - LEF
      - abstract with pins, obstructions and supply pins
-     - built by ``make top-abstract`` (``xpic_top``) and ``make part-eco6`` (``xpic_part``)
+     - built by ``make top-abstract`` (``xpic_top``) and ``make part-eco`` (``xpic_part``)
    * - Liberty
      - timing model at the slow (1.08 V, 125 C), typical (1.20 V, 25 C) and fast (1.32 V, -40 C) corners
-     - built by ``make top-abstract`` (``xpic_top``) and ``make part-eco6`` (``xpic_part``)
+     - built by ``make top-abstract`` (``xpic_top``) and ``make part-eco`` (``xpic_part``)
    * - netlist
      - Verilog of each level with scan, as laid out
-     - built by ``make top-eco`` (``xpic_top``) and ``make part-eco6`` (``xpic_part``)
+     - built by ``make top-eco`` (``xpic_top``) and ``make part-eco`` (``xpic_part``)
    * - SPEF
      - parasitics of each level at the slow (maximum RC), typical and fast (minimum RC) corners
      - built by ``make signoff-top`` (``xpic_top``) and ``make signoff-part`` (``xpic_part``)
@@ -175,8 +175,8 @@ The block has 20 muxed-D scan chains, ``scan_in[4k+3:4k]`` and ``scan_out[4k+3:4
      - ``test_mode`` = 0, ``scan_en`` = 0
      - ``xpic_top.func.sdc``, ``clk`` at 120 MHz
    * - shift
-     - ``test_mode`` = 1, ``scan_en`` = 1
-     - ``xpic_top.shift.sdc``, ``clk`` at 25 MHz
+     - ``test_mode`` = 1, ``scan_en`` = 1 while shifting and 0 for capture
+     - ``xpic_top.shift.sdc``, ``clk`` at 25 MHz, ``scan_en`` timed from its input delay and ``test_mode`` bounded by one shift period, so the shift and capture paths and both test controls are timed at this period
    * - mbist
      - ``test_mode`` = 0, ``scan_en`` = 0, BIST started through the wrapper
      - ``xpic_top.mbist.sdc``, ``clk`` at 120 MHz
