@@ -78,7 +78,7 @@ Each port is registered next to its pin. Its budget is the share of the clock pe
      - 50% of the period
      - ``clk``
 
-Each port delay counts from the mean clock arrival of the port's own clock (``clk``, or ``clk_ctrl`` for the AXI ports) over the spine's registers on that clock at the same corner, not from the ``clk`` pin. The constraints take that mean with ``at_mean_arrival``, which names the register nearest to it as the reference pin of the delay. The chip's registers that drive or capture these ports must therefore be clocked at that mean arrival and balanced to it. The table gives the mean arrival after the ``clk`` pin at the registers of each port group and over every register of each clock, under the functional constraints of the final layout. Its figures are written by ``make top-port-clocks`` (``scripts/port_clock_arrival.tcl``), which measures each corner in a session of its own with sign-off's parasitics. A group whose registers lie on both clocks has a row for each, since a scan chain can start or end on a control register.
+Each port delay counts from the mean clock arrival of the port's own clock (``clk``, or ``clk_ctrl`` for the AXI ports) over the spine's registers on that clock at the same corner, not from the ``clk`` pin. The constraints take that mean with ``at_mean_arrival``, which names the register nearest to it as the reference pin of the delay. The chip's registers that drive or capture these ports must therefore be clocked at that mean arrival and balanced to it. The table gives the mean arrival after the ``clk`` pin at the registers of each port group and over every register of each clock, under the functional constraints of the final layout. Its figures are written by ``make top-port-clocks`` (``scripts/port_clock_arrival.tcl``), which measures each corner in a session of its own with sign-off's parasitics. A group whose registers lie on both clocks has a row for each, since a scan chain can start or end on a control register. No layout of the current RTL exists yet, so the figures are not measured.
 
 .. list-table::
    :header-rows: 1
@@ -90,32 +90,32 @@ Each port delay counts from the mean clock arrival of the port's own clock (``cl
      - Fast (ns)
    * - ``in_*`` ports
      - ``clk``
-     -
-     -
+     - not measured
+     - not measured
    * - ``out_*`` ports
      - ``clk``
-     -
-     -
+     - not measured
+     - not measured
    * - ``axi_*`` ports
      - ``clk_ctrl``
-     -
-     -
+     - not measured
+     - not measured
    * - resets, ``wsp_*``, ``scan_*`` and ``ctrl_phase`` ports
      - ``clk``
-     -
-     -
+     - not measured
+     - not measured
    * - resets, ``wsp_*``, ``scan_*`` and ``ctrl_phase`` ports
      - ``clk_ctrl``
-     -
-     -
+     - not measured
+     - not measured
    * - every register of the clock
      - ``clk``
-     -
-     -
+     - not measured
+     - not measured
    * - every register of the clock
      - ``clk_ctrl``
-     -
-     -
+     - not measured
+     - not measured
 
 Flat timing of the first routed pass (P3 and T3) gives 6.37 ns at the slow corner and 2.86 ns at the fast corner to the latest register. Inside a partition, the routed partition's timing views (run P3) give these clock tree paths from a partition's ``clk`` pin, over the partition's 2.7 ns budget at the slow corner. The spine's tree is balanced to the arrival at the partition pins plus the mean of the two (``flow/xpic_top/clock_balance.tcl``).
 
