@@ -1,0 +1,65 @@
+P13: the partition laid out again on the mended RTL
+===================================================
+
+The RTL changed in four places after P12 (README, RTL freeze). Only one of them changes the partition's netlist: the inverse engine's prefetch and result queues grow from 4 to 16 entries at 4 multipliers. The BIST start mend lies in the spine, the smoother's change is an assertion, and the scan-enable bound changes constraints alone. P13 lays the partition out from synthesis on that RTL with the base flow of ``make part-eco``, which makes up front what the rounds ``eco2`` to ``eco6`` mended on P7 to P12:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Fix
+     - Earlier round
+     - Now
+   * - SRAMs of a row 1.92 um apart (``M1.b`` at the shared edge)
+     - ``eco5``
+     - floorplan (``flow/floorplan/partition.py``), checked by ``make part-check``
+   * - decap in the wide row gaps (Activ density)
+     - ``eco2``
+     - before detailed routing (``flow/scripts/decap.tcl``)
+   * - SRAM outputs and drivers over their capacitance limits
+     - ``eco3``, ``eco4``, ``eco6``
+     - run-time SRAM views at 57.6 fF, drivers held to 270 fF at every stage, slew margin 10%
+   * - registers on mid-level clock nets
+     - ``eco3``
+     - clock tree stage (``flow/xpic_part/post_cts.tcl``)
+   * - Metal2 and Metal3 filler 3.7 um from the edges
+     - ``eco5``
+     - base GDS as well
+
+One ECO round (``eco``) on sign-off's parasitics follows, then the views. The run uses 8 threads on a 15-core machine, beside CI and unit runs.
+
+Synthesis and placement
+-----------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Time
+     - Result
+   * - synthesis
+     - 2 min
+     - 181,799 cells with ABC's buffers, 13,266 flops (P6: 164,662 and 10,954), 2.46 mm2
+   * - floorplan
+     - 1.5 min
+     - 1.88 mm2 of cells after buffer removal, 47% of the core
+   * - placement
+     - 17 min
+     - 55% of the core with the SRAMs, after resizing
+   * - clock tree
+     - 6.5 min
+     - 129,316 cells after the stage's repair
+   * - global route
+     - 21 min
+     - no overflow (Metal2 59.5%, Metal3 52.4%), setup -0.55 ns, TNS -30.27 ns, hold +0.050 ns in the stage's session
+
+.. image:: p13_partition_place.png
+
+The worst path at global route starts at ``pe_valid_port`` and ends in the smoother's ``beat_difference``, a control register with a large fanout, as on the previous RTL's trial of this flow (-1.362 ns there, with ``u_inv_engine.phase``, ``u_interp.state`` and ``pe_valid_port`` behind almost every failing endpoint and rebuffer chains of up to 35 cells). The stage's own repair ended at -0.235 ns::
+
+   final |  7 | 526 | 175 | 0 | 171 | +0.1% | -0.235 | -14.1 | -23.3 | 229 | u_interp.g_lane\[5\].slope\[15\]$_DFFE_PP_/D
+   global route report_wns   wns max -0.55
+   global route report_tns   tns max -30.27
+
+Global route read 0.6 ns worse than extraction on the earlier layouts, and the ECO round repairs on sign-off's parasitics, so the detailed route was started from this database.
+
+Not done in this run so far: detailed routing, the ECO round, the views, ``signoff run`` and every check after placement. The top has not been laid out on the new RTL.
