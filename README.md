@@ -83,12 +83,14 @@ Other targets:
 | `make unit` | builds and runs the unit testbenches under `tests/unit/` |
 | `make part-place`, `make part-route`, `make part-final` | the partition's flow through placement, routing, or fill and GDS (`flow/flow.mk`) |
 | `make top-place`, `make top-route`, `make top-final` | the same for the top, which reads the partition's views (`flow/top.mk`) |
-| `make part-eco` (`part-eco1`, `part-eco2`), `make part-eco3` to `make part-eco6` | the partition's ECO rounds on its routed database (`flow/scripts/eco.tcl`) with sign-off's parasitics of the round before, in the flow variants `eco` and `eco2` (repairs, decap), then `eco3` and `eco4` (the edits of `flow/xpic_part/eco_electrical.tcl` alone), `eco5` (the SRAM gap of `flow/xpic_part/eco_sram_gap.tcl`) and `eco6` (the electrical edits again), each with its fill, GDS and views (LEF, Liberty a corner a session without a driving cell on the clock port, and the SPICE netlist `xpic_part.cdl` with the kit's SRAMs as black boxes in `sram_black_boxes.cdl`); the top streams and both sign-off runs judge `eco6` |
+| `make part-eco` | the partition's ECO round on its routed database (`flow/scripts/eco.tcl`) with sign-off's parasitics of the base flow's layout, in the flow variant `eco` (repairs, decap again near new cells), with its fill, GDS and views (LEF, Liberty a corner a session without a driving cell on the clock port, and the SPICE netlist `xpic_part.cdl` with the kit's SRAMs as black boxes in `sram_black_boxes.cdl`); the top streams it and both sign-off runs judge it. `make part-eco2` to `make part-eco6` are the rounds that made P7 to P12 on the flow of commit `6e753be` (`eco2` decap, `eco3` and `eco4` the edits of `flow/xpic_part/eco_electrical.tcl`, `eco5` the SRAM gap of `flow/xpic_part/eco_sram_gap.tcl`, `eco6` the electrical edits again), outside the default graph |
 | `make top-eco` | the top's ECO rounds: four plain rounds (setup and hold at the slow corner under the functional constraints, hold at the fast corner under the flow's with the shift mode's input delays, then setup at the slow corner and hold at the fast corner under the shift mode's constraints, each of the last two on the round before's extracted nets), then two sets of three rounds with the hand edits of `flow/xpic_top/eco_edits.tcl` (useful skew, diodes and the grid widened by `flow/xpic_top/pdn_eco.tcl`, then setup sizing and a buffer at the clock-gate enable, each at the slow corner followed by hold at the fast corner in `func` and in `shift`), then two more sets with the edits of `flow/xpic_top/eco_repeat.tcl` (repeaters on the long nets that timing needs, the other long nets held through repair, the port registers' clock taken from higher up their tree, then through buffer chains), then a set with the edits of `flow/xpic_top/eco_close.tcl` (cells on the worst paths sized up, delay cells at the phase loop's held values, the control clock's root split), then a set with the lockup latches of `flow/xpic_top/eco_lockup.tcl` on the partition's last views, then two sets that size the drivers over or near their capacitance limit in place and route their nets again along their old global routes (`flow/xpic_top/eco_drive.tcl`), then a set that routes two clock leaves again from new guides, each set on the extraction of the one before, then fill and GDS with the partition's last views |
 | `make top-base-gds` | the routed top before its ECO rounds, streamed for an early look at the decks |
 | `make top-eco-edit` | run T10's three rounds, kept as the record of edits that routed long nets again |
 | `make top-eco-cap` | run T14's slow round, which also cut the nets over their capacitance limit and did not converge in detailed route, kept as its record |
 | `make top-eco-size-cap` | run T15b's rounds, which also size up the drivers over their capacitance limit, kept as their record |
+| `make top-abstract` | the top's hand-off LEF and one Liberty timing model per corner from its final database, a corner a session without a driving cell (not yet run on a routed top) |
+| `make top-port-clocks` | the mean clock arrival at each port group's registers per clock and corner, for the integration notes (`scripts/port_clock_arrival.tcl`) |
 | `make top-image` | the final top's picture for the run records |
 | `make signoff` | both levels to GDS through their ECO rounds, `signoff run` on each, then every own check (`make -k`, so each reports) |
 | `make layout-check-part`, `make layout-check-top` | `scripts/check_layout.py` on a routed database |
