@@ -62,4 +62,24 @@ The worst path at global route starts at ``pe_valid_port`` and ends in the smoot
 
 Global route read 0.6 ns worse than extraction on the earlier layouts, and the ECO round repairs on sign-off's parasitics, so the detailed route was started from this database.
 
-Not done in this run so far: detailed routing, the ECO round, the views, ``signoff run`` and every check after placement. The top has not been laid out on the new RTL.
+Route and final stages
+----------------------
+
+The detailed route took 1 h 19 min at 8 threads on a loaded machine (load near 20 while CI ran beside it). It reached 0 violations after 39 minutes, and its antenna repair then left one violation in the flow's own check. Filler and the final report took 2 minutes, the GDS with the drawn filler 5.
+
+.. image:: p13_partition_route.png
+
+The final report, on the flow's own extraction, against the flow's limits (270 fF for a driver, sign-off's 300)::
+
+   finish report_wns   wns max -0.52
+   finish report_tns   tns max -0.66
+   setup violation count 2      (u_mbist.check2_expect -> u_mbist.sram_bist_men[3])
+   max cap violation count 47   (worst clkbuf_4_14_0_u_inv_engine.core_clk_regs/X 0.45 pF)
+   max slew violation count 2   (u_inv_engine.g_phase_gate[4] GATE 2.56 ns against 2.51)
+   max fanout violation count 8
+
+Several clock buffers stand over sign-off's 300 fF as well. These go to the ECO round, which was started from this layout with sign-off's parasitics.
+
+A trial of the same base flow on the previous RTL read -1.362 ns at global route, and the cause was traced there: the stage's timing repair strings rebuffer cells of up to 36 in series on side paths of the three control registers, times them before legalisation, and legalisation then spreads them. The worst of those paths ends on a scan input (``SCD``), which the flow times at the functional period because its constraints leave ``scan_en`` free, while sign-off times shift paths at 40 ns. A second repair after legalisation in the global route stage took that trial to -0.625 ns (TNS -11.53 to -6.11 ns); it is not in the flow that made P13.
+
+Not done in this run: the ECO round to its end, the views, ``signoff run`` and every check after routing. The top has not been laid out on the new RTL.

@@ -179,13 +179,13 @@ Every run that decided something, newest last. Timing is at the slow corner in m
      - 1,848,122
    * - P13
      - ``xpic_part``
-     - the mended RTL (queues of 16) from synthesis on the base flow with the earlier rounds' fixes up front, global route (``p13_partition_rebuild.rst``); detailed route started
+     - the mended RTL (queues of 16) from synthesis on the base flow with the earlier rounds' fixes up front, routed (0 router violations) with its final stages and GDS (``p13_partition_rebuild.rst``); slack at global route, the final report reads -0.52 ns and TNS -0.66 ns; ECO round started
      - -0.55
      - -30.27
      - +0.050
      - 0
-     - n/a
-     - 2,109,800 (2,543,284 with the SRAMs)
+     - 0 (router)
+     - 2,109,800 at global route (2,543,284 with the SRAMs)
    * - T6
      - ``xpic_top``
      - clean build at the slow corner alone on P6's round views, routed, ``signoff run`` without decks on P7's views, before any ECO round
