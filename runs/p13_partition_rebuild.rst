@@ -78,8 +78,13 @@ The final report, on the flow's own extraction, against the flow's limits (270 f
    max slew violation count 2   (u_inv_engine.g_phase_gate[4] GATE 2.56 ns against 2.51)
    max fanout violation count 8
 
-Several clock buffers stand over sign-off's 300 fF as well. These go to the ECO round, which was started from this layout with sign-off's parasitics.
+Several clock buffers stand over sign-off's 300 fF as well. These were left to the ECO round, which did not start: sign-off's extraction of the final layout, the round's input, failed on one net (433 s)::
+
+   FAIL  parasitics   0 of 3 items passed, 433 s
+         fail slow_1p08V_125C: 1 of 127087 loaded nets have no or partial parasitics (unrouted or open?): spare_12_6_lo0
+
+The net joins a spare cluster's tie cell (``spare_12_6_tie0``, ``L_LO``) to six pins of its spare cells. It has a wire in the database and the router reported no violation, but the SPEF has no ``D_NET`` for it. Its cause was not found in this run.
 
 A trial of the same base flow on the previous RTL read -1.362 ns at global route, and the cause was traced there: the stage's timing repair strings rebuffer cells of up to 36 in series on side paths of the three control registers, times them before legalisation, and legalisation then spreads them. The worst of those paths ends on a scan input (``SCD``), which the flow times at the functional period because its constraints leave ``scan_en`` free, while sign-off times shift paths at 40 ns. A second repair after legalisation in the global route stage took that trial to -0.625 ns (TNS -11.53 to -6.11 ns); it is not in the flow that made P13.
 
-Not done in this run: the ECO round to its end, the views, ``signoff run`` and every check after routing. The top has not been laid out on the new RTL.
+Not done in this run: the ECO round, the views, ``signoff run`` and every check after routing. The top has not been laid out on the new RTL.

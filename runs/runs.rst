@@ -179,7 +179,7 @@ Every run that decided something, newest last. Timing is at the slow corner in m
      - 1,848,122
    * - P13
      - ``xpic_part``
-     - the mended RTL (queues of 16) from synthesis on the base flow with the earlier rounds' fixes up front, routed (0 router violations) with its final stages and GDS (``p13_partition_rebuild.rst``); slack at global route, the final report reads -0.52 ns and TNS -0.66 ns; ECO round started
+     - the mended RTL (queues of 16) from synthesis on the base flow with the earlier rounds' fixes up front, routed (0 router violations) with its final stages and GDS (``p13_partition_rebuild.rst``); slack at global route, the final report reads -0.52 ns and TNS -0.66 ns; sign-off's extraction for the ECO round failed on one spare tie net without parasitics, so the round did not start
      - -0.55
      - -30.27
      - +0.050
