@@ -73,7 +73,7 @@ The test command, which CI runs through `.ci/run`, is:
 
     make test
 
-It runs the reference model's own checks, `signoff run` on the top with `lock,design,bench,coverage,mutants` and on the partition with `lock,design`, the bad-input tests of the project's own checks (`make check-tests`: flat timing, layout, the top DRC stand-in, the four-state simulation and the small scan cases), the unit testbenches (`make unit`), the partition's flow through placement with `scripts/check_floorplan.py` and `signoff run --early`, and the top's synthesis with `signoff run --early` on its netlist. It runs the benches and the early flow side by side (`make -j4`), and the flow's own makefile one job at a time. `.ci/run` on a clean clone with an empty `HOME` passed at `703a7bf` in 22 min 37 s beside the top's LVS and DRC runs, at `0af6bd9` in 17 min 47 s beside the top's LVS run, at `ea2f1eb` (with the top DRC stand-in's tests) in 29 min 48 s beside the partition's sign-off run, at `d68bab4` (with the new unit benches) in 24 min 40 s, part of it beside the top's DRC run, at `d01d639` in 24 min 16 s beside the top's LVS and DRC runs, at `a831dd4` in 24 min 5 s beside the top's DRC run, at `0b5ead9` in 22 min 16 s while the top's ECO rounds shared the machine, at `62fc7f4` in 31 min 16 s beside a sign-off run, at `1a1b106` in 27 min 39 s beside sign-off runs and the flat checks, and in 19 min 33 s on an idle machine at `81ba452`, against an aim of 20 (44 minutes before the benches and the early flow ran side by side).
+It runs the reference model's own checks, `signoff run` on the top with `lock,design,bench,coverage,mutants` and on the partition with `lock,design`, the bad-input tests of the project's own checks (`make check-tests`: flat timing, layout, the top DRC stand-in, the four-state simulation and the small scan cases), the unit testbenches (`make unit`), the partition's flow through placement with `scripts/check_floorplan.py` and `signoff run --early`, and the top's synthesis with `signoff run --early` on its netlist. It runs the benches and the early flow side by side (`make -j4`), and the flow's own makefile one job at a time. `.ci/run` on a clean clone with an empty `HOME` passed at `8950b65` in 34 min 16 s beside the partition's detailed route and other runs (load near 20 on 15 cores), at `703a7bf` in 22 min 37 s beside the top's LVS and DRC runs, at `0af6bd9` in 17 min 47 s beside the top's LVS run, at `ea2f1eb` (with the top DRC stand-in's tests) in 29 min 48 s beside the partition's sign-off run, at `d68bab4` (with the new unit benches) in 24 min 40 s, part of it beside the top's DRC run, at `d01d639` in 24 min 16 s beside the top's LVS and DRC runs, at `a831dd4` in 24 min 5 s beside the top's DRC run, at `0b5ead9` in 22 min 16 s while the top's ECO rounds shared the machine, at `62fc7f4` in 31 min 16 s beside a sign-off run, at `1a1b106` in 27 min 39 s beside sign-off runs and the flat checks, and in 19 min 33 s on an idle machine at `81ba452`, against an aim of 20 (44 minutes before the benches and the early flow ran side by side).
 
 Other targets:
 
