@@ -2,7 +2,7 @@ PYTHON ?= python3
 SIGNOFF ?= signoff
 VERILATOR ?= verilator
 
-.PHONY: all test cases model-check bench unit ci-part ci-flow top-early check-tests signoff signoff-part signoff-top own-checks clean
+.PHONY: all test cases model-check bench unit ci-part ci-flow top-early check-tests extraction-gaps-test signoff signoff-part signoff-top own-checks clean
 
 all: test
 
@@ -36,8 +36,19 @@ ci-flow: ci-part top-early
 
 # bad-input tests of the project's own checks
 # The scan flush's tests on a real netlist need a placed partition, so CI runs the small ones.
-check-tests: timing-check-test layout-check-test drc-top-test xsim xsim-test
+check-tests: timing-check-test layout-check-test drc-top-test xsim xsim-test extraction-gaps-test
 	$(PYTHON) -m pytest -q tests/scan -k small
+
+# flow/scripts/extraction_gaps.py names the net of a report with one open net, and stops on a
+# count that its list does not match, on another failure, on an item in error and on a report
+# without the check (the report is an excerpt of sign-off's on run P13's base layout)
+extraction-gaps-test:
+	mkdir -p build
+	$(PYTHON) flow/scripts/extraction_gaps.py tests/fixtures/extraction/p13_base_parasitics.json build/extraction_gaps.txt
+	grep -qx spare_12_6_lo0 build/extraction_gaps.txt
+	for bad in count_mismatch other_failure no_check error_item; do \
+	  if $(PYTHON) flow/scripts/extraction_gaps.py tests/cases/extraction/$$bad.json build/extraction_gaps_bad.txt; then exit 1; fi; \
+	done
 
 # the benches and the early flow share no files, so they run side by side
 test:

@@ -88,16 +88,20 @@ eco_spef_list = slow=$(1)/parasitics/slow_1p08V_125C.spef typ=$(1)/parasitics/ty
 
 # $(call part_eco_round,input results,variant[,settings]): sign-off's parasitics of the input's
 # final database, the round on its routed database, the finishing stages, the filled GDS and the
-# views. The views are built in the calling make's own graph, so that under a parallel make the
+# views. The extraction may fail only on nets that it leaves without whole parasitics, which the
+# round routes again (flow/scripts/extraction_gaps.py stops the recipe on any other failure). The views are built in the calling make's own graph, so that under a parallel make the
 # partition's stages run once.
 define part_eco_round
-$(SIGNOFF) run signoff/xpic_part.toml -D part=$(1) --only parasitics --out $(FLOW_WORK)/eco_parasitics/xpic_part_$(2)
+$(SIGNOFF) run signoff/xpic_part.toml -D part=$(1) --only parasitics --out $(FLOW_WORK)/eco_parasitics/xpic_part_$(2) || true
 mkdir -p $(FLOW_WORK)/results/ihp-sg13g2/xpic_part/$(2)
+$(PYTHON) flow/scripts/extraction_gaps.py $(FLOW_WORK)/eco_parasitics/xpic_part_$(2)/report.json \
+  $(FLOW_WORK)/results/ihp-sg13g2/xpic_part/$(2)/reroute_nets.txt
 ln -sf $(1)/5_route.odb $(FLOW_WORK)/results/ihp-sg13g2/xpic_part/$(2)/5_route_in.odb
 ln -sf $(1)/5_route.sdc $(FLOW_WORK)/results/ihp-sg13g2/xpic_part/$(2)/5_route_in.sdc
 ln -sf $(part_results)/1_2_yosys.v $(FLOW_WORK)/results/ihp-sg13g2/xpic_part/$(2)/1_2_yosys.v
 $(call orfs_eco,$(2)) CORNERS="$(ECO_CORNERS)" $(3) \
   ECO_SPEF="$(call eco_spef_list,$(FLOW_WORK)/eco_parasitics/xpic_part_$(2))" \
+  ECO_REROUTE_NETS=$(FLOW_WORK)/results/ihp-sg13g2/xpic_part/$(2)/reroute_nets.txt \
   RUN_SCRIPT=$(CURDIR)/flow/scripts/eco.tcl RUN_LOG_NAME_STEM=5_4_eco run
 test -f $(FLOW_WORK)/results/ihp-sg13g2/xpic_part/$(2)/5_route.odb
 $(call orfs_eco,$(2)) FILL_CONFIG=$(part_fill) do-finish
@@ -108,6 +112,11 @@ endef
 
 part_view_files = xpic_part.lef xpic_part_slow.lib xpic_part_fast.lib xpic_part_typ.lib 6_final.gds
 part_eco1_views = $(addprefix $(part_eco1_results)/,$(part_view_files))
+
+# the routed base layout's views, on which the top is placed and routed beside the round
+part_base_views = $(addprefix $(part_results)/,$(filter-out 6_final.gds,$(part_view_files)))
+$(part_base_views) &: | part-final
+	$(MAKE) part-abstract PART_VARIANT=base
 
 .PHONY: part-eco1
 

@@ -1,13 +1,12 @@
 TOP_WORK ?= $(CURDIR)/build/flow
 TOP_CORES ?= 7
-# The top is placed and routed on the partition's views after its first ECO round (PART_ROUTE_VIEWS),
-# beside the partition's second round, and repaired in its own ECO rounds on the second round's
-# (PART_ECO_VIEWS, PART_VIEWS). It is streamed and signed off with the last round's
-# (PART_FINAL_VIEWS), whose edits kept every pin and moved no data arc by over 6 ps. Run T5 was
-# routed on views taken after the partition's clock tree, whose clock latency differed from the
-# routed partition's by up to 0.9 ns, and missed setup by 1.98 ns.
+# The top is placed and routed on the views of the partition's routed base layout (PART_ROUTE_VIEWS),
+# beside the partition's ECO round, and repaired in its own ECO rounds on that round's views
+# (PART_ECO_VIEWS, PART_VIEWS), with which it is streamed and signed off (PART_FINAL_VIEWS). The
+# round keeps every pin. Run T5 was routed on views taken after the partition's clock tree, whose
+# clock latency differed from the routed partition's by up to 0.9 ns, and missed setup by 1.98 ns.
 PART_VIEWS ?= $(part_eco_results)
-PART_ROUTE_VIEWS ?= $(part_eco1_results)
+PART_ROUTE_VIEWS ?= $(part_results)
 PART_ECO_VIEWS ?= $(part_eco_results)
 PART_FINAL_VIEWS ?= $(part_final_results)
 TOP_ORFS = $(MAKE) -j1 --no-print-directory -C $(FLOW_HOME) WORK_HOME=$(TOP_WORK) FLOW_VARIANT=base \
@@ -24,7 +23,7 @@ top_floorplan_scripts = flow/xpic_top/floorplan.tcl flow/xpic_top/pdn.tcl flow/x
 $(top_results)/1_2_yosys.v: $(top_rtl) flow/xpic_top/config.mk flow/xpic_top/flow.sdc
 	$(TOP_ORFS) PART_VIEWS= do-yosys-canonicalize do-yosys
 
-$(top_results)/2_floorplan.odb: $(top_results)/1_2_yosys.v $(top_floorplan_scripts) $(part_eco1_views)
+$(top_results)/2_floorplan.odb: $(top_results)/1_2_yosys.v $(top_floorplan_scripts) $(part_base_views)
 	$(TOP_ORFS) PART_VIEWS=$(PART_ROUTE_VIEWS) do-1_synth do-floorplan
 
 $(top_results)/3_place.odb: $(top_results)/2_floorplan.odb

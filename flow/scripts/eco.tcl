@@ -392,6 +392,34 @@ foreach inst [$::eco_block getInsts] {
 
 log_cmd global_route -start_incremental
 
+# Nets that sign-off's extraction of the round's input left without whole parasitics (the file
+# ECO_REROUTE_NETS, from flow/scripts/extraction_gaps.py) lose their wires and are routed again from
+# new guides: their pins are taken off and put back after the incremental route has started, so
+# that it sees them changed. Run P13's base left one spare cluster's tie net with its RC tree in
+# two pieces, though every pin was joined.
+set rerouted 0
+if {[env_var_exists_and_non_empty ECO_REROUTE_NETS]} {
+  set f [open $::env(ECO_REROUTE_NETS)]
+  set names [split [string trim [read $f]] "\n"]
+  close $f
+  foreach name $names {
+    set net [$::eco_block findNet $name]
+    if {$net eq "NULL"} {
+      error "eco: no net $name to route again"
+    }
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+    foreach iterm [$net getITerms] {
+      $iterm disconnect
+      $iterm connect $net
+    }
+    incr rerouted
+  }
+  puts "eco: $rerouted nets with partial parasitics to route again from new guides"
+}
+
 # hand edits of the round, each routed again like the repairs' changes
 if {[env_var_exists_and_non_empty ECO_EDIT_TCL]} {
   source $::env(ECO_EDIT_TCL)
@@ -660,6 +688,7 @@ foreach net [$::eco_block getNets] {
     incr changed
   }
 }
+incr changed $rerouted
 puts "eco: $changed nets to route again"
 
 # At the top the incremental route reworks the routed spine's own congestion, one clock net's
