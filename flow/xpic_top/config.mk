@@ -85,6 +85,10 @@ export POST_PDN_TCL = $(XPIC_ROOT)/flow/xpic_top/taps.tcl
 
 # placement
 export PLACE_DENSITY = 0.55
+# Global placement left one of the output merge's registers 220 um over the eastern partition, beyond
+# the legaliser's default reach of 500 sites (run T18: DPL-0036), so the legaliser may move a cell
+# up to 600 um along the rows and 400 um across them.
+export DETAIL_PLACEMENT_ARGS = -max_displacement {600 400}
 
 # The channels hold no cells, so a port buffer at the spine drives a wire across a whole partition.
 # Footprint matching keeps repair from sizing up a buf_1 there.
