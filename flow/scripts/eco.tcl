@@ -411,9 +411,14 @@ if {[env_var_exists_and_non_empty ECO_REROUTE_NETS]} {
     if {$wire ne "NULL"} {
       odb::dbWire_destroy $wire
     }
+    # spare cells are dont_touch, which bars taking a pin off
     foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      set held [$inst isDoNotTouch]
+      $inst setDoNotTouch 0
       $iterm disconnect
       $iterm connect $net
+      $inst setDoNotTouch $held
     }
     incr rerouted
   }
