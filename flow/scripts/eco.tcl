@@ -411,7 +411,9 @@ if {[env_var_exists_and_non_empty ECO_REROUTE_NETS]} {
     if {$wire ne "NULL"} {
       odb::dbWire_destroy $wire
     }
-    # spare cells are dont_touch, which bars taking a pin off
+    # spare cells and their nets are dont_touch, which bars taking a pin off
+    set net_held [$net isDoNotTouch]
+    $net setDoNotTouch 0
     foreach iterm [$net getITerms] {
       set inst [$iterm getInst]
       set held [$inst isDoNotTouch]
@@ -420,6 +422,7 @@ if {[env_var_exists_and_non_empty ECO_REROUTE_NETS]} {
       $iterm connect $net
       $inst setDoNotTouch $held
     }
+    $net setDoNotTouch $net_held
     incr rerouted
   }
   puts "eco: $rerouted nets with partial parasitics to route again from new guides"
