@@ -129,9 +129,28 @@ part-eco: part-eco1
 $(part_eco1_views) &: | part-final
 	$(call part_eco_round,$(part_results),eco)
 
+# A second round on the first round's extraction (variant eco_close). Sign-off read run P13's
+# first round 0.35 ns slower on one control path than the round's session had (its hold buffers
+# and resized cells had no wires there), and found four SRAM outputs over 64 fF and one SRAM input
+# over its slew limit on the new routes. This round repairs setup and hold on the extracted round,
+# buffers each SRAM pin over its limit and each SRAM output over 57.6 fF beside the pin where its
+# paths keep 0.15 ns, sizes or buffers the signal drivers over their capacitance limit, and moves
+# registers with a slow clock edge to a nearby leaf net (flow/xpic_part/eco_electrical.tcl).
+part_close_results = $(FLOW_WORK)/results/ihp-sg13g2/xpic_part/eco_close
+part_close_views = $(addprefix $(part_close_results)/,$(part_view_files))
+part_close_args = ECO_EDIT_TCL=$(CURDIR)/flow/xpic_part/eco_electrical.tcl ECO_REPAIRS="setup hold" \
+  ECO_EDIT_BUFFER=sg13g2_buf_4 ECO_EDIT_MACRO_REACH=150 ECO_EDIT_CLOCK_SLEW=0.2 ECO_EDIT_CLOCK_REACH=50 \
+  ECO_EDIT_PREFIX=close ECO_EDIT_MACRO_CAP=0.0576 ECO_EDIT_MACRO_SLACK=0.15
+
+.PHONY: part-close
+part-close: $(part_close_views)
+
+$(part_close_views) &: $(part_eco1_views) flow/xpic_part/eco_electrical.tcl flow/xpic_top/eco_edits.tcl
+	$(call part_eco_round,$(part_eco1_results),eco_close,$(part_close_args))
+
 # the partition that the top routes on, repairs against and streams, and that both sign-off runs judge
-part_final_results = $(part_eco1_results)
-part_final_views = $(part_eco1_views)
+part_final_results = $(part_close_results)
+part_final_views = $(part_close_views)
 part_eco_results = $(part_final_results)
 part_eco_views = $(part_final_views)
 
