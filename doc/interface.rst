@@ -372,7 +372,7 @@ The minimum lengths, what each reset clears and its effect on the other domains 
    * - Reset
      - Ports while in reset and after release
    * - ``rst_n``
-     - The datapath is in reset from cycle a+3, and ``in_ready`` and ``out_valid`` are low from cycle a+3 to cycle c+3. Bins accepted at the edges that end cycles a to a+2, while ``in_ready`` is still high, are discarded with the rest of the datapath. At the minimum length ``in_ready`` is already low in cycle c, so a bin presented in the first cycle after the release waits, and the first bin is accepted at the edge that ends cycle c+4, or cycle a'+12 if that is later, for a ``wsp_rst_n`` asserted in cycle a'. After the reset the stream must start again with ``in_sos``.
+     - The datapath is in reset from cycle a+3, and ``in_ready`` and ``out_valid`` are low from cycle a+3 to cycle c+3. Bins accepted at the edges that end cycles a to a+2, while ``in_ready`` is still high, are discarded with the rest of the datapath. At the minimum length ``in_ready`` is already low in cycle c, so a bin presented in the first cycle after the release waits, and the first bin is accepted at the edge that ends cycle c+4, or by the edge that ends cycle a'+12 if that is later, for a ``wsp_rst_n`` asserted in cycle a'. After the reset the stream must start again with ``in_sos``.
    * - ``ctrl_rst_n``
      - See the table below.
    * - ``wsp_rst_n``
@@ -445,7 +445,7 @@ Where two requests can meet on one address or resource the outcome is fixed as f
      - ``in_ready`` and ``out_valid`` fall in the cycle after the start pulse and stay low for the run. For a run that passes, started by a pulse in cycle s (the update step in cycle s-2), busy falls in the BIST register in cycle s+15,369 and ``in_ready`` rises in cycle s+15,374. Bins in flight and buffered bins are discarded. Registers keep their values and AXI transfers continue. After the run the datapath restarts as after ``rst_n``.
    * - BIST engine
      - start while busy
-     - The start is ignored by the engines. The spine still covers the 7 cycles after it, so a start in the last cycles of a run can delay the rise of ``in_ready`` by up to 3 cycles.
+     - For a run started by a pulse in cycle s, a start pulse up to cycle s+15,367 is ignored; a pulse from s+15,368 starts a new run. The engines take a pulse one cycle after the spine and are idle from s+15,369, so a pulse in s+15,368 reaches them after busy has fallen, although the BIST register still shows busy in that cycle. The spine still covers the 7 cycles after an ignored pulse, so a pulse in the last cycles of a run can delay the rise of ``in_ready`` by up to 3 cycles.
    * - BIST engine
      - start near a ``wsp_rst_n`` pulse
      - The start is ignored or the run is aborted, as the table below gives.

@@ -583,7 +583,7 @@ Once per symbol the interpolator holds the estimate SRAMs for 256 cycles, and on
 
    T = 256 + 256 II + latency + (n - 1) (260 - Q II) + (n - 1) (256 + h - Q II) + 256
 
-where a window that the queue covers costs nothing. Both queues take the smallest common depth Q whose T is within the limit. At 4 multipliers Q = 16 gives 4,063 cycles, 33 below the limit, where Q = 15 would give 4,135. With the two windows together, as at nominal latency, a pass that starts at ``est_written`` takes about 3,330 cycles.
+where a window that the queue covers costs nothing. The formula counts one estimate window per 1,024 cycles, so it holds while partition k's band closes are at least 1,024 beats apart. Short symbols, which set ``short_err``, close a band sooner, and each close starts an interpolation that wins the estimate SRAMs. A pass meets one more estimate window of up to 260 cycles for each close beyond that spacing, and the equalizer's reads of the short symbols' parts can take more than 256 of every 1,024 cycles from the weight SRAMs, so while closer closes follow one another no pass limit holds. Passes still complete in order, and a pass that starts once the equalizer has read partition k's part of the last short symbol, with the closes 1,024 beats apart from then on, meets the limit again. Both queues take the smallest common depth Q whose T is within the limit. At 4 multipliers Q = 16 gives 4,063 cycles, 33 below the limit, where Q = 15 would give 4,135. With the two windows together, as at nominal latency, a pass that starts at ``est_written`` takes about 3,330 cycles.
 
 .. list-table:: Queue depth and worst pass
    :header-rows: 1
@@ -1070,7 +1070,7 @@ m_low is the newest snapshot whose bin l has surely reached the weights before t
 
    B - C_m >= 96 + 1024 R + 384
 
-where 96 bounds the interpolator's start after the close, 1,024 R the pass time (the limit of R = 4 symbols at 4 multipliers, not the measured time) and 384 the time by which the weight write of an estimate can trail a pass (see below). Zero is a candidate while B + l - C_0 is below this bound plus 256, the length of the first interpolation. At full rate B - C_m is 1,024 (n - m) + 768, which gives candidates m = n-4 to n+1, and zero for symbols 0 to 3. Symbols 0 to 2 are zero at full rate, but they are checked as exact or zero like symbol 3, because a bench with gaps or backpressure can read them later.
+where 96 bounds the interpolator's start after the close, 1,024 R the pass time (the limit of R = 4 symbols at 4 multipliers, not the measured time) and 384 the time by which the weight write of an estimate can trail a pass (see below). The bound rests on the pass time of Weight refresh, so it holds while partition k's band closes are at least 1,024 beats apart. After closer closes it holds again for a snapshot m whose close C_m follows the last of them and the equalizer's read of partition k's part of that last short symbol. Until such a snapshot meets the bound, m_low stays the newest snapshot that met it before the closer closes, since each pass writes estimates no older than the pass before. The model applies the bound at every read, without this exception; the cases ``short_bands``, ``short_refresh`` and ``period_change`` have closer closes and pass with it. Zero is a candidate while B + l - C_0 is below this bound plus 256, the length of the first interpolation. At full rate B - C_m is 1,024 (n - m) + 768, which gives candidates m = n-4 to n+1, and zero for symbols 0 to 3. Symbols 0 to 2 are zero at full rate, but they are checked as exact or zero like symbol 3, because a bench with gaps or backpressure can read them later.
 
 The interpolator writes bin l 9 + l cycles after its start, so the bound holds when the first weight write that carries an estimate follows the estimate's write within 1,024 R + 375 - l cycles. An estimate written just after the engine has read its bin waits for the rest of that pass and for the next pass up to the bin's write. Counted as the pass time is in Weight refresh, that span holds 256 + Q frames, two latencies, the next pass's first estimate window and two weight windows whole, and the other windows less what the queues cover. At 4 multipliers this gives about 4,630 cycles, more than the bound allows for any bin, so the term 384 rests on measurement and not on a derivation. The unit bench ``inv_engine_tb`` writes bin l of every estimate window in the window's cycle l, starts the next pass at each ``est_written`` as the partition does, and fails on any weight written later than the bound allows. Its sweeps run in every ``make unit``. A full sweep over every offset of the weight window, with a start every 16 cycles, runs when ``+last_offset`` is given, and ``+first_offset`` splits it between processes. Every sweep keeps each window at a fixed phase of a 1,024-cycle symbol.
 
