@@ -148,9 +148,24 @@ part-close: $(part_close_views)
 $(part_close_views) &: $(part_eco1_views) flow/xpic_part/eco_electrical.tcl flow/xpic_top/eco_edits.tcl
 	$(call part_eco_round,$(part_eco1_results),eco_close,$(part_close_args))
 
+# A third round on the close round's extraction (variant eco_final), setup and hold only. Sign-off
+# read run P13's close round at -0.228 ns on six smoother endpoints behind a chain of buffers that
+# the round had resized and timed without wires; the round now times touched nets with global-route
+# estimates (flow/scripts/eco.tcl). Setup repair sizes and swaps pins only: a new buffer tree needs
+# a global route to every pin of its net, which the incremental route on a routed database lacks
+# (RSZ-0074 on a net of eight pins).
+part_close2_results = $(FLOW_WORK)/results/ihp-sg13g2/xpic_part/eco_final
+part_close2_views = $(addprefix $(part_close2_results)/,$(part_view_files))
+
+.PHONY: part-close2
+part-close2: $(part_close2_views)
+
+$(part_close2_views) &: $(part_close_views) flow/scripts/eco.tcl
+	$(call part_eco_round,$(part_close_results),eco_final,ECO_REPAIRS="setup hold" ECO_SETUP_ARGS=-skip_buffering)
+
 # the partition that the top routes on, repairs against and streams, and that both sign-off runs judge
-part_final_results = $(part_close_results)
-part_final_views = $(part_close_views)
+part_final_results = $(part_close2_results)
+part_final_views = $(part_close2_views)
 part_eco_results = $(part_final_results)
 part_eco_views = $(part_final_views)
 
@@ -225,6 +240,12 @@ comma = ,
 part-image:
 	LAYOUT_ODB=$(part_results)/3_place.odb LAYOUT_DEF=$(FLOW_WORK)/xpic_part_place.def openroad -no_init -exit flow/scripts/write_def.tcl
 	klayout -zz -r flow/scripts/layout_image.py -rd layout=$(FLOW_WORK)/xpic_part_place.def -rd lefs=$(part_lefs) -rd image=$(FLOW_WORK)/xpic_part_place.png
+
+# the picture of the final partition for the run records
+.PHONY: part-final-image
+part-final-image:
+	LAYOUT_ODB=$(part_final_results)/6_final.odb LAYOUT_DEF=$(FLOW_WORK)/xpic_part_final.def openroad -no_init -exit flow/scripts/write_def.tcl
+	klayout -zz -r flow/scripts/layout_image.py -rd layout=$(FLOW_WORK)/xpic_part_final.def -rd lefs=$(part_lefs) -rd image=$(FLOW_WORK)/xpic_part_final.png
 
 # One corner per session, because with several loaded every view gets the slow clock-to-output.
 # The views come from the final database under the stem 6_views, whose constraints are the final

@@ -87,4 +87,55 @@ The net joins a spare cluster's tie cell (``spare_12_6_tie0``, ``L_LO``) to six 
 
 A trial of the same base flow on the previous RTL read -1.362 ns at global route, and the cause was traced there: the stage's timing repair strings rebuffer cells of up to 36 in series on side paths of the three control registers, times them before legalisation, and legalisation then spreads them. The worst of those paths ends on a scan input (``SCD``), which the flow times at the functional period because its constraints leave ``scan_en`` free, while sign-off times shift paths at 40 ns. A second repair after legalisation in the global route stage took that trial to -0.625 ns (TNS -11.53 to -6.11 ns); it is not in the flow that made P13.
 
-Not done in this run: the ECO round, the views, ``signoff run`` and every check after routing. The top has not been laid out on the new RTL.
+The spare net's extraction gap was then handled in the round itself: ``flow/scripts/extraction_gaps.py`` reads sign-off's extraction report of the round's input and lists every net that it leaves without whole parasitics, and the round destroys those nets' wires and routes them again from new guides (commits ``7ccc180``, ``ae0cccd``, ``268c6ee``, the last two for the spare cells' ``dont_touch``).
+
+ECO rounds
+----------
+
+Three rounds follow on the routed base, each on sign-off's parasitics of the one before (``make part-eco``, ``part-close``, ``part-close2``; variants ``eco``, ``eco_close``, ``eco_final``), each with its detailed route, fill, GDS with drawn filler and views.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Round
+     - Repairs
+     - Session slack, setup / hold
+     - Sign-off afterwards
+   * - ``eco``
+     - slew and capacitance (14 buffers, 5 resized), setup (99 resized, 45 pin swaps), hold (1,121 buffers); decap again near new cells; 2,553 nets routed again, detailed route to 0 violations
+     - -1.152 / -0.102 ns in, +0.152 / +0.050 ns out
+     - ``SIGNOFF FAIL``: setup -0.194 ns on 9 endpoints (``pe_valid_port`` to the smoother's ``beat_difference[62]``); 4 SRAM outputs over 64 fF (worst ``u_wt0`` ``A_DOUT[22]`` 72.5 fF) and ``u_rxbuf`` ``A_DIN[59]`` at 0.608 ns against 0.595 ns
+   * - ``eco_close``
+     - 11 SRAM pins buffered beside the pin, drivers over 270 fF sized or buffered (``flow/xpic_part/eco_electrical.tcl``), setup (21 resized, 32 pin swaps), hold (37 buffers); detailed route 437 to 0 violations, no antenna violation
+     - -0.194 / +0.042 ns in, +0.155 ns out
+     - ``SIGNOFF FAIL xpic_part (not signed off): 25 passed; failed: slack; open: size, drc``: electrical passes; setup -0.228 ns on 6 of 27,215 endpoints (TNS -0.773 ns), ``u_interp.segment[1]`` to ``beat_difference[62]``; hold +0.047 ns; ``M2.j`` and ``M3.j`` (global density under 35%) besides ``TM2.c``
+   * - ``eco_final``
+     - setup by sizing and pin swaps, hold, with touched nets timed on global-route estimates
+     - see below
+     - see below
+
+Why the rounds read better than sign-off
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The close round's session saw +0.155 ns where sign-off then read -0.228 ns. Its log gives the cause: ``repair_timing`` reported ``EST-0027 no estimated parasitics. Using wire load models``, so every net that a resize, pin swap or buffer touched lost its extracted parasitics and was timed with no wire at all. The path that sign-off reads runs through a chain of five placement buffers (``buf_4`` and ``buf_2`` at fanouts of 6 to 8 and 72 to 121 fF each, about 0.3 ns a stage) into a ``nor3_1`` with 0.745 ns of slew and 0.718 ns of delay. Tried on the close round's input with one corner loaded:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Parasitics in the session
+     - Slack to ``beat_difference[62]``
+   * - sign-off's SPEF alone
+     - -0.23 ns, as sign-off
+   * - placement estimates, then the SPEF
+     - -0.23 ns; a later ``repair_timing`` stopped on signal 11 outside the incremental route, and inside it the estimates are refused (``EST-0104``)
+   * - the SPEF, then placement estimates
+     - +0.05 ns (the estimates replace the SPEF)
+   * - incremental route started, global-route estimates, then the SPEF
+     - -0.23 ns; ``repair_timing`` (10 passes, 2 buffers, 3 resized, 5 pin swaps) took it to +0.01 ns on the same estimates
+
+``flow/scripts/eco.tcl`` now estimates every net from its global route once the incremental route has started and reads sign-off's SPEF over it, so that a touched net is timed on its new global route. Buffering in setup repair needs a global route to every pin of the net, which the incremental route on a routed database lacks (``RSZ-0074`` on a net of eight pins in the first try of ``eco_final``), so that round sizes and swaps pins only.
+
+Filler
+~~~~~~
+
+Sign-off's DRC on ``eco`` and ``eco_close`` found Metal2 and Metal3 under their global density of 35% (``M2.j``, ``M3.j``; 33.2% and 34.4% on ``eco``): the routed nets of the new RTL leave narrow channels that the drawn filler's fixed shapes (5 x 5 um down to 1 x 1 um) did not reach. ``flow/scripts/gds_fill.py`` now cuts the filler from the free room itself: a global grid of 5 um cells 0.6 um apart splits the room, each piece is opened to the 1 um minimum width, and a piece left nearer another than the fill space is dropped. On ``eco_close``'s layout this drew 396,199 um2 of Metal2 filler against 282,388 and 299,972 um2 of Metal3 against 217,089 (288 s at three threads). ``signoff run --only drc`` on that GDS passed ``M2.j`` and ``M3.j`` but found ``metal2_filler_Offgrid`` (4,237) and ``metal3_filler_Offgrid`` (3,184): pieces cut at a tile's edge, which the tiles' clip set 0.306 um inside the tile, off the 5 nm grid. The clip is now rounded up to the grid.

@@ -1,6 +1,6 @@
 # ECO round on a routed database (make part-eco, top-eco), with sign-off's parasitics of it.
-# Nets that a change created or touched carry no extracted parasitics in this session, so the
-# repair sees them without wire load, and the final report's extraction judges the result.
+# Nets that a change created or touched lose their extracted parasitics in this session; the repair
+# times them with global-route estimates, and the final report's extraction judges the result.
 utl::set_metrics_stage "eco__{}"
 source $::env(SCRIPTS_DIR)/load.tcl
 set ::clock_tree_built 1
@@ -391,6 +391,17 @@ foreach inst [$::eco_block getInsts] {
 }
 
 log_cmd global_route -start_incremental
+
+# Global-route estimates under the extracted parasitics, so that a net that a resize, pin swap or
+# buffer invalidates is estimated again from its new global route. Without them the resizer timed
+# such nets on wire load models (EST-0027), which in run P13's close round read a chain of resized
+# buffers 0.38 ns faster than sign-off's extraction; placement estimates are refused while the
+# incremental route runs (EST-0104). The extracted parasitics are read again over the estimates.
+log_cmd estimate_parasitics -global_routing
+foreach entry $::env(ECO_SPEF) {
+  lassign [split $entry =] corner spef
+  log_cmd read_spef -corner $corner $spef
+}
 
 # Nets that sign-off's extraction of the round's input left without whole parasitics (the file
 # ECO_REROUTE_NETS, from flow/scripts/extraction_gaps.py) lose their wires and are routed again from

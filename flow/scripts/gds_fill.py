@@ -48,11 +48,15 @@ FILL_RULES = {
 
 
 def metal_rules(layer):
-    """Metal2 and Metal3 share their fill rules (M2Fil and M3Fil), on their own layer numbers."""
+    """Metal2 and Metal3 share their fill rules (M2Fil and M3Fil), on their own layer numbers.
+    Their filler is cut from the free room itself rather than stamped as fixed shapes: the room is
+    split by a grid of 5 um cells 0.6 um apart (MFil.a2, MFil.b), and each piece keeps what is at
+    least 1 um wide (MFil.a1). In the routed partition of run P13 this fills the narrow channels
+    between wires that fixed shapes left open: 396,199 um2 of Metal2 against 282,388 in the close
+    round's layout."""
     return {
         "fill": (layer, 22),
-        "shapes": [(5.0, 5.0, 1.5), (5.0, 2.0, 1.5), (2.0, 5.0, 1.5), (2.0, 2.0, 1.0),
-                   (1.0, 5.0, 1.0), (5.0, 1.0, 1.0), (1.0, 1.0, 0.6)],
+        "cut": (5.0, 1.0),
         "space": 0.6,
         "blackbox": 0.5,
         "keepouts": [
@@ -192,6 +196,25 @@ def fill_tile(region, rule, pattern_layout, holder, patterns):
     return placed
 
 
+def cut_tile(region, rule, tile):
+    """Cuts the room into pieces of a global grid of cells, opened to the minimum width; a piece
+    that the opening leaves nearer another than the fill space is dropped."""
+    size_um, width_um = rule["cut"]
+    size = to_dbu(size_um)
+    pitch = size + to_dbu(rule["space"])
+    half_width = to_dbu(width_um) // 2 + GRID
+    grid = pya.Region()
+    left = die_box.left + (tile.left - die_box.left) // pitch * pitch
+    bottom = die_box.bottom + (tile.bottom - die_box.bottom) // pitch * pitch
+    for x in range(left, tile.right, pitch):
+        for y in range(bottom, tile.top, pitch):
+            grid.insert(pya.Box(x, y, x + size, y + size))
+    pieces = (region & grid).sized(-half_width).sized(half_width) & region
+    pieces.merge()
+    close = pieces.space_check(to_dbu(rule["space"])).polygons()
+    return pieces - pieces.interacting(close)
+
+
 class FillReceiver(pya.TileOutputReceiver):
 
     def __init__(self, rule, target):
@@ -203,21 +226,25 @@ class FillReceiver(pya.TileOutputReceiver):
         self.pattern_layout.dbu = dbu
         self.holder = self.pattern_layout.create_cell("holder")
         self.patterns = []
-        for width, height, _ in rule["shapes"]:
+        for width, height, _ in rule.get("shapes", []):
             pattern = self.pattern_layout.create_cell("pattern_%gx%g" % (width, height))
             pattern.shapes(self.pattern_layout.layer(1, 0)).insert(
                 pya.Box(0, 0, to_dbu(width), to_dbu(height)))
             self.patterns.append(pattern)
 
     def put(self, ix, iy, tile, region, dbu_, clip):
-        # clip to the tile less half a fill space, so that fill of neighbouring tiles keeps its
-        # distance without the tiles sharing a pattern origin
-        half = to_dbu(self.rule["space"]) // 2 + 1
+        # clip to the tile less half a fill space, rounded up to the grid, so that fill of
+        # neighbouring tiles keeps its distance without the tiles sharing a pattern origin, and
+        # filler cut at a tile's edge stays on the grid
+        half = (to_dbu(self.rule["space"]) // 2 // GRID + 1) * GRID
         inner = pya.Region(tile.enlarged(-half, -half))
         region = (region & inner).merged().sized(-GRID)
         if region.is_empty():
             return
-        boxes = fill_tile(region, self.rule, self.pattern_layout, self.holder, self.patterns)
+        if "cut" in self.rule:
+            boxes = cut_tile(region, self.rule, tile)
+        else:
+            boxes = fill_tile(region, self.rule, self.pattern_layout, self.holder, self.patterns)
         self.count += boxes.count()
         self.area += boxes.area()
         self.target.insert(boxes)
