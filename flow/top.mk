@@ -500,10 +500,10 @@ $(top_base_gds): $(part_eco_views) | top-final
 	$(call gds_fill,$(top_results)/6_final.gds)
 	touch $@
 
-# the picture of the final top for the run records
+# the picture of the final top (or of TOP_VIEWS_VARIANT's layout) for the run records
 top_lefs = $(part_lefs),$(PART_FINAL_VIEWS)/xpic_part.lef
 top-image:
-	LAYOUT_ODB=$(top_eco_results)/6_final.odb LAYOUT_DEF=$(TOP_WORK)/xpic_top_final.def openroad -no_init -exit flow/scripts/write_def.tcl
+	LAYOUT_ODB=$(top_views_results)/6_final.odb LAYOUT_DEF=$(TOP_WORK)/xpic_top_final.def openroad -no_init -exit flow/scripts/write_def.tcl
 	klayout -zz -r flow/scripts/layout_image.py -rd layout=$(TOP_WORK)/xpic_top_final.def -rd lefs=$(top_lefs) \
 	  -rd layers=Metal4,Metal5,TopMetal1,TopMetal2,PR_bnd,prBoundary -rd image=$(TOP_WORK)/xpic_top_final.png
 
@@ -518,6 +518,7 @@ top_views_orfs = $(MAKE) -j1 --no-print-directory -C $(FLOW_HOME) WORK_HOME=$(TO
   NUM_CORES=$(TOP_CORES) DESIGN_CONFIG=$(CURDIR)/flow/xpic_top/config.mk PART_VIEWS=$(PART_FINAL_VIEWS) ABSTRACT_SOURCE=6_views
 
 $(top_eco_results)/6_final.odb: $(top_eco_done) ;
+$(top_results)/6_final.odb: | top-final ;
 
 .PHONY: top-abstract
 top-abstract: $(top_views_results)/6_final.odb
@@ -531,16 +532,16 @@ top-abstract: $(top_views_results)/6_final.odb
 	$(top_views_orfs) CORNERS=typ do-generate_abstract
 
 # The mean clock arrival at each port group's registers, as rows of the integration notes' table,
-# from the final database with sign-off's parasitics
-top_final_spef = $(TOP_WORK)/eco_parasitics/xpic_top_final/parasitics
+# from the final database (or TOP_VIEWS_VARIANT's) with sign-off's parasitics
+top_final_spef = $(TOP_WORK)/eco_parasitics/xpic_top_views_$(TOP_VIEWS_VARIANT)/parasitics
 top_lib_dir = $(FLOW_HOME)/platforms/ihp-sg13g2/lib
 
-$(top_final_spef)/slow_1p08V_125C.spef: $(top_eco_done)
-	$(SIGNOFF) run signoff/xpic_top.toml -D part=$(PART_FINAL_VIEWS) -D top=$(top_eco_results) --only parasitics --out $(dir $(top_final_spef))
+$(top_final_spef)/slow_1p08V_125C.spef: $(top_views_results)/6_final.odb
+	$(SIGNOFF) run signoff/xpic_top.toml -D part=$(PART_FINAL_VIEWS) -D top=$(top_views_results) --only parasitics --out $(dir $(top_final_spef))
 
 .PHONY: top-port-clocks
 top-port-clocks: $(top_final_spef)/slow_1p08V_125C.spef
-	PORT_CLOCK_ODB=$(top_eco_results)/6_final.odb PORT_CLOCK_SDC=constraints/xpic_top.func.sdc \
+	PORT_CLOCK_ODB=$(top_views_results)/6_final.odb PORT_CLOCK_SDC=constraints/xpic_top.func.sdc \
 	  PORT_CLOCK_SLOW_LIBS="$(top_lib_dir)/sg13g2_stdcell_slow_1p08V_125C.lib $(PART_FINAL_VIEWS)/xpic_part_slow.lib" \
 	  PORT_CLOCK_FAST_LIBS="$(top_lib_dir)/sg13g2_stdcell_fast_1p32V_m40C.lib $(PART_FINAL_VIEWS)/xpic_part_fast.lib" \
 	  PORT_CLOCK_SLOW_SPEF=$(top_final_spef)/slow_1p08V_125C.spef PORT_CLOCK_FAST_SPEF=$(top_final_spef)/fast_1p32V_m40C.spef \

@@ -6,7 +6,7 @@ patience = 4
 
 # result folders of the layout run, after its ECO round
 [vars]
-part = "build/flow/results/ihp-sg13g2/xpic_part/eco_close"
+part = "build/flow/results/ihp-sg13g2/xpic_part/eco_final"
 
 # spine interface: every partition port is registered, so each side takes half the period
 [[timing.port]]

@@ -531,13 +531,16 @@ foreach inst [$::eco_block getInsts] {
 }
 puts "eco: $moved new cells moved out of hardened blocks"
 
-# Decap that an earlier round put into a gap gives way to the new cells planned near it: locked, it
-# left a clock buffer of run P8's first try no room (DPL-0036). The gaps get decap again below.
+# Decap gives way to the new and resized cells near it: locked, the gap decap of an earlier round
+# left a clock buffer of run P8's first try no room (DPL-0036), and the base flow's decap carried
+# two resized cells on a failing path of run P13's close round 80 and 120 um away, where sign-off
+# read their wires 0.35 ns slower than the round had timed them in place. The gaps get decap again
+# below.
 if {[env_var_exists_and_non_empty ECO_DECAP_CELLS]} {
   set reach [expr {20 * [$::eco_block getDbUnitsPerMicron]}]
   set decaps {}
   foreach inst [$::eco_block getInsts] {
-    if {[string match eco_decap_* [$inst getName]]} {
+    if {[string match sg13g2_decap_* [[$inst getMaster] getName]] && ![$inst isDoNotTouch]} {
       lappend decaps [list $inst [$inst getBBox]]
     }
   }
@@ -571,17 +574,62 @@ if {[env_var_exists_and_non_empty ECO_DECAP_CELLS]} {
   puts "eco: [dict size $clear] decap cells cleared near new cells"
 }
 
-# Only new and resized cells move in legalisation.
+# Only new and resized cells move in legalisation, with the cells beside them in their own and the
+# neighbouring rows (ECO_LEGAL_REACH um along the row, 10 by default), spare cells and clock
+# buffers aside, which make room in place:
+# with every other cell held, run P13's third round carried 29 of 46 resized cells over 10 um, one
+# 285 um, to the nearest gap.
+set legal_reach [expr {[env_var_exists_and_non_empty ECO_LEGAL_REACH] ? $::env(ECO_LEGAL_REACH) : 10}]
+set dbu [$::eco_block getDbUnitsPerMicron]
+set bin [expr {20 * $dbu}]
+set reach_x [expr {round($legal_reach * $dbu)}]
+set bins [dict create]
+set movers {}
+foreach inst [$::eco_block getInsts] {
+  set name [$inst getName]
+  lassign [$inst getLocation] x y
+  dict lappend bins "[expr {$x / $bin}] [expr {$y / $bin}]" $inst
+  if {![dict exists $before_cells $name]
+      || [dict get $before_cells $name] ne "[[$inst getMaster] getName] $x $y"} {
+    lappend movers $inst
+  }
+}
+set free [dict create]
+foreach mover $movers {
+  set box [$mover getBBox]
+  set row [[$mover getMaster] getHeight]
+  set x0 [expr {[$box xMin] - $reach_x}]
+  set x1 [expr {[$box xMax] + $reach_x}]
+  set y0 [expr {[$box yMin] - $row}]
+  set y1 [expr {[$box yMax] + $row}]
+  for {set bx [expr {$x0 / $bin - 1}]} {$bx <= $x1 / $bin} {incr bx} {
+    for {set by [expr {$y0 / $bin - 1}]} {$by <= $y1 / $bin} {incr by} {
+      if {![dict exists $bins "$bx $by"]} {
+        continue
+      }
+      foreach inst [dict get $bins "$bx $by"] {
+        set b [$inst getBBox]
+        # spare cells and the clock tree's buffers stay
+        if {[$b xMax] > $x0 && [$b xMin] < $x1 && [$b yMax] > $y0 && [$b yMin] < $y1
+            && ![$inst isDoNotTouch] && ![regexp {^(clkbuf|clkload|delaybuf)} [$inst getName]]} {
+          dict set free [$inst getName] 1
+        }
+      }
+    }
+  }
+}
 set locked {}
 foreach inst [$::eco_block getInsts] {
   set name [$inst getName]
   if {[dict exists $before_cells $name]
       && [dict get $before_cells $name] eq "[[$inst getMaster] getName] [$inst getLocation]"
+      && ![dict exists $free $name]
       && [$inst getPlacementStatus] eq "PLACED"} {
     $inst setPlacementStatus LOCKED
     lappend locked $inst
   }
 }
+puts "eco: [llength $movers] new or resized cells, [dict size $free] cells within reach of them free to move in legalisation"
 log_cmd detailed_placement
 foreach inst $locked {
   $inst setPlacementStatus PLACED
@@ -600,6 +648,30 @@ dict for {name place} $planned {
   }
 }
 puts "eco: [dict size $planned] new cells legalised, $far moved over 50 um, the farthest\
+  [format %.1f [lindex $worst 0]] um ([lindex $worst 1])"
+set far 0
+set worst {0 none}
+set resized 0
+foreach inst [$::eco_block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $before_cells $name]} {
+    continue
+  }
+  lassign [dict get $before_cells $name] master x0 y0
+  if {$master eq [[$inst getMaster] getName]} {
+    continue
+  }
+  incr resized
+  lassign [$inst getLocation] x y
+  set distance [expr {(abs($x - $x0) + abs($y - $y0)) / double([$::eco_block getDbUnitsPerMicron])}]
+  if {$distance > 10} {
+    incr far
+  }
+  if {$distance > [lindex $worst 0]} {
+    set worst [list $distance $name]
+  }
+}
+puts "eco: $resized resized cells legalised, $far moved over 10 um, the farthest\
   [format %.1f [lindex $worst 0]] um ([lindex $worst 1])"
 check_placement -verbose
 global_connect

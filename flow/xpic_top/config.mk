@@ -49,7 +49,7 @@ export ABC_AREA = 1
 # partition views and corners
 # Synthesis runs with PART_VIEWS empty, so it never waits for the partition. No SRAM is placed at
 # this level, and their Liberty only lets the partition's RTL elaborate.
-PART_VIEWS ?= $(XPIC_ROOT)/build/flow/results/ihp-sg13g2/xpic_part/eco_close
+PART_VIEWS ?= $(XPIC_ROOT)/build/flow/results/ihp-sg13g2/xpic_part/eco_final
 sram_macros = RM_IHPSG13_1P_256x48_c2_bm_bist RM_IHPSG13_1P_512x64_c2_bm_bist
 export ADDITIONAL_SLOW_LIBS = $(foreach macro,$(sram_macros),$(PLATFORM_DIR)/lib/$(macro)_slow_1p08V_125C.lib)
 export ADDITIONAL_FAST_LIBS = $(foreach macro,$(sram_macros),$(PLATFORM_DIR)/lib/$(macro)_fast_1p32V_m55C.lib)

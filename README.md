@@ -63,7 +63,7 @@ Four changes followed for defects found at the ports, each with a test that fail
 | The spine takes a BIST start only where the engines do (start pulse with the synchronized `wsp_rst_n` high), with a 7-cycle cover that no reset shortens. A start in the cycle of a wsp reset had reset the spine's datapath alone, losing bins and stalling the input for good. | `273172c` | bench run `bist`, its sweep of starts against `wsp_rst_n` from u-3 to u+4 (case `bist_update`) |
 | The inverse engine's prefetch and result queues hold 16 entries at 4 multipliers (3,072 flops, from 768), since the estimate and weight windows stand at any offset once the output lags. Passes had taken up to 5,451 cycles for good after one output stall. | `6f76916` | unit bench `inv_engine_tb` (windows swept and at random, worst 5,748 cycles before), bench run `backpressure` (cases `stall_refresh`, `stall_snapshot`, `short_refresh`, `reset_throttle`) |
 | The smoother's assertion checks that an entry the interpolator still needs is forced out at most once, where it had stopped on the forced write itself. The logic is unchanged. | `dfd9e65` | bench run `period_change` on the known input, unit bench `smoother_tb` |
-| The shift mode times `scan_en` from its input delay and bounds `test_mode` by one shift period at both levels, where every mode had held both by case analysis. | `1d04ddf` | `signoff run --early` at both levels times the new paths (on the synthesized netlists); no layout has been timed with them |
+| The shift mode times `scan_en` from its input delay and bounds `test_mode` by one shift period at both levels, where every mode had held both by case analysis. | `1d04ddf` | `signoff run --early` at both levels times the new paths (on the synthesized netlists); the partition's sign-off on run P13 times them in the shift mode and passes there |
 
 ## Using the repository
 
@@ -83,15 +83,15 @@ Other targets:
 | `make unit` | builds and runs the unit testbenches under `tests/unit/` |
 | `make part-place`, `make part-route`, `make part-final` | the partition's flow through placement, routing, or fill and GDS (`flow/flow.mk`) |
 | `make top-place`, `make top-route`, `make top-final` | the same for the top, which reads the partition's views (`flow/top.mk`) |
-| `make part-eco` | the partition's ECO round on its routed database (`flow/scripts/eco.tcl`) with sign-off's parasitics of the base flow's layout, in the flow variant `eco` (repairs, decap again near new cells), with its fill, GDS and views (LEF, Liberty a corner a session without a driving cell on the clock port, and the SPICE netlist `xpic_part.cdl` with the kit's SRAMs as black boxes in `sram_black_boxes.cdl`); the top streams it and both sign-off runs judge it. `make part-eco2` to `make part-eco6` are the rounds that made P7 to P12 on the flow of commit `6e753be` (`eco2` decap, `eco3` and `eco4` the edits of `flow/xpic_part/eco_electrical.tcl`, `eco5` the SRAM gap of `flow/xpic_part/eco_sram_gap.tcl`, `eco6` the electrical edits again), outside the default graph |
+| `make part-eco`, `make part-close`, `make part-close2` | the partition's three ECO rounds on routed databases (`flow/scripts/eco.tcl`), each on sign-off's parasitics of the layout before it and each with its fill, GDS and views (LEF, Liberty a corner a session without a driving cell on the clock port, and the SPICE netlist `xpic_part.cdl` with the kit's SRAMs as black boxes in `sram_black_boxes.cdl`): `part-eco` (variant `eco`) on the routed base with slew, capacitance, setup and hold repair and decap again near new cells; `part-close` (`eco_close`) with the SRAM-pin and driver edits of `flow/xpic_part/eco_electrical.tcl` and setup and hold repair; `part-close2` (`eco_final`) with setup repair by sizing and pin swaps and hold repair. The top streams `eco_final` and both sign-off runs judge it. `make part-eco2` to `make part-eco6` are the rounds that made P7 to P12 on the flow of commit `6e753be` (`eco2` decap, `eco3` and `eco4` the edits of `flow/xpic_part/eco_electrical.tcl`, `eco5` the SRAM gap of `flow/xpic_part/eco_sram_gap.tcl`, `eco6` the electrical edits again), outside the default graph |
 | `make top-eco` | the top's ECO rounds: four plain rounds (setup and hold at the slow corner under the functional constraints, hold at the fast corner under the flow's with the shift mode's input delays, then setup at the slow corner and hold at the fast corner under the shift mode's constraints, each of the last two on the round before's extracted nets), then two sets of three rounds with the hand edits of `flow/xpic_top/eco_edits.tcl` (useful skew, diodes and the grid widened by `flow/xpic_top/pdn_eco.tcl`, then setup sizing and a buffer at the clock-gate enable, each at the slow corner followed by hold at the fast corner in `func` and in `shift`), then two more sets with the edits of `flow/xpic_top/eco_repeat.tcl` (repeaters on the long nets that timing needs, the other long nets held through repair, the port registers' clock taken from higher up their tree, then through buffer chains), then a set with the edits of `flow/xpic_top/eco_close.tcl` (cells on the worst paths sized up, delay cells at the phase loop's held values, the control clock's root split), then a set with the lockup latches of `flow/xpic_top/eco_lockup.tcl` on the partition's last views, then two sets that size the drivers over or near their capacitance limit in place and route their nets again along their old global routes (`flow/xpic_top/eco_drive.tcl`), then a set that routes two clock leaves again from new guides, each set on the extraction of the one before, then fill and GDS with the partition's last views |
 | `make top-base-gds` | the routed top before its ECO rounds, streamed for an early look at the decks |
 | `make top-eco-edit` | run T10's three rounds, kept as the record of edits that routed long nets again |
 | `make top-eco-cap` | run T14's slow round, which also cut the nets over their capacitance limit and did not converge in detailed route, kept as its record |
 | `make top-eco-size-cap` | run T15b's rounds, which also size up the drivers over their capacitance limit, kept as their record |
-| `make top-abstract` | the top's hand-off LEF and one Liberty timing model per corner from its final database, a corner a session without a driving cell (not yet run on a routed top) |
-| `make top-port-clocks` | the mean clock arrival at each port group's registers per clock and corner, for the integration notes (`scripts/port_clock_arrival.tcl`) |
-| `make top-image` | the final top's picture for the run records |
+| `make top-abstract` | the top's hand-off LEF and one Liberty timing model per corner from its final database, a corner a session without a driving cell; `TOP_VIEWS_VARIANT=base` writes them from the routed top before its ECO rounds (run T18) |
+| `make top-port-clocks` | the mean clock arrival at each port group's registers per clock and corner, for the integration notes (`scripts/port_clock_arrival.tcl`), on the final top or on `TOP_VIEWS_VARIANT`'s layout |
+| `make top-image`, `make part-final-image` | the final top's (or `TOP_VIEWS_VARIANT`'s) and the final partition's pictures for the run records |
 | `make signoff` | both levels to GDS through their ECO rounds, `signoff run` on each, then every own check (`make -k`, so each reports) |
 | `make layout-check-part`, `make layout-check-top` | `scripts/check_layout.py` on a routed database |
 | `make scan-sim` | the scan flush through all 20 chains (`tests/scan`) |
@@ -99,7 +99,7 @@ Other targets:
 | `make drc-top` | the kit's main DRC deck on the top's merged GDS with the partitions thinned to their top metals (`scripts/top_drc.py`) |
 | `make xsim` | the four-state reset simulation in Icarus (`tests/xsim`) |
 
-`make signoff` runs both levels in one make graph (`make -k -j3 signoff-part signoff-top`, then the own checks). The partition goes through its base flow, which sets the two SRAMs of each row 1.92 um apart, puts decap into the wide row gaps before detailed routing, repairs with margins under the SRAM outputs' and drivers' capacitance limits and moves registers off mid-level clock nets at the tree stage, and then one ECO round (variant `eco`) on sign-off's parasitics of the routed nets. The top is synthesized at once, and placed, routed, repaired, streamed and signed off on that round's views. The layouts P7 to P12 came instead from the flow of commit `6e753be`, with six ECO rounds: the second (`eco2`) seeing the first's nets extracted and adding the decap, the third and fourth (`eco3`, `eco4`) editing the nets over their electrical limits, the fifth (`eco5`) moving two SRAMs off their neighbours and the sixth (`eco6`) buffering the two SRAM outputs that the fifth's routes took over their limit. Those rounds stay as `make part-eco2` to `part-eco6`, outside the default graph and CI, and at that commit the top's ECO rounds took the second round's views and its final stages the sixth's. Each round's views are written one corner a session from the round's final constraints without `set_driving_cell`, since the timing model counts the clock port's driving cell into every arc (0.28 ns at the slow corner on P12); the views of the sixth round were written so again after the round (P12 views), and the earlier rounds' views, which the top's rounds up to T15 read, still carry the driving cell. Runs P7, P9 to P12 and T6 to T15 came from these targets on a 15-core machine, at eight threads for the partition and seven for the top, on P6's partition flow and first round, but not in one unbroken command. Stage times: partition synthesis to its first round as in P6 (2 h 51 min), second round with its fill, GDS and views 57 minutes, third and fourth about an hour each (25 minutes of it to the routed database), fifth 50 minutes with its parasitics (22 to the routed database) and sixth 42, sign-off run 30 to 45 (P11 and P12: 41 and 27 minutes, every check); top synthesis to placement 4.5 minutes, tree 2, global route 7.5, detailed route 3 h 31 min (96 minutes to zero violations, then an antenna round of 111 minutes, two of whose passes ran on one thread for 40 and 49 minutes), final report and GDS 15. The top's first four ECO rounds took about 70 minutes with their finishing stages, GDS and filler (T8 and T9: 19 and 12 minutes for the first two rounds with sign-off's parasitics of the base, 8 for the base variant's final stages, 9 and 10 for the last two, 17 for the final stages, GDS and filler), and each set of three hand-edit rounds about 35 minutes (T11: 16 for the slow round with a diode pass, 7 and 9 for the fast ones) and 15 more for the final stages, GDS and filler. The repeater sets took longer in their slow rounds, which route more nets again: T13 44 minutes (with two diode passes), 10 and 9 for the fast rounds, 11 for the final stages, GDS and filler; T14b 16, 12 and 17, and 17 for the final stages beside other runs. T15's sizes and delay cells took 12, 17 and 2 minutes, and 25 for the final stages, GDS and filler (again 25 with P10's partition, and 12 with P12's); T16's lockup latches 11, 5 and 8, and 11 for the final stages, GDS and filler; T17's sized drivers 20, 9 and 1, T17b's 36, 1 and 2, T17c's two clock leaves 11, 10 and 1, and 10 a set for the final stages, GDS and filler; T15b, which routed 249 nets again in its slow round, took 76 minutes for that round's detailed route and 48 more for its diode rounds. The top's sign-off run without the decks takes 10 to 15 minutes and its LVS 17 to 20. A complete `make signoff` has not run as one command: from an empty `build/` it takes about 2 h 51 min to the partition's first round, 4 h more to the top's routed base (3 h 31 min of it the detailed route), and then the ECO rounds and the sign-off runs.
+`make signoff` runs both levels in one make graph (`make -k -j3 signoff-part signoff-top`, then the own checks). The partition goes through its base flow, which sets the two SRAMs of each row 1.92 um apart, puts decap into the wide row gaps before detailed routing, repairs with margins under the SRAM outputs' and drivers' capacitance limits and moves registers off mid-level clock nets at the tree stage, and then three ECO rounds (variants `eco`, `eco_close`, `eco_final`), each on sign-off's parasitics of the layout before it. The top is synthesized at once, placed and routed on the routed base's views beside the partition's rounds, and repaired, streamed and signed off on the last round's views. The layouts P7 to P12 came instead from the flow of commit `6e753be`, with six ECO rounds: the second (`eco2`) seeing the first's nets extracted and adding the decap, the third and fourth (`eco3`, `eco4`) editing the nets over their electrical limits, the fifth (`eco5`) moving two SRAMs off their neighbours and the sixth (`eco6`) buffering the two SRAM outputs that the fifth's routes took over their limit. Those rounds stay as `make part-eco2` to `part-eco6`, outside the default graph and CI, and at that commit the top's ECO rounds took the second round's views and its final stages the sixth's. Each round's views are written one corner a session from the round's final constraints without `set_driving_cell`, since the timing model counts the clock port's driving cell into every arc (0.28 ns at the slow corner on P12); the views of the sixth round were written so again after the round (P12 views), and the earlier rounds' views, which the top's rounds up to T15 read, still carry the driving cell. Runs P7, P9 to P12 and T6 to T15 came from these targets on a 15-core machine, at eight threads for the partition and seven for the top, on P6's partition flow and first round, but not in one unbroken command. Stage times: partition synthesis to its first round as in P6 (2 h 51 min), second round with its fill, GDS and views 57 minutes, third and fourth about an hour each (25 minutes of it to the routed database), fifth 50 minutes with its parasitics (22 to the routed database) and sixth 42, sign-off run 30 to 45 (P11 and P12: 41 and 27 minutes, every check); top synthesis to placement 4.5 minutes, tree 2, global route 7.5, detailed route 3 h 31 min (96 minutes to zero violations, then an antenna round of 111 minutes, two of whose passes ran on one thread for 40 and 49 minutes), final report and GDS 15. The top's first four ECO rounds took about 70 minutes with their finishing stages, GDS and filler (T8 and T9: 19 and 12 minutes for the first two rounds with sign-off's parasitics of the base, 8 for the base variant's final stages, 9 and 10 for the last two, 17 for the final stages, GDS and filler), and each set of three hand-edit rounds about 35 minutes (T11: 16 for the slow round with a diode pass, 7 and 9 for the fast ones) and 15 more for the final stages, GDS and filler. The repeater sets took longer in their slow rounds, which route more nets again: T13 44 minutes (with two diode passes), 10 and 9 for the fast rounds, 11 for the final stages, GDS and filler; T14b 16, 12 and 17, and 17 for the final stages beside other runs. T15's sizes and delay cells took 12, 17 and 2 minutes, and 25 for the final stages, GDS and filler (again 25 with P10's partition, and 12 with P12's); T16's lockup latches 11, 5 and 8, and 11 for the final stages, GDS and filler; T17's sized drivers 20, 9 and 1, T17b's 36, 1 and 2, T17c's two clock leaves 11, 10 and 1, and 10 a set for the final stages, GDS and filler; T15b, which routed 249 nets again in its slow round, took 76 minutes for that round's detailed route and 48 more for its diode rounds. The top's sign-off run without the decks takes 10 to 15 minutes and its LVS 17 to 20. A complete `make signoff` has not run as one command: from an empty `build/` it takes about 2 h 51 min to the partition's first round, 4 h more to the top's routed base (3 h 31 min of it the detailed route), and then the ECO rounds and the sign-off runs.
 
 `build/` holds every generated file and can be a link to a cache folder.
 
