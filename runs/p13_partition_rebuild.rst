@@ -110,9 +110,9 @@ Three rounds follow on the routed base, each on sign-off's parasitics of the one
      - -0.194 / +0.042 ns in, +0.155 ns out
      - ``SIGNOFF FAIL xpic_part (not signed off): 25 passed; failed: slack; open: size, drc``: electrical passes; setup -0.228 ns on 6 of 27,215 endpoints (TNS -0.773 ns), ``u_interp.segment[1]`` to ``beat_difference[62]``; hold +0.047 ns; ``M2.j`` and ``M3.j`` (global density under 35%) besides ``TM2.c``
    * - ``eco_final``
-     - setup by sizing and pin swaps, hold, with touched nets timed on global-route estimates
-     - see below
-     - see below
+     - setup by sizing and pin swaps (50 resized, 29 pin swaps), hold (20 buffers), with touched nets timed on global-route estimates and resized cells legalised among unlocked neighbours; 583 nets routed again, detailed route to 0 violations, no antenna violation
+     - -0.228 / +0.047 ns in, +0.002 / +0.050 ns out
+     - setup +0.021 ns in func and mbist at the slow corner (``pe_valid_port`` to ``beat_difference[82]``), +2.243 / +2.849 ns at the typical and fast corners, shift +8.507 ns; hold +0.181 / +0.106 / +0.050 ns (slow / typical / fast); electrical passes; verdict below
 
 Why the rounds read better than sign-off
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -134,6 +134,8 @@ The close round's session saw +0.155 ns where sign-off then read -0.228 ns. Its 
      - -0.23 ns; ``repair_timing`` (10 passes, 2 buffers, 3 resized, 5 pin swaps) took it to +0.01 ns on the same estimates
 
 ``flow/scripts/eco.tcl`` now estimates every net from its global route once the incremental route has started and reads sign-off's SPEF over it, so that a touched net is timed on its new global route. Buffering in setup repair needs a global route to every pin of the net, which the incremental route on a routed database lacks (``RSZ-0074`` on a net of eight pins in the first try of ``eco_final``), so that round sizes and swaps pins only.
+
+Its first try ended at +0.002 ns in the session and sign-off read -0.400 ns on 10 endpoints (``u_interp.state[1]`` to ``beat_difference[62]``). The same database timed on global-route estimates alone read -0.344 ns, so the estimates were not the cause. The round's legalisation was: it held every unchanged cell and moved only new and resized cells, so a resized cell in a full row jumped to the nearest gap. A repeat that also cleared the base flow's decap near the resized cells, stopped after its legalisation, reported 29 of 46 resized cells moved over 10 um, one 285 um; on the failing path of the first try a ``nor3`` sized up from ``_1`` to ``_2`` moved 120 um and a ``buf_2`` sized to ``buf_4`` 81 um, and the ``a221oi_1`` driving the ``nor3`` then took 0.63 ns. The round now leaves the cells within 10 um along their own and the neighbouring rows free to move as well (spare cells and clock buffers aside) and clears any decap near the movers; in the second try 892 cells were free, 3 resized cells moved over 10 um and the farthest 34 um, and sign-off read +0.021 ns.
 
 Filler
 ~~~~~~

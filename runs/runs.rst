@@ -186,6 +186,33 @@ Every run that decided something, newest last. Timing is at the slow corner in m
      - 0
      - 0 (router)
      - 2,109,800 at global route (2,543,284 with the SRAMs)
+   * - P13 ``eco``
+     - ``xpic_part``
+     - first ECO round on the base's extraction, the open spare tie net routed again; ``signoff run`` FAIL on setup (9 endpoints), 4 SRAM outputs over 64 fF and one SRAM input over its slew limit, and Metal2 and Metal3 density
+     - -0.194
+     - -0.717
+     - +0.042
+     - none in the round
+     - 0 (router)
+     - 2,129,300
+   * - P13 ``eco_close``
+     - ``xpic_part``
+     - second round: SRAM pins and drivers edited, setup and hold repaired; ``signoff run`` FAIL on setup alone (6 endpoints, the repair had timed touched nets on wire load models), electrical passes
+     - -0.228
+     - -0.773
+     - +0.047
+     - none in the round
+     - 0 (router)
+     - 2,130,900
+   * - P13 ``eco_final``
+     - ``xpic_part``
+     - third round: setup by sizing and pin swaps with touched nets on global-route estimates, resized cells legalised among free neighbours, hold; filler cut from the free room; ``signoff run`` OPEN on ``size`` and ``TM2.c`` alone (``p13_partition_final.png``)
+     - +0.021
+     - 0
+     - +0.050 (fast)
+     - none in the round
+     - 0; deck: ``TM2.c`` alone
+     - 2,131,730
    * - T6
      - ``xpic_top``
      - clean build at the slow corner alone on P6's round views, routed, ``signoff run`` without decks on P7's views, before any ECO round
@@ -366,3 +393,12 @@ Every run that decided something, newest last. Timing is at the slow corner in m
      - n/a
      - 16,384 deck markers, ``metal1_pin_Offgrid``
      - 680,424
+   * - T18
+     - ``xpic_top``
+     - the mended RTL placed and routed on P13's base views (``t18_top_rebuild.rst``): detailed route at 0 violations after 32 iterations, then the route after the flow's antenna repair at 142 violations after 16 iterations when the runs stopped; no routed database
+     - -0.341 (global route)
+     - -0.80 (global route)
+     - -0.015 (global route)
+     - 0
+     - 142 (router, unfinished)
+     - 478,291 at synthesis

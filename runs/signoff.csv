@@ -1,19 +1,19 @@
 name,figure,value
 xpic_part,bench_bins_per_cycle,1
-xpic_part,bench_refresh_cycles,3964
+xpic_part,bench_refresh_cycles,3270
 xpic_part,bench_weight_passes,4
-xpic_part,cell_area_um2,1.84776e+06
+xpic_part,cell_area_um2,2.13173e+06
 xpic_part,core_area_um2,4.0274e+06
 xpic_part,die_area_um2,4.05469e+06
 xpic_part,excepted_endpoints,0
-xpic_part,exceptions,6
-xpic_part,hold_slack_ns,0.006674
+xpic_part,exceptions,5
+xpic_part,hold_slack_ns,0.049935
 xpic_part,period_ns,8.333
-xpic_part,power_mw,74.3028
-xpic_part,setup_slack_ns,0.029533
-xpic_part,synth_cells,164662
-xpic_part,timed_endpoints,68190
-xpic_part,wire_length_um,5.27219e+06
+xpic_part,power_mw,78.6559
+xpic_part,setup_slack_ns,0.020833
+xpic_part,synth_cells,181794
+xpic_part,timed_endpoints,95423
+xpic_part,wire_length_um,5.85779e+06
 xpic_top,bench_bins_per_cycle,1
 xpic_top,bench_refresh_cycles,3964
 xpic_top,bench_weight_passes,4

@@ -531,11 +531,9 @@ foreach inst [$::eco_block getInsts] {
 }
 puts "eco: $moved new cells moved out of hardened blocks"
 
-# Decap gives way to the new and resized cells near it: locked, the gap decap of an earlier round
-# left a clock buffer of run P8's first try no room (DPL-0036), and the base flow's decap carried
-# two resized cells on a failing path of run P13's close round 80 and 120 um away, where sign-off
-# read their wires 0.35 ns slower than the round had timed them in place. The gaps get decap again
-# below.
+# Decap gives way to the new and resized cells near it, the base flow's as well as an earlier
+# round's: locked, the gap decap of an earlier round left a clock buffer of run P8's first try no
+# room (DPL-0036). The gaps get decap again below.
 if {[env_var_exists_and_non_empty ECO_DECAP_CELLS]} {
   set reach [expr {20 * [$::eco_block getDbUnitsPerMicron]}]
   set decaps {}
@@ -578,7 +576,8 @@ if {[env_var_exists_and_non_empty ECO_DECAP_CELLS]} {
 # neighbouring rows (ECO_LEGAL_REACH um along the row, 10 by default), spare cells and clock
 # buffers aside, which make room in place:
 # with every other cell held, run P13's third round carried 29 of 46 resized cells over 10 um, one
-# 285 um, to the nearest gap.
+# 285 um, to the nearest gap, and sign-off read their longer wires 0.4 ns slower than the round had
+# timed the cells in place.
 set legal_reach [expr {[env_var_exists_and_non_empty ECO_LEGAL_REACH] ? $::env(ECO_LEGAL_REACH) : 10}]
 set dbu [$::eco_block getDbUnitsPerMicron]
 set bin [expr {20 * $dbu}]

@@ -2,53 +2,53 @@
 
 Dunlin-XPIC is the cross-polarization interference canceller of a dual-polarization OFDM point-to-multipoint microwave modem. It takes FFT output at one bin per cycle, estimates the 2x2 channel of every active bin from pilot pairs, computes MMSE separation weights, removes the common phase error of each symbol and returns the separated polarizations in the input's format. It is built in IHP SG13G2 at 120 MHz as a top level `xpic_top` (the spine) and four copies of one hardened partition `xpic_part`, each partition holding five SRAMs (20 in all).
 
-![Routed top level xpic_top, the spine between its four partitions, run T17c](runs/t17_top_final.png)
+![Routed partition xpic_part after its third ECO round, run P13](runs/p13_partition_final.png)
 
-The design is **not signed off**. The RTL and constraints changed after the layouts below were made, for four defects found at the ports (see RTL freeze): the spine decides a BIST start from the same cycles as the partitions' engines, the inverse engine's queues hold 16 so that the weights refresh within four symbols at any timing of the output, the smoother's assertion checks the forced state write that the specification gives, and the shift mode times `scan_en` and `test_mode`. Every layout figure below therefore comes from runs P12 and T17c on the RTL, constraints and flow of commit `6e753be`. Run P13 lays the partition out again on the new RTL with a base flow that makes the earlier rounds' fixes up front (its stage in `runs/runs.rst`), and the top has not been laid out on the new RTL. On the old RTL the partition was taken through six ECO rounds (runs P6, P7, P9 to P12): it meets setup and hold in every mode at every corner, passes LVS, routing, antennas, equivalence, gate-level simulation, the mutant bars, every slew, capacitance and clock-pin limit and the Activ density (with decap put into the wide gaps), and its `signoff run` leaves open only the `size` bar and TopMetal2 density (a layer it leaves to the top). The top (runs T6 to T17c) was rebuilt at the slow corner alone on the routed partition's views and taken through ECO rounds to a final GDS (T17c, streamed with P12's partition; T16's rounds put a lockup latch wherever the spine's first scan chain changes between the control clock's branch and clk's own tree, and T17's sized the spine's drivers over their capacitance limit in place, their nets routed again along the global routes they had): it meets setup and hold in every mode at every corner, every slew, capacitance and fanout limit, routes without a violation, has no antenna violation, passes gate-level simulation from every start, its clock checks and the port registers' clock arrival, and flat timing across the hierarchy meets setup and hold at the slow and fast corners. The rounds since T13 cut or size only what timing needs and hold the other long nets as routed, since every long spine net that a round routed again came back longer through the spine's congested centre (T12: -0.500 ns on seven endpoints). Its `signoff run` leaves open the static drop (1.0088% and 1.0665% against 1.0%, from 1.43% before the grid was widened) and the partition's own open items (T16 also left 74 drivers over their capacitance limit on the spine's long nets, which T17 to T17c cleared). LVS of the merged GDS passes every item but the partition, which its own run does not show clean. The command's DRC ran to its end at the top for the first time, with `-j 2` so that its decks run two at a time (5 h 26 min on T15 with P7's partition, since all four together need more than this machine's 47 GB): the density, well and front-end decks pass, and the back-end deck finds six rules broken in the same places of all four partitions, which the partition's own run does not find. Traced, they are two faults of the layout and one of the kit: the floorplan set two SRAMs side by side, where the kit's Metal1 stands 0.12 um apart across their shared edge (`M1.b`); the partition's drawn filler reached into the strips along its edges where the top routes and fills outside the partition's abstract (`M2Fil.a2`, `M2Fil.c`, `M3Fil.a2`, `M3Fil.c`); and the kit's own SRAM layout draws Metal1 pins off the 5 nm grid (`metal1_pin_Offgrid`), which the top's run reads while the partition's holds the kit's SRAMs as black boxes (a `tool:` row). Rounds P11 and P12 open a 1.92 um gap between the SRAMs, keep the partition's filler out of those strips and buffer two SRAM outputs that the new routes took over their limit, and the command's DRC on T15 with P12's partition (3 h 6 min at `-j 2`) then broke only `metal1_pin_Offgrid`, 768 markers in each 256x48 SRAM and 1,024 in each 512x64, all inside the kit's SRAMs. On T17's GDS it ended OPEN on that `tool:` row alone (4 h 24 min beside the other runs), the same 16,384 markers; T17b and T17c changed only the spine's cells and wires after it, and T17c's GDS had the quick stand-in alone (no marker). The own stand-in (`make drc-top`), which thins each partition to its top metals, cannot see inside a partition. The figures below give each result with the run that made it.
+The design is **not signed off**. The layouts of the current RTL are run P13, the partition synthesized anew and taken through three ECO rounds (`runs/p13_partition_rebuild.rst`), and run T18, the top placed and routed on P13's routed base views (`runs/t18_top_rebuild.rst`). `signoff run` on P13 (every check, the kit's extra rules left out) ends `SIGNOFF OPEN xpic_part (not signed off): 26 passed; open: size, drc`, with both open items on the pending list. The partition meets setup and hold in every mode at every corner (setup +0.021 ns at the slow corner, hold +0.050 ns at the fast corner), every slew, capacitance and clock-pin limit, LVS, routing, antennas, equivalence, gate-level simulation and the mutant bars; it misses the `size` bar (88,615 cells against 54,000) and its utilization (59.32% against 50% to 54%, the inverse engine's queues having grown from 4 to 16 entries), and TopMetal2 density stays open (`TM2.c`, a layer it leaves to the top). T18 has no routed database yet: its detailed route reached zero violations after 32 iterations (about three hours at seven threads), and the route that follows the flow's antenna repair stood at 142 violations after 16 iterations when the session's runs stopped, so no `signoff run`, hand-off view or port-clock figure exists for the top on the current RTL. The top's ECO rounds (`make top-eco`) are hand-edit sets written for the earlier top netlist and have not run on T18. The earlier layouts P12 and T17c, on the RTL and flow of commit `6e753be`, and every figure from them, are recorded in `runs/`; where a row below still gives such a figure, it names its run and says so.
 
 ## Targets and results
 
-Bench figures come from the testbench at `HEAD`. Layout figures come from runs P12 (the partition's sixth ECO round, on P6's clean build and the rounds P7 and P9 to P11, with its timing views written again without a driving cell on the clock port) and T17c (the top's ECO rounds on T6, which was routed at one corner on the routed partition's views: four rounds to T9, hand edits in T10 to T12, repeaters and held nets in T13 and T14b, sizes, delay cells and the control clock's root in T15, lockup latches in T16, the drivers over their capacitance limit sized along their global routes in T17 and T17b, two clock leaves routed again in T17c, its final stages and GDS with P12's partition), and where stated from P6, P7, P10, T5 to T17b and the runs before them, recorded in `runs/`.
+Bench figures come from the testbench at `HEAD`. Partition figures come from run P13 (its third ECO round, variant `eco_final`). Top figures come from run T18 where a row names it, and otherwise from run T17c, the top's last layout on the earlier RTL (commit `6e753be`, with P12's partition), marked "earlier RTL": that layout does not hold the current RTL. The records of every run are in `runs/`.
 
 | Target (statement of work) | Limit | Result | Source |
 |---|---|---|---|
 | Sustained throughput, one bin per cycle | 1.0 bins/cycle | 1.0000 | bench run `workload` |
 | Weight refresh at `INV_MULTS` = 4 | 4 symbols (4,096 cycles) | 3,270 cycles at full rate; at most 4,036 with the estimate and weight windows at any offset; no pass over 4,096 after an output stall of 700 cycles, a symbol of 257 bins or a core reset under a throttled output | bench runs `workload` and `backpressure`, unit bench `inv_engine_tb` |
 | Phase loop latency, last residual to every derotator | 40 cycles | 37 cycles to the latch, in use from 38 | unit bench `phase_loop_tb` |
-| Partition setup, func and mbist, slow corner with 5% OCV | slack >= 0 | +0.033 ns, an SRAM read into the BIST (P10: +0.034 ns; P7: +0.030 ns; P6: -0.101 ns on 4 endpoints) | run P12, `signoff run` |
-| Partition setup, shift (25 MHz), slow | slack >= 0 | +16.11 ns | run P12, `signoff run` |
-| Partition setup at the typical and fast corners, func | slack >= 0 | +1.74 ns / +2.56 ns | run P12, `signoff run` |
-| Partition hold, every mode, slow / typical / fast | slack >= 0 | +0.147 / +0.070 / +0.006 ns, the output port `out_done` the worst (P10 alike; P7: +0.149 / +0.071 / +0.007; P6: +0.017 / -0.013 / -0.015) | run P12, `signoff run` |
-| Partition slew, capacitance and clock-pin slew | within the library's and the constraints' limits | no pin over its limit at any corner; worst register clock pin 145.4 ps at the typical corner against 150 ps (P7: the receive buffer's `A_BIST_ADDR[5]` at 0.906 ns against the SRAM's 0.595 ns, 5 slew pins and 6 drivers over their capacitance limit at slow, one clock pin at 335.2 ps; P6: 14 slew, 11 capacitance; P11: two SRAM outputs over 64 fF on their new routes, buffered in P12) | run P12, `signoff run` |
-| Top setup, func and mbist, slow / typical / fast | slack >= 0 | +0.113 / +1.65 / +2.47 ns, the phase loop's accumulator (`take[0]` to `sum_re[26]`) the worst; partitions timed by P12's views written without a driving cell on the clock port (T16: +0.123 / +1.75 / +2.50 ns; T15 with the views written with the driving cell: +0.123 / +1.80 / +2.41 ns; T14b: -0.275 ns on 1 endpoint, the output merge's `return_data[60]` behind a `buf_1` at 186 fF; T12: -0.500 ns on 7; T6 before the ECO rounds: -1.273 ns on 197) | run T17c, `signoff run` without the decks |
-| Top hold, func / shift, slow / typical / fast | slack >= 0 | +0.030 / +0.046 / +0.051 ns in func and in shift, the slow figure on the partitions' `res_data` into the phase loop, which the views read 0.11 ns under flat timing, and the fast one the pilot estimator's `symbol_sin[0][12]` into the phase loop (T16: +0.037 / +0.050 / +0.044 ns; T15 with the views written with the driving cell: +0.159 / +0.111 / +0.050 ns; T14b: +0.087 / +0.082 / +0.022 ns; T13: -0.233 / -0.245 / -0.237 ns after a port register's clock move loaded the phase loop's gated root; T6 before its ECO rounds: -0.093 / -0.464 ns) | run T17c, `signoff run` without the decks |
-| Top slew, capacitance, fanout and clock pins | within the library's and the constraints' limits, port registers within 0.5 ns of the mean clock arrival | no pin over its slew, capacitance or fanout limit at any corner (T16: 74 drivers over their capacitance limit at the slow corner, worst `place16902/X` 701.2 fF against 600 fF, 21 at the typical corner; T17: 3 drivers and one net's slew; T14b: `clkbuf_0_clk_ctrl` at a fanout of 32); port skew 0.481 / 0.363 / 0.277 ns for `clk` and 0.012 ns for `clk_ctrl` (slow / typical / fast), clock-pin slew 80.8 ps at the typical corner, at a lockup latch's `GATE_N` | run T17c, `signoff run` |
-| Flat timing across the hierarchy, func and mbist, slow / fast | slack >= 0 | setup +0.044 / +2.252 ns, hold +0.139 / +0.029 ns, the fast hold a weight register into `u_wt1`'s `A_DIN[24]`, whose SRAM moved in P11; shift setup +14.62 / +17.54 ns, hold +0.139 / +0.029 ns (P12 with T17: setup +0.046 / +2.253 ns, hold +0.145 / +0.029 ns; with T16: +0.042 / +2.251 ns, +0.147 / +0.029 ns; P10 with T15: hold +0.146 / +0.050 ns; T14b: setup -0.056 ns on the output merge's `return_data[60]`, hold -0.069 ns at slow on 7 endpoints, the partitions' `res_data` into the phase loop's held values, which the partition's view times 0.156 ns better) | `scripts/flat_timing.py slack`, routed P12 and T17c with sign-off's parasitics |
-| Clock insertion from the corner pin, slow / fast | 5.1 ns, 2.4 ns to a partition pin | 6.415 / 2.816 ns, the latest the seven accumulator registers that take their clock through a delay cell for setup (T16: 6.403 / 2.809 ns; T15: 6.400 / 2.808 ns; T14b: 6.401 / 2.811 ns); partition pins driven at 1.82 to 1.85 ns (slow), 0.82 to 0.84 ns (fast) | `scripts/flat_timing.py clocks`, routed P12 and T17c |
-| Clock insertion inside a partition, slow | 2.7 ns | 2.83 to 3.76 ns in the flat layout of P12 and T17c (P7, P10 and P12 with T6 to T16 alike) | `scripts/flat_timing.py clocks`, routed P12 and T17c |
-| Clock skew over every register and SRAM, slow / fast | 0.7 ns | 1.758 / 0.770 ns over 48,372 pins, raised by the accumulator's delayed clocks (P12 with T16: 1.748 / 0.763 ns; P10 and P12 with T15 alike; P7 with T15: 1.747 / 0.763 ns; T14b: 1.751 / 0.767 ns); mean arrival 5.30 ns at the slow corner, partitions' registers 5.28 to 5.31 ns, control registers 5.55 to 5.57 ns | `scripts/flat_timing.py clocks`, routed P12 and T17c |
+| Partition setup, func and mbist, slow corner with 5% OCV | slack >= 0 | +0.021 ns, `pe_valid_port` into the smoother's `beat_difference[82]` (the close round: -0.228 ns on 6 endpoints; the first round: -0.194 ns on 9) | run P13, `signoff run` |
+| Partition setup, shift (25 MHz), slow | slack >= 0 | +8.507 ns, with `scan_en` timed from its input delay | run P13, `signoff run` |
+| Partition setup at the typical and fast corners, func | slack >= 0 | +2.243 ns / +2.849 ns | run P13, `signoff run` |
+| Partition hold, every mode, slow / typical / fast | slack >= 0 | +0.181 / +0.106 / +0.050 ns, the fast figure a smoother state register's scan input (`g_state[15].entry[91]`) | run P13, `signoff run` |
+| Partition slew, capacitance and clock-pin slew | within the library's and the constraints' limits | no pin over its limit at any corner (the first round: four SRAM outputs over 64 fF, worst `u_wt0` `A_DOUT[22]` at 72.5 fF, and `u_rxbuf` `A_DIN[59]` at 0.608 ns against 0.595 ns, buffered beside the pins in the close round) | run P13, `signoff run` |
+| Top setup, func and mbist, slow / typical / fast | slack >= 0 | +0.113 / +1.65 / +2.47 ns, the phase loop's accumulator (`take[0]` to `sum_re[26]`) the worst; partitions timed by P12's views written without a driving cell on the clock port (T16: +0.123 / +1.75 / +2.50 ns; T15 with the views written with the driving cell: +0.123 / +1.80 / +2.41 ns; T14b: -0.275 ns on 1 endpoint, the output merge's `return_data[60]` behind a `buf_1` at 186 fF; T12: -0.500 ns on 7; T6 before the ECO rounds: -1.273 ns on 197) | run T17c (earlier RTL), `signoff run` without the decks |
+| Top hold, func / shift, slow / typical / fast | slack >= 0 | +0.030 / +0.046 / +0.051 ns in func and in shift, the slow figure on the partitions' `res_data` into the phase loop, which the views read 0.11 ns under flat timing, and the fast one the pilot estimator's `symbol_sin[0][12]` into the phase loop (T16: +0.037 / +0.050 / +0.044 ns; T15 with the views written with the driving cell: +0.159 / +0.111 / +0.050 ns; T14b: +0.087 / +0.082 / +0.022 ns; T13: -0.233 / -0.245 / -0.237 ns after a port register's clock move loaded the phase loop's gated root; T6 before its ECO rounds: -0.093 / -0.464 ns) | run T17c (earlier RTL), `signoff run` without the decks |
+| Top slew, capacitance, fanout and clock pins | within the library's and the constraints' limits, port registers within 0.5 ns of the mean clock arrival | no pin over its slew, capacitance or fanout limit at any corner (T16: 74 drivers over their capacitance limit at the slow corner, worst `place16902/X` 701.2 fF against 600 fF, 21 at the typical corner; T17: 3 drivers and one net's slew; T14b: `clkbuf_0_clk_ctrl` at a fanout of 32); port skew 0.481 / 0.363 / 0.277 ns for `clk` and 0.012 ns for `clk_ctrl` (slow / typical / fast), clock-pin slew 80.8 ps at the typical corner, at a lockup latch's `GATE_N` | run T17c (earlier RTL), `signoff run` |
+| Flat timing across the hierarchy, func and mbist, slow / fast | slack >= 0 | setup +0.044 / +2.252 ns, hold +0.139 / +0.029 ns, the fast hold a weight register into `u_wt1`'s `A_DIN[24]`, whose SRAM moved in P11; shift setup +14.62 / +17.54 ns, hold +0.139 / +0.029 ns (P12 with T17: setup +0.046 / +2.253 ns, hold +0.145 / +0.029 ns; with T16: +0.042 / +2.251 ns, +0.147 / +0.029 ns; P10 with T15: hold +0.146 / +0.050 ns; T14b: setup -0.056 ns on the output merge's `return_data[60]`, hold -0.069 ns at slow on 7 endpoints, the partitions' `res_data` into the phase loop's held values, which the partition's view times 0.156 ns better) | `scripts/flat_timing.py slack`, routed P12 and T17c (earlier RTL) with sign-off's parasitics |
+| Clock insertion from the corner pin, slow / fast | 5.1 ns, 2.4 ns to a partition pin | 6.415 / 2.816 ns, the latest the seven accumulator registers that take their clock through a delay cell for setup (T16: 6.403 / 2.809 ns; T15: 6.400 / 2.808 ns; T14b: 6.401 / 2.811 ns); partition pins driven at 1.82 to 1.85 ns (slow), 0.82 to 0.84 ns (fast) | `scripts/flat_timing.py clocks`, routed P12 and T17c (earlier RTL) |
+| Clock insertion inside a partition, slow | 2.7 ns | 2.83 to 3.76 ns in the flat layout of P12 and T17c (P7, P10 and P12 with T6 to T16 alike) | `scripts/flat_timing.py clocks`, routed P12 and T17c (earlier RTL) |
+| Clock skew over every register and SRAM, slow / fast | 0.7 ns | 1.758 / 0.770 ns over 48,372 pins, raised by the accumulator's delayed clocks (P12 with T16: 1.748 / 0.763 ns; P10 and P12 with T15 alike; P7 with T15: 1.747 / 0.763 ns; T14b: 1.751 / 0.767 ns); mean arrival 5.30 ns at the slow corner, partitions' registers 5.28 to 5.31 ns, control registers 5.55 to 5.57 ns | `scripts/flat_timing.py clocks`, routed P12 and T17c (earlier RTL) |
 | Clock-pin slew (own check) | where the SDC limits it | not applicable, no SDC sets `set_max_transition -clock_path` | `scripts/flat_timing.py slew` |
-| Cells per partition | planned 18,000, bar 54,000 | 80,614 judged by `signoff run` (117,596 placed in P12, with tree, repair, hold, spares and diodes) | runs P3, P6 and P12 |
-| Cells at the top | planned 14,000, limit 28,000 | 32,872 at synthesis with the four partition instances; `size` reads 25,993 without buffers and ties against its bar of 42,000; 42,475 placed, cell area 680,781 um2 (T16: 42,459, 680,112 um2) | runs T6 and T17c |
-| Partition utilization | 52% | 51.42% (held to 52% within 2 points; fill and decap aside) | `scripts/check_layout.py`, P12 |
-| Channels between partitions | at most 30 um | 26.46 um, both channels | `scripts/check_layout.py`, T17c |
-| Outline aspect ratio | about 1.3:1 | 1.285:1 (4,795.20 x 3,730.86 um), partition 2,230.08 x 1,818.18 um | `scripts/check_layout.py`, T17c and P7 |
-| Pin edges and supply taps | FFT west, output east, AXI and test south, clock at the southwest corner, 3 + 3 taps a rail | every group on its edge, `clk` 10.09 um from the corner, 3 + 3 taps | `scripts/check_layout.py`, T17c and P7 |
-| Decap | at least 5% of a partition's cell area | 26.68% (P6: 6.61%; the second ECO round adds decap in wide gaps for Activ density) | `scripts/check_layout.py`, P12 |
-| Spare-cell distance | at most 100 um | 99.81 um in the partition (438 clusters), 88.81 um at the top (253) | `scripts/check_layout.py`, P12 and T17c |
-| TopMetal2 spacing (TM2.bR) | 5 um beside lines over 5 um wide for over 50 um, straps and rings included | closest such pair 6.50 um, with the straps widened to 13.5 um in T11 (T9: 10.00 um) | `scripts/check_layout.py`, T17c |
-| Static IR drop, partition | 0.6% at the workload's power | VDD 0.152%, VSS 0.109% at 74.28 mW (P10 alike; P7: 0.153%, 0.110%) | run P12, `signoff run` |
-| Static IR drop, top | 1.0% at the workload's power | VDD 1.0088%, VSS 1.0665% at 337.9 mW with each partition's 74.3 mW in the top's grid, worst at the spine's centre, after TopMetal2 was widened to 13.5 um and the spine's TopMetal1 straps into their free space in T11 (T9: 1.43%, 1.39%); the analysis over-credits the widened straps, whose real drop is near 1.18% | run T17c, `signoff run` (T16: 1.0087%, 1.0663%) |
-| Static IR drop, both levels | 1.6% at the workload's power (2% at 1.25 times it), shared out between the levels | VDD 1.161%, VSS 1.1755% as the two levels' figures add (about 1.33% with the top's drawn grid); within the total, but the top misses its own 1.0% share while a partition uses 0.15% of its 0.6% | runs P12 and T17c, `signoff run` |
-| Antennas | zero | partition 0; top 0, with a diode beside each pin over the ratio before the rounds' repairs and again after routing (T9: 17 nets, worst ratio 438 on Metal4) | runs P12 and T17c, `signoff run` |
-| Routing | no violation | partition 0; top 0 | runs P12 and T17c, `signoff run` |
-| DRC, LVS and density after fill | clean, in window | partition: LVS clean, main deck clean but TopMetal2 at 0% (`TM2.c`, a layer the partition leaves to the top; stripes under the top's straps passed it in run P7b but broke the top's LVS); Activ, Metal2 and Metal3 meet their densities with decap in the wide gaps and the drawn filler (Activ 36.7% in P7; P6: 34.0%, `AFil.g`), also with the Metal2 and Metal3 filler kept 3.7 um from the edges from P11; the deck's own output on P12 has no `M1.b` or `NW.b1` marker at the SRAMs, where P10's had 202 and 4 at their shared edges, which the run drops inside the kit's SRAMs; the kit's extra rules not run (over 3 h single-threaded in P4). Top, on T17c's merged GDS with P12's partition: LVS 10 of 11 items (1,215 s beside the command's DRC; T17 1,092 s, T16 765 s), one error because the partition's own run ends OPEN (its size and TopMetal2 items), so nothing shows the partition clean (T9 to T17 with P7, P10 and P12 alike); with the partition's SPICE netlist under its macro instead, the command wanted the kit's SRAMs defined, failed on the ideal resistors of the kit's own SRAM netlist, and with the SRAMs as black boxes flattened the partition into a 4.5 GB layout that Magic had not read after 49 minutes (`runs/t16_top_lockup.rst`). The command's DRC on the top: by default `signoff run` starts its four decks at once, and on this 47 GB machine the back-end deck (20.3 GB) was killed by the out-of-memory killer beside the front-end deck (19 to 24 GB) on T14b's GDS; with `-j 2` the decks run two at a time. On T15's GDS with P7's partition (5 h 26 min) density, wells and front end passed, and the back end broke six rules in all four partitions' places: `M1.b` 808 at the SRAMs' shared edges, `metal1_pin_Offgrid` 16,384 inside the kit's SRAMs, and `M2Fil.a2` 1,027, `M3Fil.c` 509, `M2Fil.c` 3, `M3Fil.a2` 1 in the strips along the partitions' edges (causes and fixes in `runs/p11_p12_partition_sram_gap.rst`). On T15's GDS with P12's partition (3 h 6 min: wells 36 minutes, density 53, front end 76 at up to 32 GB, back end 67 at 17 GB) density, wells and front end pass again, and the back end breaks `metal1_pin_Offgrid` alone: 768 markers in each 256x48 SRAM and 1,024 in each 512x64, 16,384 in all, every one inside the kit's SRAMs (a `tool:` row). On T17's GDS (4 h 24 min beside the top's LVS and own checks) density, wells and front end pass and the back end again breaks `metal1_pin_Offgrid` alone, 16,384 markers, so the item ends OPEN on its `tool:` row (`SIGNOFF PARTIAL xpic_top (not signed off): 0 passed; open: drc`); the command's DRC has not run on T17b's or T17c's GDS. The kit's main deck on the merged GDS with each partition thinned to its top metals found no marker (931 s on T17c at four threads, 619 s on T16, 731 s on T15 with P12, 971 s with P10, 1,114 s with P7), since it cannot see inside or at the edge of a partition | runs P12, T15, T17 and T17c, `signoff run`; `scripts/top_drc.py` on T17c |
-| Scan chains | 20 chains near 900 flops | 16 partition chains of 2,737 to 2,739 and 4 spine chains of 1,117 to 1,118; every chain shifts through (20 passed); 45 lockup latches where the spine's first chain changes between the control clock's branch and clk's own tree (T16), none between the gated branches of one tree (6,349 such changes in a partition's chains, 1,336 in the spine's) | `tests/scan/scan_sim.py` on the final netlists of P12 and T17c (P6, P7, P10, T5, T9, T12, T14b, T15, T16, T17 and T17b alike); `flow/xpic_top/eco_lockup.tcl` |
+| Cells per partition | planned 18,000, bar 54,000 | 88,615 judged by `signoff run`, buffers and ties aside (181,790 at synthesis with ABC's buffers) | run P13, `signoff run` |
+| Cells at the top | planned 14,000, limit 28,000 | 32,872 at synthesis with the four partition instances; `size` reads 25,993 without buffers and ties against its bar of 42,000; 42,475 placed, cell area 680,781 um2 (T16: 42,459, 680,112 um2) | runs T6 and T17c (earlier RTL) |
+| Partition utilization | 52% | 59.32% of the core less the SRAMs, against the check's 50% to 54%: missed, since the inverse engine's queues grew from 4 to 16 entries in the same core (P12 on the earlier RTL: 51.42%) | `scripts/check_layout.py`, P13 |
+| Channels between partitions | at most 30 um | 26.46 um, both channels | `scripts/check_layout.py`, T17c (earlier RTL) |
+| Outline aspect ratio | about 1.3:1 | 1.285:1 (4,795.20 x 3,730.86 um), partition 2,230.08 x 1,818.18 um | `scripts/check_layout.py`, T17c (earlier RTL) and P7 |
+| Pin edges and supply taps | FFT west, output east, AXI and test south, clock at the southwest corner, 3 + 3 taps a rail | every group on its edge, `clk` 10.09 um from the corner, 3 + 3 taps | `scripts/check_layout.py`, T17c (earlier RTL) and P7 |
+| Decap | at least 5% of a partition's cell area | 22.64% | `scripts/check_layout.py`, P13 |
+| Spare-cell distance | at most 100 um | 96.97 um in the partition (438 clusters); 88.81 um at the top (253) in T17c, earlier RTL | `scripts/check_layout.py`, P13 and T17c (earlier RTL) |
+| TopMetal2 spacing (TM2.bR) | 5 um beside lines over 5 um wide for over 50 um, straps and rings included | closest such pair 6.50 um, with the straps widened to 13.5 um in T11 (T9: 10.00 um) | `scripts/check_layout.py`, T17c (earlier RTL) |
+| Static IR drop, partition | 0.6% at the workload's power | VDD 0.17%, VSS 0.11% (2.00 and 1.34 mV) | run P13, `signoff run` |
+| Static IR drop, top | 1.0% at the workload's power | VDD 1.0088%, VSS 1.0665% at 337.9 mW with each partition's 74.3 mW in the top's grid, worst at the spine's centre, after TopMetal2 was widened to 13.5 um and the spine's TopMetal1 straps into their free space in T11 (T9: 1.43%, 1.39%); the analysis over-credits the widened straps, whose real drop is near 1.18% | run T17c (earlier RTL), `signoff run` (T16: 1.0087%, 1.0663%) |
+| Static IR drop, both levels | 1.6% at the workload's power (2% at 1.25 times it), shared out between the levels | VDD 1.161%, VSS 1.1755% as the two levels' figures add (about 1.33% with the top's drawn grid); within the total, but the top misses its own 1.0% share while a partition uses 0.15% of its 0.6% | runs P12 and T17c (earlier RTL), `signoff run` |
+| Antennas | zero | partition 0 (P13); top 0 in T17c, earlier RTL | runs P13 and T17c, `signoff run` |
+| Routing | no violation | partition 0 (P13); top 0 in T17c, earlier RTL | runs P13 and T17c, `signoff run` |
+| DRC, LVS and density after fill | clean, in window | partition (P13): LVS clean; the main deck clean but TopMetal2 at 0% (`TM2.c`, a layer the partition leaves to the top; stripes under the top's straps passed it in run P7b but broke the top's LVS); Activ, Metal2 and Metal3 meet their densities, Metal2 and Metal3 with filler cut from the free room (the fixed filler shapes had left them at 33.2% and 34.4% against 35% in the first round); the kit's extra rules not run (over 3 h single-threaded in P4). Top (earlier RTL), on T17c's merged GDS with P12's partition: LVS 10 of 11 items (1,215 s beside the command's DRC; T17 1,092 s, T16 765 s), one error because the partition's own run ends OPEN (its size and TopMetal2 items), so nothing shows the partition clean (T9 to T17 with P7, P10 and P12 alike); with the partition's SPICE netlist under its macro instead, the command wanted the kit's SRAMs defined, failed on the ideal resistors of the kit's own SRAM netlist, and with the SRAMs as black boxes flattened the partition into a 4.5 GB layout that Magic had not read after 49 minutes (`runs/t16_top_lockup.rst`). The command's DRC on the top: by default `signoff run` starts its four decks at once, and on this 47 GB machine the back-end deck (20.3 GB) was killed by the out-of-memory killer beside the front-end deck (19 to 24 GB) on T14b's GDS; with `-j 2` the decks run two at a time. On T15's GDS with P7's partition (5 h 26 min) density, wells and front end passed, and the back end broke six rules in all four partitions' places: `M1.b` 808 at the SRAMs' shared edges, `metal1_pin_Offgrid` 16,384 inside the kit's SRAMs, and `M2Fil.a2` 1,027, `M3Fil.c` 509, `M2Fil.c` 3, `M3Fil.a2` 1 in the strips along the partitions' edges (causes and fixes in `runs/p11_p12_partition_sram_gap.rst`). On T15's GDS with P12's partition (3 h 6 min: wells 36 minutes, density 53, front end 76 at up to 32 GB, back end 67 at 17 GB) density, wells and front end pass again, and the back end breaks `metal1_pin_Offgrid` alone: 768 markers in each 256x48 SRAM and 1,024 in each 512x64, 16,384 in all, every one inside the kit's SRAMs (a `tool:` row). On T17's GDS (4 h 24 min beside the top's LVS and own checks) density, wells and front end pass and the back end again breaks `metal1_pin_Offgrid` alone, 16,384 markers, so the item ends OPEN on its `tool:` row (`SIGNOFF PARTIAL xpic_top (not signed off): 0 passed; open: drc`); the command's DRC has not run on T17b's or T17c's GDS. The kit's main deck on the merged GDS with each partition thinned to its top metals found no marker (931 s on T17c at four threads, 619 s on T16, 731 s on T15 with P12, 971 s with P10, 1,114 s with P7), since it cannot see inside or at the edge of a partition | runs P13, `signoff run`; T15, T17 and T17c (earlier RTL), `signoff run`, and `scripts/top_drc.py` on T17c |
+| Scan chains | 20 chains near 900 flops | 16 partition chains of 2,737 to 2,739 and 4 spine chains of 1,117 to 1,118; every chain shifts through (20 passed); 45 lockup latches where the spine's first chain changes between the control clock's branch and clk's own tree (T16), none between the gated branches of one tree (6,349 such changes in a partition's chains, 1,336 in the spine's) | `tests/scan/scan_sim.py` on the final netlists of P12 and T17c (earlier RTL) (P6, P7, P10, T5, T9, T12, T14b, T15, T16, T17 and T17b alike); `flow/xpic_top/eco_lockup.tcl` |
 | Four-state reset simulation | no control output unknown after reset | 0 unknown control outputs in 400 cycles | `make xsim` |
 | Coverage, lines / branches | 90% / 90% | 99.58% / 98.70% | `signoff run --only coverage` |
 | Mutants caught, all / control | 26 of 30 / 14 of 20 | 26 of 30 / 17 of 20 in the top's draw; 29 of 30 / 18 of 20 in the partition's own draw with the `held_state` and `reset_scale` cases | `signoff run --only mutants` in CI and in runs T9 to T15; the partition's with `--only lock,design,mutants` |
 
-`signoff run` on P12 (every check, the kit's extra rules left out as `[decks] extra_rules = false` states) ended `SIGNOFF OPEN xpic_part (not signed off): 27 passed; open: size, drc; not applicable: frozen, rebuilt, levels, goals, faults`, as on P10. On P11 it had ended `SIGNOFF FAIL xpic_part (not signed off): 26 passed; failed: electrical; open: size, drc` on two SRAM outputs over 64 fF. On P7 it had ended `SIGNOFF OPEN xpic_part (not signed off): 25 passed; open: size, drc, clocks, electrical` and written the partition's rows of `runs/signoff.csv`, which P12's run matches within the record check's bounds. On T17c with P12's partition, with the groups function, logic, timing, layout and project, it ended `SIGNOFF PARTIAL xpic_top (not signed off): 27 passed; open: ir, levels; not applicable: frozen, rebuilt, faults; not run: drc, lvs`, with the 45 lockup latches listed and every open item on the pending list; the same run with the `xpic_top:electrical` row still pending had ended `SIGNOFF FAIL xpic_top (not signed off): 26 passed; failed: electrical; open: ir, levels` on that row alone, nothing failing under it. On T16 it had ended `SIGNOFF PARTIAL xpic_top (not signed off): 26 passed; open: ir, electrical, levels`, as on T15 with P12's and P10's partitions; on T17b `SIGNOFF FAIL xpic_top (not signed off): 24 passed; failed: routing, parasitics, electrical; open: ir, levels` on two clock leaves open at resized registers, which T17c routed again. A first such run with P11's partition ran while the partition's own run was rewriting its report, found no power for the partitions (40.6 mW in place of 337.7) and so passed the drop and failed `record`; it was not kept. `--only lvs` on the merged GDS ended `SIGNOFF PARTIAL xpic_top (not signed off): 0 passed; open: lvs` (10 of 11 items).
+`signoff run` on P13 (every check, the kit's extra rules left out as `[decks] extra_rules = false` states) ended `SIGNOFF OPEN xpic_part (not signed off): 26 passed; open: size, drc; not applicable: frozen, rebuilt, levels, goals, faults, record` and wrote the partition's rows of `runs/signoff.csv`. On the close round it had ended `SIGNOFF FAIL xpic_part (not signed off): 25 passed; failed: slack; open: size, drc` (setup -0.228 ns), and on the first round `SIGNOFF FAIL xpic_part (not signed off): 24 passed; failed: slack, electrical, record; open: size, drc`. On T17c (earlier RTL) with P12's partition, with the groups function, logic, timing, layout and project, the top's run ended `SIGNOFF PARTIAL xpic_top (not signed off): 27 passed; open: ir, levels; not applicable: frozen, rebuilt, faults; not run: drc, lvs`; its history is in `runs/`.
 
 ## RTL freeze
 
@@ -105,7 +105,7 @@ Other targets:
 
 ## Status
 
-Closed: the specification (`doc/specification.rst`), the interface (`doc/interface.rst`), the integration notes (`doc/integration.rst`), the review table (`doc/design_review.rst`), the reference model with its generated cases, the frozen RTL, the testbench (twelve runs, coverage above 98%, 29 of 30 partition mutants caught), constraints for the modes `func`, `shift` and `mbist` at both levels, the first full layout pass of both levels to GDS (runs P3 and T3), an ECO stage on routed databases (`flow/scripts/eco.tcl`, runs P4, P6 and P7), Activ, Metal2 and Metal3 filler drawn into each GDS (`flow/scripts/gds_fill.py`) and decap in the partition's wide gaps, a clean rebuild of the partition to a sign-off run whose every miss is on the pending list (P6), the partition's timing closed at every corner in every mode (P7) and its slew, capacitance and clock-pin items after it (P10, and again in P12), the two SRAMs of each partition row set apart and the partition's filler kept out of the strips where the top routes (P11, P12), the top's ECO rounds to a final GDS, with hold met in every mode at every corner (T9, T14b), the top's antennas, with diodes placed by the ECO rounds (T11 to T14b), the top's gate-level simulation from every start (the RTL of `4624eb2`, T14b and T15), the top's clock checks and port registers' clock arrival (T14b and T15), the top's timing at every corner in every mode and the control clock root's fanout (T15), flat timing across the hierarchy (P7 and T15, again on P12 and T16, T17 and T17c), the partition's timing views written without a driving cell on its clock port (P12 views), a lockup latch wherever the spine's first chain changes between the control clock's branch and clk's own tree (T16), and the top's slew, capacitance and fanout limits at every corner (T17 to T17c).
+Closed: the specification (`doc/specification.rst`), the interface (`doc/interface.rst`), the integration notes (`doc/integration.rst`), the review table (`doc/design_review.rst`), the reference model with its generated cases, the frozen RTL, the testbench (twelve runs, coverage above 98%, 29 of 30 partition mutants caught), constraints for the modes `func`, `shift` and `mbist` at both levels, the first full layout pass of both levels to GDS (runs P3 and T3), an ECO stage on routed databases (`flow/scripts/eco.tcl`, runs P4, P6 and P7), Activ, Metal2 and Metal3 filler drawn into each GDS (`flow/scripts/gds_fill.py`) and decap in the partition's wide gaps, a clean rebuild of the partition to a sign-off run whose every miss is on the pending list (P6), the partition's timing closed at every corner in every mode (P7) and its slew, capacitance and clock-pin items after it (P10, and again in P12), the two SRAMs of each partition row set apart and the partition's filler kept out of the strips where the top routes (P11, P12), the top's ECO rounds to a final GDS, with hold met in every mode at every corner (T9, T14b), the top's antennas, with diodes placed by the ECO rounds (T11 to T14b), the top's gate-level simulation from every start (the RTL of `4624eb2`, T14b and T15), the top's clock checks and port registers' clock arrival (T14b and T15), the top's timing at every corner in every mode and the control clock root's fanout (T15), flat timing across the hierarchy (P7 and T15, again on P12 and T16, T17 and T17c), the partition's timing views written without a driving cell on its clock port (P12 views), a lockup latch wherever the spine's first chain changes between the control clock's branch and clk's own tree (T16), and the top's slew, capacitance and fanout limits at every corner (T17 to T17c), all on the earlier RTL; on the current RTL, the partition's rebuild with setup and hold met in every mode at every corner and every electrical limit met (P13).
 
 The project's own checks, each seen to fail on bad inputs in `make check-tests`:
 
@@ -119,7 +119,11 @@ The project's own checks, each seen to fail on bad inputs in `make check-tests`:
 | Four-state reset | `tests/xsim` | no control output unknown after the minimum resets, in Icarus |
 | Quick top DRC | `scripts/top_drc.py` | the kit's main deck (front and back end, in 500 um tiles) on the top's merged GDS, each partition kept only as its TopMetal1, TopVia2 and TopMetal2, in 20 minutes where sign-off's DRC takes over five hours; it cannot see markers inside or at the edge of a partition |
 
-Open, each listed in `signoff/pending` with its figure:
+Open, each listed in `signoff/pending` with its figure where `signoff run` judges it:
+
+- The top has no routed layout of the current RTL: run T18 stopped in the detailed route that follows the flow's antenna repair, so the top's `signoff run`, its hand-off LEF and Liberty (`make top-abstract`), its port-clock figures (`make top-port-clocks`) and the flat and clock checks on the current RTL are not built. The top's ECO rounds (`make top-eco`) are hand-edit sets written for the earlier top netlist, whose cell names the new netlist need not have.
+- The partition's utilization is 59.32% of the core less its SRAMs against the check's 50% to 54% (P13), since the inverse engine's queues grew from 4 to 16 entries in the same core.
+- The partition's setup margin is +0.021 ns at the slow corner, on paths from the control registers through the buffer tree of the smoother's read select (eight levels of buffers, about 2 ns) into the smoother's `beat_difference`; the ECO rounds sized that tree and its gates, and did not rebuild it.
 
 - Both levels are far above the planned cell counts, and the partition misses the `size` bar. The equalizer's 24 products a bin at one bin per cycle and the 5,120-bit smoothed pilot state cost more than the plan allowed.
 - The clock trees miss their budgets. The partition's register tree is 15 to 16 levels deep and its gated branches eight, and the tree builder pads its SRAM branches with a chain of ten or more `buf_16` delay cells to match, so its insertion is 2.83 to 3.77 ns at the slow corner against 2.7 ns; the top's spine is then padded to the partitions' 5.93 ns. The insertion from the corner pin is over 5.1 ns and the skew over 0.7 ns (see the clock rows above).
