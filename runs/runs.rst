@@ -395,10 +395,10 @@ Every run that decided something, newest last. Timing is at the slow corner in m
      - 680,424
    * - T18
      - ``xpic_top``
-     - the mended RTL placed and routed on P13's base views (``t18_top_rebuild.rst``): detailed route at 0 violations after 32 iterations, then the route after the flow's antenna repair at 142 violations after 16 iterations when the runs stopped; no routed database
+     - the mended RTL placed and routed on P13's base views (``t18_top_rebuild.rst``): detailed route at 0 violations after 32 iterations, then the route after the flow's antenna repair at 32 violations after 20 iterations when the run was stopped; no routed database
      - -0.341 (global route)
      - -0.80 (global route)
      - -0.015 (global route)
      - 0
-     - 142 (router, unfinished)
+     - 32 (router, unfinished)
      - 478,291 at synthesis

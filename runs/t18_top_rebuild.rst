@@ -22,7 +22,7 @@ The top is synthesized from the RTL of run P13 and placed and routed on the view
 Detailed route
 --------------
 
-The detailed route started from 57,948 violations after its first iteration and reached zero after 32 iterations, in 2 h 29 min at seven threads beside the partition's rounds and sign-off runs (3,663,341 um of wire, 322,645 vias). The flow's antenna repair then found 176 nets over the ratio and put in 323 diodes, and the detailed route that follows it started again from 10,794 violations; it stood at 66 after 19 iterations, about 8 minutes an iteration, when this record was written. No routed database exists yet, so there is no final report, GDS, ``signoff run``, hand-off view or port-clock figure of the top on the current RTL.
+The detailed route started from 57,948 violations after its first iteration and reached zero after 32 iterations, in 2 h 29 min at seven threads beside the partition's rounds and sign-off runs (3,663,341 um of wire, 322,645 vias). The flow's antenna repair then found 176 nets over the ratio and put in 323 diodes, and the detailed route that follows it started again from 10,794 violations; it stood at 32 after 20 iterations, 8 to 15 minutes an iteration, when the run was stopped. No routed database exists yet, so there is no final report, GDS, ``signoff run``, hand-off view or port-clock figure of the top on the current RTL.
 
 The remaining violations of the first route's last iterations were shorts and spacing between the control clock's spine branch and nearby signal nets, and between signal nets and the VDD straps, in the spine's centre (``5_route_drc.rpt``).
 
