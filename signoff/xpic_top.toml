@@ -7,7 +7,7 @@ patience = 4
 # result folders of the two layout runs, after their ECO rounds
 [vars]
 part = "build/flow/results/ihp-sg13g2/xpic_part/eco_final"
-top = "build/flow/results/ihp-sg13g2/xpic_top/eco_open_shift"
+top = "build/flow/results/ihp-sg13g2/xpic_top/eco_fast_shift"
 
 [[mode]]
 name = "func"
