@@ -47,12 +47,17 @@ top-final: top-route
 # ECO rounds on the routed top, one corner a session, since the control clock is generated and with
 # several corners loaded its latency mixes them. All three read sign-off's parasitics of the routed
 # top (base), and each routes again only the nets that it changed. The slow round repairs setup and
-# hold under the functional constraints and puts a diode beside each gate over the antenna ratio
-# (edit_antennas of flow/xpic_top/eco_edits.tcl, with every other cell held): the base route skips
+# hold under the functional constraints, with the long nets (over 100 fF) and their cells held as
+# routed, since every round that routed a long spine net again got it back longer through the
+# spine's congested centre (runs T10 to T12); it puts a lockup latch wherever the spine's first
+# chain changes between the control clock's branch and clk's own tree, and a diode beside each gate
+# over the antenna ratio (edit_antennas, with every other cell held): the base route skips
 # the flow's antenna repair, whose diodes moved cells and whose second full detailed route had not
-# converged after 20 iterations in run T18. The fast rounds repair hold under the functional and then
-# the shift constraints. The partition's final abstract is swapped in where it differs from the one
-# that the top was routed on. New buffers stay in the database however far from a row they were put,
+# converged after 20 iterations in run T18. The fast rounds free the held cells and repair hold
+# under the functional and then the shift constraints; the last round then widens the grid's
+# TopMetal2 straps and the spine's TopMetal1 straps into the free room (flow/xpic_top/pdn_eco.tcl),
+# which took the earlier RTL's top from 1.43% to 1.01% of static drop (runs T9 and T11). The
+# partition's final abstract is swapped in where it differs from the one that the top was routed on. New buffers stay in the database however far from a row they were put,
 # the nets on the ports keep their wires, the incremental global route stops after a few congestion
 # rounds, and setup repair sizes and swaps pins only (a new buffer tree needs a global route to every
 # pin of its net, which the incremental route on a routed database lacks: RSZ-0074).
@@ -62,8 +67,13 @@ top_eco_orfs = $(MAKE) -j1 --no-print-directory -C $(FLOW_HOME) WORK_HOME=$(TOP_
 top_variant = $(TOP_WORK)/results/ihp-sg13g2/xpic_top/$(1)
 top_func_sdc = $(CURDIR)/constraints/xpic_top.func.sdc
 top_shift_sdc = $(CURDIR)/constraints/xpic_top.shift.sdc
-top_edits = ECO_EDIT_TCL=$(CURDIR)/flow/xpic_top/eco_edits.tcl ECO_EDIT_BUFFER=sg13g2_buf_8 \
-  ECO_EDIT_DIODE=sg13g2_antennanp
+# hand edits of flow/xpic_top/eco_lockup.tcl and the files that it sources: lockup latches, long
+# nets held and freed, diodes
+top_edits = ECO_EDIT_TCL=$(CURDIR)/flow/xpic_top/eco_lockup.tcl ECO_EDIT_BUFFER=sg13g2_buf_8 \
+  ECO_EDIT_DIODE=sg13g2_antennanp ECO_EDIT_KEEP_CAP=100 ECO_EDIT_LOCKUP_CELL=sg13g2_dllrq_1 \
+  ECO_EDIT_LOCKUP_TIE=sg13g2_tiehi 'ECO_EDIT_LOCKUP_GATE=*u_ctrl_clock*' ECO_EDIT_LOCKUP_FANOUT=8
+top_edit_files = flow/xpic_top/eco_lockup.tcl flow/xpic_top/eco_close.tcl flow/xpic_top/eco_repeat.tcl \
+  flow/xpic_top/eco_edits.tcl
 # the partition's final abstract where it differs from the routed one
 top_macro_lef = $(shell cmp -s $(PART_ROUTE_VIEWS)/xpic_part.lef $(PART_FINAL_VIEWS)/xpic_part.lef || \
   echo $(PART_FINAL_VIEWS)/xpic_part.lef)
@@ -99,17 +109,17 @@ $(top_base_spef)/slow_1p08V_125C.spef: $(part_final_views) | top-final
 	$(PYTHON) flow/scripts/extraction_gaps.py $(dir $(top_base_spef))report.json $(top_reroute_nets)
 	test -f $@
 
-$(top_slow_round): $(top_base_spef)/slow_1p08V_125C.spef flow/scripts/eco.tcl flow/xpic_top/eco_edits.tcl
+$(top_slow_round): $(top_base_spef)/slow_1p08V_125C.spef flow/scripts/eco.tcl $(top_edit_files)
 	$(call top_round,eco_slow,$(top_results),$(top_func_sdc),slow,$(top_base_spef)/slow_1p08V_125C.spef,ECO_REPAIRS="setup hold" \
-	  $(top_edits) ECO_DIODE_ROUNDS=2)
+	  $(top_edits) ECO_EDITS="lockup keep" ECO_DIODE_ROUNDS=2)
 
 $(top_fast_round): $(top_slow_round)
 	$(call top_round,eco_fast,$(call top_variant,eco_slow),$(top_func_sdc),fast,$(top_base_spef)/fast_1p32V_m40C.spef,ECO_REPAIRS=hold \
-	  ECO_RELOAD_SDC=1 $(top_edits))
+	  ECO_RELOAD_SDC=1 $(top_edits) ECO_EDITS=release)
 
 $(top_shift_round): $(top_fast_round)
 	$(call top_round,eco_fast_shift,$(call top_variant,eco_fast),$(top_shift_sdc),fast,$(top_base_spef)/fast_1p32V_m40C.spef,ECO_REPAIRS=hold \
-	  ECO_RELOAD_SDC=1 $(top_edits) ECO_DIODE_ROUNDS=2)
+	  ECO_RELOAD_SDC=1 $(top_edits) ECO_EDITS=release ECO_DIODE_ROUNDS=2 ECO_PDN_TCL=$(CURDIR)/flow/xpic_top/pdn_eco.tcl)
 
 top-eco: $(top_eco_done)
 
