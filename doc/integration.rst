@@ -15,7 +15,7 @@ Hand-off views
      - Status
    * - GDS
      - final layout of each level with fill, decap and spare cells, the top's with the partition's merged
-     - ``xpic_part``: built by ``make part-close2`` (run P13); ``xpic_top``: written by ``make top-eco``, not built on the current RTL (run T18 has no routed database yet)
+     - ``xpic_part``: built by ``make part-close2`` (run P13); ``xpic_top``: written by ``make top-eco``, not built on the current RTL (run T19's routed base has not been through the ECO rounds)
    * - LEF
      - abstract with pins, obstructions and supply pins
      - ``xpic_part``: built by ``make part-close2`` (run P13); ``xpic_top``: written by ``make top-abstract``, not built on the current RTL
@@ -78,7 +78,7 @@ Each port is registered next to its pin. Its budget is the share of the clock pe
      - 50% of the period
      - ``clk``
 
-Each port delay counts from the mean clock arrival of the port's own clock (``clk``, or ``clk_ctrl`` for the AXI ports) over the spine's registers on that clock at the same corner, not from the ``clk`` pin. The constraints take that mean with ``at_mean_arrival``, which names the register nearest to it as the reference pin of the delay. The chip's registers that drive or capture these ports must therefore be clocked at that mean arrival and balanced to it. The table gives the mean arrival after the ``clk`` pin at the registers of each port group and over every register of each clock, under the functional constraints of the final layout. Its figures are written by ``make top-port-clocks`` (``scripts/port_clock_arrival.tcl``), which measures each corner in a session of its own with sign-off's parasitics. A group whose registers lie on both clocks has a row for each, since a scan chain can start or end on a control register. The top has no routed layout of the current RTL yet (run T18 stopped in detailed routing), so the figures are not measured.
+Each port delay counts from the mean clock arrival of the port's own clock (``clk``, or ``clk_ctrl`` for the AXI ports) over the spine's registers on that clock at the same corner, not from the ``clk`` pin. The constraints take that mean with ``at_mean_arrival``, which names the register nearest to it as the reference pin of the delay. The chip's registers that drive or capture these ports must therefore be clocked at that mean arrival and balanced to it. The table gives the mean arrival after the ``clk`` pin at the registers of each port group and over every register of each clock, under the functional constraints of the final layout. Its figures are written by ``make top-port-clocks`` (``scripts/port_clock_arrival.tcl``), which measures each corner in a session of its own with sign-off's parasitics. A group whose registers lie on both clocks has a row for each, since a scan chain can start or end on a control register. The top of the current RTL has a routed base (run T19) but no final layout, so the figures are not measured.
 
 .. list-table::
    :header-rows: 1

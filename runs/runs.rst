@@ -402,3 +402,12 @@ Every run that decided something, newest last. Timing is at the slow corner in m
      - 0
      - 32 (router, unfinished)
      - 478,291 at synthesis
+   * - T19
+     - ``xpic_top``
+     - T18's global route routed again without the flow's antenna repair after it (``t19_top_route.rst``): zero violations in 1 h 48 min at 12 threads, 176 nets over the antenna ratio; sign-off's parasitics of the base; the slow ECO round stopped in setup repair on ``EST-0104``
+     - -0.588 (round's session, sign-off's parasitics)
+     - -28.30
+     - +0.008 (slow)
+     - 0
+     - 0 (router)
+     - 478,291 at synthesis

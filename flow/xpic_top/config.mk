@@ -128,8 +128,10 @@ export ANTENNA_RATIO_MARGIN = 50
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2
 export USE_FILL = 1
 
-# The router runs to its end, with one round of antenna repair after it, and the ECO rounds repair
-# what is left (T4's second and third rounds took an hour each for 14 nets and one).
+# The router runs to its end, and make top-route skips the flow's antenna repair after it
+# (SKIP_ANTENNA_REPAIR_POST_DRT): its diodes moved cells, and the full detailed route that followed
+# had not converged after 20 iterations in run T18 (T4's second and third rounds took an hour each
+# for 14 nets and one). The slow ECO round puts a diode beside each gate over the ratio instead.
 export MAX_REPAIR_ANTENNAS_ITER_DRT = 1
 export PRE_FINAL_REPORT_TCL = $(XPIC_ROOT)/flow/xpic_top/final_names.tcl
 

@@ -4,7 +4,7 @@ Dunlin-XPIC is the cross-polarization interference canceller of a dual-polarizat
 
 ![Routed partition xpic_part after its third ECO round, run P13](runs/p13_partition_final.png)
 
-The design is **not signed off**. The layouts of the current RTL are run P13, the partition synthesized anew and taken through three ECO rounds (`runs/p13_partition_rebuild.rst`), and run T18, the top placed and routed on P13's routed base views (`runs/t18_top_rebuild.rst`). `signoff run` on P13 (every check, the kit's extra rules left out) ends `SIGNOFF OPEN xpic_part (not signed off): 26 passed; open: size, drc`, with both open items on the pending list. The partition meets setup and hold in every mode at every corner (setup +0.021 ns at the slow corner, hold +0.050 ns at the fast corner), every slew, capacitance and clock-pin limit, LVS, routing, antennas, equivalence, gate-level simulation and the mutant bars; it misses the `size` bar (88,615 cells against 54,000) and its utilization (59.32% against 50% to 54%, the inverse engine's queues having grown from 4 to 16 entries), and TopMetal2 density stays open (`TM2.c`, a layer it leaves to the top). T18 has no routed database yet: its detailed route reached zero violations after 32 iterations (about three hours at seven threads), and the route that follows the flow's antenna repair stood at 32 violations after 20 iterations (8 to 15 minutes an iteration) when the run was stopped to land this state, so no `signoff run`, hand-off view or port-clock figure exists for the top on the current RTL. The top's ECO rounds (`make top-eco`) are hand-edit sets written for the earlier top netlist and have not run on T18. The earlier layouts P12 and T17c, on the RTL and flow of commit `6e753be`, and every figure from them, are recorded in `runs/`; where a row below still gives such a figure, it names its run and says so.
+The design is **not signed off**. The layouts of the current RTL are run P13, the partition synthesized anew and taken through three ECO rounds (`runs/p13_partition_rebuild.rst`), and runs T18 and T19, the top placed and routed on P13's routed base views (`runs/t18_top_rebuild.rst`, `runs/t19_top_route.rst`). `signoff run` on P13 (every check, the kit's extra rules left out) ends `SIGNOFF OPEN xpic_part (not signed off): 26 passed; open: size, drc`, with both open items on the pending list. The partition meets setup and hold in every mode at every corner (setup +0.021 ns at the slow corner, hold +0.050 ns at the fast corner), every slew, capacitance and clock-pin limit, LVS, routing, antennas, equivalence, gate-level simulation and the mutant bars; it misses the `size` bar (88,615 cells against 54,000) and its utilization (59.32% against 50% to 54%, the inverse engine's queues having grown from 4 to 16 entries), and TopMetal2 density stays open (`TM2.c`, a layer it leaves to the top). T19 routed the top's base to zero violations (1 h 48 min at 12 threads), with the flow's antenna repair after it skipped, since in T18 the full detailed route after that repair had not converged; 176 nets are left over the antenna ratio for the slow ECO round's diodes. On sign-off's parasitics the base reads setup -0.588 ns (TNS -28.30 ns) and hold +0.008 ns at the slow corner in the functional mode. The top's new ECO rounds (`make top-eco`: a slow round with lockup latches, held long nets and diodes, then fast hold rounds in the functional and shift modes) stopped in the slow round's setup repair on `EST-0104`, cause not yet found, so no `signoff run`, hand-off view or port-clock figure exists for the top on the current RTL. The rounds of runs T5 to T17c, whose hand edits name cells of the earlier top netlist, are kept in `flow/records/top_rounds_t5_t17.mk` outside the build; `make top-eco` ran them at commit `b97dbab`. The earlier layouts P12 and T17c, on the RTL and flow of commit `6e753be`, and every figure from them, are recorded in `runs/`; where a row below still gives such a figure, it names its run and says so.
 
 ## Targets and results
 
@@ -73,7 +73,7 @@ The test command, which CI runs through `.ci/run`, is:
 
     make test
 
-It runs the reference model's own checks, `signoff run` on the top with `lock,design,bench,coverage,mutants` and on the partition with `lock,design`, the bad-input tests of the project's own checks (`make check-tests`: flat timing, layout, the top DRC stand-in, the four-state simulation and the small scan cases), the unit testbenches (`make unit`), the partition's flow through placement with `scripts/check_floorplan.py` and `signoff run --early`, and the top's synthesis with `signoff run --early` on its netlist. It runs the benches and the early flow side by side (`make -j4`), and the flow's own makefile one job at a time. `.ci/run` on a clean clone with an empty `HOME` passed at `790b97b` in 22 min 54 s beside the top's detailed route, at `8950b65` in 34 min 16 s beside the partition's detailed route and other runs (load near 20 on 15 cores), at `703a7bf` in 22 min 37 s beside the top's LVS and DRC runs, at `0af6bd9` in 17 min 47 s beside the top's LVS run, at `ea2f1eb` (with the top DRC stand-in's tests) in 29 min 48 s beside the partition's sign-off run, at `d68bab4` (with the new unit benches) in 24 min 40 s, part of it beside the top's DRC run, at `d01d639` in 24 min 16 s beside the top's LVS and DRC runs, at `a831dd4` in 24 min 5 s beside the top's DRC run, at `0b5ead9` in 22 min 16 s while the top's ECO rounds shared the machine, at `62fc7f4` in 31 min 16 s beside a sign-off run, at `1a1b106` in 27 min 39 s beside sign-off runs and the flat checks, and in 19 min 33 s on an idle machine at `81ba452`, against an aim of 20 (44 minutes before the benches and the early flow ran side by side).
+It runs the reference model's own checks, `signoff run` on the top with `lock,design,bench,coverage,mutants` and on the partition with `lock,design`, the bad-input tests of the project's own checks (`make check-tests`: flat timing, layout, the top DRC stand-in, the four-state simulation and the small scan cases), the unit testbenches (`make unit`), the partition's flow through placement with `scripts/check_floorplan.py` and `signoff run --early`, and the top's synthesis with `signoff run --early` on its netlist. It runs the benches and the early flow side by side (`make -j4`), and the flow's own makefile one job at a time. `.ci/run` on a clean clone with an empty `HOME` passed at `9d7a61c` in 23 min 47 s beside the top's final stages and first ECO round, at `790b97b` in 22 min 54 s beside the top's detailed route, at `8950b65` in 34 min 16 s beside the partition's detailed route and other runs (load near 20 on 15 cores), at `703a7bf` in 22 min 37 s beside the top's LVS and DRC runs, at `0af6bd9` in 17 min 47 s beside the top's LVS run, at `ea2f1eb` (with the top DRC stand-in's tests) in 29 min 48 s beside the partition's sign-off run, at `d68bab4` (with the new unit benches) in 24 min 40 s, part of it beside the top's DRC run, at `d01d639` in 24 min 16 s beside the top's LVS and DRC runs, at `a831dd4` in 24 min 5 s beside the top's DRC run, at `0b5ead9` in 22 min 16 s while the top's ECO rounds shared the machine, at `62fc7f4` in 31 min 16 s beside a sign-off run, at `1a1b106` in 27 min 39 s beside sign-off runs and the flat checks, and in 19 min 33 s on an idle machine at `81ba452`, against an aim of 20 (44 minutes before the benches and the early flow ran side by side).
 
 Other targets:
 
@@ -89,7 +89,7 @@ Other targets:
 | `make top-eco-edit` | run T10's three rounds, kept as the record of edits that routed long nets again |
 | `make top-eco-cap` | run T14's slow round, which also cut the nets over their capacitance limit and did not converge in detailed route, kept as its record |
 | `make top-eco-size-cap` | run T15b's rounds, which also size up the drivers over their capacitance limit, kept as their record |
-| `make top-abstract` | the top's hand-off LEF and one Liberty timing model per corner from its final database, a corner a session without a driving cell; `TOP_VIEWS_VARIANT=base` writes them from the routed top before its ECO rounds (run T18) |
+| `make top-abstract` | the top's hand-off LEF and one Liberty timing model per corner from its final database, a corner a session without a driving cell; `TOP_VIEWS_VARIANT=base` writes them from the routed top before its ECO rounds (not built: T19's base has 176 nets over the antenna ratio and misses setup) |
 | `make top-port-clocks` | the mean clock arrival at each port group's registers per clock and corner, for the integration notes (`scripts/port_clock_arrival.tcl`), on the final top or on `TOP_VIEWS_VARIANT`'s layout |
 | `make top-image`, `make part-final-image` | the final top's (or `TOP_VIEWS_VARIANT`'s) and the final partition's pictures for the run records |
 | `make signoff` | both levels to GDS through their ECO rounds, `signoff run` on each, then every own check (`make -k`, so each reports) |
@@ -99,7 +99,7 @@ Other targets:
 | `make drc-top` | the kit's main DRC deck on the top's merged GDS with the partitions thinned to their top metals (`scripts/top_drc.py`) |
 | `make xsim` | the four-state reset simulation in Icarus (`tests/xsim`) |
 
-`make signoff` runs both levels in one make graph (`make -k -j3 signoff-part signoff-top`, then the own checks). The partition goes through its base flow, which sets the two SRAMs of each row 1.92 um apart, puts decap into the wide row gaps before detailed routing, repairs with margins under the SRAM outputs' and drivers' capacitance limits and moves registers off mid-level clock nets at the tree stage, and then three ECO rounds (variants `eco`, `eco_close`, `eco_final`), each on sign-off's parasitics of the layout before it. The top is synthesized at once, placed and routed on the routed base's views beside the partition's rounds, and repaired, streamed and signed off on the last round's views. The layouts P7 to P12 came instead from the flow of commit `6e753be`, with six ECO rounds: the second (`eco2`) seeing the first's nets extracted and adding the decap, the third and fourth (`eco3`, `eco4`) editing the nets over their electrical limits, the fifth (`eco5`) moving two SRAMs off their neighbours and the sixth (`eco6`) buffering the two SRAM outputs that the fifth's routes took over their limit. Those rounds stay as `make part-eco2` to `part-eco6`, outside the default graph and CI, and at that commit the top's ECO rounds took the second round's views and its final stages the sixth's. Each round's views are written one corner a session from the round's final constraints without `set_driving_cell`, since the timing model counts the clock port's driving cell into every arc (0.28 ns at the slow corner on P12); the views of the sixth round were written so again after the round (P12 views), and the earlier rounds' views, which the top's rounds up to T15 read, still carry the driving cell. Runs P7, P9 to P12 and T6 to T15 came from these targets on a 15-core machine, at eight threads for the partition and seven for the top, on P6's partition flow and first round, but not in one unbroken command. Stage times: partition synthesis to its first round as in P6 (2 h 51 min), second round with its fill, GDS and views 57 minutes, third and fourth about an hour each (25 minutes of it to the routed database), fifth 50 minutes with its parasitics (22 to the routed database) and sixth 42, sign-off run 30 to 45 (P11 and P12: 41 and 27 minutes, every check); top synthesis to placement 4.5 minutes, tree 2, global route 7.5, detailed route 3 h 31 min (96 minutes to zero violations, then an antenna round of 111 minutes, two of whose passes ran on one thread for 40 and 49 minutes), final report and GDS 15. The top's first four ECO rounds took about 70 minutes with their finishing stages, GDS and filler (T8 and T9: 19 and 12 minutes for the first two rounds with sign-off's parasitics of the base, 8 for the base variant's final stages, 9 and 10 for the last two, 17 for the final stages, GDS and filler), and each set of three hand-edit rounds about 35 minutes (T11: 16 for the slow round with a diode pass, 7 and 9 for the fast ones) and 15 more for the final stages, GDS and filler. The repeater sets took longer in their slow rounds, which route more nets again: T13 44 minutes (with two diode passes), 10 and 9 for the fast rounds, 11 for the final stages, GDS and filler; T14b 16, 12 and 17, and 17 for the final stages beside other runs. T15's sizes and delay cells took 12, 17 and 2 minutes, and 25 for the final stages, GDS and filler (again 25 with P10's partition, and 12 with P12's); T16's lockup latches 11, 5 and 8, and 11 for the final stages, GDS and filler; T17's sized drivers 20, 9 and 1, T17b's 36, 1 and 2, T17c's two clock leaves 11, 10 and 1, and 10 a set for the final stages, GDS and filler; T15b, which routed 249 nets again in its slow round, took 76 minutes for that round's detailed route and 48 more for its diode rounds. The top's sign-off run without the decks takes 10 to 15 minutes and its LVS 17 to 20. A complete `make signoff` has not run as one command: from an empty `build/` it takes about 2 h 51 min to the partition's first round, 4 h more to the top's routed base (3 h 31 min of it the detailed route), and then the ECO rounds and the sign-off runs.
+`make signoff` runs both levels in one make graph (`make -k -j3 signoff-part signoff-top`, then the own checks). The partition goes through its base flow, which sets the two SRAMs of each row 1.92 um apart, puts decap into the wide row gaps before detailed routing, repairs with margins under the SRAM outputs' and drivers' capacitance limits and moves registers off mid-level clock nets at the tree stage, and then three ECO rounds (variants `eco`, `eco_close`, `eco_final`), each on sign-off's parasitics of the layout before it. The top is synthesized at once, placed and routed on the routed base's views beside the partition's rounds, and repaired, streamed and signed off on the last round's views. The layouts P7 to P12 came instead from the flow of commit `6e753be`, with six ECO rounds: the second (`eco2`) seeing the first's nets extracted and adding the decap, the third and fourth (`eco3`, `eco4`) editing the nets over their electrical limits, the fifth (`eco5`) moving two SRAMs off their neighbours and the sixth (`eco6`) buffering the two SRAM outputs that the fifth's routes took over their limit. Those rounds stay as `make part-eco2` to `part-eco6`, outside the default graph and CI, and at that commit the top's ECO rounds took the second round's views and its final stages the sixth's. Each round's views are written one corner a session from the round's final constraints without `set_driving_cell`, since the timing model counts the clock port's driving cell into every arc (0.28 ns at the slow corner on P12); the views of the sixth round were written so again after the round (P12 views), and the earlier rounds' views, which the top's rounds up to T15 read, still carry the driving cell. Runs P7, P9 to P12 and T6 to T15 came from these targets on a 15-core machine, at eight threads for the partition and seven for the top, on P6's partition flow and first round, but not in one unbroken command. Stage times: partition synthesis to its first round as in P6 (2 h 51 min), second round with its fill, GDS and views 57 minutes, third and fourth about an hour each (25 minutes of it to the routed database), fifth 50 minutes with its parasitics (22 to the routed database) and sixth 42, sign-off run 30 to 45 (P11 and P12: 41 and 27 minutes, every check); top synthesis to placement 4.5 minutes, tree 2, global route 7.5, detailed route 3 h 31 min (96 minutes to zero violations, then an antenna round of 111 minutes, two of whose passes ran on one thread for 40 and 49 minutes), final report and GDS 15. The top's first four ECO rounds took about 70 minutes with their finishing stages, GDS and filler (T8 and T9: 19 and 12 minutes for the first two rounds with sign-off's parasitics of the base, 8 for the base variant's final stages, 9 and 10 for the last two, 17 for the final stages, GDS and filler), and each set of three hand-edit rounds about 35 minutes (T11: 16 for the slow round with a diode pass, 7 and 9 for the fast ones) and 15 more for the final stages, GDS and filler. The repeater sets took longer in their slow rounds, which route more nets again: T13 44 minutes (with two diode passes), 10 and 9 for the fast rounds, 11 for the final stages, GDS and filler; T14b 16, 12 and 17, and 17 for the final stages beside other runs. T15's sizes and delay cells took 12, 17 and 2 minutes, and 25 for the final stages, GDS and filler (again 25 with P10's partition, and 12 with P12's); T16's lockup latches 11, 5 and 8, and 11 for the final stages, GDS and filler; T17's sized drivers 20, 9 and 1, T17b's 36, 1 and 2, T17c's two clock leaves 11, 10 and 1, and 10 a set for the final stages, GDS and filler; T15b, which routed 249 nets again in its slow round, took 76 minutes for that round's detailed route and 48 more for its diode rounds. The top's sign-off run without the decks takes 10 to 15 minutes and its LVS 17 to 20. On the current RTL (T19), the top's detailed route at 12 threads took 1 h 48 min to zero violations, with the flow's antenna repair after it skipped. A complete `make signoff` has not run as one command: from an empty `build/` it takes about 2 h 51 min to the partition's first round, 4 h more to the top's routed base (3 h 31 min of it the detailed route), and then the ECO rounds and the sign-off runs.
 
 `build/` holds every generated file and can be a link to a cache folder.
 
@@ -121,7 +121,7 @@ The project's own checks, each seen to fail on bad inputs in `make check-tests`:
 
 Open, each listed in `signoff/pending` with its figure where `signoff run` judges it:
 
-- The top has no routed layout of the current RTL: run T18 stopped in the detailed route that follows the flow's antenna repair, so the top's `signoff run`, its hand-off LEF and Liberty (`make top-abstract`), its port-clock figures (`make top-port-clocks`) and the flat and clock checks on the current RTL are not built. The top's ECO rounds (`make top-eco`) are hand-edit sets written for the earlier top netlist, whose cell names the new netlist need not have.
+- The top has no signed-off layout of the current RTL. Run T19 routed its base to zero violations, but that base has 176 nets over the antenna ratio, misses setup by 0.588 ns at the slow corner on sign-off's parasitics, and has 19 pins over their slew limit and 33 over their capacitance limit in the flow's report. The first ECO round (`eco_slow`) stopped in setup repair on `EST-0104` (inconsistent parasitics state), after its lockup-latch and long-net edits; the partition's rounds run the same repair without hand edits, and the cause is not yet found. The top's `signoff run`, its hand-off LEF and Liberty (`make top-abstract`), its port-clock figures (`make top-port-clocks`) and the flat and clock checks on the current RTL are therefore not built.
 - The partition's utilization is 59.32% of the core less its SRAMs against the check's 50% to 54% (P13), since the inverse engine's queues grew from 4 to 16 entries in the same core.
 - The partition's setup margin is +0.021 ns at the slow corner, on paths from the control registers through the buffer tree of the smoother's read select (eight levels of buffers, about 2 ns) into the smoother's `beat_difference`; the ECO rounds sized that tree and its gates, and did not rebuild it.
 
