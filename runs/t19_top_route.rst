@@ -23,7 +23,14 @@ The round swapped in the partition's final abstract (4 instances) and held the 3
 - put 42 lockup latches where the spine's four chains change between the control clock's branch and clk's own tree;
 - held 1,601 nets over 100 fF with their 5,331 cells as routed.
 
-``repair_timing -setup`` found 248 endpoints and stopped at once with ``EST-0104`` (inconsistent parasitics state). The partition's rounds ran the same repair, with the same estimates read under sign-off's SPEF, but without hand edits before it. So the edits' new cells and nets are the first suspect. That has not been shown: the cause is not yet found.
+``repair_timing -setup`` found 248 endpoints and stopped at once with ``EST-0104`` (inconsistent parasitics state). Two trial rounds on the same input, at six threads each, found the cause: the lockup-latch edit. That edit creates its latches, ties and nets directly in the database, after the round has estimated and read its parasitics.
+
+- With the held nets alone (``ECO_EDITS=keep``), the round passed into setup repair. Repair sized 112 cells and swapped pins on 38. TNS went from -28.30 to -5.74 ns, but the worst endpoint stayed at -0.588 ns: the output merge's ``return_data[4]`` register (``RSZ-0062``).
+- Hold repair then put in 2 buffers: hold +0.073 ns at the slow corner.
+- Legalisation moved 10 of the 88 resized cells over 10 um, the farthest 69.5 um.
+- That trial was still in detailed routing when it was stopped to land. A second trial with no edits also passed into repair, and it was stopped there.
+
+The mend is not written. The lockup latches need parasitics for their new nets before repair, or must go in a round that repairs nothing.
 
 The picture of the routed base (Metal4 to TopMetal2, ``make top-image TOP_VIEWS_VARIANT=base``) is ``t19_top_route.png``.
 
