@@ -30,7 +30,9 @@ The round swapped in the partition's final abstract (4 instances) and held the 3
 - Legalisation moved 10 of the 88 resized cells over 10 um, the farthest 69.5 um.
 - That trial was still in detailed routing when it was stopped to land. A second trial with no edits also passed into repair, and it was stopped there.
 
-The mend is not written. The lockup latches need parasitics for their new nets before repair, or must go in a round that repairs nothing.
+A third trial estimated the parasitics after the edits instead of before them. It stopped with ``EST-0005``: the latches' new nets have no global route while the incremental route is open.
+
+The mend is not written. The lockup latches need a global route for their nets before the estimates, or must go in a round that repairs nothing.
 
 The picture of the routed base (Metal4 to TopMetal2, ``make top-image TOP_VIEWS_VARIANT=base``) is ``t19_top_route.png``.
 
