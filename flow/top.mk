@@ -111,7 +111,7 @@ $(top_base_spef)/slow_1p08V_125C.spef: $(part_final_views) | top-final
 
 $(top_slow_round): $(top_base_spef)/slow_1p08V_125C.spef flow/scripts/eco.tcl $(top_edit_files)
 	$(call top_round,eco_slow,$(top_results),$(top_func_sdc),slow,$(top_base_spef)/slow_1p08V_125C.spef,ECO_REPAIRS="setup hold" \
-	  $(top_edits) ECO_EDITS="lockup keep" ECO_DIODE_ROUNDS=2)
+	  $(top_edits) ECO_EDITS="lockup keep" ECO_EDIT_ESTIMATE=1 ECO_DIODE_ROUNDS=2)
 
 $(top_fast_round): $(top_slow_round)
 	$(call top_round,eco_fast,$(call top_variant,eco_slow),$(top_func_sdc),fast,$(top_base_spef)/fast_1p32V_m40C.spef,ECO_REPAIRS=hold \

@@ -443,6 +443,20 @@ if {[env_var_exists_and_non_empty ECO_REROUTE_NETS]} {
 if {[env_var_exists_and_non_empty ECO_EDIT_TCL]} {
   source $::env(ECO_EDIT_TCL)
   eco_report "after the edits"
+  # Cells and nets that an edit makes through the database (the top's lockup latches) leave their
+  # nets marked for new parasitics outside the resizer, which then stops at its first repair on
+  # EST-0104 (inconsistent parasitics state, run T19). Placement estimates clear the marks,
+  # global-route estimates replace them, and the extracted parasitics are read again over both. A
+  # net that an edit changed keeps its extracted parasitics without its new pins (STA-1651).
+  if {[env_var_exists_and_non_empty ECO_EDIT_ESTIMATE]} {
+    log_cmd estimate_parasitics -placement
+    log_cmd estimate_parasitics -global_routing
+    foreach entry $::env(ECO_SPEF) {
+      lassign [split $entry =] corner spef
+      log_cmd read_spef -corner $corner $spef
+    }
+    eco_report "after the edits' estimates"
+  }
 }
 
 # a round for another mode reads its constraints as 5_route_in.sdc and names the flow's in ECO_FLOW_SDC
