@@ -72,8 +72,21 @@ top_shift_sdc = $(CURDIR)/constraints/xpic_top.shift.sdc
 top_edits = ECO_EDIT_TCL=$(CURDIR)/flow/xpic_top/eco_lockup.tcl ECO_EDIT_BUFFER=sg13g2_buf_8 \
   ECO_EDIT_DIODE=sg13g2_antennanp ECO_EDIT_KEEP_CAP=100 ECO_EDIT_LOCKUP_CELL=sg13g2_dllrq_1 \
   ECO_EDIT_LOCKUP_TIE=sg13g2_tiehi 'ECO_EDIT_LOCKUP_GATE=*u_ctrl_clock*' ECO_EDIT_LOCKUP_FANOUT=8
-top_edit_files = flow/xpic_top/eco_lockup.tcl flow/xpic_top/eco_close.tcl flow/xpic_top/eco_repeat.tcl \
-  flow/xpic_top/eco_edits.tcl
+top_edit_files = flow/xpic_top/eco_drive.tcl flow/xpic_top/eco_lockup.tcl flow/xpic_top/eco_close.tcl \
+  flow/xpic_top/eco_repeat.tcl flow/xpic_top/eco_edits.tcl
+# The slow round's edits ahead of the incremental route (flow/xpic_top/eco_drive.tcl, which sources
+# eco_lockup.tcl): each driver over its capacitance limit, or within 10% of it, grows to hold 1.5
+# times its load, and each cell on a path within 0.1 ns of a setup miss that takes over 0.4 ns to
+# drive over 50 fF grows to hold five times its load; both grow in place, and their nets are routed
+# again along their global routes, since the round holds the long nets as routed and setup repair
+# then finds nothing to size on them (run T19's trial: return_data[4] at -0.588 ns, RSZ-0062).
+# Their pins then miss the global routes that they keep, so the round holds them and their cells,
+# and setup repair neither clones gates nor removes buffers, either of which builds a tree from
+# those routes and stops (RSZ-0074, seen on a small routed block).
+top_slow_edits = $(filter-out ECO_EDIT_TCL=%,$(top_edits)) ECO_EDIT_TCL=$(CURDIR)/flow/xpic_top/eco_drive.tcl \
+  'ECO_GUIDED_EDITS=guided_drive guided_path_size' ECO_EDIT_CAP_ROOM=1.5 ECO_EDIT_CAP_NEAR=0.9 \
+  ECO_EDIT_SIZE_SLACK=0.1 ECO_EDIT_SIZE_DELAY=0.4 ECO_EDIT_SIZE_LOAD=50 ECO_EDIT_SIZE_HEADROOM=5 \
+  'ECO_SETUP_ARGS=-skip_buffering -skip_gate_cloning -skip_buffer_removal'
 # the partition's final abstract where it differs from the routed one
 top_macro_lef = $(shell cmp -s $(PART_ROUTE_VIEWS)/xpic_part.lef $(PART_FINAL_VIEWS)/xpic_part.lef || \
   echo $(PART_FINAL_VIEWS)/xpic_part.lef)
@@ -111,7 +124,7 @@ $(top_base_spef)/slow_1p08V_125C.spef: $(part_final_views) | top-final
 
 $(top_slow_round): $(top_base_spef)/slow_1p08V_125C.spef flow/scripts/eco.tcl $(top_edit_files)
 	$(call top_round,eco_slow,$(top_results),$(top_func_sdc),slow,$(top_base_spef)/slow_1p08V_125C.spef,ECO_REPAIRS="setup hold" \
-	  $(top_edits) ECO_EDITS="lockup keep" ECO_EDIT_ESTIMATE=1 ECO_DIODE_ROUNDS=2)
+	  $(top_slow_edits) ECO_EDITS="lockup keep" ECO_EDIT_ESTIMATE=1 ECO_DIODE_ROUNDS=2)
 
 $(top_fast_round): $(top_slow_round)
 	$(call top_round,eco_fast,$(call top_variant,eco_slow),$(top_func_sdc),fast,$(top_base_spef)/fast_1p32V_m40C.spef,ECO_REPAIRS=hold \

@@ -65,8 +65,7 @@ proc edit_guided_drive {} {
     }
     puts "eco edit: $near drivers within [expr {100 * (1 - $::env(ECO_EDIT_CAP_NEAR))}]% of their capacitance limit"
   }
-  set resized {}
-  set nets [dict create]
+  set choices [dict create]
   dict for {name driver} $drivers {
     set inst [$driver getInst]
     set master [[$inst getMaster] getName]
@@ -89,14 +88,27 @@ proc edit_guided_drive {} {
       puts "eco edit: $name is dont_touch, left alone"
       continue
     }
+    puts [format "eco edit: %s %s to %s, %.1f fF against %.0f fF" $name $master $choice \
+      [expr {$load * 1e15}] [expr {$limit * 1e15}]]
+    dict set choices $name $choice
+  }
+  edit_guided_resize $choices drivers
+}
+
+# Each cell named in the dict choices takes the master given there, in place, and is legalised
+# with every other cell held; the nets on its pins lose their wires but keep their global routes,
+# and the nets and every cell on them are held through the round's repairs.
+proc edit_guided_resize {choices what} {
+  set resized {}
+  set nets [dict create]
+  dict for {name choice} $choices {
+    set inst [$::eco_block findInst $name]
     foreach it [$inst getITerms] {
       set n [$it getNet]
       if {$n ne "NULL" && [$n getSigType] eq "SIGNAL"} {
         dict set nets [$n getName] $n
       }
     }
-    puts [format "eco edit: %s %s to %s, %.1f fF against %.0f fF" $name $master $choice \
-      [expr {$load * 1e15}] [expr {$limit * 1e15}]]
     set before [$inst getLocation]
     replace_cell $name $choice
     lappend resized [list $inst $before]
@@ -113,11 +125,60 @@ proc edit_guided_drive {} {
       lappend held $inst
     }
   }
+  # Where a grown cell finds no room with its neighbours held, the cells within 15 um of it may
+  # move as well, and the nets of every cell that moved lose their wires.
+  set moved_before [dict create]
   if {[llength $resized]} {
-    log_cmd detailed_placement
+    if {[catch {log_cmd detailed_placement} message]} {
+      puts "eco edit: legalisation with the neighbours held failed ($message); the cells within 15 um may move"
+      set dbu [$::eco_block getDbUnitsPerMicron]
+      set reach [expr {15 * $dbu}]
+      set boxes {}
+      foreach entry $resized {
+        set box [[lindex $entry 0] getBBox]
+        lappend boxes [list [expr {[$box xMin] - $reach}] [expr {[$box yMin] - $reach}] \
+          [expr {[$box xMax] + $reach}] [expr {[$box yMax] + $reach}]]
+      }
+      set still {}
+      foreach inst $held {
+        set box [$inst getBBox]
+        set near 0
+        foreach b $boxes {
+          lassign $b x0 y0 x1 y1
+          if {[$box xMax] > $x0 && [$box xMin] < $x1 && [$box yMax] > $y0 && [$box yMin] < $y1} {
+            set near 1
+            break
+          }
+        }
+        if {$near && ![$inst isDoNotTouch]} {
+          $inst setPlacementStatus PLACED
+          dict set moved_before [$inst getName] [list $inst [$inst getLocation] [$inst getOrient]]
+        } else {
+          lappend still $inst
+        }
+      }
+      set held $still
+      log_cmd detailed_placement
+    }
   }
   foreach inst $held {
     $inst setPlacementStatus PLACED
+  }
+  set neighbours 0
+  dict for {name entry} $moved_before {
+    lassign $entry inst location orient
+    if {[$inst getLocation] ne $location || [$inst getOrient] ne $orient} {
+      incr neighbours
+      foreach it [$inst getITerms] {
+        set n [$it getNet]
+        if {$n ne "NULL" && [$n getSigType] eq "SIGNAL"} {
+          dict set nets [$n getName] $n
+        }
+      }
+    }
+  }
+  if {[dict size $moved_before]} {
+    puts "eco edit: $neighbours neighbours moved"
   }
   set dbu [$::eco_block getDbUnitsPerMicron]
   set worst 0
@@ -127,8 +188,22 @@ proc edit_guided_drive {} {
     lassign [$inst getLocation] x y
     set worst [expr {max($worst, (abs($x - $x0) + abs($y - $y0)) / double($dbu))}]
   }
+  # Their pins no longer meet the global routes that they keep, so the round's repairs leave these
+  # cells and nets alone: a tree built from those routes stops the resizer (RSZ-0074).
+  foreach entry $resized {
+    [lindex $entry 0] setDoNotTouch 1
+  }
+  dict for {name entry} $moved_before {
+    [lindex $entry 0] setDoNotTouch 1
+  }
   set unguided 0
   dict for {name net} $nets {
+    $net setDoNotTouch 1
+    foreach it [$net getITerms] {
+      if {![[[$it getInst] getMaster] isBlock]} {
+        [$it getInst] setDoNotTouch 1
+      }
+    }
     if {![llength [$net getGuides]]} {
       incr unguided
     }
@@ -140,8 +215,63 @@ proc edit_guided_drive {} {
   if {$unguided} {
     error "eco edit: $unguided of the resized cells' nets have no global route to keep"
   }
-  puts [format "eco edit: %d drivers resized, moved at most %.2f um, %d nets to route along their guides" \
-    [llength $resized] $worst [dict size $nets]]
+  puts [format "eco edit: %d %s resized, moved at most %.2f um, %d nets to route along their guides" \
+    [llength $resized] $what $worst [dict size $nets]]
+}
+
+# guided_path_size
+# A round that holds the long nets with their cells (keep) leaves setup repair nothing to size on
+# a path that runs along them: in run T19's trial the output merge's return_data[4] stayed at
+# -0.588 ns (RSZ-0062). Here, before the incremental route starts, each cell on a path within
+# ECO_EDIT_SIZE_SLACK ns of a miss that takes over ECO_EDIT_SIZE_DELAY ns to drive over
+# ECO_EDIT_SIZE_LOAD fF grows, as edit_path_size's cells do, to the smallest size of its cell whose
+# capacitance limit is ECO_EDIT_SIZE_HEADROOM times its load, or to the largest; it grows in place,
+# and its nets are routed again along their guides, as guided_drive's drivers are.
+proc edit_guided_path_size {} {
+  set limits [edit_cap_limits]
+  set scene [sta::cmd_scene]
+  set paths [find_timing_paths -path_delay max -group_path_count 100 -endpoint_path_count 1 \
+    -slack_max $::env(ECO_EDIT_SIZE_SLACK)]
+  set choices [dict create]
+  foreach path $paths {
+    set prev_arrival ""
+    foreach point [get_property $path points] {
+      set pin [get_property $point pin]
+      set arrival [get_property $point arrival]
+      set delay [expr {$prev_arrival eq "" ? 0 : $arrival - $prev_arrival}]
+      set prev_arrival $arrival
+      if {[$pin is_top_level_port] || [get_property $pin direction] ne "output"} {
+        continue
+      }
+      set iterm [sta::sta_to_db_pin $pin]
+      if {$iterm eq "NULL"} {
+        continue
+      }
+      set inst [$iterm getInst]
+      if {[[$inst getMaster] isBlock] || [$inst isDoNotTouch] || [dict exists $choices [$inst getName]]} {
+        continue
+      }
+      set load [[get_nets -of_objects $pin] capacitance $scene max]
+      if {$delay < $::env(ECO_EDIT_SIZE_DELAY) || $load < $::env(ECO_EDIT_SIZE_LOAD) * 1e-15} {
+        continue
+      }
+      set master [[$inst getMaster] getName]
+      set choice ""
+      foreach size [edit_sizes $master] {
+        set choice [lindex $size 1]
+        if {[dict exists $limits $choice] && [dict get $limits $choice] >= $::env(ECO_EDIT_SIZE_HEADROOM) * $load} {
+          break
+        }
+      }
+      if {$choice eq ""} {
+        continue
+      }
+      dict set choices [$inst getName] $choice
+      puts [format "eco edit: %s %s to %s, %.3f ns into %.1f fF on a path at %.3f ns" [$inst getName] $master \
+        $choice $delay [expr {$load * 1e15}] [get_property $path slack]]
+    }
+  }
+  edit_guided_resize $choices "cells on the worst paths"
 }
 
 # reroute
