@@ -2,7 +2,7 @@ PYTHON ?= python3
 SIGNOFF ?= signoff
 VERILATOR ?= verilator
 
-.PHONY: all test cases model-check bench unit ci-part ci-flow top-early check-tests extraction-gaps-test signoff signoff-part signoff-top own-checks clean
+.PHONY: all test cases model-check bench unit ci-part ci-flow top-early check-tests extraction-gaps-test signoff signoff-part signoff-top own-checks clean commit-dates
 
 all: test
 
@@ -140,3 +140,8 @@ own-checks:
 
 clean:
 	rm -rf build/*
+
+# On a new checkout beside a kept build/, date each unchanged file by its last commit first, so that
+# only the stages whose inputs a commit changed are redone (scripts/commit_dates.py).
+commit-dates:
+	$(PYTHON) scripts/commit_dates.py

@@ -101,7 +101,7 @@ Other targets:
 
 `make signoff` runs both levels in one make graph (`make -k -j3 signoff-part signoff-top`, then the own checks). The partition goes through its base flow, which sets the two SRAMs of each row 1.92 um apart, puts decap into the wide row gaps before detailed routing, repairs with margins under the SRAM outputs' and drivers' capacitance limits and moves registers off mid-level clock nets at the tree stage, and then three ECO rounds (variants `eco`, `eco_close`, `eco_final`), each on sign-off's parasitics of the layout before it. The top is synthesized at once, placed and routed on the routed base's views beside the partition's rounds, and repaired, streamed and signed off on the last round's views. The layouts P7 to P12 came instead from the flow of commit `6e753be`, with six ECO rounds: the second (`eco2`) seeing the first's nets extracted and adding the decap, the third and fourth (`eco3`, `eco4`) editing the nets over their electrical limits, the fifth (`eco5`) moving two SRAMs off their neighbours and the sixth (`eco6`) buffering the two SRAM outputs that the fifth's routes took over their limit. Those rounds stay as `make part-eco2` to `part-eco6`, outside the default graph and CI, and at that commit the top's ECO rounds took the second round's views and its final stages the sixth's. Each round's views are written one corner a session from the round's final constraints without `set_driving_cell`, since the timing model counts the clock port's driving cell into every arc (0.28 ns at the slow corner on P12); the views of the sixth round were written so again after the round (P12 views), and the earlier rounds' views, which the top's rounds up to T15 read, still carry the driving cell. Runs P7, P9 to P12 and T6 to T15 came from these targets on a 15-core machine, at eight threads for the partition and seven for the top, on P6's partition flow and first round, but not in one unbroken command. Stage times: partition synthesis to its first round as in P6 (2 h 51 min), second round with its fill, GDS and views 57 minutes, third and fourth about an hour each (25 minutes of it to the routed database), fifth 50 minutes with its parasitics (22 to the routed database) and sixth 42, sign-off run 30 to 45 (P11 and P12: 41 and 27 minutes, every check); top synthesis to placement 4.5 minutes, tree 2, global route 7.5, detailed route 3 h 31 min (96 minutes to zero violations, then an antenna round of 111 minutes, two of whose passes ran on one thread for 40 and 49 minutes), final report and GDS 15. The top's first four ECO rounds took about 70 minutes with their finishing stages, GDS and filler (T8 and T9: 19 and 12 minutes for the first two rounds with sign-off's parasitics of the base, 8 for the base variant's final stages, 9 and 10 for the last two, 17 for the final stages, GDS and filler), and each set of three hand-edit rounds about 35 minutes (T11: 16 for the slow round with a diode pass, 7 and 9 for the fast ones) and 15 more for the final stages, GDS and filler. The repeater sets took longer in their slow rounds, which route more nets again: T13 44 minutes (with two diode passes), 10 and 9 for the fast rounds, 11 for the final stages, GDS and filler; T14b 16, 12 and 17, and 17 for the final stages beside other runs. T15's sizes and delay cells took 12, 17 and 2 minutes, and 25 for the final stages, GDS and filler (again 25 with P10's partition, and 12 with P12's); T16's lockup latches 11, 5 and 8, and 11 for the final stages, GDS and filler; T17's sized drivers 20, 9 and 1, T17b's 36, 1 and 2, T17c's two clock leaves 11, 10 and 1, and 10 a set for the final stages, GDS and filler; T15b, which routed 249 nets again in its slow round, took 76 minutes for that round's detailed route and 48 more for its diode rounds. The top's sign-off run without the decks takes 10 to 15 minutes and its LVS 17 to 20. On the current RTL (T19), the top's detailed route at 12 threads took 1 h 48 min to zero violations, with the flow's antenna repair after it skipped. A complete `make signoff` has not run as one command: from an empty `build/` it takes about 2 h 51 min to the partition's first round, 4 h more to the top's routed base (3 h 31 min of it the detailed route), and then the ECO rounds and the sign-off runs.
 
-`build/` holds every generated file and can be a link to a cache folder.
+`build/` holds every generated file and can be a link to a cache folder. make redoes a stage when an input is newer than its result, and a new checkout dates every file at the checkout, so on a new checkout beside a kept `build/` run `make commit-dates` first: it dates each file that matches `HEAD` by its last commit (`scripts/commit_dates.py`), and only the stages whose inputs a commit changed are then redone.
 
 ## Status
 
