@@ -15,19 +15,19 @@ Hand-off views
      - Status
    * - GDS
      - final layout of each level with fill, decap and spare cells, the top's with the partition's merged
-     - ``xpic_part``: built by ``make part-close2`` (run P13); ``xpic_top``: written by ``make top-eco``, not built on the current RTL (run T19's routed base has not been through the ECO rounds)
+     - ``xpic_part``: built by ``make part-close2`` (run P13); ``xpic_top``: written by ``make top-eco``, not built on the current RTL, whose top has a routed base but no finished layout; the top's last finished layout is run T17c, of the RTL of commit ``6e753be``, which lacks the repair of a BIST start in the cycle of a wsp reset
    * - LEF
      - abstract with pins, obstructions and supply pins
-     - ``xpic_part``: built by ``make part-close2`` (run P13); ``xpic_top``: written by ``make top-abstract``, not built on the current RTL
+     - ``xpic_part``: built by ``make part-close2`` (run P13); ``xpic_top``: written by ``make top-abstract``, not built on the current RTL, and never built on a finished top layout (the top's last finished layout, run T17c, of the RTL of commit ``6e753be``, which lacks the repair of a BIST start in the cycle of a wsp reset, came before the target)
    * - Liberty
      - timing model at the slow (1.08 V, 125 C), typical (1.20 V, 25 C) and fast (1.32 V, -40 C) corners
-     - ``xpic_part``: built by ``make part-close2`` (run P13), one corner a session; ``xpic_top``: written by ``make top-abstract``, not built on the current RTL
+     - ``xpic_part``: built by ``make part-close2`` (run P13), one corner a session; ``xpic_top``: written by ``make top-abstract``, not built on the current RTL, and never built on a finished top layout (the top's last finished layout, run T17c, of the RTL of commit ``6e753be``, which lacks the repair of a BIST start in the cycle of a wsp reset, came before the target)
    * - netlist
      - Verilog of each level with scan, as laid out
-     - ``xpic_part``: built by ``make part-close2`` (run P13); ``xpic_top``: written by ``make top-eco``, not built on the current RTL
+     - ``xpic_part``: built by ``make part-close2`` (run P13); ``xpic_top``: written by ``make top-eco``, not built on the current RTL (last built on run T17c, of the RTL of commit ``6e753be``, which lacks the repair of a BIST start in the cycle of a wsp reset)
    * - SPEF
      - parasitics of each level at the slow (maximum RC), typical and fast (minimum RC) corners
-     - ``xpic_part``: built by ``make signoff-part`` (run P13); ``xpic_top``: written by ``make signoff-top``, not built on the current RTL
+     - ``xpic_part``: built by ``make signoff-part`` (run P13); ``xpic_top``: written by ``make signoff-top``, not built on the current RTL (last built on run T17c, of the RTL of commit ``6e753be``, which lacks the repair of a BIST start in the cycle of a wsp reset)
    * - SDC
      - ``constraints/xpic_top.func.sdc``, ``.shift.sdc`` and ``.mbist.sdc``, and the same for ``xpic_part``
      - committed
@@ -78,7 +78,7 @@ Each port is registered next to its pin. Its budget is the share of the clock pe
      - 50% of the period
      - ``clk``
 
-Each port delay counts from the mean clock arrival of the port's own clock (``clk``, or ``clk_ctrl`` for the AXI ports) over the spine's registers on that clock at the same corner, not from the ``clk`` pin. The constraints take that mean with ``at_mean_arrival``, which names the register nearest to it as the reference pin of the delay. The chip's registers that drive or capture these ports must therefore be clocked at that mean arrival and balanced to it. The table gives the mean arrival after the ``clk`` pin at the registers of each port group and over every register of each clock, under the functional constraints of the final layout. Its figures are written by ``make top-port-clocks`` (``scripts/port_clock_arrival.tcl``), which measures each corner in a session of its own with sign-off's parasitics. A group whose registers lie on both clocks has a row for each, since a scan chain can start or end on a control register. The top of the current RTL has a routed base (run T19) but no final layout, so the figures are not measured.
+Each port delay counts from the mean clock arrival of the port's own clock (``clk``, or ``clk_ctrl`` for the AXI ports) over the spine's registers on that clock at the same corner, not from the ``clk`` pin. The constraints take that mean with ``at_mean_arrival``, which names the register nearest to it as the reference pin of the delay. The chip's registers that drive or capture these ports must therefore be clocked at that mean arrival and balanced to it. The table gives the mean arrival after the ``clk`` pin at the registers of each port group and over every register of each clock, under the functional constraints of the final layout. Its figures are written by ``make top-port-clocks`` (``scripts/port_clock_arrival.tcl``), which measures each corner in a session of its own with sign-off's parasitics. A group whose registers lie on both clocks has a row for each, since a scan chain can start or end on a control register. The top of the current RTL has a routed base but no finished layout, so the figures are not measured; the top's last finished layout is run T17c, of the RTL of commit ``6e753be``, which lacks the repair of a BIST start in the cycle of a wsp reset, and its figures are not those of the current RTL.
 
 .. list-table::
    :header-rows: 1

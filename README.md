@@ -4,7 +4,7 @@ Dunlin-XPIC is the cross-polarization interference canceller of a dual-polarizat
 
 ![Routed partition xpic_part after its third ECO round, run P13](runs/p13_partition_final.png)
 
-The design is **not signed off**. The layouts of the current RTL are run P13, the partition synthesized anew and taken through three ECO rounds (`runs/p13_partition_rebuild.rst`), and runs T18 and T19, the top placed and routed on P13's routed base views (`runs/t18_top_rebuild.rst`, `runs/t19_top_route.rst`). `signoff run` on P13 (every check, the kit's extra rules left out) ends `SIGNOFF OPEN xpic_part (not signed off): 26 passed; open: size, drc`, with both open items on the pending list. The partition meets setup and hold in every mode at every corner (setup +0.021 ns at the slow corner, hold +0.050 ns at the fast corner), every slew, capacitance and clock-pin limit, LVS, routing, antennas, equivalence, gate-level simulation and the mutant bars; it misses the `size` bar (88,615 cells against 54,000) and its utilization (59.32% against 50% to 54%, the inverse engine's queues having grown from 4 to 16 entries), and TopMetal2 density stays open (`TM2.c`, a layer it leaves to the top). T19 routed the top's base to zero violations (1 h 48 min at 12 threads), with the flow's antenna repair after it skipped, since in T18 the full detailed route after that repair had not converged; 176 nets are left over the antenna ratio for the slow ECO round's diodes. On sign-off's parasitics the base reads setup -0.588 ns (TNS -28.30 ns) and hold +0.008 ns at the slow corner in the functional mode. The top's new ECO rounds (`make top-eco`: a slow round with lockup latches, held long nets and diodes, then fast hold rounds in the functional and shift modes) stopped in the slow round's setup repair on `EST-0104`. Trial rounds show the cause: the lockup-latch edit's new nets have no parasitics. Without that edit the round repairs, but the output merge's `return_data[4]` stays at -0.588 ns (TNS -28.30 to -5.74 ns). The mend is not written, so no `signoff run`, hand-off view or port-clock figure exists for the top on the current RTL. The rounds of runs T5 to T17c, whose hand edits name cells of the earlier top netlist, are kept in `flow/records/top_rounds_t5_t17.mk` outside the build; `make top-eco` ran them at commit `b97dbab`. The earlier layouts P12 and T17c, on the RTL and flow of commit `6e753be`, and every figure from them, are recorded in `runs/`; where a row below still gives such a figure, it names its run and says so.
+The design is **not signed off**. The layouts of the current RTL are run P13, the partition synthesized anew and taken through three ECO rounds (`runs/p13_partition_rebuild.rst`), and runs T18 and T19, the top placed and routed on P13's routed base views (`runs/t18_top_rebuild.rst`, `runs/t19_top_route.rst`). `signoff run` on P13 (every check, the kit's extra rules left out) ends `SIGNOFF OPEN xpic_part (not signed off): 26 passed; open: size, drc`, with both open items on the pending list. The partition meets setup and hold in every mode at every corner (setup +0.021 ns at the slow corner, hold +0.050 ns at the fast corner), every slew, capacitance and clock-pin limit, LVS, routing, antennas, equivalence, gate-level simulation and the mutant bars; it misses the `size` bar (88,615 cells against 54,000) and its utilization (59.32% against 50% to 54%, the inverse engine's queues having grown from 4 to 16 entries), and TopMetal2 density stays open (`TM2.c`, a layer it leaves to the top). T19 routed the top's base to zero violations (1 h 48 min at 12 threads), with the flow's antenna repair after it skipped, since in T18 the full detailed route after that repair had not converged; 176 nets are left over the antenna ratio for the slow ECO round's diodes. On sign-off's parasitics the base reads setup -0.588 ns (TNS -28.30 ns) and hold +0.008 ns at the slow corner in the functional mode. The top's ECO rounds (`make top-eco`: a slow round with lockup latches, held long nets and diodes, then fast hold rounds in the functional and shift modes) have not finished on the current RTL. In T19 the slow round stopped in setup repair on `EST-0104`, since the lockup-latch edit's new nets had no parasitics, and a trial without that edit left the output merge's `return_data[4]` at -0.588 ns (TNS -28.30 to -5.74 ns), since the held long nets left setup repair nothing to size. The slow round now has a mend for each: after its hand edits it estimates placement and then global-route parasitics and reads sign-off's parasitics again (`ECO_EDIT_ESTIMATE`, commit `1cb5574`), and before the incremental route it grows in place each driver over or within 10% of its capacitance limit and each slow cell on the paths within 0.1 ns of a setup miss, keeping their nets' global routes and holding those nets and cells through the repairs, with setup repair barred from cloning gates and removing buffers (`guided_drive` and `guided_path_size` in `flow/xpic_top/eco_drive.tcl`, commit `648a663`). Both mends were tried on a small routed block only and have not run on the top. So the top has no finished layout of the current RTL, and no `signoff run`, hand-off view or port-clock figure exists for it. The top's last finished layout is run T17c, of the RTL of commit `6e753be`, and T17c does not hold the spine's repair of a BIST start in the cycle of a wsp reset (commit `273172c`). The rounds of runs T5 to T17c, whose hand edits name cells of the earlier top netlist, are kept in `flow/records/top_rounds_t5_t17.mk` outside the build; `make top-eco` ran them at commit `b97dbab`. The earlier layouts P12 and T17c, on the RTL and flow of commit `6e753be`, and every figure from them, are recorded in `runs/`; where a row below still gives such a figure, it names its run and says so.
 
 ## Targets and results
 
@@ -121,7 +121,7 @@ The project's own checks, each seen to fail on bad inputs in `make check-tests`:
 
 Open, each listed in `signoff/pending` with its figure where `signoff run` judges it:
 
-- The top has no signed-off layout of the current RTL. Run T19 routed its base to zero violations, but that base has 176 nets over the antenna ratio, misses setup by 0.588 ns at the slow corner on sign-off's parasitics, and has 19 pins over their slew limit and 33 over their capacitance limit in the flow's report. The first ECO round (`eco_slow`) stopped in setup repair on `EST-0104` (inconsistent parasitics state), after its lockup-latch edit. That edit makes new nets that have no parasitics: trial rounds without it passed into repair. The mend is not written. In the trial with the held long nets alone, setup repair left the output merge's `return_data[4]` at -0.588 ns, with TNS from -28.30 to -5.74 ns (`runs/t19_top_route.rst`). The top's `signoff run`, its hand-off LEF and Liberty (`make top-abstract`), its port-clock figures (`make top-port-clocks`) and the flat and clock checks on the current RTL are therefore not built.
+- The top has no finished layout of the current RTL. Run T19 routed its base to zero violations, but that base has 176 nets over the antenna ratio, misses setup by 0.588 ns at the slow corner on sign-off's parasitics, and has 19 pins over their slew limit and 33 over their capacitance limit in the flow's report. The first ECO round (`eco_slow`) stopped in setup repair on `EST-0104` (inconsistent parasitics state), after its lockup-latch edit. That edit makes new nets that have no parasitics: trial rounds without it passed into repair. In the trial with the held long nets alone, setup repair left the output merge's `return_data[4]` at -0.588 ns, with TNS from -28.30 to -5.74 ns (`runs/t19_top_route.rst`). The slow round's mends for both (estimates after the hand edits, commit `1cb5574`; drivers and slow path cells grown in place along their global routes, commit `648a663`) have run on a small routed block only, not on the top. The top's last finished layout, run T17c, is of the RTL of commit `6e753be` and does not hold the spine's repair of a BIST start in the cycle of a wsp reset. The top's `signoff run`, its hand-off LEF and Liberty (`make top-abstract`), its port-clock figures (`make top-port-clocks`) and the flat and clock checks on the current RTL are therefore not built.
 - The partition's utilization is 59.32% of the core less its SRAMs against the check's 50% to 54% (P13), since the inverse engine's queues grew from 4 to 16 entries in the same core.
 - The partition's setup margin is +0.021 ns at the slow corner, on paths from the control registers through the buffer tree of the smoother's read select (eight levels of buffers, about 2 ns) into the smoother's `beat_difference`; the ECO rounds sized that tree and its gates, and did not rebuild it.
 
