@@ -411,3 +411,21 @@ Every run that decided something, newest last. Timing is at the slow corner in m
      - 0
      - 0 (router)
      - 478,291 at synthesis
+   * - P14
+     - ``xpic_part``
+     - the current RTL built again from an empty build folder (``p14_t20_rebuild.rst``): global route as P13's, detailed route to 0 violations and 0 antennas in 2 h 21 min at 8 threads, a layout other than P13's; first ECO round in repair when the session landed
+     - -0.37 (final report, flow's extraction); -0.735 (first round's session, sign-off's parasitics)
+     - -0.70; -6.57
+     - -0.072 (first round's session, slow)
+     - 0
+     - 0 (router)
+     - n/a
+   * - T20
+     - ``xpic_top``
+     - synthesized, placed and globally routed on P14's routed base views (``p14_t20_rebuild.rst``); detailed route started when the session landed
+     - -0.18 (global route)
+     - -0.80
+     - n/a
+     - 0
+     - n/a
+     - n/a

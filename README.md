@@ -4,7 +4,7 @@ Dunlin-XPIC is the cross-polarization interference canceller of a dual-polarizat
 
 ![Routed partition xpic_part after its third ECO round, run P13](runs/p13_partition_final.png)
 
-The design is **not signed off**. The layouts of the current RTL are run P13, the partition synthesized anew and taken through three ECO rounds (`runs/p13_partition_rebuild.rst`), and runs T18 and T19, the top placed and routed on P13's routed base views (`runs/t18_top_rebuild.rst`, `runs/t19_top_route.rst`). `signoff run` on P13 (every check, the kit's extra rules left out) ends `SIGNOFF OPEN xpic_part (not signed off): 26 passed; open: size, drc`, with both open items on the pending list. The partition meets setup and hold in every mode at every corner (setup +0.021 ns at the slow corner, hold +0.050 ns at the fast corner), every slew, capacitance and clock-pin limit, LVS, routing, antennas, equivalence, gate-level simulation and the mutant bars; it misses the `size` bar (88,615 cells against 54,000) and its utilization (59.32% against 50% to 54%, the inverse engine's queues having grown from 4 to 16 entries), and TopMetal2 density stays open (`TM2.c`, a layer it leaves to the top). T19 routed the top's base to zero violations (1 h 48 min at 12 threads), with the flow's antenna repair after it skipped, since in T18 the full detailed route after that repair had not converged; 176 nets are left over the antenna ratio for the slow ECO round's diodes. On sign-off's parasitics the base reads setup -0.588 ns (TNS -28.30 ns) and hold +0.008 ns at the slow corner in the functional mode. The top's ECO rounds (`make top-eco`: a slow round with lockup latches, held long nets and diodes, then fast hold rounds in the functional and shift modes) have not finished on the current RTL. In T19 the slow round stopped in setup repair on `EST-0104`, since the lockup-latch edit's new nets had no parasitics, and a trial without that edit left the output merge's `return_data[4]` at -0.588 ns (TNS -28.30 to -5.74 ns), since the held long nets left setup repair nothing to size. The slow round now has a mend for each: after its hand edits it estimates placement and then global-route parasitics and reads sign-off's parasitics again (`ECO_EDIT_ESTIMATE`, commit `1cb5574`), and before the incremental route it grows in place each driver over or within 10% of its capacitance limit and each slow cell on the paths within 0.1 ns of a setup miss, keeping their nets' global routes and holding those nets and cells through the repairs, with setup repair barred from cloning gates and removing buffers (`guided_drive` and `guided_path_size` in `flow/xpic_top/eco_drive.tcl`, commit `648a663`). Both mends were tried on a small routed block only and have not run on the top. So the top has no finished layout of the current RTL, and no `signoff run`, hand-off view or port-clock figure exists for it. The top's last finished layout is run T17c, of the RTL of commit `6e753be`, and T17c does not hold the spine's repair of a BIST start in the cycle of a wsp reset (commit `273172c`). The rounds of runs T5 to T17c, whose hand edits name cells of the earlier top netlist, are kept in `flow/records/top_rounds_t5_t17.mk` outside the build; `make top-eco` ran them at commit `b97dbab`. The earlier layouts P12 and T17c, on the RTL and flow of commit `6e753be`, and every figure from them, are recorded in `runs/`; where a row below still gives such a figure, it names its run and says so.
+The design is **not signed off**. The layouts of the current RTL are run P13, the partition synthesized anew and taken through three ECO rounds (`runs/p13_partition_rebuild.rst`), and runs T18 and T19, the top placed and routed on P13's routed base views (`runs/t18_top_rebuild.rst`, `runs/t19_top_route.rst`). `signoff run` on P13 (every check, the kit's extra rules left out) ends `SIGNOFF OPEN xpic_part (not signed off): 26 passed; open: size, drc`, with both open items on the pending list. The partition meets setup and hold in every mode at every corner (setup +0.021 ns at the slow corner, hold +0.050 ns at the fast corner), every slew, capacitance and clock-pin limit, LVS, routing, antennas, equivalence, gate-level simulation and the mutant bars; it misses the `size` bar (88,615 cells against 54,000) and its utilization (59.32% against 50% to 54%, the inverse engine's queues having grown from 4 to 16 entries), and TopMetal2 density stays open (`TM2.c`, a layer it leaves to the top). T19 routed the top's base to zero violations (1 h 48 min at 12 threads), with the flow's antenna repair after it skipped, since in T18 the full detailed route after that repair had not converged; 176 nets are left over the antenna ratio for the slow ECO round's diodes. On sign-off's parasitics the base reads setup -0.588 ns (TNS -28.30 ns) and hold +0.008 ns at the slow corner in the functional mode. The top's ECO rounds (`make top-eco`: a slow round with lockup latches, held long nets and diodes, then fast hold rounds in the functional and shift modes) have not finished on the current RTL. In T19 the slow round stopped in setup repair on `EST-0104`, since the lockup-latch edit's new nets had no parasitics, and a trial without that edit left the output merge's `return_data[4]` at -0.588 ns (TNS -28.30 to -5.74 ns), since the held long nets left setup repair nothing to size. The slow round now has a mend for each: after its hand edits it estimates placement and then global-route parasitics and reads sign-off's parasitics again (`ECO_EDIT_ESTIMATE`, commit `1cb5574`), and before the incremental route it grows in place each driver over or within 10% of its capacitance limit and each slow cell on the paths within 0.1 ns of a setup miss, keeping their nets' global routes and holding those nets and cells through the repairs, with setup repair barred from cloning gates and removing buffers (`guided_drive` and `guided_path_size` in `flow/xpic_top/eco_drive.tcl`, commit `648a663`). Both mends were tried on a small routed block only and have not run on the top. So the top has no finished layout of the current RTL, and no `signoff run`, hand-off view or port-clock figure exists for it. The top's last finished layout is run T17c, of the RTL of commit `6e753be`, and T17c does not hold the spine's repair of a BIST start in the cycle of a wsp reset (commit `273172c`). The build does not make P13 again: from an empty `build/` on a new machine (runs P14 and T20, `runs/p14_t20_rebuild.rst`) the partition's stages matched P13's up to global route, and its detailed route at the same eight threads gave another layout (final report -0.37 ns against P13's -0.52 ns), so the partition that the top is finished and signed off with is the one that its build makes, judged by its own `signoff run`. The rounds of runs T5 to T17c, whose hand edits name cells of the earlier top netlist, are kept in `flow/records/top_rounds_t5_t17.mk` outside the build; `make top-eco` ran them at commit `b97dbab`. The earlier layouts P12 and T17c, on the RTL and flow of commit `6e753be`, and every figure from them, are recorded in `runs/`; where a row below still gives such a figure, it names its run and says so.
 
 ## Targets and results
 
@@ -99,7 +99,7 @@ Other targets:
 | `make drc-top` | the kit's main DRC deck on the top's merged GDS with the partitions thinned to their top metals (`scripts/top_drc.py`) |
 | `make xsim` | the four-state reset simulation in Icarus (`tests/xsim`) |
 
-`make signoff` runs both levels in one make graph (`make -k -j3 signoff-part signoff-top`, then the own checks). The partition goes through its base flow, which sets the two SRAMs of each row 1.92 um apart, puts decap into the wide row gaps before detailed routing, repairs with margins under the SRAM outputs' and drivers' capacitance limits and moves registers off mid-level clock nets at the tree stage, and then three ECO rounds (variants `eco`, `eco_close`, `eco_final`), each on sign-off's parasitics of the layout before it. The top is synthesized at once, placed and routed on the routed base's views beside the partition's rounds, and repaired, streamed and signed off on the last round's views. The layouts P7 to P12 came instead from the flow of commit `6e753be`, with six ECO rounds: the second (`eco2`) seeing the first's nets extracted and adding the decap, the third and fourth (`eco3`, `eco4`) editing the nets over their electrical limits, the fifth (`eco5`) moving two SRAMs off their neighbours and the sixth (`eco6`) buffering the two SRAM outputs that the fifth's routes took over their limit. Those rounds stay as `make part-eco2` to `part-eco6`, outside the default graph and CI, and at that commit the top's ECO rounds took the second round's views and its final stages the sixth's. Each round's views are written one corner a session from the round's final constraints without `set_driving_cell`, since the timing model counts the clock port's driving cell into every arc (0.28 ns at the slow corner on P12); the views of the sixth round were written so again after the round (P12 views), and the earlier rounds' views, which the top's rounds up to T15 read, still carry the driving cell. Runs P7, P9 to P12 and T6 to T15 came from these targets on a 15-core machine, at eight threads for the partition and seven for the top, on P6's partition flow and first round, but not in one unbroken command. Stage times: partition synthesis to its first round as in P6 (2 h 51 min), second round with its fill, GDS and views 57 minutes, third and fourth about an hour each (25 minutes of it to the routed database), fifth 50 minutes with its parasitics (22 to the routed database) and sixth 42, sign-off run 30 to 45 (P11 and P12: 41 and 27 minutes, every check); top synthesis to placement 4.5 minutes, tree 2, global route 7.5, detailed route 3 h 31 min (96 minutes to zero violations, then an antenna round of 111 minutes, two of whose passes ran on one thread for 40 and 49 minutes), final report and GDS 15. The top's first four ECO rounds took about 70 minutes with their finishing stages, GDS and filler (T8 and T9: 19 and 12 minutes for the first two rounds with sign-off's parasitics of the base, 8 for the base variant's final stages, 9 and 10 for the last two, 17 for the final stages, GDS and filler), and each set of three hand-edit rounds about 35 minutes (T11: 16 for the slow round with a diode pass, 7 and 9 for the fast ones) and 15 more for the final stages, GDS and filler. The repeater sets took longer in their slow rounds, which route more nets again: T13 44 minutes (with two diode passes), 10 and 9 for the fast rounds, 11 for the final stages, GDS and filler; T14b 16, 12 and 17, and 17 for the final stages beside other runs. T15's sizes and delay cells took 12, 17 and 2 minutes, and 25 for the final stages, GDS and filler (again 25 with P10's partition, and 12 with P12's); T16's lockup latches 11, 5 and 8, and 11 for the final stages, GDS and filler; T17's sized drivers 20, 9 and 1, T17b's 36, 1 and 2, T17c's two clock leaves 11, 10 and 1, and 10 a set for the final stages, GDS and filler; T15b, which routed 249 nets again in its slow round, took 76 minutes for that round's detailed route and 48 more for its diode rounds. The top's sign-off run without the decks takes 10 to 15 minutes and its LVS 17 to 20. On the current RTL (T19), the top's detailed route at 12 threads took 1 h 48 min to zero violations, with the flow's antenna repair after it skipped. A complete `make signoff` has not run as one command: from an empty `build/` it takes about 2 h 51 min to the partition's first round, 4 h more to the top's routed base (3 h 31 min of it the detailed route), and then the ECO rounds and the sign-off runs.
+`make signoff` runs both levels in one make graph (`make -k -j3 signoff-part signoff-top`, then the own checks). The partition goes through its base flow, which sets the two SRAMs of each row 1.92 um apart, puts decap into the wide row gaps before detailed routing, repairs with margins under the SRAM outputs' and drivers' capacitance limits and moves registers off mid-level clock nets at the tree stage, and then three ECO rounds (variants `eco`, `eco_close`, `eco_final`), each on sign-off's parasitics of the layout before it. The top is synthesized at once, placed and routed on the routed base's views beside the partition's rounds, and repaired, streamed and signed off on the last round's views. The layouts P7 to P12 came instead from the flow of commit `6e753be`, with six ECO rounds: the second (`eco2`) seeing the first's nets extracted and adding the decap, the third and fourth (`eco3`, `eco4`) editing the nets over their electrical limits, the fifth (`eco5`) moving two SRAMs off their neighbours and the sixth (`eco6`) buffering the two SRAM outputs that the fifth's routes took over their limit. Those rounds stay as `make part-eco2` to `part-eco6`, outside the default graph and CI, and at that commit the top's ECO rounds took the second round's views and its final stages the sixth's. Each round's views are written one corner a session from the round's final constraints without `set_driving_cell`, since the timing model counts the clock port's driving cell into every arc (0.28 ns at the slow corner on P12); the views of the sixth round were written so again after the round (P12 views), and the earlier rounds' views, which the top's rounds up to T15 read, still carry the driving cell. Runs P7, P9 to P12 and T6 to T15 came from these targets on a 15-core machine, at eight threads for the partition and seven for the top, on P6's partition flow and first round, but not in one unbroken command. Stage times: partition synthesis to its first round as in P6 (2 h 51 min), second round with its fill, GDS and views 57 minutes, third and fourth about an hour each (25 minutes of it to the routed database), fifth 50 minutes with its parasitics (22 to the routed database) and sixth 42, sign-off run 30 to 45 (P11 and P12: 41 and 27 minutes, every check); top synthesis to placement 4.5 minutes, tree 2, global route 7.5, detailed route 3 h 31 min (96 minutes to zero violations, then an antenna round of 111 minutes, two of whose passes ran on one thread for 40 and 49 minutes), final report and GDS 15. The top's first four ECO rounds took about 70 minutes with their finishing stages, GDS and filler (T8 and T9: 19 and 12 minutes for the first two rounds with sign-off's parasitics of the base, 8 for the base variant's final stages, 9 and 10 for the last two, 17 for the final stages, GDS and filler), and each set of three hand-edit rounds about 35 minutes (T11: 16 for the slow round with a diode pass, 7 and 9 for the fast ones) and 15 more for the final stages, GDS and filler. The repeater sets took longer in their slow rounds, which route more nets again: T13 44 minutes (with two diode passes), 10 and 9 for the fast rounds, 11 for the final stages, GDS and filler; T14b 16, 12 and 17, and 17 for the final stages beside other runs. T15's sizes and delay cells took 12, 17 and 2 minutes, and 25 for the final stages, GDS and filler (again 25 with P10's partition, and 12 with P12's); T16's lockup latches 11, 5 and 8, and 11 for the final stages, GDS and filler; T17's sized drivers 20, 9 and 1, T17b's 36, 1 and 2, T17c's two clock leaves 11, 10 and 1, and 10 a set for the final stages, GDS and filler; T15b, which routed 249 nets again in its slow round, took 76 minutes for that round's detailed route and 48 more for its diode rounds. The top's sign-off run without the decks takes 10 to 15 minutes and its LVS 17 to 20. On the current RTL (T19), the top's detailed route at 12 threads took 1 h 48 min to zero violations, with the flow's antenna repair after it skipped. From an empty `build/` on a new machine (P14 and T20), the partition took 3 h 55 min to its routed base views (detailed route 2 h 21 min at eight threads), and the top 41 minutes more from them to its global route. A complete `make signoff` has not run as one command: from an empty `build/` it takes about 2 h 51 min to the partition's first round, 4 h more to the top's routed base (3 h 31 min of it the detailed route), and then the ECO rounds and the sign-off runs.
 
 `build/` holds every generated file and can be a link to a cache folder. make redoes a stage when an input is newer than its result, and a new checkout dates every file at the checkout, so on a new checkout beside a kept `build/` run `make commit-dates` first: it dates each file that matches `HEAD` by its last commit (`scripts/commit_dates.py`), and only the stages whose inputs a commit changed are then redone.
 
